@@ -1,0 +1,107 @@
+Reference model
+---------------
+
+The reference model is a Python package in ``model/`` that computes what the block writes into its records and returns
+on register reads for a given list of register writes and two sample streams. It was written from this specification
+and the interface description, and it uses the Python 3.11 standard library only. Every value on the data path is an
+integer. FP32 results are formed from exact integer products and sums and rounded once, so no host floating-point
+operation enters an expected value. The synthetic samples are the one place where host floating point is used, and
+they are written to the case files as integers before the model reads them.
+
+============================ ==========================================================================================
+Module                       Contents
+============================ ==========================================================================================
+``model/fp32.py``            FP32 decoding, the fused multiply-add, conversion of fixed-point values and fractions
+``model/channel.py``         the receive channel, from the lane sample to the record, the residuals and the prediction
+``model/filter.py``          the navigation filter: state macro, update sequence, bank switch, aid words and history
+``model/block.py``           the register map and the dataflow between the two channels and the filter
+``model/stimulus.py``        synthetic IF samples: a carrier phase-modulated by the range code, with noise
+``model/hexfiles.py``        writers of the test case files
+``model/cases.py``           the test cases, and the command that writes them
+============================ ==========================================================================================
+
+Running
+~~~~~~~
+
+The cases are written by ``python3 -m model.cases`` from the repository root. With no argument it rewrites every case
+folder under ``tests/cases``. Case names given as arguments limit the run to those cases, ``--output DIR`` writes
+elsewhere and ``--range-correlators K`` models a build with ``RANGE_CORRELATORS`` set to ``K``. The generator runs each
+case twice, with the loop words taking effect after 6 and after 7 samples, and stops with an error if the records or
+reads differ. It also checks that each channel that should acquire the range code shows the code phase of the
+synthetic signal after range lock, and that the filter applied the measurement kinds that the case was built for.
+
+The seeds and settings are fixed in ``model/cases.py``, so a run rebuilds the same files byte for byte.
+
+What is bit-exact
+~~~~~~~~~~~~~~~~~
+
+========================================= ========= ===========================================================
+Unit                                      Exact     Condition
+========================================= ========= ===========================================================
+FP32 multiply-add                         yes       every operand, special values included
+fixed point to FP32, FP32 to integer      yes       every value
+lane capture                              yes       the lane clock starts with the first sample
+carrier NCO, mixer, carrier correlators   yes       the registers are written before the first sample
+carrier lock detector                     yes       no break while the channel runs
+chip NCO, range code, acquisition         yes       as above
+records (words 1 and 2)                   yes       as above
+prediction, residuals, FP32 conversion    yes       as above
+carrier loop and chip loop arithmetic     yes       per dump
+point at which a loop word takes effect   no        modelled as a fixed count of samples after the dump
+filter update sequence                    yes       on the residuals and flags that the update takes
+which dumps start a filter update         no        derived from nominal clock rates, see below
+========================================= ========= ===========================================================
+
+The lane capture model forms each sample as ``{rise_half, fall_half}``. After a core reset a lane leaves reset on its
+second rising edge and releases ``lane_reset_active`` two edges later, so when the lane clock first runs with the
+samples of a case, the samples whose first halves arrive on the first four rising edges are never written. The model
+drops them, and the case generator puts four zero samples at the head of each sample file.
+
+A channel applies a new carrier or chip NCO word a fixed number of core cycles after a dump. How many samples are
+processed in those cycles depends on the phase of the lane clock against the core clock, which the model does not
+know. The model therefore applies the word after a fixed count of samples, and every case keeps the loop words equal to
+the running values, so that the records do not depend on that count. The cases set both gain shifts to 31, and where
+the aid is enabled its word is the same at every update, so that the handover alone acts on the loop.
+
+The filter starts an update at a Ka dump only when it is not busy, and an update takes the residuals and lock flags
+that are present in its selection cycle. The model places the dumps at 1.25 core cycles per sample, which is the ratio
+of a 60 MHz lane to the 75 MHz core, and takes the update timing from the filter section of this specification. It
+stops with an error when any dump, residual strobe, lock flag change, aid change or break comes within 16 core cycles of
+a decision that depends on it. The cases with the filter therefore hold only at those clock rates. The Ka carrier loop
+takes the aid word of the filter, and the filter takes the residuals of the Ka channel, so the model repeats the run
+with the aid timeline of the previous run until the timeline no longer changes.
+
+Not modelled
+~~~~~~~~~~~~
+
+The model has no notion of time tags, lane resets, FIFO overflow, the record stream order between the two bands, the
+``chip`` output, the channel status and count registers, or register access timing. A break is modelled only where it matters
+to the filter, at the end of a case, when the lane stops and 64 core cycles pass without a sample. It clears the lock
+flags that a later selection cycle would take.
+
+Open points
+~~~~~~~~~~~
+
+The following questions are not settled by the specification. The model takes the reading given here, and the cases
+depend on every one of them but the fifth.
+
+=== ==================================================================== ==================================================
+No. Question                                                             Reading in the model
+=== ==================================================================== ==================================================
+1   Does the record written at the boundary where range acquisition      After. The shift replaces the sample's advance,
+    succeeds show the code phase before or after the shift?              as the reset to 0 does at the armed boundary.
+2   Is the acquisition armed as soon as ``ENABLE`` is set?               Yes. The first boundary with carrier lock starts
+                                                                         it.
+3   Does a ``prediction_switch`` act on a channel whose ``ENABLE`` is    Yes. The running rates take the bank and the
+    0?                                                                   steps are reported, since nothing in the
+                                                                         prediction depends on ``ENABLE``.
+4   In which unit is ``doppler_accel_step`` converted?                   Cycles per interval squared, that is the 33-bit
+                                                                         difference times 2^-32, like the rate step.
+5   When ``carrier_lock`` falls at a dump, does that dump's record       The record shows both flags low.
+    already show ``range_lock`` low?
+6   What does ``predicted_doppler_rate`` show before the first dump of   +0, the value after a core reset.
+    its channel?
+=== ==================================================================== ==================================================
+
+The component sequences C2 to C6 are taken from the range code section as typed there. Like that section, the model
+has not been checked against the CCSDS recommendation on pseudo-noise ranging systems.
