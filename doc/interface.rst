@@ -69,8 +69,9 @@ high. For a read, ``reg_rdata`` is valid in that cycle and zero in every other c
 cycle after ``reg_ack``. The block treats ``reg_req`` as a new request only after it has been low for at least one cycle, so
 one transfer takes at least four cycles.
 
-Most registers acknowledge in two cycles. Accesses that wait for a shared resource take longer, as their register tables
-say. There is no time-out: every request is acknowledged. A request to an address with no register acknowledges, reads
+Counting the first cycle with ``reg_req`` high as cycle 0, a global register, or an address with no register,
+acknowledges in cycle 2, and a register of another block in cycle 3 at the earliest. Accesses that wait for a shared
+resource take longer, as their register tables say. There is no time-out: every request is acknowledged. A request to an address with no register acknowledges, reads
 zero and has no effect.
 
 While the core logic is in reset, ``reg_ack`` stays low and no request is taken. A request that is raised during reset, or in
