@@ -399,7 +399,7 @@ def write_case(folder, case, ka_records, x_records, reads):
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the reference model.")
     parser.add_argument("--output", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
-    parser.add_argument("--range-correlators", type=int, default=77)
+    parser.add_argument("--range-correlators", type=int, default=42)
     parser.add_argument("names", nargs="*", default=list(CASES))
     arguments = parser.parse_args()
 

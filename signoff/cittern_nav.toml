@@ -1,0 +1,29 @@
+include = "signoff/cittern_nav.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/cittern_nav.v"
+def = "build/final/cittern_nav.def"
+gds = "build/final/cittern_nav.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cittern_nav_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cittern_nav_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
