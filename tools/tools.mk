@@ -1,0 +1,27 @@
+SYNTHESIS := gatesyn
+ROUTER := laypnr
+EQUIVALENCE := eqcheck
+PICTURE := openroad
+
+# messages that fail a stage: a constraint that names nothing
+SYNTHESIS_REFUSED := SDC-002\] .*(nothing is named|names nothing)
+ROUTER_REFUSED := ^\[WARNING STA-[0-9]+\] .* not found\.
+
+# synthesis: run_synthesis(out folder, flat or units)
+run_synthesis = { $(SYNTHESIS) tools/synth.tcl $(abspath $(1)) $(BUILD) $(THREADS) "$(RANGE_CORRELATORS)" $(2) \
+	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; }; }
+refuse_synthesis = { ! grep -E '$(SYNTHESIS_REFUSED)' $(1)/synth.log || { echo "a constraint matches nothing"; false; }; }
+
+# one stage of the layout: run_layout(script, log)
+run_layout = { $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+	|| { grep -E 'ERROR|Error' $(2) | tail -5; false; }; } && \
+	{ ! grep -E '$(ROUTER_REFUSED)' $(2) || { echo "a constraint matches nothing"; false; }; }
+
+# pictures come from the open tools, which read the DEF
+run_picture = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# equivalence of the scan netlist of the layout with the RTL, scan ports off both sides:
+# run_reference(reference, log, sources)
+run_reference = $(SYNTHESIS) ref --top cittern_nav $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
+	$(if $(RANGE_CORRELATORS),-G RANGE_CORRELATORS=$(RANGE_CORRELATORS)) -o $(1) $(3) > $(2) 2>&1
+run_equivalence = cd $(1) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1
