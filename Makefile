@@ -1,0 +1,142 @@
+BUILD ?= build
+THREADS ?= 8
+RANGE_CORRELATORS ?=
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+override BUILD := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+export BUILD
+
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+MACRO_LIBS := $(foreach macro,$(SRAMS),$(BUILD)/kit/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(SRAMS),$(BUILD)/kit/$(macro).lef)
+RTL := $(sort $(wildcard rtl/*.sv))
+SDC := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
+NETLIST ?= $(BUILD)/synth/cittern_nav.v
+export NETLIST
+
+include tools/tools.mk
+
+# Each stage runs when the hash of its inputs differs from the one kept beside its output, so an
+# input that is rewritten unchanged starts nothing. stage(inputs, command)
+define stage
+	@mkdir -p $(@D)
+	@sum=$$({ cat $(1); echo "$(RANGE_CORRELATORS)"; } | sha256sum | cut -d' ' -f1); \
+	if [ -f $@ ] && [ "$$sum" = "$$(cat $@.inputs 2>/dev/null)" ]; then \
+	    echo "$(notdir $@): inputs unchanged"; \
+	else \
+	    echo "$(notdir $@): running"; rm -f $@.inputs; \
+	    $(2) && echo $$sum > $@.inputs; \
+	fi
+endef
+
+.PHONY: all synth synth-units floorplan place picture ci test check-floorplan check-floorplan-fails \
+	equivalence early clean FORCE
+
+all: place
+
+synth: $(NETLIST)
+floorplan: $(BUILD)/floorplan/5_scan_swap.odb
+place: $(BUILD)/place/3_detail.odb $(BUILD)/place/shift_slack.rpt $(BUILD)/place/routability.rpt
+
+# run-time views of the macros: no 0.04 ns slew limit, and gate areas on their inputs
+$(BUILD)/kit/%.lib: FORCE
+	$(call stage,$(KIT)/sky130_sram_macros/lib/$*_TT_1p8V_25C.lib,\
+	    sed '/max_transition *: *0\.04 *;/d' $(KIT)/sky130_sram_macros/lib/$*_TT_1p8V_25C.lib > $@)
+
+$(BUILD)/kit/%.lef: FORCE
+	$(call stage,$(KIT)/sky130_sram_macros/lef/$*.lef,\
+	    sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(KIT)/sky130_sram_macros/lef/$*.lef > $@)
+
+# Synthesis and the reference of the equivalence check read one copy of the RTL, taken when
+# synthesis starts, so that an edit in between cannot part them.
+rtl_copy = rm -rf $(1)/rtl && mkdir -p $(1)/rtl && cp $(RTL) $(1)/rtl/
+
+$(BUILD)/synth/cittern_nav.v: $(MACRO_LIBS) FORCE
+	$(call stage,$(RTL) tools/synth.tcl $(SDC) $(MACRO_LIBS),\
+	    $(call rtl_copy,$(BUILD)/synth) && $(call run_synthesis,$(BUILD)/synth,flat) && $(call refuse_synthesis,$(BUILD)/synth))
+
+# Cell count by unit, from a run that keeps the units apart. Its cell names carry the module
+# borders, which the constraints of the flat design do not name, so its crossings go unbounded.
+synth-units: $(MACRO_LIBS)
+	@mkdir -p $(BUILD)/synth_units
+	$(call rtl_copy,$(BUILD)/synth_units) && $(call run_synthesis,$(BUILD)/synth_units,units)
+
+$(BUILD)/floorplan/1_floorplan.odb: $(NETLIST) $(MACRO_LIBS) $(MACRO_LEFS) FORCE
+	$(call stage,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(MACRO_LIBS) $(MACRO_LEFS),\
+	    $(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan/1_floorplan.log))
+
+$(BUILD)/floorplan/2_macros.odb: $(BUILD)/floorplan/1_floorplan.odb FORCE
+	$(call stage,$< flow/macros.tcl $(FLOW_COMMON),$(call run_layout,flow/macros.tcl,$(BUILD)/floorplan/2_macros.log))
+
+$(BUILD)/floorplan/3_pins.odb: $(BUILD)/floorplan/2_macros.odb FORCE
+	$(call stage,$< flow/pins.tcl $(FLOW_COMMON),$(call run_layout,flow/pins.tcl,$(BUILD)/floorplan/3_pins.log))
+
+$(BUILD)/floorplan/4_power.odb: $(BUILD)/floorplan/3_pins.odb FORCE
+	$(call stage,$< flow/power.tcl $(FLOW_COMMON),$(call run_layout,flow/power.tcl,$(BUILD)/floorplan/4_power.log))
+
+$(BUILD)/floorplan/5_scan_swap.odb: $(BUILD)/floorplan/4_power.odb FORCE
+	$(call stage,$< flow/scan_swap.tcl $(FLOW_COMMON),$(call run_layout,flow/scan_swap.tcl,$(BUILD)/floorplan/5_scan_swap.log))
+
+$(BUILD)/place/1_global.odb: $(BUILD)/floorplan/5_scan_swap.odb FORCE
+	$(call stage,$< flow/global_place.tcl $(FLOW_COMMON),$(call run_layout,flow/global_place.tcl,$(BUILD)/place/1_global.log))
+
+$(BUILD)/place/2_scan_stitch.odb: $(BUILD)/place/1_global.odb FORCE
+	$(call stage,$< flow/scan_stitch.tcl $(FLOW_COMMON),$(call run_layout,flow/scan_stitch.tcl,$(BUILD)/place/2_scan_stitch.log))
+
+$(BUILD)/place/3_detail.odb: $(BUILD)/place/2_scan_stitch.odb FORCE
+	$(call stage,$< flow/detail_place.tcl $(FLOW_COMMON),$(call run_layout,flow/detail_place.tcl,$(BUILD)/place/3_detail.log))
+
+$(BUILD)/place/shift_slack.rpt: $(BUILD)/place/3_detail.odb FORCE
+	$(call stage,$< flow/shift_check.tcl $(FLOW_COMMON),$(call run_layout,flow/shift_check.tcl,$(BUILD)/place/shift_check.log))
+
+$(BUILD)/place/routability.rpt: $(BUILD)/place/3_detail.odb FORCE
+	$(call stage,$< tools/routability.tcl $(FLOW_COMMON),$(call run_layout,tools/routability.tcl,$(BUILD)/place/routability.log))
+
+$(BUILD)/place/layout_placed.png: $(BUILD)/place/3_detail.odb FORCE
+	$(call stage,$(BUILD)/place/cittern_nav.def flow/picture.tcl,\
+	    DEF=$(BUILD)/place/cittern_nav.def IMAGE=$@ $(call run_picture,flow/picture.tcl,$(BUILD)/place/picture.log))
+
+# The committed picture is scaled down from one drawn at 2 um a pixel, fine enough to show the
+# standard cells, and keeps a note of where it comes from.
+picture: $(BUILD)/place/layout_placed.png
+	convert $< -resize 640x -colors 64 -set comment "generated by make picture from the placed DEF" doc/layout_placed.png
+
+# floorplan and scan rules on the placed design
+check-floorplan: $(BUILD)/place/3_detail.odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/cittern_nav.def --settings flow/settings.tcl \
+	    --chains $(BUILD)/place/scan_chains.rpt --floorplan $(BUILD)/floorplan/floorplan.rpt
+
+# The check must refuse a floorplan that breaks its rules.
+check-floorplan-fails:
+	@if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/cittern_nav.def --settings flow/settings.tcl \
+	    --chains tests/cases/floorplan_bad/scan_chains.rpt --floorplan tests/cases/floorplan_bad/floorplan.rpt; then \
+	    echo "the floorplan check passed a bad floorplan"; false; \
+	else \
+	    echo "the floorplan check refused the bad floorplan, as it must"; \
+	fi
+
+# the scan netlist of the layout against the RTL
+equivalence: $(BUILD)/place/3_detail.odb $(MACRO_LIBS)
+	rm -rf $(BUILD)/equivalence
+	mkdir -p $(BUILD)/equivalence/in
+	cp $(BUILD)/place/cittern_nav_equivalence.v $(SLOW_LIB) $(MACRO_LIBS) $(BUILD)/equivalence/in/
+	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
+	$(call run_reference,$(BUILD)/equivalence/in/reference.v,$(BUILD)/equivalence/reference.log,$(BUILD)/synth/rtl/*.sv)
+	sed -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(BUILD)/equivalence/job.yaml
+	$(call run_equivalence,$(BUILD)/equivalence)
+
+early: $(BUILD)/place/3_detail.odb
+	signoff run signoff/cittern_nav.toml --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early
+
+ci: place check-floorplan check-floorplan-fails equivalence early
+
+test: ci
+
+clean:
+	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence
+
+FORCE:

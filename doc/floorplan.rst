@@ -1,0 +1,170 @@
+Floorplan
+---------
+
+Cittern-NAV is one flat block of 2064.94 um by 3097.41 um, a 3:2 rectangle with its long edge on
+the west. The six record macros stand in a column along the east edge of the core, the filter
+macros are stacked in the middle band, and the standard cells fill the rest. The Ka channel takes
+the north band, the X channel the south band, and the register port, record stream, filter
+sequencer and FMA the middle band west of the filter macros. Every wide interface enters on the
+west edge, the exciter outputs leave on the north edge and the test pins sit on the south edge.
+
+.. figure:: layout_placed.png
+   :width: 60%
+
+   The placed design, drawn from the placed DEF without its supply wiring.
+
+The scripts place every object by query (``flow/floorplan.tcl``, ``flow/macros.tcl``,
+``flow/pins.tcl`` and ``flow/power.tcl``), and ``flow/settings.tcl`` holds the figures below.
+The sizes in this section are those of the netlist with ``RANGE_CORRELATORS`` at 42. Another
+netlist changes the back gaps of the record column and, with them, the outline (at 77 correlators
+the die is 2110.48 um by 3165.72 um).
+
+Die and core
+~~~~~~~~~~~~
+
+The core is sized so that the synthesized cell area plus the macro area fills 46% of it. The
+macros take 2,182,482 um2 (seven 512x32 macros of 683.1 um by 416.54 um and one 256x32 macro of
+479.78 um by 397.5 um), and the synthesized cells 701,758 um2, so the core must hold about
+6.27 mm2.
+
+The height of the core is set by the record column, which must reach from the south edge of the
+core to the north edge:
+
+.. math::
+
+   H_{column} = 6 \times 416.54 + 3c + 2g
+
+where ``c`` is the data channel between two macros whose data pins face each other and ``g`` the
+gap between two macros that stand back to back. Every top edge of a macro lies 0.8 um above a
+multiple of 6.9 um, the offset at which columns of these SRAMs are known to route on sky130hd,
+so ``416.54 + c`` and ``416.54 + g`` must be multiples of 6.9 um. The least channel of 100 um then becomes 100.96 um,
+and the gaps grow in steps of 6.9 um from 38.86 um, the least that still leaves rows of 14 um
+between two 10 um halos. The width follows from the 3:2 die, so each step of ``g`` adds 13.8 um
+of height and 9.2 um of width. The floorplan takes the gap whose utilization comes nearest 46%.
+
+================================ ==============================================
+Quantity                         Value
+================================ ==============================================
+gap ``g``                        135.46 um
+record column                    12.06 um to 3085.10 um
+core                             10.12 um, 10.88 um to 2054.82 um, 3087.20 um
+core area                        6,290,152 um2 (1131 rows)
+starting utilization             45.85%
+die                              2064.94 um by 3097.41 um
+================================ ==============================================
+
+The core starts four rows (10.88 um) above the die, and the first macro 1.18 um above the core,
+where its top edge meets the 6.9 um grid. The last macro ends 2.10 um below the top of the core.
+The margin on the west and east sides is 10.12 um (22 sites), and the top margin is what remains
+of the 3:2 height. A strip under one row high above and below the column gets no row, so no short
+row without a tap is left there.
+
+Macros
+~~~~~~
+
+The record column stands flush with the east edge of the core. Ka holds the north half and X the
+south half, and the pairs face each other across their data channels: Ka1 with Ka2, Ka3 with X1
+at mid-height, and X2 with X3. The upper macro of a pair stands in R0 and the lower one in MX, so
+that the port-0 data pins of both lie on the channel. The port-0 control pins lie on the west
+edge of every macro in both orientations and face the logic.
+
+The filter macros are stacked so that their shared data channel lies in line with the channel of
+Ka3 and X1, the history macro in R0 above it and the state macro in MX below. Their east edge
+stands 200.1 um (435 sites) west of the record column, so the middle channel of the column opens
+onto a strip of standard cells and reaches the logic in the west through the filter channel.
+That leaves 478.4 um west of the filter macros for the register port, record stream, sequencer
+and FMA.
+
+================================= ======= ======= ======= ====== =========
+Instance                          Role    x (um)  y (um)  Orient Data pins
+================================= ======= ======= ======= ====== =========
+``u_ka_records.u_word0.macro``    Ka1     1371.72 2668.56 R0     south
+``u_ka_records.u_word1.macro``    Ka2     1371.72 2151.06 MX     north
+``u_ka_records.u_word2.macro``    Ka3     1371.72 1599.06 R0     south
+``u_x_records.u_word0.macro``     X1      1371.72 1081.56 MX     north
+``u_x_records.u_word1.macro``     X2      1371.72 529.56  R0     south
+``u_x_records.u_word2.macro``     X3      1371.72 12.06   MX     north
+``u_filter.history_memory.macro`` history 488.52  1599.06 R0     south
+``u_filter.state_memory.macro``   state   488.52  1100.60 MX     north
+================================= ======= ======= ======= ====== =========
+
+Each macro has a 10 um halo in which no row is left. The four data channels carry soft placement
+blockages, so the placer keeps logic out of them while repair buffers may still stand there.
+The back gaps hold ordinary rows, 115 um high between the halos.
+
+Rows and taps
+~~~~~~~~~~~~~
+
+The rows use the ``unithd`` site. Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand in a
+checkerboard at a distance of 14 um, so every cell lies within the kit's 15 um of a tap on both
+wells. Every stack of rows beside a macro is at least 14 um high and gets its own taps, because
+the macros stand flush with the core edges or leave full gaps.
+
+Pins
+~~~~
+
+The pins stand by interface, in the order of the data flow from the digitizers and the telemetry
+processor in the west. Buses run from their highest bit down, north to south, and west to east on
+the south edge.
+
+================================= ======= ======= ========= ========================================
+Interface                         Edge    Layer   Pitch     Place
+================================= ======= ======= ========= ========================================
+Ka lane (8 pins)                  west    met3    5.44 um   40 um below the north edge of the die
+record stream (35 pins)           west    met3    5.44 um   ending 40 um above the middle
+core clock and reset              west    met3    5.44 um   ``core_clk`` at the middle of the edge
+register port (75 pins)           west    met3    5.44 um   starting 40 um below the middle
+X lane (8 pins)                   west    met3    5.44 um   ending 40 um above the south edge
+exciter (6 pins)                  north   met2    10.12 um  centred over the cells west of the column
+test (23 pins)                    south   met2    20.24 um  from 60 um, within the west half
+================================= ======= ======= ========= ========================================
+
+Each lane clock pin stands in the middle of its six data pins, so the capture flops see their
+clock and data over routes of nearly equal length.
+
+Power grid
+~~~~~~~~~~
+
+The supplies are ``vccd1`` and ``vssd1``. Signals route on met1 to met4 and the grid owns met5.
+
+========= ========= ========== ========== ==================================================
+Layer     Width     Pitch      Direction  Extent
+========= ========= ========== ========== ==================================================
+met1      0.48 um   one row    horizontal every row, on the cells' rails
+met4      1.6 um    27.14 um   vertical   the standard cell areas, cut at the macro halos
+met5      1.6 um    27.2 um    horizontal the whole die, from the west edge to the east edge
+========= ========= ========== ========== ==================================================
+
+The met5 straps cross every macro and join its met4 supply ring with via4 where they meet it.
+The supply pins are the last 10 um of each met5 strap on the west and east edges, so the drop
+analysis feeds the grid there and nowhere else.
+
+The drop is set by the met5 straps. A strap of 2064.94 um by 1.6 um has 1291 squares at
+0.0285 ohm each, or 36.8 ohm, and each net has 113 straps. If the whole block draws 100 mW, a
+strap carries 0.49 mA, spread along its length and fed from both ends, so the drop at its middle
+is 0.49 mA x 36.8 ohm / 8 = 2.3 mV, or 0.13% of 1.8 V. The met4 straps and met1 rails add well
+under a millivolt. The grid therefore stays far below the 3% limit of each rail unless the block
+draws over 2 W. This is an estimate, and the drop analysis of sign-off with the power of the
+workload replaces it.
+
+Clocks
+~~~~~~
+
+The three clock muxes are fixed in the row of their clock pins, at the west edge of the core, so
+that each tree starts at the edge and the scan clock from the south edge does not pull a mux
+inward. The core clock enters at the middle of the west edge, and its trunk will run from there
+to the centre of the die, with the clock gates at the leaves. Each lane clock enters in the
+middle of its data pins at its corner.
+
+The capture flops and the write side of each sample FIFO stand in a placement region at their
+lane's corner: every register of the lane clock and the logic in front of it (about 520 cells),
+in a square sized for half density (131 um). The lane tree therefore stays short, and the
+capture flops sit within about 130 um of their pins.
+
+Utilization
+~~~~~~~~~~~
+
+Taps, the scan flops and the repair buffers raise the utilization from 45.9% at the start to
+51% after detailed placement. The placer packs the standard cells at a target density of 45%
+around their connections, so the cells of each channel form a block beside their macros, and the
+middle band holds the filter and the port logic between the west edge and the filter macros.

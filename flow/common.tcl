@@ -1,0 +1,251 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_timing_views {} {
+    global slow_lib macro_libs
+    read_liberty $slow_lib
+    foreach lib $macro_libs {
+        read_liberty $lib
+    }
+}
+
+proc set_layout_rules {} {
+    global platform signal_layers clock_layers dont_use
+    source $platform/setRC.tcl
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_dont_use $dont_use
+}
+
+proc open_stage {checkpoint} {
+    global func_sdc
+    read_db $checkpoint
+    read_timing_views
+    read_sdc $func_sdc
+    set_layout_rules
+}
+
+proc save_stage {checkpoint} {
+    file mkdir [file dirname $checkpoint]
+    write_db $checkpoint
+}
+
+proc microns {dbu} {
+    expr {$dbu / 1000.0}
+}
+
+proc dbu {microns} {
+    expr {round($microns * 1000)}
+}
+
+# bottom edges of the record column from south to north, in database units
+proc record_column {bottom gap} {
+    global big_sram
+    set height [[[ord::get_db] findMaster $big_sram] getHeight]
+    set channel [data_channel]
+    set edges {}
+    set y $bottom
+    foreach space [list $channel $gap $channel $gap $channel {}] {
+        lappend edges $y
+        if {$space ne ""} {
+            set y [expr {$y + $height + $space}]
+        }
+    }
+    return $edges
+}
+
+# every space between two macros keeps their top edges on the sram grid
+proc data_channel {} {
+    global big_sram sram_grid data_channel_least
+    set height [[[ord::get_db] findMaster $big_sram] getHeight]
+    set step [dbu $sram_grid]
+    expr {int(ceil(double($height + [dbu $data_channel_least]) / $step)) * $step - $height}
+}
+
+proc lowest_bottom {least} {
+    global big_sram sram_grid sram_top_offset
+    set height [[[ord::get_db] findMaster $big_sram] getHeight]
+    set step [dbu $sram_grid]
+    set offset [dbu $sram_top_offset]
+    expr {int(ceil(double($least + $height - $offset) / $step)) * $step + $offset - $height}
+}
+
+# Every endpoint is constrained and every port has its delay, else the stage fails.
+proc check_constraints {report} {
+    sta::with_output_to_variable text { check_setup -verbose }
+    set text [string trim $text]
+    set file [open $report w]
+    puts $file $text
+    close $file
+    if {$text ne ""} {
+        error "check_setup found unconstrained paths or ports, see $report"
+    }
+}
+
+# every supply pin on its net
+proc check_supplies {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                error "supply pin [$inst getName]/[[$term getMTerm] getName] is not connected"
+            }
+        }
+    }
+}
+
+# worst slack and total negative slack of each clock, setup and hold
+proc report_clock_slack {report} {
+    set file [open $report w]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach side {max min} {
+            set worst ""
+            set total 0.0
+            set count 0
+            foreach path [find_timing_paths -path_delay $side -path_group $name -group_path_count 1000000 -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr count
+                }
+            }
+            if {$worst eq ""} {
+                puts $file [format "%s %s none" $name [expr {$side eq "max" ? "setup" : "hold"}]]
+            } else {
+                puts $file [format "%s %s wns %.3f tns %.3f failing %d" $name [expr {$side eq "max" ? "setup" : "hold"}] $worst $total $count]
+            }
+        }
+    }
+    close $file
+}
+
+# Every path between two functional clocks must be held by a bound of its own.
+proc check_crossings {report} {
+    set file [open $report w]
+    set unbounded 0
+    foreach from [all_clocks] {
+        foreach to [all_clocks] {
+            if {$from eq $to} {
+                continue
+            }
+            set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 100000 -endpoint_path_count 10]
+            set bounded 0
+            foreach path $paths {
+                if {[$path is_path_delay]} {
+                    incr bounded
+                } else {
+                    puts $file "unbounded [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
+                    incr unbounded
+                }
+            }
+            puts $file [format "%s -> %s: %d bounded paths" [get_name $from] [get_name $to] $bounded]
+        }
+    }
+    close $file
+    if {$unbounded} {
+        error "$unbounded paths between clocks have no bound, see $report"
+    }
+}
+
+# scan flops by clock domain and edge, as the timer sees them in functional mode
+proc clock_domains {} {
+    set domain_of [dict create]
+    foreach {clock domain} {core_clk core ka_lane_clk ka x_lane_clk x} {
+        foreach edge {fall rise} {
+            foreach cell [all_registers -cells -${edge}_clock [get_clocks $clock]] {
+                set inst [sta::sta_to_db_inst $cell]
+                if {[$inst findITerm SCD] eq "NULL"} {
+                    continue
+                }
+                if {[dict exists $domain_of $inst]} {
+                    error "[$inst getName] is clocked from two domains"
+                }
+                dict set domain_of $inst [list $domain $edge]
+            }
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst findITerm SCD] ne "NULL" && ![dict exists $domain_of $inst]} {
+            error "scan flop [$inst getName] has no functional clock"
+        }
+    }
+    return $domain_of
+}
+
+# the cell that drives a net, looked for behind buffers and inverters
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            set inst [$term getInst]
+            if {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
+                return [driver_of [[$inst findITerm A] getNet]]
+            }
+            return $inst
+        }
+    }
+    foreach port [$net getBTerms] {
+        return $port
+    }
+    return ""
+}
+
+# the pins that a net feeds, looked for behind buffers and inverters
+proc readers_of {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[regexp {__(clk)?(buf|inv)_} [[$inst getMaster] getName]]} {
+            lappend found {*}[readers_of [[$inst findITerm X] getNet]]
+        } else {
+            lappend found $term
+        }
+    }
+    return $found
+}
+
+# A flop whose data come from another domain, an asynchronous port or a constant is the first
+# stage of a synchronizer.
+proc first_stage {inst domain_of} {
+    global asynchronous_inputs
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return 0
+    }
+    if {[$driver getTypeName] eq "dbBTerm"} {
+        return [expr {[$driver getName] in $asynchronous_inputs}]
+    }
+    if {[string match *conb* [[$driver getMaster] getName]]} {
+        return 1
+    }
+    if {[dict exists $domain_of $driver]} {
+        return [expr {[lindex [dict get $domain_of $driver] 0] ne [lindex [dict get $domain_of $inst] 0]}]
+    }
+    return 0
+}
+
+# the one flop of the same domain that a first stage feeds, or nothing
+proc second_stage {inst domain_of} {
+    set found {}
+    foreach term [readers_of [[$inst findITerm Q] getNet]] {
+        set reader [$term getInst]
+        if {$reader eq $inst && [[$term getMTerm] getName] eq "SCD"} {
+            continue
+        }
+        if {[[$term getMTerm] getName] ne "D" || ![dict exists $domain_of $reader]} {
+            return ""
+        }
+        lappend found $reader
+    }
+    if {[llength $found] == 1 && [dict get $domain_of [lindex $found 0]] eq [dict get $domain_of $inst]} {
+        return [lindex $found 0]
+    }
+    return ""
+}

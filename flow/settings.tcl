@@ -1,0 +1,114 @@
+set design cittern_nav
+set build $::env(BUILD)
+set repository [file normalize [file join [file dirname [info script]] ..]]
+
+# kit
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lefs [list $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
+set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set site unithd
+set site_width 0.46
+set row_height 2.72
+
+# The macro views are run-time copies: the Liberty without the 0.04 ns slew limit on address and
+# mask pins, which no cell meets, and the LEF with gate areas for the antenna check.
+set big_sram sky130_sram_2kbyte_1rw1r_32x512_8
+set small_sram sky130_sram_1kbyte_1rw1r_32x256_8
+set macro_lefs [list $build/kit/$big_sram.lef $build/kit/$small_sram.lef]
+set macro_libs [list $build/kit/$big_sram.lib $build/kit/$small_sram.lib]
+
+# constraints
+set func_sdc $repository/constraints/cittern_nav_func.sdc
+set shift_sdc $repository/constraints/cittern_nav_shift.sdc
+
+# floorplan
+set utilization 0.46
+set die_ratio 1.5
+set side_margin 10.12
+set top_margin_least 10.0
+
+# the sram routing grid
+set sram_grid 6.9
+set sram_top_offset 0.8
+
+# macros
+set macro_halo 10.0
+set data_channel_least 100.0
+set back_gap_least 38.0
+set filter_setback 200.0
+set record_macros {
+    ka_word0  {*u_ka_records*word0*}
+    ka_word1  {*u_ka_records*word1*}
+    ka_word2  {*u_ka_records*word2*}
+    x_word0   {*u_x_records*word0*}
+    x_word1   {*u_x_records*word1*}
+    x_word2   {*u_x_records*word2*}
+}
+set history_macro {*u_filter*history*}
+set state_macro {*u_filter*state*}
+
+# pins
+set pin_layer_west met3
+set pin_layer_edge met2
+set lane_pitch 5.44
+set bus_pitch 5.44
+set group_gap 40.0
+set lane_inset 40.0
+set exciter_pitch 10.12
+set test_pitch 20.24
+set test_start 60.0
+
+# power
+set power_net vccd1
+set ground_net vssd1
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+set met5_offset 13.6
+set feed_length 10.0
+
+# rows and taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# routing layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# placement
+set place_density 0.45
+set lane_region_density 0.5
+
+# scan
+set core_chains 8
+set scan_pairs {
+    sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfrtn_1 sky130_fd_sc_hd__sdfrtn_1
+    sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+    sky130_fd_sc_hd__dfbbn_1 sky130_fd_sc_hd__sdfbbn_1
+    sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__sdfbbn_2
+}
+set asynchronous_inputs {core_rst_n ka_lane_rst_n x_lane_rst_n}
+
+# cells the layout may not add
+set dont_use {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dlx*
+    sky130_fd_sc_hd__dlr*
+    sky130_fd_sc_hd__dlclkp*
+    sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__sedf*
+}
