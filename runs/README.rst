@@ -1,0 +1,21 @@
+Runs
+=== =========== ================== ======== ======== ========= =========== ======= ========== =========================
+Run Correlators Stage reached      WNS (ns) TNS (ns) Hold (ns) Overflow    DRC     Area (um2) Record
+=== =========== ================== ======== ======== ========= =========== ======= ========== =========================
+s1  77          synthesis          -2.15    n/a      n/a       n/a         n/a     2,997,499  ``crossing_bounds.rst``
+s2  77          synthesis          -0.31    n/a      n/a       n/a         n/a     3,001,316  ``crossing_bounds.rst``
+s3  42 to 77    synthesis          n/a      n/a      n/a       n/a         n/a     see record ``synthesis_size.rst``
+p1  77          detailed placement +0.023   0.000    +0.171    277%, fails not run 3,194,046  ``placement_density.rst``
+p2  77          detailed placement -0.193   -0.649   +0.172    118%        not run 3,195,910  ``placement_density.rst``
+p3  77          detailed placement +0.074   0.000    +0.172    117%        not run 3,195,516  ``placement_density.rst``
+p4  42          detailed placement -0.125   -0.134   +0.173    117%        not run 3,048,133  ``placement_density.rst``
+p5  42          detailed placement +0.369   0.000    +0.173    120%        not run 3,052,056  ``placement_density.rst``
+p6  42          detailed placement -0.032   -0.049   +0.172    116%        not run 3,195,452  ``placement.rst``
+p7  77          detailed placement -0.202   -0.606   +0.172    120%        not run 3,353,994  ``placement.rst``
+=== =========== ================== ======== ======== ========= =========== ======= ========== =========================
+
+Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
+RTL, with the 0.5 ns slew limit of the constraints, which adds about 1,000 repair buffers. Run p6
+is the layout of the RTL default, 42 correlators. The records
+``equivalence_job.rst``, ``early_signoff.rst`` and ``scan_and_checks.rst`` cover the equivalence
+job, the early sign-off of the constraints and the faults that the checks found in the flow.
