@@ -1,0 +1,477 @@
+Verification
+============
+
+The testbench ``cittern_nav_tb`` drives the block at its pins alone and checks what it sees there and in the register
+map. It holds one instance of ``cittern_nav``, named ``dut``, with its default parameters. It is written from the
+interface description and the specification, and every expected value below is derived from them. A run is chosen by
+``+test`` and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A watchdog in simulated time ends a run that
+hangs with ``BENCH FAIL``. The bench writes no file, makes no call outside SystemVerilog and reads no signal inside the
+design.
+
+Bench files
+-----------
+
+========================= ==============================================================================================
+File                      Contents
+========================= ==============================================================================================
+``tb/bench_pkg.sv``       register addresses and fields, the component sequences and the combined chip, the sine table
+                          and the mixer Q output, FP32 conversions, the reader of the test case files
+``tb/lane_driver.sv``     one digitizer lane: forwarded clock, DDR data, lane reset pin, a synthetic signal or queued
+                          samples
+``tb/register_driver.sv`` register port requester and its protocol checks
+``tb/stream_monitor.sv``  record stream receiver with random back-pressure, framing and field checks
+``tb/cittern_nav_tb.sv``  clocks, the core reset, the instance, the exciter checks and the runs
+========================= ==============================================================================================
+
+The bench is compiled after the design, in this order: the cell models of the PDK (``primitives.v`` and
+``sky130_fd_sc_hd.v`` of ``sky130_fd_sc_hd``, for the cells inside ``clock_mux`` and ``clock_gate``), the two SRAM
+models in ``tb/models``, the files of ``rtl``, then ``tb/bench_pkg.sv``, ``tb/lane_driver.sv``,
+``tb/register_driver.sv``, ``tb/stream_monitor.sv`` and ``tb/cittern_nav_tb.sv``. Verilator builds it with
+``--binary --timing`` (or ``--cc --main --exe --timing``) and ``-DFUNCTIONAL -DUNIT_DELAY=`` for the cell models. The
+runs start from the repository root, so that ``tests/cases`` is found.
+
+Stimulus
+--------
+
+``core_clk`` runs at the period given by ``+period_ns`` (13.333 ns by default), on a fixed grid of edges so that the
+period does not drift. Each lane clock runs at ``+ka_ns`` or ``+x_ns`` (16.666 ns by default) and starts at a random
+phase of its own. Bits 11:6 of a sample are driven a quarter period before the rising edge and bits 5:0 a quarter
+period before the falling edge, so the data is centre-aligned. ``scan_mode``, ``scan_en`` and ``scan_in`` are held
+low.
+
+The synthetic signal of a lane is a carrier at a Doppler offset from a quarter of the sample rate, phase-modulated by
+the range code, with noise. For sample ``n`` it is ``A cos(2 pi (phi + theta_n) + m c_n)`` plus half the sum of four
+uniform draws from -250 to 250, rounded and limited to 12 bits. ``theta_n`` is a 32-bit phase stepped by the frequency
+word after every sample, and ``c_n`` is the combined chip at the code start plus the chip count of a 32-bit chip phase
+stepped by the chip word, in the same way as the carrier and chip NCOs of the channel.
+
+==== ==================== ======== ========= ========== ========== ==========
+Band Frequency            ``phi``  ``A``     ``m``      Chip rate  Code start
+==== ==================== ======== ========= ========== ========== ==========
+Ka   15 MHz + 37.2 kHz    0.03     1000      0.8 rad    0.4995     283,117
+X    15 MHz - 12.9 kHz    -0.04    1000      0.8 rad    0.4991     702,410
+==== ==================== ======== ========= ========== ========== ==========
+
+A lane is started in one of two ways, both given by the specification:
+
+* The lane reset pin is held low while the channel is set up and enabled, and released a quarter period before a
+  rising edge. The sample whose first half arrives on the third rising edge after the release is the first written.
+* The lane clock is stopped through the core reset with the lane reset pin high. When it starts, the samples whose
+  first halves arrive on the first four rising edges are lost while the lane leaves reset.
+
+The test case replays use the second way, because the case files are written for it, and start the lanes within one
+lane period of the last register write. A lane reset pulse of ``L`` lane periods that starts and ends away from a
+rising edge loses ``L + 1`` samples. Near a rising edge the synchronizer may take one edge more at either end, so the
+bench then accepts ``L`` to ``L + 2``.
+
+Checks at the ports
+-------------------
+
+The register port requester raises ``reg_req`` with its address and data, holds them until it samples ``reg_ack``, and
+lowers the request in the cycle after. It samples the port in the middle of each cycle and reports:
+
+* ``reg_ack`` high or unknown while ``core_rst_n`` is low,
+* ``reg_rdata`` not zero outside ``reg_ack``,
+* ``reg_ack`` without an outstanding request, and so a second acknowledge of one request,
+* ``reg_ack`` less than two cycles after the first cycle of the request,
+* no acknowledge within 20,000 cycles.
+
+Acknowledge delays are checked exactly where the specification gives them. A global register or an address with no
+register acknowledges in cycle 2 of the request, a channel, record or filter register in cycle 3, a ``STATE_DATA``
+write with the filter idle in cycle 4, a ``STATE_DATA`` or ``HISTORY_DATA`` read with the filter idle in cycle 6, and a
+``PRED_SELECT`` write with the filter idle in cycle 33. A ``WINDOW_ADDRESS`` write must take six cycles or more.
+
+The record stream receiver drives ``rec_ready`` at random in the middle of each cycle, with a set chance of being high
+or held low, and takes a beat on a clock edge at which ``rec_valid`` and ``rec_ready`` are high. It frames records by
+``rec_last`` and reports:
+
+* ``rec_valid`` high or unknown while ``core_rst_n`` is low,
+* a beat that changes before it is transferred, unless a core reset came between,
+* a frame of other than three beats, unless a core reset came during it, in which case the frame is discarded and its
+  last three beats must form a record,
+* a band that carries no traffic in the run, and a code phase above 1,009,469,
+* a time tag that is not before the present cycle counted from the core reset, or not above the band's previous one,
+* a sequence number that does not follow the band's previous one, or that is not 0 for the first record of a band after
+  a core reset or after the channel is enabled again.
+
+The exciter outputs must be low while ``core_rst_n`` is low and known otherwise, and ``exc_*_chip`` may be high only in
+a cycle after one in which ``exc_*_range_lock`` was high.
+
+Expected records
+----------------
+
+With both loops off, or with the carrier loop running with both paths off and no aid, every field of a record follows
+from the count of processed samples. For the ``k``-th record after ``ENABLE``, with ``N`` samples per interval, a
+carrier base ``F``, a chip rate ``R``, a pass of ``M`` intervals and ``chips(n) = floor(n R / 2^32)``:
+
+=================== ===========================================================================================
+Field               Expected value
+=================== ===========================================================================================
+``carrier_phase``   bits 51:20 of the 64-bit product ``k N F``, with ``F`` signed
+``chip_fraction``   bits 31:28 of ``k N R``
+``sequence``        ``k - 1`` modulo 16
+``discontinuity``   0
+``carrier_lock``    1 from record 4, after four passing dumps
+``code_phase``      ``chips(k N)`` before record 5, 0 in record 5, where the acquisition is armed at the first
+                    boundary with carrier lock, then ``chips(k N) - chips(5 N)``, and from record ``13 + M`` on
+                    ``(code start + chips(k N))`` modulo 1,009,470, the code phase of the signal
+``range_lock``      1 from record ``13 + M``
+=================== ===========================================================================================
+
+With fewer than 77 correlators the second pass moves range lock by ``M + 8`` records, and the bench takes the number
+from ``CONFIG``. After a break the lock count restarts at the first record marked discontinuous, so carrier lock returns
+three records later, the acquisition is armed in the record after that, and range lock follows after the same number of
+records as above, with the code phase of the signal counting the lost samples.
+
+Every run uses ``N = 300``, ``M = 8`` and a range threshold of 6000 unless it says otherwise. With passes of four
+intervals the reference model missed about one X acquisition in ten at random code starts, and with eight it missed
+none of 100.
+
+The totals of processed samples are read through ``CHIP_PHASE`` (``n R`` modulo 2^32) and ``CARRIER_CYCLES`` once the
+lanes have stopped, and compared with the samples sent less those lost to lane resets.
+
+The regenerated chip is checked in every Ka interval of the workload and capacity runs from the second after range lock
+on, because the last sample before the code shift still carries the chip of the old code phase. The number of changes of
+``exc_ka_chip`` from the cycle after one dump to the cycle after the next equals the number of changes of the combined
+code between the two code phases. Each code phase is taken one chip lower when the last sample of its interval had a
+chip edge, because a sample takes its chip before its own code step.
+
+Runs
+----
+
+========== ============================================================== ============================================
+Run        Plusargs                                                       Contents
+========== ============================================================== ============================================
+workload   ``+test=workload``                                             both lanes at 60 MHz for 255 us, Ka with its
+                                                                          loops off and every field checked, X with
+                                                                          both loops running, the filter running, 75%
+                                                                          ready
+capacity   ``+test=capacity +ka_ns=13.888 +x_ns=13.888``                  both lanes at 72 MHz, both channels with
+                                                                          every field checked, no sample lost
+model      ``+test=model``                                                replay of every test case
+resets     ``+test=resets``                                               each reset alone in mid-traffic, at its
+                                                                          minimum length and all together, accesses in
+                                                                          the first cycle after a reset
+resets     ``+test=resets``                                               the same from a random start state
+           ``+verilator+rand+reset+2 +verilator+seed+12``
+phases     ``+test=phases``                                               core reset in each cycle of a register
+                                                                          transfer, in each beat of a record and close
+                                                                          to lane clock edges
+review     ``+test=review``                                               filter idle until started, aid handover,
+                                                                          dumps of both bands in one cycle and during
+                                                                          updates, a lane clock stopped and restarted
+banks      ``+test=banks``                                                bank written while updates run, bank switch
+                                                                          during an update, estimate across the switch
+breaks     ``+test=breaks``                                               short lane reset while locked, ``ACQUIRE``
+                                                                          while locked, lane resets close to clock
+                                                                          edges, order of the DDR halves
+registers  ``+test=registers``                                            every address read and written, acknowledge
+                                                                          delays, window pointers, a new integration
+                                                                          length, overflow
+stream     ``+test=stream``                                               back-pressure until more than 512 records
+                                                                          per band are lost, then the drain and the
+                                                                          window
+arithmetic ``+test=arithmetic``                                           special values through the FMA and the aid
+                                                                          word conversion
+========== ============================================================== ============================================
+
+Plusargs on two lines belong to one run, in that order. The sign-off command appends ``+period_ns`` to every run.
+
+workload
+~~~~~~~~
+
+Both lanes run at 60 MHz from a lane reset release with both channels enabled. Ka runs with its loops off, and every
+field of its records is checked as above, together with the chip output. X runs its carrier loop (``CARRIER_GAIN``
+0x00000805) from a base 300 Hz above the signal and its chip loop (``CHIP_GAIN`` 0x00000E0A). Its sequence and lock bits
+are checked as for Ka, its code phase must lie within one chip of the expected one, its carrier phase within 0.1 cycle
+of the signal phase from the eighth record on, and its final chip phase must differ from the nominal one. The filter
+runs on a state that no update changes, so that the FMA and both macros are busy, with no aid applied. Fifteen records
+after range lock the lanes stop, and the processed Ka samples, ``OVERFLOW_COUNT``, ``BREAK_COUNT`` and ``STATUS`` are
+checked. The run prints ``FIGURE channel_msps``, the lower of the two channels' sample rates, from ``N`` times the
+number of records less one over the span of their time tags, in core clock periods. The limit is 59.97.
+
+capacity
+~~~~~~~~
+
+Both lanes run at 72 MHz with both channels' loops off, so that every field of every record of both channels is checked,
+and so is the chip output. Five records after range lock the lanes stop, and the processed samples of each channel must
+equal those sent, with ``OVERFLOW_COUNT`` at 0. The run prints ``FIGURE capacity_msps`` in the same way as the workload.
+The limit is 71.9.
+
+model
+~~~~~
+
+Each case named in ``+cases``, by default all four, is replayed from a core reset with the lane clocks stopped. The
+register writes of ``registers.hex`` are made in order, the lanes then start with the samples of their files, back to
+back at 60 MHz, and each clock stops after one more rising edge. Words 1 and 2 of every record are compared in order
+with ``ka_records.hex`` and ``x_records.hex``, and the reads of ``reads.hex`` are made after the last record. A missing
+file, a missing end line or a line of the wrong length fails the run and names the file. The receiver holds
+``rec_ready`` high 70% of the time.
+
+resets
+~~~~~~
+
+The run starts from a core reset with the lane clocks stopped and brings both channels to range lock. It then applies:
+
+#. A Ka lane reset of 10 periods. Within 20 core cycles all three Ka exciter outputs are low, ``BREAK_COUNT`` counts
+   one, ``BREAK`` is set and clears when 1 is written, and the first Ka record after the break is marked discontinuous
+   with both lock bits clear. X keeps its locks, and its records stay exact. A channel register is read in the first
+   cycle after the reset ends.
+#. An X lane reset and a Ka lane reset of four periods each, the minimum length, with the same checks.
+#. Once both lanes stop, the processed samples must equal those sent less ``L + 1`` per lane reset.
+#. A core reset of four core periods, the minimum with both lane clocks stopped, after which every register listed in
+   the next item reads its reset value, and both channels are brought up again from the stopped clocks.
+#. A core reset of ten core periods in mid-traffic with a read of ``INTEGRATION`` raised during the reset. The read must
+   be acknowledged once, after the reset, with the reset value. ``ID``, ``SCRATCH``, ``CONTROL``, ``STATUS``,
+   ``CARRIER_GAIN``, ``INTEGRATION``, ``CHIP_RATE``, ``BREAK_COUNT``, ``CHIP_PHASE``, a bank register,
+   ``RECORD_STATUS``, ``RECORDS_LOST``, the filter ``STATUS``, ``CONTROL``, ``UPDATE_COUNT``, ``PRED_SELECT`` and the
+   aid word must read their reset values, ``TIME_TAG`` must count from the reset, and no record may be sent in the 600
+   cycles that follow.
+#. A core reset of 67 ns, the minimum with the lanes at 60 MHz, with a ``TIME_TAG`` read in the first cycle after it.
+#. The core reset and both lane resets together, each at its minimum length.
+
+After each core reset both channels are brought up again, and their first records must be exact. The second resets
+run does all of this from a random start state of the design.
+
+phases
+~~~~~~
+
+A core reset of minimum length is asserted in each of cycles 0 to 4 of a register transfer, once before and once after
+the middle of the cycle, for a ``SCRATCH`` write, a ``CARRIER_BASE`` write and an ``ID`` read. The requester holds its
+request, so it must be acknowledged exactly once. A write acknowledged after the reset must have taken effect, one
+acknowledged before it must have been cleared by it, and the read must return the identifier.
+
+A core reset is then asserted while each of the three beats of a record is presented, once before and once after the
+clock edge that transfers it, and once just after the last beat of a record, with both channels writing a record every
+16 samples. The receiver must discard exactly one frame when a record was cut, none otherwise, and receive records of
+both bands after it.
+
+Finally, a core reset of four lane periods is asserted 0.1 ns before and 0.1 ns after a rising and a falling edge of
+each lane clock, and released at the same offsets from an edge of the other lane clock. Both channels are then brought
+up again and their first four records must be exact, so that no sample from before the reset and no entry that was not
+written reaches a channel.
+
+review
+~~~~~~
+
+Right after the core reset the filter must read idle with both aid words 0. Both channels then run their carrier loops
+with both paths off and ``AID_ENABLE`` set, so that the NCO word equals the base word plus the applied aid less the aid
+taken into the integrator at the handover. Six exact records per band follow, during which the filter must stay idle,
+count no update and no skipped dump, and leave both aid words at 0 and both NCO words on their bases.
+
+The filter is then loaded with a rate state of 5,030,250, an acceleration of 500 carried into the rate by the transition
+matrix, and aid factors of 1, and started with both aids enabled. Each update raises both aid words by 500. It runs
+until range lock is 14 records old. Meanwhile the NCO word of each band is read every 180 cycles and must stay at its
+base plus a multiple of 500 between 0 and 100,000, so that the handover moves it by nothing and later aid changes move
+it by the change. Both words must move at least once, the Ka aid word must equal 5,030,250 plus 500 per update,
+``SKIPPED_DUMPS`` must count a Ka dump during an update, and the filter ``STATUS`` must show ``AID_VALID`` and all four
+measurement kinds. With the aid withdrawn both NCO words must then hold.
+
+The X lane runs 0.1% slower than the Ka lane and starts ten core cycles earlier, so that the X dumps drift through the
+Ka dumps by half a cycle per interval. Among the records at least one pair of Ka and X records must carry the same
+time tag, and at least one X dump must fall within an update, judged from the start tags in the history macro and the
+shortest update length of 1913 cycles. The loop latency itself is held by the assertion in ``carrier_loop``.
+
+Last, the X lane clock stops. Its last sample is presented after the fourth core clock edge that follows the last rising
+edge of the lane clock, so the 64th cycle without a sample is the one after core edge 68, and the exciter shows the
+cleared locks one cycle after the channel. Both X locks must be high after core edge 69 and low after edge 70, all three
+X exciter outputs must be low after edge 71, and ``STARVED``, ``BREAK`` and ``ACQUIRING`` must be set with one break
+counted, while Ka keeps its locks. When the clock restarts, the next X record is marked discontinuous and the locks and
+the code phase return as given above.
+
+banks
+~~~~~
+
+Ka runs with ``N = 800`` and its loops off. Bank 0 is given a Doppler rate of 256 cycles per interval and selected, and
+``PREDICTED_DOPPLER`` must then step by it at every dump. The filter runs on a state with zero measurement rows, so that
+no update moves the rate state. Bank 1 is written with 384.5 cycles per interval while an update runs, and the predicted
+phase must still step by 256. A ``STATE_DATA`` read made while an update runs must wait for its end. A ``PRED_SELECT``
+write of bank 1 is made while an update runs, and ``UPDATE_COUNT`` must have advanced when it is acknowledged. Bank 0 is
+then overwritten at once. The rate state must have become its old value plus the FP32 of old minus new rate, -128.5, so
+that the prediction plus the state stays 256, and the predicted phase must step by 384.5 from then on.
+
+breaks
+~~~~~~
+
+With both channels locked, a Ka lane reset of 39 periods loses exactly 40 samples. Within 20 core cycles the Ka
+exciter outputs are low, ``ACQUIRING`` and ``BREAK`` are set and one break is counted, the first record after it is
+marked discontinuous, the locks return as given above, and the code phase after the new acquisition is that of the
+signal, 40 samples further on. X stays locked and exact. An ``ACQUIRE`` command is then written while Ka is locked.
+Carrier lock must hold, range lock must clear, the code phase must restart at 0 in one of the next two records, and
+range lock must return 16 records after that with the code phase of the signal.
+
+Ka is then fed a constant 128 with a carrier base of 2^29, an eighth of a cycle per sample, its carrier loop running
+with a proportional shift of 0 and the integral path off, and a chip rate of 1. The mixer Q output sums to zero over
+every interval of 800 samples, so the NCO word stays on its base unless a sample is read that was never written, and
+``CHIP_PHASE`` counts the processed samples. Before the run the FIFO storage is filled with 0x155. Eight lane resets of
+five periods are given 0.1 ns and 0.4 ns after and before a rising edge and a falling edge. After each the NCO word must
+be on its base, and at the end the processed samples must lie within the losses allowed above, with one break per
+reset and no overflow.
+
+Last, the samples 0x000, 0x03F, 0x040, 0x000, 0x7C0, 0x03F, 0x7FF, 0x800, 0x001, 0xFFF, 0x555, 0xAAA, 0x0C3, 0xF3C,
+0x2D2 and 0xD2D are sent first after a lane reset release, with the same carrier base and ``N = 1000``. The first NCO
+word after the first dump must be the base plus 256 times the sum of the mixer Q outputs of these samples at phase
+indices 0, 32, 64 and so on. A wrong order of the two halves, or a sample shift, gives another word, and the run then
+says which.
+
+registers
+~~~~~~~~~
+
+Every address from 0x00 to 0xFF is read back to back after reset, with its exact acknowledge delay and its reset value,
+except ``TIME_TAG``, ``COMMAND``, ``WINDOW_ADDRESS``, the filter ``CONTROL``, ``PRED_SELECT``, ``STATE_DATA`` and
+``HISTORY_DATA``, whose values are checked elsewhere. ``STATUS`` bit 3 is left out (see the questions below).
+``STATE_ADDR`` and ``HISTORY_ADDR`` must each have advanced by one after the two data reads. Two ``TIME_TAG`` reads in
+back-to-back requests must differ by 4. Every address except those above is then written with random data and read
+back: a read-write register returns the data under its field mask, a read-only register its previous value, an
+address with no register 0, and ``CARRIER_WORD`` the base just written, as the channel is disabled.
+
+The run then checks that ``COMMAND`` reads 0, that ``STATE_ADDR`` wraps from 0xFF to 0 over ``STATE_DATA`` writes and
+that the words read back, that a ``HISTORY_DATA`` write is acknowledged in cycle 3 with no effect and leaves the
+address, that ``HISTORY_ADDR`` wraps from 0x1FF to 0, that ``STOP`` reads 0, and that a ``PRED_SELECT`` write with
+the filter idle takes 33 cycles and leaves it idle. With both channels running, ``INTEGRATION`` is changed from 300 to
+200, and the record in progress must still cover 300 samples and every later one 200. Last, the Ka lane clock runs at
+0.8 core periods for 300 cycles, after which ``OVERFLOW_COUNT`` must be above 0 and ``OVERFLOW`` set, clearing when 1 is
+written while the count stays, and X must show no overflow.
+
+stream
+~~~~~~
+
+``rec_ready`` is held low while both channels write a record every 16 samples for about 1,200 records per band. Every
+2,000 cycles ``RECORD_STATUS`` must show at most 512 unsent records, exactly 512 once records are lost, and a write slot
+equal to the lost plus unsent records, or one more where the stream holds a record already fetched. Each band must lose
+more than 512 records. With the channels disabled and ``rec_ready`` high, each band must deliver the fetched record,
+which is its first, then exactly 512 more, the oldest kept first with the sequence number that follows the lost ones and
+the rest in order. The window must show the newest and the oldest slot exactly as they were sent, a ``WINDOW_ADDRESS``
+write must take six cycles or more, ``RECORDS_LOST`` must take a written value, and no record may be left unsent. Both
+channels then run again with ``rec_ready`` high half the time, and their records must be exact.
+
+arithmetic
+~~~~~~~~~~
+
+Ka dumps with its lock threshold out of reach, so that no update applies a measurement. The state macro is loaded in
+full, the filter is started, and it is stopped while its first update runs, so that exactly one update is made. The
+state is ``x = (2^100, 3, 2^-149, -2.5, 2^24, 2^-100)`` with a transition matrix that gives one special case per row:
+
+==== ====================== ================================================== ==========
+Row  Products               Case                                               Result
+==== ====================== ================================================== ==========
+0    ``-2^-30 x5``          below 2^-126, a zero with the sign of the result   0x80000000
+1    ``2^100 x0``           past 2^128, an infinity                            0x7F800000
+2    ``2^100 x2``           subnormal input read as zero                       0x00000000
+3    ``inf x2``             zero times infinity                                0x7FC00000
+4    ``inf x1 + inf x3``    infinities of opposite sign                        0x7FC00000
+5    ``x4 + 2^100 x5``      2^24 + 1 rounded to even                           0x4B800000
+==== ====================== ================================================== ==========
+
+The state read back through the window and the history record of the update must hold these words, and the aid words
+must be 0x7FFFFFFF and 0x80000000 for aid factors of 1 and -1 on an infinite rate. Five more single updates with an
+identity transition matrix must leave the rate state as loaded and convert 2.5, 3.5, 3e9, NaN and -2.5 into aid words
+of 2, 4, 0x7FFFFFFF, 0 and -2 for the Ka factor of 1, and the negated words for the X factor of -1.
+
+Requirements and review findings
+--------------------------------
+
+================================================ ================== ==================================================
+Item                                             Run                Check
+================================================ ================== ==================================================
+sustained workload, 60 Msps over 100 us or more  workload           ``FIGURE channel_msps``, exact records
+20% capacity at 72 Msps, no sample lost          capacity           ``FIGURE capacity_msps``, processed samples
+each reset alone in mid-traffic                  resets             outcomes of the core and both lane resets
+access in the first cycle after each reset       resets             register reads after each reset
+minimum lengths, alone and together              resets             four lane periods, four core periods, 67 ns
+random start state                               resets (random)    the whole resets run
+reset in each cycle of a transfer between clocks phases, breaks     register transfer, record beats, lane edges
+no port accepts a transfer during reset          all                requester, receiver and exciter checks
+R1 residual far from the epoch                   model              case ``model_r1``
+R2 dumps during updates and in one cycle         review             same time tags, NCO words, latency assertion
+R3 throughput and capacity                       workload, capacity both figures
+R4 prediction written while updates run          banks              predicted phase steps unchanged
+R5 lane reset and the core domain                resets, breaks     other band unaffected, sample counts
+R6 core reset in each beat of a record           phases             discarded frames, realignment
+R7 filter idle until started                     review             status, aid words, NCO words
+R8 lane clock stopped in mid-track               review             locks and chip low, locks return
+S1 short lane reset while locked                 breaks             break, discontinuity, new acquisition
+S2 aid handover                                  review             NCO word unmoved at the handover
+S3 estimate across a bank switch                 banks              rate state plus prediction
+S4 lane reset near a clock edge                  breaks, phases     NCO word and sample counts
+S5 switch acknowledged after the running update  banks              ``UPDATE_COUNT`` at the acknowledge
+S6 order of the DDR halves                       breaks, model      first NCO word, replayed cases
+FP32 rules of the filter                         arithmetic, model  special values, aid conversion, replayed cases
+register port back-pressure, every register      registers          back-to-back reads and writes
+record stream past 512 records lost              stream             counts, order and window
+================================================ ================== ==================================================
+
+Not tested
+----------
+
+These outcomes of the register tables are not tested, because the bench cannot place the two requests in one cycle
+from the pins: a ``STATUS`` write of 1 in the cycle of the event that sets the bit, a ``RECORDS_LOST`` write in the
+cycle in which a record is lost, a window read meeting a record write or a stream read of the same slot, and
+``LOAD_PREDICTION``, ``prediction_switch`` or ``ACQUIRE`` in the cycle of a dump step, a bank register write or a step
+4 boundary. ``RECORDS_LOST`` saturation at 0xFFFFFFFF would take far longer than the run time, and
+``DOPPLER_SATURATED`` is not driven by any run.
+
+The filter outputs are compared with the reference model only in the replayed cases, in which the bank is selected
+before the samples start. The banks run shows that the running prediction ignores a bank written during updates, but
+does not compare the filter state after those updates with the model. The loop latency of 5 cycles is seen only
+through the assertion of the design, since the NCO word is read through the register port.
+
+A zero-delay simulation never catches a synchronizer in transition, so the cases in which a lane reset or a pointer
+takes one more edge are not produced. The bench runs the default build with 77 range correlators only. Scan mode is
+not exercised.
+
+Questions on the specification
+------------------------------
+
+* ``STATUS`` bit 3 (``STARVED``) is not said to depend on ``ENABLE``. Whether it sets while a channel is disabled and
+  its lane is idle is left open, so the bench masks it in reset values.
+* The unit of ``doppler_accel_step`` is not given. The rate step is in cycles per interval, the fixed value times
+  2^-32, but the acceleration step could be the 33-bit difference itself or that times 2^-32. The banks run keeps both
+  accelerations equal.
+* The interface says that records are sent in the order in which they were written, and also that the band that did
+  not send the previous record goes first. Both cannot hold when one band has several records waiting, so the bench
+  checks the order within each band only.
+* ``AID_VALID`` is set when an update has ended since the start. Whether it stays set after the filter stops is not
+  said, so the arithmetic run leaves it out once the filter has stopped, and the review run checks it while the filter
+  runs.
+* The test case description does not say how the lanes start. The bench starts them from stopped clocks after the
+  core reset, as the case files expect.
+
+Results
+-------
+
+The runs were made on the RTL with ``RANGE_CORRELATORS`` at 42, built by Verilator 5.046 as the sign-off command builds
+the bench, with ``+verilator+seed+1`` first and ``+period_ns=13.333`` last. Processor time is Verilator's own figure for
+the run.
+
+=================== ================ ========= ========= ======================
+Run                 Result           Simulated CPU (s)   Figure
+=================== ================ ========= ========= ======================
+workload            pass             276 us    0.16      channel_msps 60.0015
+capacity            pass             178 us    0.11      capacity_msps 72.0046
+model               pass             1.0 ms    0.56
+resets              pass             366 us    0.20
+resets (random)     fail, 72 errors  366 us    0.20
+phases              pass             142 us    0.08
+review              pass             682 us    0.37
+banks               pass             189 us    0.11
+breaks              pass             624 us    0.33
+registers           pass             87 us     0.05
+stream              pass             454 us    0.25
+arithmetic          pass             246 us    0.14
+=================== ================ ========= ========= ======================
+
+The twelve runs take 2.6 s together. The same twelve runs also build and pass in the four-state simulator, where the
+random start arguments have no effect.
+
+The random start run fails in its first part, in which both channels start from lane clocks that were stopped through
+the power-up reset. From 22 us on, Ka records 4 to 24 show ``carrier_lock`` 0, and the code phases that follow are those
+of an acquisition armed late, while every field that depends on the sample count alone is exact. The specification
+says that a core reset clears the whole core domain with no clock running, and that while ``ENABLE`` is 0 the lock
+flags and counts are held at 0, so the outcome must not depend on the start state. The rest of the run, after the
+first break and the later core resets, passes, and the same run from a zero start passes. The fault is in the design.
+
+Random starts with other seeds, which are not among the runs, show the same class of fault: the first record marked
+discontinuous with no break (seeds 11 and 15, at 6.8 us and 7.0 us), 24 samples more processed than were sent (seed 7),
+and the assertion of ``nav_filter`` that the filter result is out of step with the FMA pipeline (seeds 7 and 22, from
+16 us on, in the workload, review and arithmetic runs).
