@@ -33,7 +33,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth synth-units floorplan place picture ci test check-floorplan check-floorplan-fails \
+.PHONY: all synth synth-units floorplan place picture function ci test check-floorplan check-floorplan-fails \
 	equivalence early clean FORCE
 
 all: place
@@ -132,9 +132,15 @@ equivalence: $(BUILD)/place/3_detail.odb $(MACRO_LIBS)
 early: $(BUILD)/place/3_detail.odb
 	signoff run signoff/cittern_nav.toml --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early
 
+# lock, design.json and every bench run, as the sign-off command judges them
+function:
+	signoff run signoff/cittern_nav.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
+
+FUNCTION_CHECKS ?= lock,design,bench
+
 ci: place check-floorplan check-floorplan-fails equivalence early
 
-test: ci
+test: function ci
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence

@@ -33,4 +33,5 @@ set_false_path -hold -from [get_ports {core_rst_n ka_lane_rst_n x_lane_rst_n}]
 set_case_analysis 0 [get_ports {ka_lane_data* x_lane_data* rec_ready reg_req reg_write reg_addr* reg_wdata*}]
 
 # functional outputs
-set_output_delay -clock scan_clk 0.0 [get_ports {rec_valid rec_last rec_data* reg_ack reg_rdata* exc_*}]
+set_output_delay -clock scan_clk -max 10.0 [get_ports {rec_valid rec_last rec_data* reg_ack reg_rdata* exc_*}]
+set_output_delay -clock scan_clk -min 0.0 [get_ports {rec_valid rec_last rec_data* reg_ack reg_rdata* exc_*}]
