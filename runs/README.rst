@@ -12,10 +12,12 @@ p4  42          detailed placement -0.125   -0.134   +0.173    117%        not r
 p5  42          detailed placement +0.369   0.000    +0.173    120%        not run 3,052,056  ``placement_density.rst``
 p6  42          detailed placement -0.032   -0.049   +0.172    116%        not run 3,195,452  ``placement.rst``
 p7  77          detailed placement -0.202   -0.606   +0.172    120%        not run 3,353,994  ``placement.rst``
+p8  42          detailed placement +0.000   0.000    +0.172    116%        not run 3,195,452  ``placement.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
 RTL, with the 0.5 ns slew limit of the constraints, which adds about 1,000 repair buffers. Run p6
-is the layout of the RTL default, 42 correlators. The records
+is the layout of the RTL default, 42 correlators. Run p8 is the same layout after every scan and
+functional output got a budget in both modes, which moved the placement. The records
 ``equivalence_job.rst``, ``early_signoff.rst`` and ``scan_and_checks.rst`` cover the equivalence
 job, the early sign-off of the constraints and the faults that the checks found in the flow.
