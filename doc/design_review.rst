@@ -18,11 +18,11 @@ for shared units           FMA or the state macro, so the latency varies        
 R3 throughput    medium    a channel with 0.8 samples per cycle of capacity     capacity run at 72 MHz with no sample lost,           bench runs ``workload`` and ``capacity``, goals
 figure too weak            passes a 60 MHz workload                             ``capacity_msps`` at least 71.9, ``channel_msps`` at  ``bench_channel_msps`` and ``bench_capacity_msps``
                                                                                 least 59.97 over 100 us or more
-R4 half-written  medium    an update starting between two writes of a new       two prediction banks and a select taken only         bench run ``review`` (prediction written while
+R4 half-written  medium    an update starting between two writes of a new       two prediction banks and a select taken only         bench run ``banks`` (prediction written while 
 prediction                 prediction takes a residual of 1e8 m                 between updates                                       updates run)
 R5 lane reset    high      an X lane reset clears the FIFO read side mid-cycle  only the core reset clears core-domain flops; a      bench run ``resets``
 in core domain                                                                  lane reset blocks writes and the read side drains
-R6 stream        high      a core reset after beat 1 leaves the receiver one    ``rec_last`` on the third beat, a reset drops a       bench run ``resets`` (core reset in each beat)
+R6 stream        high      a core reset after beat 1 leaves the receiver one    ``rec_last`` on the third beat, a reset drops a       bench run ``phases`` (core reset in each beat)
 framing                    beat off for every later record                      partly sent record
 R7 state in      medium    gate runs start the state macro at all ones, so the  filter idle and aids zero after reset until          gate runs of the sign-off command from all ones,
 uncleared SRAM             aid drives both NCOs off                             software loads the state and starts it                bench run ``review``, four-state reset simulation
@@ -39,16 +39,16 @@ phase                                                                           
 S2 aid handover  high      the first aid adds a Doppler that the loop           at the dump that first applies the aid, the loop      bench run ``review``
 doubles Doppler            integrator already holds                             integrator gives up the same amount, and gets it
                                                                                 back when the aid is removed
-S3 prediction    high      a better prediction leaves the rate state relative   at a bank switch the filter adds old minus new        bench run ``review``
+S3 prediction    high      a better prediction leaves the rate state relative   at a bank switch the filter adds old minus new        bench run ``banks`` 
 switch moves               to the old one, 10 m/s off                           prediction rate and acceleration, scaled, to its
 the estimate                                                                    states
 S4 lane reset    high      an asynchronous lane reset near a clock edge splits  the lane reset passes a two-flop synchronizer in     bench run ``breaks``; the structure is held by the
 splits the write           the write pointer's increment                        the lane domain before it blocks writes, and the      sign-off crossing check
 pointer                                                                         pointers are cleared only by the core reset
-S5 old bank      medium    software reloads the old bank while an update still  the running rates are copied from the bank at the    bench run ``review``
+S5 old bank      medium    software reloads the old bank while an update still  the running rates are copied from the bank at the    bench run ``banks`` 
 reused                     reads it                                             switch, and the select write is acknowledged only
                                                                                 once the switch has taken effect
-S6 order of      high      a capture pairing the wrong edges joins halves of    the rising edge carries bits 11:6 and the following   bench run ``model`` (sample order)
+S6 order of      high      a capture pairing the wrong edges joins halves of    the rising edge carries bits 11:6 and the following   bench run ``breaks`` (sample order)
 DDR halves                 two samples                                          falling edge bits 5:0, as the interface states
 ================ ========= ==================================================== ==================================================== ====================================================
 
