@@ -275,5 +275,7 @@ Clock gating
 ~~~~~~~~~~~~
 
 The FMA pipeline, the operand and result registers, the seed, the converted aid words and the copies of the channel
-inputs are clocked through one ``clock_gate``, enabled while the filter is busy, with ``test_enable`` on ``scan_en``.
+inputs are clocked through one ``clock_gate``, enabled while the filter is busy or the core logic is in reset, with
+``test_enable`` on ``scan_en``. The gate is open in reset so that the FMA valid pipeline is cleared by a clock edge
+even when the reset net has no falling edge, as in a simulation from a random start state.
 The sequencer, the register block and the aid outputs run on the ungated clock.

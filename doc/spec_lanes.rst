@@ -68,18 +68,22 @@ Register                                  Clock        Function
 ``overflow_toggle``, ``break_toggle``     lane         event toggles
 ``read_binary``, ``read_gray``            core         read pointer
 ``empty``                                 core         set when the next read Gray pointer equals the synchronized
-                                                       write Gray pointer, 1 after reset
+                                                       write Gray pointer or ``lane_ready`` is low, 1 after reset
 ``u_write_gray_sync.first_stage``, ``.q`` core         write Gray pointer synchronizer
+``u_lane_ready_sync.first_stage``, ``.q`` core         lane reset release synchronizer, output ``lane_ready``
 ``read_valid``, ``read_data``             core         the sample read in the previous cycle
 ========================================= ============ ===============================================================
 
 A write request from the lane capture is taken when ``full`` is low. The read side reads whenever ``empty`` is low, at
-most once per core cycle, and never stalls. A read presents the sample on ``read_data`` with ``read_valid`` high for one
-cycle, in the cycle after the read. When the FIFO was empty, a sample written on a lane clock edge is presented with
-``read_valid`` after the fourth core clock edge that follows, or the fifth if the first synchronizer stage catches the
-pointer in transition. The core side can then read one sample per cycle. The read side therefore keeps up with any lane
-clock slower than the core clock (72 MHz against 75 MHz is carried with no loss), and the FIFO holds only the samples in
-flight across the synchronizers.
+most once per core cycle, and never stalls. The core side trusts the lane side only after it has seen the lane domain
+leave reset. The output of the lane domain's ``reset_sync`` (``rst_n_ka_lane`` or ``rst_n_x_lane``) is passed into the
+core clock by ``u_lane_ready_sync``, and while its output ``lane_ready`` is low, ``empty`` is held at 1 and no lane
+event is pulsed. A sample written before ``lane_ready`` rises waits in the FIFO. A read presents the sample on
+``read_data`` with ``read_valid`` high for one cycle, in the cycle after the read. When the FIFO was empty, a sample
+written on a lane clock edge is presented with ``read_valid`` after the fourth core clock edge that follows, or the
+fifth if the first synchronizer stage catches the pointer in transition. The core side can then read one sample per
+cycle. The read side therefore keeps up with any lane clock slower than the core clock (72 MHz against 75 MHz is carried
+with no loss), and the FIFO holds only the samples in flight across the synchronizers.
 
 The Gray pointer registers and the first synchronizer stages are the endpoints of the Gray bus constraint. It allows at
 most 10 ns from ``write_gray`` to ``u_write_gray_sync.first_stage`` and from ``read_gray`` to
@@ -91,8 +95,8 @@ Lane events
 
 Two events of the lane domain are reported to the channel as one-cycle pulses in the core domain. The lane side flips a
 toggle flop on each event. The core side synchronizes the toggle with a ``sync_dual_flop`` and pulses when the
-synchronized value differs from its value one cycle earlier. The pulse is high after the third core clock edge that
-follows the lane edge that flipped the toggle, or the fourth.
+synchronized value differs from its value one cycle earlier and ``lane_ready`` is high. The pulse is high after the
+third core clock edge that follows the lane edge that flipped the toggle, or the fourth.
 
 ==================== ====================================================== ==================
 Pulse                Lane-domain event                                      Toggle
@@ -117,6 +121,7 @@ Signal                                        From          To            Scheme
 ``storage``                                   lane          core          read only where ``empty``, from the
                                                                           synchronized write pointer, allows it
 ``overflow_toggle``, ``break_toggle``         lane          core          ``u_event_sync``, toggles
+``rst_n_ka_lane``, ``rst_n_x_lane``           lane          core          ``u_lane_ready_sync``, level
 ``ka_lane_rst_n``, ``x_lane_rst_n``           pin           lane          ``u_lane_reset_sync`` in the lane capture
 ``core_rst_n``                                pin           all three     ``reset_sync`` in each domain
 ``reg_*``, ``rec_ready``                      pin           core          timed against ``core_clk``, no crossing
@@ -161,9 +166,11 @@ the read data flops of the SRAM wrappers) hold data that is never used before it
 
 A simulator applies the asynchronous clear only on a falling edge of the reset net. From a random start state, the
 output of a reset synchronizer can already be low when ``core_rst_n`` falls, and its domain is then cleared only on its
-first clock edge. A testbench that starts from a random state must therefore give ``core_rst_n`` a falling edge after
-time zero and run every lane clock for at least two edges while it is low. Otherwise the core side can leave reset
-while a lane side still holds its random state, and read from it.
+first clock edge. A lane whose clock is stopped then keeps its start state until the clock runs. The core side does not
+read it in that time, because the sample FIFO waits for ``lane_ready``, and the clock gate of the filter datapath is
+open during reset so that the flops behind it are cleared by a clock edge. The outcome therefore does not depend on
+the start state, provided that ``core_rst_n`` has a falling edge after time zero, which clears the reset synchronizers
+themselves, and that the core clock runs while it is low.
 
 A lane reset acts only while its lane clock runs. It must cover two rising edges to pass the synchronizer with
 certainty, and ``lane_reset_active`` then stays high for at least two more, which clears both capture halves and blocks
@@ -181,7 +188,8 @@ After ``core_rst_n`` rises, the core logic leaves reset on the second core clock
 the first cycle out of reset. A lane leaves reset on its second lane clock edge and releases ``lane_reset_active`` two
 edges later if its lane reset pin is high. The first sample is written on the rising edge after the next one. Because
 this takes at least six lane clock edges and the core side needs two core clock edges, the read side is always out of
-reset before the first write.
+reset before the first write. ``lane_ready`` is high after the second core clock edge that follows the release of the
+lane, or the third.
 
 Records held in the record buffers are no longer sent after a core reset, because the pointers and counts are cleared.
 The SRAM contents are not cleared, so they can still be read through the register window until they are overwritten.
