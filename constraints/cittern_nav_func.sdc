@@ -87,6 +87,11 @@ foreach lane {ka x} {
     set_max_delay 10 -ignore_clock_latency -from [get_cells "$fifo.overflow_toggle* $fifo.break_toggle*"] -to [get_pins $fifo.u_event_sync.first_stage*/D]
     set_false_path -hold -from [get_cells "$fifo.overflow_toggle* $fifo.break_toggle*"] -to [get_pins $fifo.u_event_sync.first_stage*/D]
 
+    # The lane side's reset release reaches the core side as a level through a dual-flop
+    # synchronizer, so it is bounded like the toggles.
+    set_max_delay 10 -ignore_clock_latency -from [get_cells u_${lane}_reset_sync.second_stage*] -to [get_pins $fifo.u_lane_ready_sync.first_stage*/D]
+    set_false_path -hold -from [get_cells u_${lane}_reset_sync.second_stage*] -to [get_pins $fifo.u_lane_ready_sync.first_stage*/D]
+
     # A FIFO word is written in the lane cycle that moves the write pointer, and the core side reads
     # it no sooner than three core cycles later, once the pointer has passed its synchronizer. The
     # word is bounded so that it settles well within that time.
