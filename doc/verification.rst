@@ -442,7 +442,8 @@ Results
 
 The runs were made on the RTL with ``RANGE_CORRELATORS`` at 42, built by Verilator 5.046 as the sign-off command builds
 the bench, with ``+verilator+seed+1`` first and ``+period_ns=13.333`` last. Processor time is Verilator's own figure for
-the run.
+the run. The sign-off command's bench check passes 18 of 18 items with these runs, with ``bench_channel_msps`` 60.002
+and ``bench_capacity_msps`` 72.005.
 
 =================== ================ ========= ========= ======================
 Run                 Result           Simulated CPU (s)   Figure
@@ -451,7 +452,7 @@ workload            pass             276 us    0.16      channel_msps 60.0015
 capacity            pass             178 us    0.11      capacity_msps 72.0046
 model               pass             1.0 ms    0.56
 resets              pass             366 us    0.20
-resets (random)     fail, 72 errors  366 us    0.20
+resets (random)     pass             366 us    0.20
 phases              pass             142 us    0.08
 review              pass             682 us    0.37
 banks               pass             189 us    0.11
@@ -461,17 +462,17 @@ stream              pass             454 us    0.25
 arithmetic          pass             246 us    0.14
 =================== ================ ========= ========= ======================
 
-The twelve runs take 2.6 s together. The same twelve runs also build and pass in the four-state simulator, where the
-random start arguments have no effect.
+The twelve runs take about 2.8 s together. Every run also passes from random starts with seeds 1 to 30 and from a
+start of all ones.
 
-The random start run fails in its first part, in which both channels start from lane clocks that were stopped through
-the power-up reset. From 22 us on, Ka records 4 to 24 show ``carrier_lock`` 0, and the code phases that follow are those
-of an acquisition armed late, while every field that depends on the sample count alone is exact. The specification
-says that a core reset clears the whole core domain with no clock running, and that while ``ENABLE`` is 0 the lock
-flags and counts are held at 0, so the outcome must not depend on the start state. The rest of the run, after the
-first break and the later core resets, passes, and the same run from a zero start passes. The fault is in the design.
+The random start run first failed, and random starts with other seeds showed the same class of fault: Ka records with
+``carrier_lock`` 0 and a late acquisition (seed 12), the first record marked discontinuous with no break (seeds 11 and
+15), 24 samples more processed than were sent (seed 7), and the FMA pipeline assertion of ``nav_filter`` (seeds 7 and
+22). A lane whose clock was stopped through the power-up reset kept unknown Gray pointers and toggles that the core side
+read, and the FMA's valid pipeline behind the filter's idle clock gate was never cleared. Both were corrected in the
+design, and the run passes since.
 
-Random starts with other seeds, which are not among the runs, show the same class of fault: the first record marked
-discontinuous with no break (seeds 11 and 15, at 6.8 us and 7.0 us), 24 samples more processed than were sent (seed 7),
-and the assertion of ``nav_filter`` that the filter result is out of step with the FMA pipeline (seeds 7 and 22, from
-16 us on, in the workload, review and arithmetic runs).
+Known weakness of the bench: the ``banks`` run fails with seeds 64 and 78 (not among the runs), from zero and random
+starts alike, with a ``STATE_DATA`` read acknowledged six cycles after its request. The bench takes the filter as busy
+from a status read made just before an update ends, and then expects the next window read to wait for the update. This
+is a race in the bench, and the check must be rewritten to allow for it.
