@@ -136,7 +136,7 @@ early: $(BUILD)/place/3_detail.odb
 function:
 	signoff run signoff/cittern_nav.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 ci: place check-floorplan check-floorplan-fails equivalence early
 
