@@ -13,11 +13,15 @@ p5  42          detailed placement +0.369   0.000    +0.173    120%        not r
 p6  42          detailed placement -0.032   -0.049   +0.172    116%        not run 3,195,452  ``placement.rst``
 p7  77          detailed placement -0.202   -0.606   +0.172    120%        not run 3,353,994  ``placement.rst``
 p8  42          detailed placement +0.000   0.000    +0.172    116%        not run 3,195,452  ``placement.rst``
+p9  42          detailed placement +0.385   0.000    +0.172    121%        not run 3,188,608  ``placement.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
 RTL, with the 0.5 ns slew limit of the constraints, which adds about 1,000 repair buffers. Run p6
 is the layout of the RTL default, 42 correlators. Run p8 is the same layout after every scan and
-functional output got a budget in both modes, which moved the placement. The records
+functional output got a budget in both modes, which moved the placement. Run p9 is the CI run of
+a clean clone at commit ``18e8418``, after the fixes for random start states: 66,277 synthesized
+cells, starting utilization 45.90%, Ka and X lane setup +0.062 ns and +0.232 ns, shift mode
++6.270 ns setup and +0.473 ns hold. The records
 ``equivalence_job.rst``, ``early_signoff.rst`` and ``scan_and_checks.rst`` cover the equivalence
 job, the early sign-off of the constraints and the faults that the checks found in the flow.

@@ -9,20 +9,20 @@ multiply-add and aids both carrier loops. The block has eight SRAM macros, a cor
 
 <img src="doc/layout_placed.png" width="240" alt="placed layout">
 
-The design is placed, not yet routed, and it is **not signed off**. The figures below come from commit `574be06`, with
+The design is placed, not yet routed, and it is **not signed off**. The figures below come from commit `18e8418`, with
 the runs named in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.333 ns, slack not negative | +0.000 ns after detailed placement, ideal clock | p8 |
-| Ka and X lane clocks, setup | 16.666 ns, slack not negative | +0.230 ns and +0.194 ns after placement | p8 |
-| hold at ss, core and lanes | not negative | +0.172 ns and +0.715 ns after placement (fast corner not yet run) | p8 |
-| scan clock, shift mode | 40 ns | +6.19 ns setup, +0.48 ns hold after placement | p8 |
-| sustained channel rate | at least 59.97 Msps | 60.0015 Msps (bench run `workload`) | bench |
-| capacity at 72 Msps, no sample lost | at least 71.9 Msps | 72.0046 Msps (bench run `capacity`) | bench |
-| cells | about 38,000 planned, at most 114,000 synthesized | 65,911 synthesized at 42 correlators | s3 |
-| starting utilization | 46% | 45.85%, die 2064.94 um by 3097.41 um | p8 |
-| routing layers | signals met1 to met4, met5 for power | met1 to met4 after placement, trial route 116% at its tightest | p8 |
+| core clock, setup at ss_100C_1v60 | 13.333 ns, slack not negative | +0.385 ns after detailed placement, ideal clock | p9 |
+| Ka and X lane clocks, setup | 16.666 ns, slack not negative | +0.062 ns and +0.232 ns after placement | p9 |
+| hold at ss, core and lanes | not negative | +0.172 ns and +0.715 ns after placement (fast corner not yet run) | p9 |
+| scan clock, shift mode | 40 ns | +6.27 ns setup, +0.47 ns hold after placement | p9 |
+| sustained channel rate | at least 59.97 Msps | 60.002 Msps (bench run `workload`) | bench |
+| capacity at 72 Msps, no sample lost | at least 71.9 Msps | 72.005 Msps (bench run `capacity`) | bench |
+| cells | about 38,000 planned, at most 114,000 synthesized | 66,277 synthesized at 42 correlators | p9 |
+| starting utilization | 46% | 45.90%, die 2064.94 um by 3097.41 um | p9 |
+| routing layers | signals met1 to met4, met5 for power | met1 to met4 after placement, trial route 121% at its tightest | p9 |
 | core clock skew and insertion | 0.6 ns, 3.5 ns | not measured, no clock tree yet | |
 | lane clock insertion, lane spread | 3.0 ns, 0.6 ns | not measured | |
 | Gray pointer buses | 10 ns, 3 ns skew | bounded in the constraints, not measured | |
@@ -33,22 +33,18 @@ the runs named in `runs/README.rst`.
 ## Closed and open
 
 Closed: the specification and interface, the reference model and its replay cases, the RTL of every unit at full
-size, the top-level testbench, the constraints of both modes, synthesis, and the flow through detailed placement with
+size, the top-level testbench with all twelve runs passing from zero, random and all-ones starts, the mutant check, the constraints of both modes, synthesis, and the flow through detailed placement with
 the floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off checks on the
 placed design.
 
 Open:
 
-- The bench passes eleven of its twelve runs. The resets run from a random start state fails, and so do several
-  runs from other random seeds (see `doc/verification.rst`), because some control registers of the RTL take their
-  start value from the random state.
-- The mutant check cannot start, since the bench run `workload` fails on the RTL as the sign-off command's reader
-  takes it, at the code phase after range acquisition.
-- The block has 65,911 cells at the least legal number of range correlators, 1.73 times the planned 38,000. The
+- Six mutants survive the bench, and coverage is not yet measured in CI.
+- The block has 66,277 cells at the least legal number of range correlators, 1.74 times the planned 38,000. The
   observables, the filter and the channels' own logic are larger than planned (`runs/synthesis_size.rst`).
 - The CCSDS component sequences C2 to C6 were entered without a check against the recommendation.
 - Clock trees, routing, extraction, the fast corner, the lane and Gray figures, IR drop, DRC, LVS and the hand-off
-  views are not built yet, and coverage is not yet in CI.
+  views are not built yet.
 
 ## Using it
 
