@@ -25,3 +25,10 @@ run_picture = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -threads 
 run_reference = $(SYNTHESIS) ref --top cittern_nav $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out --threads $(THREADS) \
 	$(if $(RANGE_CORRELATORS),-G RANGE_CORRELATORS=$(RANGE_CORRELATORS)) -o $(1) $(3) > $(2) 2>&1
 run_equivalence = cd $(1) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1
+
+# four-state simulation of the reset: run_xcheck(design files, log, plusargs)
+SIMULATOR := poppy
+CELL_MODELS := $(KIT)/sky130_fd_sc_hd/verilog
+run_xcheck = $(SIMULATOR) sim -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(1) tb/xcheck/reset_xcheck_tb.sv \
+	--top reset_xcheck_tb $(3) > $(2) 2>&1; grep -q '^XCHECK PASS' $(2)
