@@ -13,6 +13,7 @@ SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_LIBS := $(foreach macro,$(SRAMS),$(BUILD)/kit/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(SRAMS),$(BUILD)/kit/$(macro).lef)
 RTL := $(sort $(wildcard rtl/*.sv))
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
 NETLIST ?= $(BUILD)/synth/cittern_nav.v
@@ -34,7 +35,7 @@ define stage
 endef
 
 .PHONY: all synth synth-units floorplan place picture function ci test check-floorplan check-floorplan-fails \
-	equivalence early clean FORCE
+	equivalence early xcheck xcheck-fails clean FORCE
 
 all: place
 
@@ -138,7 +139,22 @@ function:
 
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
-ci: place check-floorplan check-floorplan-fails equivalence early
+# no control output unknown after reset, in four states, on the RTL and the synthesized netlist
+xcheck: $(NETLIST)
+	@mkdir -p $(BUILD)/xcheck
+	$(call run_xcheck,$(RTL_FILES),$(BUILD)/xcheck/rtl.log,) || { tail -5 $(BUILD)/xcheck/rtl.log; false; }
+	$(call run_xcheck,$(NETLIST),$(BUILD)/xcheck/netlist.log,) || { tail -5 $(BUILD)/xcheck/netlist.log; false; }
+
+# The same check must fail on the RTL when no reset is given.
+xcheck-fails:
+	@mkdir -p $(BUILD)/xcheck
+	@if $(call run_xcheck,$(RTL_FILES),$(BUILD)/xcheck/no_reset.log,+no_reset); then \
+	    echo "the reset check passed a run without reset"; false; \
+	else \
+	    echo "the reset check refused a run without reset, as it must"; \
+	fi
+
+ci: place check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails
 
 test: function ci
 
