@@ -35,7 +35,7 @@ define stage
 endef
 
 .PHONY: all synth synth-units floorplan place picture function ci test check-floorplan check-floorplan-fails \
-	equivalence early xcheck xcheck-fails clean FORCE
+	equivalence early xcheck xcheck-fails scan-shift scan-shift-fails clean FORCE
 
 all: place
 
@@ -154,7 +154,23 @@ xcheck-fails:
 	    echo "the reset check refused a run without reset, as it must"; \
 	fi
 
-ci: place check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails
+# a pattern shifted through each chain of the placed netlist, with the lengths of the chain report
+chain_lengths = $(shell awk -v extra=$(1) '{n[$$1]++} END {n[0] += extra; for (i = 0; i < 10; i++) printf "+length%d=%d ", i, n[i]}' $(BUILD)/place/scan_chains.rpt)
+
+scan-shift: $(BUILD)/place/3_detail.odb
+	@mkdir -p $(BUILD)/scan
+	$(call run_scan,$(BUILD)/scan/shift.log,$(call chain_lengths,0)) || { tail -12 $(BUILD)/scan/shift.log; false; }
+
+# The same simulation must refuse a chain one flop longer than it is.
+scan-shift-fails: $(BUILD)/place/3_detail.odb
+	@mkdir -p $(BUILD)/scan
+	@if $(call run_scan,$(BUILD)/scan/wrong_length.log,$(call chain_lengths,1)); then \
+	    echo "the scan simulation passed a wrong chain length"; false; \
+	else \
+	    echo "the scan simulation refused a wrong chain length, as it must"; \
+	fi
+
+ci: place check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails
 
 test: function ci
 
