@@ -64,5 +64,5 @@ modes = ["shift"]
 output_ns = [0.0, 10.0]
 
 [[timing.macro_pin]]
-name = ["*.macro/addr0*"]
-reason = "the kit's 0.04 ns transition limit on the SRAM address pins is met by no cell; the constraints hold these nets to 0.5 ns"
+name = ["*.macro/addr0*", "*.macro/addr1*"]
+reason = "the kit's 0.04 ns transition limit on the SRAM address pins is met by no cell, on port 0 and on the tied address of the unused port 1; the constraints hold these nets to 0.5 ns"
