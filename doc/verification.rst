@@ -95,7 +95,9 @@ or held low, and takes a beat on a clock edge at which ``rec_valid`` and ``rec_r
   a core reset or after the channel is enabled again.
 
 The exciter outputs must be low while ``core_rst_n`` is low and known otherwise, and ``exc_*_chip`` may be high only in
-a cycle after one in which ``exc_*_range_lock`` was high.
+a cycle after one in which ``exc_*_range_lock`` was high. Because the core reset clears them asynchronously, they must
+also be low 1 ps after every falling edge of ``core_rst_n`` except the first of a run, which may meet reset
+synchronizers of unknown state.
 
 Expected records
 ----------------
@@ -130,10 +132,10 @@ none of 100.
 The totals of processed samples are read through ``CHIP_PHASE`` (``n R`` modulo 2^32) and ``CARRIER_CYCLES`` once the
 lanes have stopped, and compared with the samples sent less those lost to lane resets.
 
-The regenerated chip is checked in every Ka interval of the workload and capacity runs from the second after range lock
-on, because the last sample before the code shift still carries the chip of the old code phase. The number of changes of
-``exc_ka_chip`` from the cycle after one dump to the cycle after the next equals the number of changes of the combined
-code between the two code phases. Each code phase is taken one chip lower when the last sample of its interval had a
+The regenerated chip is checked from the second interval after range lock on, because the last sample before the code
+shift still carries the chip of the old code phase. The workload checks ``exc_ka_chip`` and the capacity run checks
+both channels. The number of changes of ``exc_*_chip`` from the cycle after one dump to the cycle after the next equals
+the number of changes of the combined code between the two code phases. Each code phase is taken one chip lower when the last sample of its interval had a
 chip edge, because a sample takes its chip before its own code step.
 
 Runs
@@ -147,11 +149,13 @@ workload   ``+test=workload``                                             both l
                                                                           both loops running, the filter running, 75%
                                                                           ready
 capacity   ``+test=capacity +ka_ns=13.888 +x_ns=13.888``                  both lanes at 72 MHz, both channels with
-                                                                          every field checked, no sample lost
+                                                                          every field and the chip checked, no sample
+                                                                          lost
 model      ``+test=model``                                                replay of every test case
 resets     ``+test=resets``                                               each reset alone in mid-traffic, at its
                                                                           minimum length and all together, accesses in
-                                                                          the first cycle after a reset
+                                                                          the first cycle after a reset, loss of
+                                                                          carrier lock
 resets     ``+test=resets``                                               the same from a random start state
            ``+verilator+rand+reset+2 +verilator+seed+12``
 phases     ``+test=phases``                                               core reset in each cycle of a register
@@ -161,10 +165,12 @@ review     ``+test=review``                                               filter
                                                                           dumps of both bands in one cycle and during
                                                                           updates, a lane clock stopped and restarted
 banks      ``+test=banks``                                                bank written while updates run, bank switch
-                                                                          during an update, estimate across the switch
+                                                                          during an update, estimate across the switch,
+                                                                          predicted rates taken by the filter
 breaks     ``+test=breaks``                                               short lane reset while locked, ``ACQUIRE``
                                                                           while locked, lane resets close to clock
-                                                                          edges, order of the DDR halves
+                                                                          edges, order of the DDR halves, loop term
+                                                                          saturation
 registers  ``+test=registers``                                            every address read and written, acknowledge
                                                                           delays, window pointers, a new integration
                                                                           length, overflow
@@ -228,7 +234,11 @@ The run starts from a core reset with the lane clocks stopped and brings both ch
    aid word must read their reset values, ``TIME_TAG`` must count from the reset, and no record may be sent in the 600
    cycles that follow.
 #. A core reset of 67 ns, the minimum with the lanes at 60 MHz, with a ``TIME_TAG`` read in the first cycle after it.
-#. The core reset and both lane resets together, each at its minimum length.
+   Both channels are then run to range lock.
+#. The core reset and both lane resets together, each at its minimum length, asserted 0.1 core periods after a clock
+   edge at which ``exc_ka_chip`` is high. The exciter outputs must be low at once.
+#. ``CARRIER_THRESHOLD`` of Ka is raised out of reach just after a record. The next seven Ka records must still show
+   carrier lock, the eighth must not, and ``exc_ka_carrier_lock`` must then be low.
 
 After each core reset both channels are brought up again, and their first records must be exact. The second resets
 run does all of this from a random start state of the design.
@@ -284,11 +294,22 @@ banks
 
 Ka runs with ``N = 800`` and its loops off. Bank 0 is given a Doppler rate of 256 cycles per interval and selected, and
 ``PREDICTED_DOPPLER`` must then step by it at every dump. The filter runs on a state with zero measurement rows, so that
-no update moves the rate state. Bank 1 is written with 384.5 cycles per interval while an update runs, and the predicted
+no update moves the rate state. The window read and the switch below are each made just after the filter status has
+turned from not busy to busy, so that at least 1,900 cycles of the update remain. Bank 1 is written with 384.5 cycles per interval while an update runs, and the predicted
 phase must still step by 256. A ``STATE_DATA`` read made while an update runs must wait for its end. A ``PRED_SELECT``
 write of bank 1 is made while an update runs, and ``UPDATE_COUNT`` must have advanced when it is acknowledged. Bank 0 is
 then overwritten at once. The rate state must have become its old value plus the FP32 of old minus new rate, -128.5, so
-that the prediction plus the state stays 256, and the predicted phase must step by 384.5 from then on.
+that the prediction plus the state stays 256, and the predicted phase must step by 384.5 from then on. The
+acceleration state must still be +0, since both accelerations are equal.
+
+Bank 0 of Ka is then given a rate of 100 cycles per interval and an acceleration of 0x40000000 (0.25 cycles per interval
+squared), and bank 0 of X a rate of 2^24 + 1. With ``c_ka`` at 1024, ``c_x`` at 1 and both rate factors at 0, bank 0
+is selected. The acceleration state must become the FP32 of the step, -0.25 (0xBE800000), or -2^30 (0xCE800000) if the
+step is taken without the factor 2^-32. Over the next 14 Ka records the predicted phase, ``UPDATE_COUNT`` and both aid
+words are read after each record. For every update whose start tag is a Ka record, whose next Ka dump comes more than 9
+cycles before its selection cycle 1871 and the one after that later, the Ka aid word must be 1024 times the rate that
+the predicted phase shows after that next dump. Every X aid word must be 0x01000000, because 2^24 + 1 is a tie that
+rounds to even, and X must show ``DOPPLER_SATURATED``.
 
 breaks
 ~~~~~~
@@ -313,6 +334,11 @@ Last, the samples 0x000, 0x03F, 0x040, 0x000, 0x7C0, 0x03F, 0x7FF, 0x800, 0x001,
 word after the first dump must be the base plus 256 times the sum of the mixer Q outputs of these samples at phase
 indices 0, 32, 64 and so on. A wrong order of the two halves, or a sample shift, gives another word, and the run then
 says which.
+
+The same set-up is then run twice with ``N = 7200`` on a pattern that repeats every eight samples: 0 at phase indices 0
+and 128, -2048 at 32, 64 and 96, and 2047 at 160, 192 and 224, then with the two signs exchanged. The Q sum of an
+interval passes 2^23 in magnitude, so the proportional term saturates, and the first NCO word must be 0x9FFFFFFF and
+then 0xA0000000.
 
 registers
 ~~~~~~~~~
@@ -408,8 +434,9 @@ These outcomes of the register tables are not tested, because the bench cannot p
 from the pins: a ``STATUS`` write of 1 in the cycle of the event that sets the bit, a ``RECORDS_LOST`` write in the
 cycle in which a record is lost, a window read meeting a record write or a stream read of the same slot, and
 ``LOAD_PREDICTION``, ``prediction_switch`` or ``ACQUIRE`` in the cycle of a dump step, a bank register write or a step
-4 boundary. ``RECORDS_LOST`` saturation at 0xFFFFFFFF would take far longer than the run time, and
-``DOPPLER_SATURATED`` is not driven by any run.
+4 boundary. ``RECORDS_LOST`` saturation at 0xFFFFFFFF would take far longer than the run time, and so would a time tag
+with bit 27 set (2^27 cycles, 1.8 s). ``DOPPLER_SATURATED`` is set only in the banks run, where the X Doppler residual
+falls below -2^23 cycles.
 
 The filter outputs are compared with the reference model only in the replayed cases, in which the bank is selected
 before the samples start. The banks run shows that the running prediction ignores a bank written during updates, but
@@ -426,8 +453,8 @@ Questions on the specification
 * ``STATUS`` bit 3 (``STARVED``) is not said to depend on ``ENABLE``. Whether it sets while a channel is disabled and
   its lane is idle is left open, so the bench masks it in reset values.
 * The unit of ``doppler_accel_step`` is not given. The rate step is in cycles per interval, the fixed value times
-  2^-32, but the acceleration step could be the 33-bit difference itself or that times 2^-32. The banks run keeps both
-  accelerations equal.
+  2^-32, but the acceleration step could be the 33-bit difference itself or that times 2^-32. The banks run accepts
+  both, and the design gives the second.
 * The interface says that records are sent in the order in which they were written, and also that the band that did
   not send the previous record goes first. Both cannot hold when one band has several records waiting, so the bench
   checks the order within each band only.
@@ -448,21 +475,21 @@ and ``bench_capacity_msps`` 72.005.
 =================== ================ ========= ========= ======================
 Run                 Result           Simulated CPU (s)   Figure
 =================== ================ ========= ========= ======================
-workload            pass             276 us    0.16      channel_msps 60.0015
-capacity            pass             178 us    0.11      capacity_msps 72.0046
-model               pass             1.0 ms    0.56
-resets              pass             366 us    0.20
-resets (random)     pass             366 us    0.20
+workload            pass             276 us    0.18      channel_msps 60.0015
+capacity            pass             178 us    0.12      capacity_msps 72.0046
+model               pass             1.0 ms    0.77
+resets              pass             581 us    0.33
+resets (random)     pass             581 us    0.36
 phases              pass             142 us    0.08
-review              pass             682 us    0.37
-banks               pass             189 us    0.11
-breaks              pass             624 us    0.33
+review              pass             682 us    0.40
+banks               pass             470 us    0.28
+breaks              pass             866 us    0.48
 registers           pass             87 us     0.05
 stream              pass             454 us    0.25
-arithmetic          pass             246 us    0.14
+arithmetic          pass             246 us    0.15
 =================== ================ ========= ========= ======================
 
-The twelve runs take about 2.8 s together. Every run also passes from random starts with seeds 1 to 30 and from a
+The twelve runs take about 3.4 s together. Every run also passes from random starts with seeds 1 to 10 and from a
 start of all ones.
 
 The random start run first failed, and random starts with other seeds showed the same class of fault: Ka records with
@@ -472,7 +499,33 @@ The random start run first failed, and random starts with other seeds showed the
 read, and the FMA's valid pipeline behind the filter's idle clock gate was never cleared. Both were corrected in the
 design, and the run passes since.
 
-Known weakness of the bench: the ``banks`` run fails with seeds 64 and 78 (not among the runs), from zero and random
-starts alike, with a ``STATE_DATA`` read acknowledged six cycles after its request. The bench takes the filter as busy
-from a status read made just before an update ends, and then expects the next window read to wait for the update. This
-is a race in the bench, and the check must be rewritten to allow for it.
+The banks run used to fail with seeds 64 and 78. It took the filter as busy from a status read made just before an
+update ended, and then expected the next window read or bank switch to wait for that update. The run now waits for the
+status to turn from not busy to busy, and passes with both seeds from zero and random starts.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check catches 29 of 30 mutants over all modules and 19 of 20 in control logic. Two survive, and
+neither can be caught from the pins within the run time:
+
+============================================== ===================================================================
+Mutant                                         Reason
+============================================== ===================================================================
+``tag_at_dump[27]`` of Ka stuck at 0           the time tag reaches bit 27 only after 2^27 cycles (1.8 s)
+``switch_late[6]`` inverted in the Ka          the wrong value is held only in cycles ``w + 6`` and ``w + 7``, and
+``doppler_accel_step`` register                the filter reads the step in frame 2 of the switch, 12 cycles later
+============================================== ===================================================================
+
+Line coverage is 99.8% (1836 of 1840) and branch coverage 99.4% (863 of 868). These items are not reached:
+
+================================== ===========================================================================
+Item                               Reason
+================================== ===========================================================================
+``chip_loop`` term saturation,     needs ``|Dc|`` of 2^23 or more with carrier lock, about four locked intervals
+both signs                         of more than 4,100 full-scale samples, which no run makes
+``fp32_to_int`` saturation in the  no input reaches them, since exponents up to 157 give magnitudes of at most
+last two arms                      0x7FFFFF80, and larger ones take the earlier saturating arm
+``observables`` record write in a  needs a break in cycle ``d + 2`` of a dump, which the bench cannot place from
+break cycle                        the pins
+================================== ===========================================================================
