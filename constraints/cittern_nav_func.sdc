@@ -63,12 +63,15 @@ set_false_path -hold -from [get_ports {core_rst_n ka_lane_rst_n x_lane_rst_n}]
 # Each scan output is driven by the last flop of its chain, so in functional use it is timed on
 # that chain's clock with the exciter's budget: chains 0 to 7 on the core clock, 8 on the Ka lane
 # and 9 on the X lane.
-set_output_delay -clock core_clk -max 6.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_output_delay -clock ka_lane_clk -max 6.0 [get_ports {scan_out[8]}]
-set_output_delay -clock ka_lane_clk -min 0.0 [get_ports {scan_out[8]}]
-set_output_delay -clock x_lane_clk -max 6.0 [get_ports {scan_out[9]}]
-set_output_delay -clock x_lane_clk -min 0.0 [get_ports {scan_out[9]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$outside -max 6.0 $core_scan_outputs
+set_output_delay {*}$outside -min 0.0 $core_scan_outputs
+set ka_outside [at_mean_arrival ka_lane_clk]
+set_output_delay {*}$ka_outside -max 6.0 [get_ports {scan_out[8]}]
+set_output_delay {*}$ka_outside -min 0.0 [get_ports {scan_out[8]}]
+set x_outside [at_mean_arrival x_lane_clk]
+set_output_delay {*}$x_outside -max 6.0 [get_ports {scan_out[9]}]
+set_output_delay {*}$x_outside -min 0.0 [get_ports {scan_out[9]}]
 
 # sample FIFO crossings
 foreach lane {ka x} {

@@ -16,11 +16,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan ports
-set_input_delay -clock scan_clk -max 10.0 [get_ports scan_in*]
-set_input_delay -clock scan_clk -min 0.0 [get_ports scan_in*]
-set_output_delay -clock scan_clk -max 10.0 [get_ports scan_out*]
-set_output_delay -clock scan_clk -min 0.0 [get_ports scan_out*]
+# scan ports, against the mean arrival of the scan clock at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
 # reset pins
 set_input_delay -clock scan_clk 0.0 [get_ports {core_rst_n ka_lane_rst_n x_lane_rst_n}]
@@ -33,5 +35,5 @@ set_false_path -hold -from [get_ports {core_rst_n ka_lane_rst_n x_lane_rst_n}]
 set_case_analysis 0 [get_ports {ka_lane_data* x_lane_data* rec_ready reg_req reg_write reg_addr* reg_wdata*}]
 
 # functional outputs
-set_output_delay -clock scan_clk -max 10.0 [get_ports {rec_valid rec_last rec_data* reg_ack reg_rdata* exc_*}]
-set_output_delay -clock scan_clk -min 0.0 [get_ports {rec_valid rec_last rec_data* reg_ack reg_rdata* exc_*}]
+set_output_delay {*}$outside -max 10.0 [get_ports {rec_valid rec_last rec_data* reg_ack reg_rdata* exc_*}]
+set_output_delay {*}$outside -min 0.0 [get_ports {rec_valid rec_last rec_data* reg_ack reg_rdata* exc_*}]

@@ -66,3 +66,36 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["*.macro/addr0*", "*.macro/addr1*"]
 reason = "the kit's 0.04 ns transition limit on the SRAM address pins is met by no cell, on port 0 and on the tied address of the unused port 1; the constraints hold these nets to 0.5 ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ka_fifo.write_gray", "u_ka_fifo.read_gray", "u_x_fifo.write_gray", "u_x_fifo.read_gray"]
+reason = "Gray pointers of the sample FIFOs, one bit changing per step, each bit through a dual-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ka_fifo.break_toggle", "u_ka_fifo.overflow_toggle", "u_x_fifo.break_toggle", "u_x_fifo.overflow_toggle"]
+reason = "break and overflow events cross as toggles, each through a dual-flop synchronizer and an edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ka_reset_sync.second_stage", "u_x_reset_sync.second_stage"]
+reason = "the lane side's release from the core reset reaches the FIFO's read side as a level through a dual-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ka_fifo.storage", "u_x_fifo.storage"]
+to = ["u_ka_fifo.read_data", "u_x_fifo.read_data"]
+reason = "FIFO words are read only at entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "the core reset pin is asserted asynchronously and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ka_lane_rst_n", "x_lane_rst_n"]
+reason = "each lane reset pin enters its lane domain only through a two-flop synchronizer clocked by the lane clock"

@@ -56,7 +56,7 @@ with their versions in `tools/README.rst`, together with the sky130A kit in `$PD
 |---|---|
 | `make test` | the test command of CI: lock, design and bench checks, then synthesis through placement with every flow check |
 | `make place` | the placed design in `build/place/` |
-| `make function` | `signoff run signoff/cittern_nav.toml --only lock,design,bench,mutants` |
+| `make function` | `signoff run signoff/cittern_nav.toml --only lock,design,bench,coverage,mutants` |
 | `python3 -m model.cases` | rebuilds the replay cases in `tests/cases/` from the reference model |
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface and registers
