@@ -152,14 +152,45 @@ Clocks
 
 The three clock muxes are fixed in the row of their clock pins, at the west edge of the core, so
 that each tree starts at the edge and the scan clock from the south edge does not pull a mux
-inward. The core clock enters at the middle of the west edge, and its trunk will run from there
-to the centre of the die, with the clock gates at the leaves. Each lane clock enters in the
-middle of its data pins at its corner.
+inward. The core clock enters at the middle of the west edge, and its trunk runs from there to
+the centre of the die. Each lane clock enters in the middle of its data pins at its corner.
 
 The capture flops and the write side of each sample FIFO stand in a placement region at their
 lane's corner: every register of the lane clock and the logic in front of it (about 520 cells),
 in a square sized for half density (131 um). The lane tree therefore stays short, and the
 capture flops sit within about 130 um of their pins.
+
+The clock muxes are sized up to ``mux2_8`` before the trees are built, because each drives the
+root of its tree from the edge. The core clock tree has 11 levels of ``clkbuf_8`` and
+``clkbuf_16`` from the west edge to the far corners. Each of the three clock gates feeds over
+a thousand registers of its unit, so it stands in the upper half of the tree and not at the
+leaves. The SRAM clock pins hang on the register tree and are its earliest sinks. The lane trees
+have three or four levels inside their regions.
+
+============= ====== ================ =========== =====================
+Clock         Corner Insertion (ns)   Skew (ns)   Limit
+============= ====== ================ =========== =====================
+core_clk      ss     3.36 to 3.94     0.58        3.5 ns, skew 0.6 ns
+core_clk      ff     1.23 to 1.46     0.24
+ka_lane_clk   ss     1.12 to 1.53     0.19        3.0 ns
+ka_lane_clk   ff     0.40 to 0.53     0.07
+x_lane_clk    ss     1.14 to 1.61     0.17        3.0 ns
+x_lane_clk    ff     0.43 to 0.56     0.06
+============= ====== ================ =========== =====================
+
+These are the figures of the flow's own extraction after the ECO stages, with the 5% derates of
+the constraints. The core clock misses its insertion limit at the slow corner, and in shift mode
+the scan clock reaches the lane registers 3.6 ns before the core registers (see
+``runs/clock_tree.rst`` and ``runs/routing.rst``).
+
+Routing
+~~~~~~~
+
+The filter stack closes the middle band from 488 um to 1172 um, so every net between the north
+and south bands east of the filter sequencer climbs through the 200 um strip between the filter
+macros and the record column. That strip is the tightest place of the global route, at the
+north-east corner of the history macro's halo, and it is the reason why less capacity is kept
+back on the vertical layers met2 and met4 than on met1 and met3.
 
 Utilization
 ~~~~~~~~~~~

@@ -1,16 +1,18 @@
 Implementation flow
 ===================
 
-The flow takes the RTL in ``rtl/`` through synthesis, floorplan, power grid, scan insertion and
-placement. It is driven by ``make`` from the root of the repository, with one Tcl script for each
-stage in ``flow/`` and the settings of every stage in ``flow/settings.tcl``. The commands and
-versions of the tools behind each stage are listed in ``tools/README.rst``.
+The flow takes the RTL in ``rtl/`` through synthesis, floorplan, power grid, scan insertion,
+placement, clock trees, routing, an ECO stage and fill to a GDS with the kit's cell and macro
+layouts merged in. It is driven by ``make`` from the root of the repository, with one Tcl script
+for each stage in ``flow/`` and the settings of every stage in ``flow/settings.tcl``. The commands
+and versions of the tools behind each stage are listed in ``tools/README.rst``.
 
 Running
 -------
 
-``make place`` runs every stage up to the placed design. Each stage reads the checkpoint of the
-stage before it and writes its own, so a stage can be rerun alone by its target.
+``make place`` runs every stage up to the placed design, and ``make final`` every stage up to the
+GDS. Each stage reads the checkpoint of the stage before it and writes its own, so a stage can be
+rerun alone by its target.
 
 ================================ ======================================================================
 Target                           Result
@@ -19,7 +21,12 @@ Target                           Result
 ``make synth-units``             ``build/synth_units/cells.rpt``, the cell count by unit
 ``make floorplan``               ``build/floorplan/5_scan_swap.odb``, floorplan, macros, pins, grid and scan flops
 ``make place``                   ``build/place/3_detail.odb`` and ``build/place/cittern_nav.def``
+``make cts``                     ``build/cts/4_shift.odb``, clock trees, repair at both corners, shift hold
+``make route``                   ``build/route/6_detail.odb``, global and detailed routing
+``make eco``                     ``build/eco/7_eco.odb``, the last repairs on the routed design in both modes
+``make final``                   ``build/final/cittern_nav.def``, ``cittern_nav.v`` and ``cittern_nav.gds``
 ``make picture``                 ``doc/layout_placed.png`` from the placed DEF
+``make picture-routed``          ``doc/layout_routed.png`` from the final DEF
 ``make check-floorplan``         the floorplan and scan rules on the placed design
 ``make check-floorplan-fails``   the same check on ``tests/cases/floorplan_bad``, which it must refuse
 ``make equivalence``             the netlist of the placed design proved equal to the RTL
@@ -64,9 +71,21 @@ scan stitching      ``place/2_scan_stitch.odb``          ten chains ordered by l
 detailed placement  ``place/3_detail.odb``               design repair, legal placement, DEF and netlists
 shift mode          ``place/shift_slack.rpt``            the placed design timed in shift mode
 trial route         ``place/routability.rpt``            a global route of a copy of the placed design
+clock trees         ``cts/4_cts.odb``                    tie cells at their loads, port buffers, ``scan_en``
+                                                         tree, clock muxes sized, trees built, repair at both
+                                                         corners with port budgets at the mean clock arrival
+shift hold          ``cts/4_shift.odb``                  hold repair of the scan paths in shift mode
+global route        ``route/5_global.odb``               global route, repair on its wires, antenna repair
+detailed route      ``route/6_detail.odb``               detailed route on met1 to met4, extraction
+shift ECO           ``eco/7_shift.odb``                  shift hold repair on the extracted parasitics,
+                                                         incremental route
+ECO                 ``eco/7_eco.odb``                    functional repair on the extracted parasitics,
+                                                         incremental route, final timing reports
+final               ``final/8_final.odb``                filler cells, metal fill, DEF and netlist
+stream              ``final/cittern_nav.gds``            the kit's layouts merged into the final DEF
 =================== ==================================== =======================================================
 
-Every stage after the floorplan reads the functional constraints and the slow library. The timing
+Every stage up to detailed placement reads the functional constraints and the slow library. The timing
 reports of global and detailed placement (``global_slack.rpt``, ``placed_slack.rpt`` and the
 worst paths of each clock in ``placed_setup_CLOCK.rpt``) are taken at ss_100C_1v60 with the
 derates and uncertainties of the constraints and ideal clocks. ``routability.rpt`` and
@@ -128,5 +147,74 @@ from the last flop of its chain. ``build/place/scan_chains.rpt`` lists every cha
 with its domain and edge.
 
 Both modes hold ``scan_en`` constant, so the repair after placement leaves it alone and it drives
-every scan flop straight from its port. Its buffer tree is left to the clock tree stage, which
-follows placement.
+every scan flop straight from its port. The clock tree stage gives it a buffer tree, and the
+repairs on the global and extracted routes buffer it again for its slew limit.
+
+Clock trees and routing
+-----------------------
+
+Every stage from the clock tree on times both corners in one session: ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold, with the macros' typical view at both. Until the design is routed, wire
+estimates follow the kit's max extraction rules (``rules.openrcx.sky130A.max.calibre``) at both
+corners. After detailed routing the design is extracted with the max rules for the slow corner
+and the min rules for the fast corner, and each stage reads the two SPEF files by corner.
+Extraction drops the router's patches from the database in memory, so it always comes after the
+checkpoint is written.
+
+Before the trees are built, each tie cell gets copies beside its loads, every input port that
+reaches logic directly gets a buffer, kept by ``dont_touch`` from the repairs that would remove
+it, and the three clock muxes are sized up to ``mux2_8``. The trees are built of ``clkbuf_8`` and
+``clkbuf_16`` at a slew aim of 0.25 ns with their skew bounded at 0.3 ns, which leaves the rest
+of the 0.6 ns limit for routing and derates. Once the trees exist, the stage sets
+``clock_tree_built`` and reads the functional constraints again, so that the port budgets count
+from the mean clock arrival. It then repairs setup, and hold with a margin of 0.15 ns, and places
+the design again. The shift stage reads the shift constraints on the same trees and repairs the
+hold of the scan paths, which the scan clock reaches through the functional trees.
+
+Both modes hold ``scan_en`` and ``scan_mode`` constant, and the functional mode holds
+``scan_in`` too, so the timer sees no slew on their nets. Each repair of slew and load (in the
+clock tree, global route and ECO stages) therefore lifts their case analysis for one extra call
+and sets it again afterwards (``test_controls`` in ``flow/settings.tcl``).
+
+Signals route on met1 to met4 and clocks on met3 and met4. The global router keeps 20% of met1
+and met3 back for the detailed router, 10% of met2 and none of met4, which holds no
+standard-cell pin. The stage repairs timing on the global routes, routes the repaired nets again
+and repairs antennas with diodes at a margin of 30%. The SRAM views carry a gate area on every
+input pin for this check. Every detailed route stops after 3000 s at most.
+
+The two ECO stages repair on the extracted parasitics of the routed design, place the new cells
+and route them in place. The shift ECO comes first and repairs hold in shift mode alone, and the
+functional ECO then repairs setup and hold. The detailed routes leave a few long nets just over
+the antenna ratio, so the functional ECO repairs antennas once more at the same margin and routes
+again. It then writes the extracted timing, the clock reports and the lane capture report of the
+final design.
+
+Every legalization from the clock tree on keeps ``conb_1`` and ``and2_0`` one site from their
+neighbours (``padded_masters``), because both break the kit's npc spacing rule beside some cells. The final stage adds the filler cells and the metal fill of the
+platform's rules, connects every supply pin and checks placement, antennas and routing once more.
+
+===================================== ==============================================================
+Report                                Content
+===================================== ==============================================================
+``cts/clock_latency_CORNER.rpt``      earliest and latest clock arrival of each clock, by edge
+``cts/clock_skew_CORNER.rpt``         worst skew between registers joined by a path
+``cts/cts_slack.rpt``                 setup and hold of each clock at each corner after repair
+``cts/shift_slack.rpt``               the same in shift mode
+``eco/shift_slack.rpt``               shift mode on the extracted parasitics after the shift ECO
+``route/congestion.rpt``              gcell edges over the adjusted capacity, if any
+``route/route_drc.rpt``               violations left by the detailed router
+``eco/eco_slack.rpt``                 setup and hold on the extracted parasitics of the final design
+``eco/lane_capture.rpt``              each lane capture flop's data delay ``d``, clock insertion
+                                      ``L``, ``d - L``, setup and hold slack, and each lane's spread
+===================================== ==============================================================
+
+GDS
+---
+
+KLayout reads the final DEF with the LEF views and a run-time copy of the platform's technology
+file (``build/final/cittern_nav.lyt``), in which the LEF paths are absolute and the metal fill is
+mapped to each metal's fill datatype (``met1.FILL`` to 36/28 and so on). The layouts of the
+standard cells and of the two SRAM macros then replace the abstract views, and the stream stops if
+any cell has no layout. The pin shapes, which the DEF gives on datatype 16 alone, are copied to
+the drawing datatype 20, so that wires of a level above end on them.
+

@@ -1,10 +1,23 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join $repository tools layout_hooks.tcl]
 
 proc read_timing_views {} {
     global slow_lib macro_libs
     read_liberty $slow_lib
     foreach lib $macro_libs {
         read_liberty $lib
+    }
+}
+
+# the slow corner and the fast one, the macros by their typical view in both
+proc read_corner_views {} {
+    global slow_lib fast_lib macro_libs
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+    foreach lib $macro_libs {
+        read_liberty -corner slow $lib
+        read_liberty -corner fast $lib
     }
 }
 
@@ -21,6 +34,45 @@ proc open_stage {checkpoint} {
     read_timing_views
     read_sdc $func_sdc
     set_layout_rules
+}
+
+# Stages after the clock tree time both corners with propagated clocks. Estimates follow the
+# kit's max extraction rules, which the fast corner then also takes until the design is routed.
+proc open_tree_stage {checkpoint} {
+    global func_sdc slow_rules
+    set ::clock_tree_built 1
+    read_corner_views
+    read_db $checkpoint
+    read_sdc $func_sdc
+    set_layout_rules
+    estimate_by_rules $slow_rules
+}
+
+# Both modes hold the test controls constant, so the timer sees no slew on their nets and every
+# repair leaves them alone. They are freed for one repair of slew and load and then held at their
+# functional value again.
+proc repair_test_controls {} {
+    global test_controls
+    unset_case_analysis [get_ports $test_controls]
+    repair_design
+    set_case_analysis 0 [get_ports $test_controls]
+}
+
+# Extraction drops the router's patches from the database in memory, so it comes after the
+# checkpoint is saved, and a later stage reads the parasitics from these files.
+proc extract_corners {stem} {
+    global slow_rules fast_rules
+    foreach {corner rules} [list slow $slow_rules fast $fast_rules] {
+        extract_parasitics -ext_model_file $rules
+        write_spef ${stem}_$corner.spef
+    }
+    read_corner_parasitics $stem
+}
+
+proc read_corner_parasitics {stem} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
 }
 
 proc save_stage {checkpoint} {
@@ -91,30 +143,75 @@ proc check_supplies {} {
     }
 }
 
-# worst slack and total negative slack of each clock, setup and hold
-proc report_clock_slack {report} {
+# worst slack and total negative slack of each clock, setup and hold, at each corner asked for
+proc report_clock_slack {report {corners {""}}} {
     set file [open $report w]
-    foreach clock [all_clocks] {
-        set name [get_name $clock]
-        foreach side {max min} {
-            set worst ""
-            set total 0.0
-            set count 0
-            foreach path [find_timing_paths -path_delay $side -path_group $name -group_path_count 1000000 -endpoint_path_count 1] {
-                set slack [get_property $path slack]
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
+    foreach corner $corners {
+        set scope [expr {$corner eq "" ? {} : [list -corner $corner]}]
+        foreach clock [all_clocks] {
+            set name [string trim "$corner [get_name $clock]"]
+            foreach side {max min} {
+                set check [expr {$side eq "max" ? "setup" : "hold"}]
+                set worst ""
+                set total 0.0
+                set count 0
+                foreach path [find_timing_paths {*}$scope -path_delay $side -path_group [get_name $clock] -group_path_count 1000000 -endpoint_path_count 1] {
+                    set slack [get_property $path slack]
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                    if {$slack < 0} {
+                        set total [expr {$total + $slack}]
+                        incr count
+                    }
                 }
-                if {$slack < 0} {
-                    set total [expr {$total + $slack}]
-                    incr count
+                if {$worst eq ""} {
+                    puts $file [format "%s %s none" $name $check]
+                } else {
+                    puts $file [format "%s %s wns %.3f tns %.3f failing %d" $name $check $worst $total $count]
                 }
             }
-            if {$worst eq ""} {
-                puts $file [format "%s %s none" $name [expr {$side eq "max" ? "setup" : "hold"}]]
-            } else {
-                puts $file [format "%s %s wns %.3f tns %.3f failing %d" $name [expr {$side eq "max" ? "setup" : "hold"}] $worst $total $count]
+        }
+    }
+    close $file
+}
+
+# insertion and skew of every clock at each corner, one report each
+proc report_clock_trees {stem} {
+    foreach corner {slow fast} {
+        report_clock_latency -corner $corner -digits 3 > ${stem}_latency_$corner.rpt
+        report_clock_skew -corner $corner -digits 3 > ${stem}_skew_$corner.rpt
+    }
+}
+
+# Each lane capture flop gets the delay of its data from the pin (d), the insertion of its clock (L)
+# and the remaining setup and hold slack, and each lane the spread of d - L over its flops.
+proc report_lane_capture {report} {
+    global lane_capture_flops
+    set file [open $report w]
+    foreach corner {slow fast} {
+        foreach lane {ka x} {
+            set least ""
+            set most ""
+            foreach half $lane_capture_flops {
+                foreach pin [lsort [lmap term [get_pins u_${lane}_capture.${half}*/D] { get_full_name $term }]] {
+                    set setup [lindex [find_timing_paths -corner $corner -path_delay max -to [get_pins $pin] -from [get_ports ${lane}_lane_data*]] 0]
+                    set hold [lindex [find_timing_paths -corner $corner -path_delay min -to [get_pins $pin] -from [get_ports ${lane}_lane_data*]] 0]
+                    set points [get_property $setup points]
+                    set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+                    set clock [expr {[$setup target_clk_delay] * 1e9}]
+                    set offset [expr {$data - $clock}]
+                    if {$least eq "" || $offset < $least} {
+                        set least $offset
+                    }
+                    if {$most eq "" || $offset > $most} {
+                        set most $offset
+                    }
+                    puts $file [format "%s %s %s d %.3f L %.3f d-L %.3f setup %.3f hold %.3f" $corner $lane $pin \
+                        $data $clock $offset [get_property $setup slack] [get_property $hold slack]]
+                }
             }
+            puts $file [format "%s %s spread %.3f" $corner $lane [expr {$most - $least}]]
         }
     }
     close $file

@@ -8,9 +8,15 @@ set platform $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lefs [list $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set site unithd
 set site_width 0.46
 set row_height 2.72
+
+# extraction rules of the kit, max for the slow corner and min for the fast one
+set rules_folder $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set slow_rules $rules_folder/rules.openrcx.sky130A.max.calibre
+set fast_rules $rules_folder/rules.openrcx.sky130A.min.calibre
 
 # The macro views are run-time copies: the Liberty without the 0.04 ns slew limit on address and
 # mask pins, which no cell meets, and the LEF with gate areas for the antenna check.
@@ -100,6 +106,32 @@ set scan_pairs {
     sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__sdfbbn_2
 }
 set asynchronous_inputs {core_rst_n ka_lane_rst_n x_lane_rst_n}
+
+# clock trees
+set test_controls {scan_en scan_mode scan_in*}
+set clock_ports {core_clk ka_lane_clk x_lane_clk scan_clk}
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_mux_master sky130_fd_sc_hd__mux2_8
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.3
+set clock_max_slew 0.25
+set lane_capture_flops {rise_half fall_half}
+
+# Cells kept one site apart from their neighbours at every legalization, because the kit's conb_1
+# and and2_0 break the npc spacing rule beside some cells.
+set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# timing repair
+set port_buffer sky130_fd_sc_hd__buf_4
+set setup_margin 0.0
+set hold_margin 0.15
+
+# routing
+set route_adjustments {met1 0.2 met2 0.1 met3 0.2 met4 0.0}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set route_time_limit 3000
 
 # cells the layout may not add
 set dont_use {

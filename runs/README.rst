@@ -14,6 +14,16 @@ p6  42          detailed placement -0.032   -0.049   +0.172    116%        not r
 p7  77          detailed placement -0.202   -0.606   +0.172    120%        not run 3,353,994  ``placement.rst``
 p8  42          detailed placement +0.000   0.000    +0.172    116%        not run 3,195,452  ``placement.rst``
 p9  42          detailed placement +0.385   0.000    +0.172    121%        not run 3,188,608  ``placement.rst``
+c1  42          clock tree         -0.135   -0.300   +0.150    n/a         not run n/a        ``clock_tree.rst``
+c2  42          clock tree         -0.826   -2.532   +0.141    n/a         not run n/a        ``clock_tree.rst``
+c3  42          clock tree         +0.136   0.000    +0.150    n/a         not run 3,203,417  ``clock_tree.rst``
+c4  42          clock tree         +0.135   0.000    +0.150    n/a         not run n/a        ``clock_tree.rst``
+r1  42          detailed route     +0.448   0.000    +0.131    172 tracks  0       3,214,565  ``routing.rst``
+r2  42          detailed route     +0.033   0.000    +0.109    684 tracks  0       n/a        ``routing.rst``
+r3  42          detailed route     +0.453   0.000    +0.128    4 tracks    0       n/a        ``routing.rst``
+r4  42          GDS                +0.454   0.000    +0.181    1 track     0       3,217,480  ``routing.rst``
+r8  42          GDS                +0.317   0.000    +0.174    2 tracks    4       3,221,427  ``routing.rst``
+r9  42          GDS                +0.245   0.000    +0.160    1 track     0       3,214,108  ``routing.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -25,3 +35,11 @@ cells, starting utilization 45.90%, Ka and X lane setup +0.062 ns and +0.232 ns,
 +6.270 ns setup and +0.473 ns hold. The records
 ``equivalence_job.rst``, ``early_signoff.rst`` and ``scan_and_checks.rst`` cover the equivalence
 job, the early sign-off of the constraints and the faults that the checks found in the flow.
+
+Runs c1 to r8 start from the placement of p8. From c1 on, slack is taken at ss_100C_1v60 for
+setup and ff_n40C_1v95 for hold with propagated clocks. Runs c1 to c4 rest on placement estimates
+after the repair that follows the tree, and runs r1 to r4 on the flow's own extraction after
+routing. Runs r8 and r9 give the sign-off command's own figures on the final DEF, whose slack
+items all pass, and its DRC markers on the GDS. The other DRC counts are the router's violations.
+Overflow is counted against the capacity left after the layer adjustments. Runs r5 to r7 were
+sign-off rounds on the way to r8 and are described in ``routing.rst``.
