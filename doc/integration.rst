@@ -9,19 +9,19 @@ the rest of the chip's budget, since the two drops add.
 Views
 -----
 
-``make`` builds the views under ``build/``. The layout stages after placement are not yet part of the flow, so the
-routed views are not yet delivered.
+``make`` builds the views under ``build/``. The routed views of the last layout run were made on an earlier state of
+the RTL, and the block is not signed off, so every view below is a preliminary one.
 
 =================== =============================================== =============================================
-View                File                                            State
+View                File                                            Target
 =================== =============================================== =============================================
-gate netlist        ``build/synth/cittern_nav.v``                   synthesized, before scan
-placed netlist      ``build/place/cittern_nav.v``                   scan flops stitched, placed
-placed layout       ``build/place/cittern_nav.def``                 placed, not routed
+gate netlist        ``build/synth/cittern_nav.v``                   ``make synth``, before scan
+final netlist       ``build/final/cittern_nav.v``                   ``make final``, scan stitched, routed
+layout              ``build/final/cittern_nav.def``,                ``make final``, merged with the kit's cells
+                    ``build/final/cittern_nav.gds``                 and the SRAM layouts
 constraints         ``constraints/cittern_nav_func.sdc``,           functional and scan-shift modes
                     ``constraints/cittern_nav_shift.sdc``
-GDS, LEF, Liberty,  none yet                                        after routing
-SPEF
+LEF, Liberty, SPEF  none yet                                        to be added to the flow
 =================== =============================================== =============================================
 
 Pins and edges

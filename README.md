@@ -7,44 +7,56 @@ exciter and write time-tagged observation records. A shared six-state navigation
 multiply-add and aids both carrier loops. The block has eight SRAM macros, a core clock of 75 MHz, two lane clocks of
 60 MHz, and a functional and a scan-shift mode.
 
-<img src="doc/layout_placed.png" width="240" alt="placed layout">
+<img src="doc/layout_routed.png" width="240" alt="routed layout">
 
-The design is placed, not yet routed, and it is **not signed off**. The figures below come from commit `18e8418`, with
-the runs named in `runs/README.rst`.
+The design is routed to a merged GDS, and it is **not signed off**. Two sets of figures stand below. The routed
+figures come from run r9, made on commit `5e87774`, whose RTL differs from the current one by the fixes for random
+start states and a rewritten offset write in the range correlators, and whose scan port budgets were later changed.
+The placed figures come from the CI run p9 of commit `18e8418`. The runs are listed in `runs/README.rst`. Paths
+through an SRAM rest on its typical-only timing model, so their slack is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core clock, setup at ss_100C_1v60 | 13.333 ns, slack not negative | +0.385 ns after detailed placement, ideal clock | p9 |
-| Ka and X lane clocks, setup | 16.666 ns, slack not negative | +0.062 ns and +0.232 ns after placement | p9 |
-| hold at ss, core and lanes | not negative | +0.172 ns and +0.715 ns after placement (fast corner not yet run) | p9 |
-| scan clock, shift mode | 40 ns | +6.27 ns setup, +0.47 ns hold after placement | p9 |
+| setup, functional, ss_100C_1v60, extracted | slack not negative | +0.245 ns (sign-off, 42 of 42 slack items pass in both modes and at three corners) | r9 |
+| hold, functional, ff_n40C_1v95, extracted | slack not negative | +0.160 ns (sign-off) | r9 |
+| shift mode at ss, setup and hold | slack not negative | +8.236 ns and +0.709 ns (sign-off) | r9 |
+| core clock insertion and skew at ss | 3.5 ns, 0.6 ns | 3.935 ns (**missed**), 0.577 ns | r9 |
+| lane clock insertion at ss | 3.0 ns | 1.528 ns (Ka), 1.605 ns (X) | r9 |
+| lane data-minus-clock spread, ss and ff | 0.6 ns | Ka 0.325 and 0.082 ns, X 0.122 and 0.009 ns (the flow's extraction) | r9 |
+| Gray pointer buses | 10 ns, 3 ns skew | bounded in the constraints, not measured | |
+| static IR drop, each SRAM at 4 mW | 3% per rail | 0.17% (vccd1), 0.18% (vssd1), power 133 mW | r8 |
+| DRC, LVS | no marker | kit DRC clean on r9, LVS passed on r8 | r8, r9 |
+| antennas | none | 5 nets over the met4 ratio by up to 6% (**missed**) | r9 |
+| routing layers, overflow | met1 to met4, none | met1 to met4, no router violation, 1 track of global overflow on one edge | r9 |
 | sustained channel rate | at least 59.97 Msps | 60.002 Msps (bench run `workload`) | bench |
 | capacity at 72 Msps, no sample lost | at least 71.9 Msps | 72.005 Msps (bench run `capacity`) | bench |
 | cells | about 38,000 planned, at most 114,000 synthesized | 66,277 synthesized at 42 correlators | p9 |
 | starting utilization | 46% | 45.90%, die 2064.94 um by 3097.41 um | p9 |
-| routing layers | signals met1 to met4, met5 for power | met1 to met4 after placement, trial route 121% at its tightest | p9 |
-| core clock skew and insertion | 0.6 ns, 3.5 ns | not measured, no clock tree yet | |
-| lane clock insertion, lane spread | 3.0 ns, 0.6 ns | not measured | |
-| Gray pointer buses | 10 ns, 3 ns skew | bounded in the constraints, not measured | |
-| static IR drop | 3% per rail | not measured | |
-| setup and hold with extracted parasitics, both modes and corners | not negative | not run | |
-| DRC, LVS, antennas | none | not run | |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.78% and 99.42%; 29 of 30 and 19 of 20 caught | bench |
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model and its replay cases, the RTL of every unit at full
-size, the top-level testbench with all twelve runs passing from zero, random and all-ones starts, the mutant check, the constraints of both modes, synthesis, and the flow through detailed placement with
-the floorplan and scan checks, equivalence of the placed netlist with the RTL, and the early sign-off checks on the
-placed design.
+size, the top-level testbench (all twelve runs pass from zero, random and all-ones starts, and on the synthesized
+netlist in four states), coverage and mutants, the constraints of both modes, synthesis, and the flow from floorplan
+through clock trees, routing, ECO and GDS, with the floorplan and scan checks, the scan shift simulation through every
+chain, the four-state reset check, equivalence of the placed netlist with the RTL and the early sign-off checks in CI.
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- Six mutants survive the bench, and coverage is not yet measured in CI.
+- No whole sign-off run has been made on the current RTL and layout. The last one (r8) failed antennas, clocks,
+  electrical, crossings, sdc and record; the crossings, scan port budgets and SRAM pin entries have been fixed since
+  and wait for the next whole run.
+- The core clock insertion is 3.935 ns at ss against 3.5 ns, and the scan clock reaches the lane registers 3.6 ns
+  before the core registers in shift mode.
+- Five nets break the met4 antenna ratio by up to 6%.
+- The per-lane report from sign-off extraction and the Gray bus measurement are not written yet.
 - The block has 66,277 cells at the least legal number of range correlators, 1.74 times the planned 38,000. The
   observables, the filter and the channels' own logic are larger than planned (`runs/synthesis_size.rst`).
-- The CCSDS component sequences C2 to C6 were entered without a check against the recommendation.
-- Clock trees, routing, extraction, the fast corner, the lane and Gray figures, IR drop, DRC, LVS and the hand-off
-  views are not built yet.
+- The CCSDS component sequences C2 to C6 were entered without a check against the recommendation, and the order of
+  the lane halves has not been confirmed against the digitizer's own specification.
+- Two mutants survive, each out of reach of the pins (`doc/verification.rst`).
+- RTL freeze has not been declared. The hand-off views (LEF, Liberty, SPEF) are not built yet.
 
 ## Using it
 
@@ -54,8 +66,9 @@ with their versions in `tools/README.rst`, together with the sky130A kit in `$PD
 
 | Command | Result |
 |---|---|
-| `make test` | the test command of CI: lock, design and bench checks, then synthesis through placement with every flow check |
+| `make test` | the test command of CI: lock, design, bench, coverage and mutant checks, then synthesis through placement with every flow check |
 | `make place` | the placed design in `build/place/` |
+| `make final` | the routed design, its DEF, netlist and GDS in `build/final/` |
 | `make function` | `signoff run signoff/cittern_nav.toml --only lock,design,bench,coverage,mutants` |
 | `python3 -m model.cases` | rebuilds the replay cases in `tests/cases/` from the reference model |
 
