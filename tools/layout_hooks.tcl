@@ -3,8 +3,12 @@ proc estimate_by_rules {rules} {
     set_extraction_rules_file $rules
 }
 
-proc build_clock_trees {buffers root max_skew max_slew} {
-    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew -max_slew $max_slew -apply_ndr none
+# The core clock pin drives its clock mux in the next row, so the net between them gets no buffer
+# of the tree.
+proc build_clock_trees {buffers root max_skew max_slew distance} {
+    set_cts_config -skip_nets {core_clk}
+    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew -max_slew $max_slew \
+        -distance_between_buffers $distance -apply_ndr none
 }
 
 proc route_in_detail {report layers time_limit} {
