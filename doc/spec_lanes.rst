@@ -26,20 +26,23 @@ rising edge, and six falling-edge flops (``fall_half``) take them on every falli
 ``{rise_half, fall_half}``, so bits 11:6 come from a rising edge and bits 5:0 from the falling edge after it. The sample
 is written into the sample FIFO on the next rising edge, at which ``rise_half`` already takes the first half of the
 sample after it. A flag flop (``half_valid``) is set on each rising edge that captures a valid first half, and a write
-happens on a rising edge only when the flag is set. The capture flops have no reset. These 12 flops are the ones placed
-at the lane pins.
+happens on a rising edge only when the flag is set. The capture flops take the pins on every edge, whatever the lane
+reset does, and are cleared only by the core reset synchronized into the lane domain, so that each pin reaches its two
+flops through one input buffer and the twelve data paths of a lane match. These 12 flops are the ones placed at the
+lane pins.
 
 The lane reset pin is not used as a reset of any flop. It enters a ``sync_dual_flop`` clocked by the lane clock, as
 data, and the synchronized level is ``lane_reset_active``. While ``lane_reset_active`` is high, every rising edge clears
-``rise_half`` and ``half_valid``, every falling edge clears ``fall_half``, and no sample is written. Both synchronizer
+``half_valid`` and no sample is written. The capture flops go on sampling the pins, and what they hold is never
+written. Both synchronizer
 flops are cleared only by the core reset synchronized into the lane domain, which leaves ``lane_reset_active`` high, so a
 lane leaves a core reset in the same state as after its own reset. ``lane_reset_active`` is forced low while
 ``scan_mode`` is high. The lane capture also gives ``lane_reset_started``, high in the first lane clock cycle in which
 ``lane_reset_active`` is high, which the sample FIFO uses for its break toggle.
 
 ``lane_reset_active`` rises on the second rising edge that samples the pin low, or on the third if the first sample is
-caught in transition, and falls in the same way after the pin rises. The edge at which it falls still clears the capture
-flops. The first sample written after a lane reset is the one whose first half arrives on the next rising edge. The
+caught in transition, and falls in the same way after the pin rises. The edge at which it falls still clears
+``half_valid``. The first sample written after a lane reset is the one whose first half arrives on the next rising edge. The
 sample whose first half was captured on the edge at which ``lane_reset_active`` rises is lost, and the sample before it
 is written.
 
@@ -161,8 +164,7 @@ The core reset is asserted asynchronously in all three domains, and every flop i
 the synchronizers, toggles and pipeline valid flags that hold a transfer between clocks. No clock has to run while it is
 low, and a stopped lane clock does not lengthen it. Each domain leaves reset on the second edge of its own clock after
 ``core_rst_n`` rises. The minimum of four periods is twice the depth of the reset synchronizers, so that each running
-domain is seen in reset by its own clock before the release. Flops without a reset (the FIFO storage, the capture flops,
-the read data flops of the SRAM wrappers) hold data that is never used before it is written again.
+domain is seen in reset by its own clock before the release. Flops without a reset (the FIFO storage, the read data flops of the SRAM wrappers) hold data that is never used before it is written again.
 
 A simulator applies the asynchronous clear only on a falling edge of the reset net. From a random start state, the
 output of a reset synchronizer can already be low when ``core_rst_n`` falls, and its domain is then cleared only on its
@@ -173,8 +175,8 @@ the start state, provided that ``core_rst_n`` has a falling edge after time zero
 themselves, and that the core clock runs while it is low.
 
 A lane reset acts only while its lane clock runs. It must cover two rising edges to pass the synchronizer with
-certainty, and ``lane_reset_active`` then stays high for at least two more, which clears both capture halves and blocks
-the sample in progress. Four lane clock periods cover this. A lane reset given while the lane clock is stopped takes
+certainty, and ``lane_reset_active`` then stays high for at least two more, which clears ``half_valid`` and blocks the
+sample in progress. Four lane clock periods cover this. A lane reset given while the lane clock is stopped takes
 effect when the clock restarts, if the pin is still low.
 
 Core reset alone
@@ -197,7 +199,7 @@ The SRAM contents are not cleared, so they can still be read through the registe
 Lane reset alone
 ~~~~~~~~~~~~~~~~
 
-A lane reset clears the capture flops of that lane and blocks writes into its FIFO. It does not touch the FIFO pointers,
+A lane reset blocks writes into the FIFO of that lane. It does not touch the FIFO pointers,
 so the core side reads out the samples already written and then finds the FIFO empty. When ``lane_reset_active`` rises,
 the channel receives one ``lane_break`` pulse, which it treats as a break. Nothing else in the core domain is affected,
 and the other lane carries on.
