@@ -1,5 +1,9 @@
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
-set_load 0.010 [all_outputs]
+# The board drives and loads the pins. A timing view of the block leaves both to its user, so they
+# are not set while it is written.
+if {![info exists ::timing_view]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+    set_load 0.010 [all_outputs]
+}
 
 # derates
 set_timing_derate -early 0.95

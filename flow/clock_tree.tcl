@@ -28,6 +28,10 @@ foreach term [$block getBTerms] {
     set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [$term getName] -buffer_name ${name}_input -net_name ${name}_buffered]
 }
 
+# The lane data keep their buffer alone on the way to the capture flops, so that the twelve paths
+# of a lane stay matched and no repair adds a cell to one of them.
+set_dont_touch [get_nets {ka_lane_data* x_lane_data*}]
+
 # trees of the test controls
 estimate_parasitics -placement
 repair_test_controls
@@ -40,6 +44,20 @@ foreach inst [$block getInsts] {
         $inst swapMaster [[ord::get_db] findMaster $clock_mux_master]
     }
 }
+
+# In shift mode the scan clock reaches the lane registers through their short trees, about
+# 3.5 ns at ss ahead of the core registers behind the core tree. A chain of delay cells on the
+# scan input of each lane mux brings them close to the core registers, and the functional clocks
+# do not pass it.
+foreach lane {ka x} {
+    set load [get_pins u_${lane}_lane_clock_mux.u_mux/A1]
+    for {set index 0} {$index < [dict get $scan_lane_delay_count $lane]} {incr index} {
+        set net [get_full_name [get_nets -of_objects $load]]
+        set_dont_touch [insert_buffer -buffer_cell $scan_lane_delay_cell -net $net -load_pins $load \
+            -buffer_name ${lane}_scan_clock_delay_$index -net_name ${lane}_scan_clock_delayed_$index]
+    }
+    set_dont_touch [get_nets ${lane}_scan_clock_delayed_*]
+}
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
@@ -49,7 +67,7 @@ foreach inst [$block getInsts] {
 }
 
 # clock trees
-build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
+build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew $clock_buffer_distance
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 

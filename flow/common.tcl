@@ -54,7 +54,7 @@ proc open_tree_stage {checkpoint} {
 proc repair_test_controls {} {
     global test_controls
     unset_case_analysis [get_ports $test_controls]
-    repair_design
+    repair_design -slew_margin $::slew_margin -cap_margin $::slew_margin
     set_case_analysis 0 [get_ports $test_controls]
 }
 

@@ -5,6 +5,24 @@ open_stage $build/place/2_scan_stitch.odb
 estimate_parasitics -placement
 repair_design
 
+# The second stage of each synchronizer is moved beside its first stage, so that the kept net
+# between them stays short, before the cells are legalized.
+foreach net [[ord::get_db_block] getNets] {
+    if {![$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    foreach term [$net getITerms] {
+        if {[$term getMTerm] ne [$driver getMTerm] && [[$term getMTerm] getName] eq "D"} {
+            [$term getInst] setLocation [expr {$x + [[[$driver getInst] getMaster] getWidth]}] $y
+        }
+    }
+}
+
 # conb_1 beside some cells breaks a spacing rule of the kit
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

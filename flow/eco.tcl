@@ -6,7 +6,7 @@ read_corner_parasitics $build/eco/shift
 
 # last misses, repaired and routed again in place
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_test_controls
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

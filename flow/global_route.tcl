@@ -15,7 +15,7 @@ report_clock_slack $build/route/routed_slack.rpt {slow fast}
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_test_controls
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -31,9 +31,10 @@ set channel [data_channel]
 
 # record column
 set column_x [expr {[$core xMax] - $big_width}]
-set bottom [lowest_bottom [$core yMin]]
+set bottom [lowest_bottom [expr {[$core yMin] + [dbu $end_gap_least]}]]
 set offset [dbu $sram_top_offset]
-set top [expr {[$core yMax] - (([$core yMax] - $offset) % $step)}]
+set highest_top [expr {[$core yMax] - [dbu $end_gap_least]}]
+set top [expr {$highest_top - (($highest_top - $offset) % $step)}]
 set gap [expr {($top - $bottom - 6 * $big_height - 3 * $channel) / 2}]
 if {$gap < [dbu $back_gap_least]} {
     error "the record column does not fit the core: back gap [microns $gap] um"

@@ -43,6 +43,7 @@ set sram_top_offset 0.8
 set macro_halo 10.0
 set data_channel_least 100.0
 set back_gap_least 38.0
+set end_gap_least 24.0
 set filter_setback 200.0
 set record_macros {
     ka_word0  {*u_ka_records*word0*}
@@ -114,7 +115,10 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_mux_master sky130_fd_sc_hd__mux2_8
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.3
-set clock_max_slew 0.25
+set clock_max_slew 0.22
+set clock_buffer_distance 500
+set scan_lane_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set scan_lane_delay_count {ka 2 x 4}
 set lane_capture_flops {rise_half fall_half}
 
 # Cells kept one site apart from their neighbours at every legalization, because the kit's conb_1
@@ -125,6 +129,10 @@ set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 set port_buffer sky130_fd_sc_hd__buf_4
 set setup_margin 0.0
 set hold_margin 0.15
+
+# Sign-off extracts a little more than the router's own extraction, so the last repairs aim 10%
+# inside the slew and load limits.
+set slew_margin 10
 
 # routing
 set route_adjustments {met1 0.2 met2 0.1 met3 0.2 met4 0.0}

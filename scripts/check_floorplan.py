@@ -223,8 +223,11 @@ def check_macros(check, design, sizes, settings, core):
     for role in order:
         box = boxes[column[role]]
         check.expect(box[2] == core[2], f"record macro {role} is not flush with the east edge of the core")
-    check.expect(core[3] - boxes[column["ka_word0"]][3] < row_height, "the record column is not flush with the north edge")
-    check.expect(boxes[column["x_word2"]][1] - core[1] < row_height, "the record column is not flush with the south edge")
+    end_gap = round(float(scalar(settings, "end_gap_least")) * units)
+    grid = round(float(scalar(settings, "sram_grid")) * units)
+    for gap, edge in ((core[3] - boxes[column["ka_word0"]][3], "north"), (boxes[column["x_word2"]][1] - core[1], "south")):
+        check.expect(end_gap <= gap < end_gap + grid, f"the record column leaves {gap / units} um at the {edge} edge, "
+                     f"not {end_gap / units} um to one SRAM grid step more")
     least = round(float(scalar(settings, "data_channel_least")) * units)
     channels = []
     for lower, upper in (("x_word2", "x_word1"), ("x_word0", "ka_word2"), ("ka_word1", "ka_word0")):

@@ -1,10 +1,14 @@
 include = "signoff/cittern_nav.limits.toml"
 design = "design.json"
 
+# the build folder, which a trial layout can replace with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/cittern_nav.v"
-def = "build/final/cittern_nav.def"
-gds = "build/final/cittern_nav.gds"
+synth = "$build/synth/cittern_nav.v"
+def = "$build/final/cittern_nav.def"
+gds = "$build/final/cittern_nav.gds"
 
 [[mode]]
 name = "func"
@@ -16,12 +20,12 @@ sdc = ["constraints/cittern_nav_shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$build/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[inserted]]
