@@ -529,3 +529,50 @@ last two arms                      0x7FFFFF80, and larger ones take the earlier 
 ``observables`` record write in a  needs a break in cycle ``d + 2`` of a dump, which the bench cannot place from
 break cycle                        the pins
 ================================== ===========================================================================
+
+Checks of the layout
+--------------------
+
+The sign-off command judges the layout. The project's own scripts measure only what it does not,
+and each of them has a target that feeds it a bad input and must see it refused.
+
+===================================== ============================== ==================================================
+Check                                 Command (refusal test)         What it measures
+===================================== ============================== ==================================================
+floorplan and scan rules              ``make check-floorplan``       utilization, halos, pin sides, macro orientation,
+                                      (``check-floorplan-fails``)    chains, routing layers, end gaps of the record column
+scan shift                            ``make scan-shift``            a pattern shifted through each of the ten chains of
+                                      (``scan-shift-fails``)         the placed netlist, with the lengths of the chain
+                                                                     report
+reset in four states                  ``make xcheck``                no control output unknown after reset, on the RTL
+                                      (``xcheck-fails``)             and on the synthesized netlist
+targets                               ``make targets``               the targets below, from the routed layout
+                                      (``targets-fails``)
+===================================== ============================== ==================================================
+
+``make targets`` reads the routed database, extracts it with the kit's max rules for ss and min
+rules for ff, and writes four reports under ``build/targets``. ``scripts/judge_targets.py`` holds
+them to the limits in ``scripts/targets.toml`` and fails on a miss, on a missing report or section
+and on any line that it cannot read.
+
+==================== ================= ===============================================================================
+Target               Limit             Figure
+==================== ================= ===============================================================================
+core clock insertion 3.5 ns at ss      latest arrival of the rising edge at a register or macro clock pin, at nominal
+                                       delays (the derates of the constraints are timing margins and are set aside)
+core clock skew      0.6 ns at ss      latest minus earliest of those arrivals
+lane clock insertion 3.0 ns            latest arrival of either edge at a lane register, both corners
+lane spread          0.6 ns            for the 12 capture flops of a lane, the spread of the data delay from the pin
+                                       (d) minus the clock insertion (L), with the derates, both corners
+Gray bus delay       10 ns             launch clock pin to the D pin of the first synchronizer stage, each bit
+Gray bus skew        3 ns              spread over the bits of a bus of launch latency plus delay minus capture latency
+outline              3:2, long edge    die height over width within 0.5% of 1.5
+                     west
+starting utilization 46%               synthesized cell and macro area over the core area, within 0.5 points
+==================== ================= ===============================================================================
+
+The lane report (``build/targets/lane_report.rpt``) is also handed to the top level. It lists
+each capture flop with d, L, d - L and its remaining setup and hold slack at both corners.
+
+Timing across a hierarchy does not apply to this block. It is built and signed off flat, as one
+level, so sign-off already times every path from pin to pin.
