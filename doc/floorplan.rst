@@ -45,16 +45,17 @@ of height and 9.2 um of width. The floorplan takes the gap whose utilization com
 ================================ ==============================================
 Quantity                         Value
 ================================ ==============================================
-gap ``g``                        135.46 um
-record column                    12.06 um to 3085.10 um
+gap ``g`` of the outline         135.46 um (107.86 um left once the end gaps are kept)
+record column                    39.66 um to 3057.50 um
 core                             10.12 um, 10.88 um to 2054.82 um, 3087.20 um
 core area                        6,290,152 um2 (1131 rows)
 starting utilization             45.85%
 die                              2064.94 um by 3097.41 um
 ================================ ==============================================
 
-The core starts four rows (10.88 um) above the die, and the first macro 1.18 um above the core,
-where its top edge meets the 6.9 um grid. The last macro ends 2.10 um below the top of the core.
+The core starts four rows (10.88 um) above the die. The first macro stands 28.78 um above the
+core, the first place at least 24 um up where its top edge meets the 6.9 um grid, and the last
+macro ends 29.70 um below the top of the core.
 The margin on the west and east sides is 10.12 um (22 sites), and the top margin is what remains
 of the 3:2 height. A strip under one row high above and below the column gets no row, so no short
 row without a tap is left there.
@@ -62,7 +63,10 @@ row without a tap is left there.
 Macros
 ~~~~~~
 
-The record column stands flush with the east edge of the core. Ka holds the north half and X the
+The record column stands flush with the east edge of the core and leaves at least 24 um of rows
+at its north and south ends. The port-1 pins of the end macros face those edges, and their tie
+cells must stand next to them. Flush with the edge, the ties were placed 430 um away across the
+macro, and their nets broke the met4 antenna ratio by up to four times (run r10). Ka holds the north half and X the
 south half, and the pairs face each other across their data channels: Ka1 with Ka2, Ka3 with X1
 at mid-height, and X2 with X3. The upper macro of a pair stands in R0 and the lower one in MX, so
 that the port-0 data pins of both lie on the channel. The port-0 control pins lie on the west
@@ -78,19 +82,20 @@ and FMA.
 ================================= ======= ======= ======= ====== =========
 Instance                          Role    x (um)  y (um)  Orient Data pins
 ================================= ======= ======= ======= ====== =========
-``u_ka_records.u_word0.macro``    Ka1     1371.72 2668.56 R0     south
-``u_ka_records.u_word1.macro``    Ka2     1371.72 2151.06 MX     north
+``u_ka_records.u_word0.macro``    Ka1     1371.72 2640.96 R0     south
+``u_ka_records.u_word1.macro``    Ka2     1371.72 2123.46 MX     north
 ``u_ka_records.u_word2.macro``    Ka3     1371.72 1599.06 R0     south
 ``u_x_records.u_word0.macro``     X1      1371.72 1081.56 MX     north
-``u_x_records.u_word1.macro``     X2      1371.72 529.56  R0     south
-``u_x_records.u_word2.macro``     X3      1371.72 12.06   MX     north
+``u_x_records.u_word1.macro``     X2      1371.72 557.16  R0     south
+``u_x_records.u_word2.macro``     X3      1371.72 39.66   MX     north
 ``u_filter.history_memory.macro`` history 488.52  1599.06 R0     south
 ``u_filter.state_memory.macro``   state   488.52  1100.60 MX     north
 ================================= ======= ======= ======= ====== =========
 
 Each macro has a 10 um halo in which no row is left. The four data channels carry soft placement
 blockages, so the placer keeps logic out of them while repair buffers may still stand there.
-The back gaps hold ordinary rows, 115 um high between the halos.
+The back gaps hold ordinary rows, 88 um high between the halos, and the end gaps 28.78 um (south)
+and 29.70 um (north).
 
 Rows and taps
 ~~~~~~~~~~~~~
@@ -98,7 +103,7 @@ Rows and taps
 The rows use the ``unithd`` site. Tap cells (``sky130_fd_sc_hd__tapvpwrvgnd_1``) stand in a
 checkerboard at a distance of 14 um, so every cell lies within the kit's 15 um of a tap on both
 wells. Every stack of rows beside a macro is at least 14 um high and gets its own taps, because
-the macros stand flush with the core edges or leave full gaps.
+the macros stand flush with the west, east and filter edges or leave full gaps.
 
 Pins
 ~~~~
@@ -161,27 +166,34 @@ in a square sized for half density (131 um). The lane tree therefore stays short
 capture flops sit within about 130 um of their pins.
 
 The clock muxes are sized up to ``mux2_8`` before the trees are built, because each drives the
-root of its tree from the edge. The core clock tree has 11 levels of ``clkbuf_8`` and
-``clkbuf_16`` from the west edge to the far corners. Each of the three clock gates feeds over
-a thousand registers of its unit, so it stands in the upper half of the tree and not at the
-leaves. The SRAM clock pins hang on the register tree and are its earliest sinks. The lane trees
-have three or four levels inside their regions.
+root of its tree from the edge. The core clock pin drives its mux without a buffer between them.
+The tree builder bounds the wire between two cells of a tree to 500 um and aims at 0.22 ns of
+slew at the register clock pins at ss, which keeps every clock pin under 150 ps at tt. The three
+clock gates each feed over a thousand registers and stand in the upper half of the core tree,
+with a subtree of their own below them. The SRAM clock pins hang on the register tree. The lane
+trees have three or four levels inside their regions.
+
+In shift mode the scan clock enters all three muxes. The lane trees are about 3 ns shorter than
+the core tree at ss, so the scan input of each lane mux takes a chain of
+``sky130_fd_sc_hd__dlygate4sd3_1`` delay cells (two on the Ka side and four on the X side, whose
+scan clock wire from the south edge is shorter). The lane registers then come within the
+sign-off command's 1.2 ns of the mean scan clock arrival. The functional clocks do not pass these
+cells.
 
 ============= ====== ================ =========== =====================
 Clock         Corner Insertion (ns)   Skew (ns)   Limit
 ============= ====== ================ =========== =====================
-core_clk      ss     3.36 to 3.94     0.58        3.5 ns, skew 0.6 ns
-core_clk      ff     1.23 to 1.46     0.24
-ka_lane_clk   ss     1.12 to 1.53     0.19        3.0 ns
-ka_lane_clk   ff     0.40 to 0.53     0.07
-x_lane_clk    ss     1.14 to 1.61     0.17        3.0 ns
-x_lane_clk    ff     0.43 to 0.56     0.06
+core_clk      ss     4.23 to 4.64     0.41        3.5 ns, skew 0.6 ns
+core_clk      ff     1.54 to 1.67     0.13
+ka_lane_clk   ss     1.46 to 1.78     0.10        3.0 ns
+ka_lane_clk   ff     0.52 to 0.61     0.04
+x_lane_clk    ss     1.15 to 1.46     0.10        3.0 ns
+x_lane_clk    ff     0.42 to 0.50     0.04
 ============= ====== ================ =========== =====================
 
-These are the figures of the flow's own extraction after the ECO stages, with the 5% derates of
-the constraints. The core clock misses its insertion limit at the slow corner, and in shift mode
-the scan clock reaches the lane registers 3.6 ns before the core registers (see
-``runs/clock_tree.rst`` and ``runs/routing.rst``).
+These are the figures of ``make targets`` on the layout of run r11, at nominal delays on the
+flow's extraction, and the lane rows take both edges. The core clock misses its insertion limit
+at the slow corner (``runs/clock_insertion.rst``).
 
 Routing
 ~~~~~~~

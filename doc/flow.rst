@@ -68,7 +68,8 @@ scan swap           ``floorplan/5_scan_swap.odb``        every flop replaced by 
 global placement    ``place/1_global.odb``               clock muxes at their pins, lane regions, synchronizer
                                                          nets kept from repair, timing-driven placement
 scan stitching      ``place/2_scan_stitch.odb``          ten chains ordered by location
-detailed placement  ``place/3_detail.odb``               design repair, legal placement, DEF and netlists
+detailed placement  ``place/3_detail.odb``               design repair, second synchronizer stages moved
+                                                         beside their first, legal placement, DEF, netlists
 shift mode          ``place/shift_slack.rpt``            the placed design timed in shift mode
 trial route         ``place/routability.rpt``            a global route of a copy of the placed design
 clock trees         ``cts/4_cts.odb``                    tie cells at their loads, port buffers, ``scan_en``
@@ -163,12 +164,16 @@ checkpoint is written.
 
 Before the trees are built, each tie cell gets copies beside its loads, every input port that
 reaches logic directly gets a buffer, kept by ``dont_touch`` from the repairs that would remove
-it, and the three clock muxes are sized up to ``mux2_8``. The trees are built of ``clkbuf_8`` and
-``clkbuf_16`` at a slew aim of 0.25 ns with their skew bounded at 0.3 ns, which leaves the rest
-of the 0.6 ns limit for routing and derates. Once the trees exist, the stage sets
+it, and the three clock muxes are sized up to ``mux2_8``. The lane data nets are kept from repair,
+so that each pin reaches its capture flops through its input buffer alone. The scan input of
+each lane mux gets its chain of delay cells (``scan_lane_delay_count``). The trees are built of
+``clkbuf_8`` and ``clkbuf_16`` at a slew aim of 0.22 ns, with their skew bounded at 0.3 ns and
+at most 500 um of wire between two cells of a tree. The net from the core clock pin to its mux
+gets no tree buffer. Once the trees exist, the stage sets
 ``clock_tree_built`` and reads the functional constraints again, so that the port budgets count
 from the mean clock arrival. It then repairs setup, and hold with a margin of 0.15 ns, and places
-the design again. The shift stage reads the shift constraints on the same trees and repairs the
+the design again. Every repair of slew and load from here on aims 10% inside the limits
+(``slew_margin``), because the sign-off extraction gives a little more than the router's. The shift stage reads the shift constraints on the same trees and repairs the
 hold of the scan paths, which the scan clock reaches through the functional trees.
 
 Both modes hold ``scan_en`` and ``scan_mode`` constant, and the functional mode holds

@@ -9,20 +9,26 @@ the rest of the chip's budget, since the two drops add.
 Views
 -----
 
-``make`` builds the views under ``build/``. The routed views of the last layout run were made on an earlier state of
-the RTL, and the block is not signed off, so every view below is a preliminary one.
+``make handoff`` builds the views for the top level under ``build/handoff``. The block is not signed off, so they
+are views of the last routed layout with the misses listed in the README.
 
 =================== =============================================== =============================================
-View                File                                            Target
+View                File                                            Contents
 =================== =============================================== =============================================
-gate netlist        ``build/synth/cittern_nav.v``                   ``make synth``, before scan
-final netlist       ``build/final/cittern_nav.v``                   ``make final``, scan stitched, routed
-layout              ``build/final/cittern_nav.def``,                ``make final``, merged with the kit's cells
-                    ``build/final/cittern_nav.gds``                 and the SRAM layouts
-constraints         ``constraints/cittern_nav_func.sdc``,           functional and scan-shift modes
-                    ``constraints/cittern_nav_shift.sdc``
-LEF, Liberty, SPEF  none yet                                        to be added to the flow
+layout              ``cittern_nav.gds``                             merged with the kit's cells and the SRAM layouts
+abstract            ``cittern_nav.lef``                             pins and obstructions of every used layer
+timing              ``cittern_nav_slow.lib``, ``cittern_nav_fast.lib`` one cell each, ss_100C_1v60 and ff_n40C_1v95,
+                                                                    each written in a session with one corner only
+parasitics          ``cittern_nav_slow.spef``, ``cittern_nav_fast.spef`` the kit's max and min extraction rules
+netlist             ``cittern_nav.v``                               routed, scan stitched, without taps and fill
+constraints         ``cittern_nav_func.sdc``,                       functional and scan-shift modes, with the
+                    ``cittern_nav_shift.sdc``,                      common part; they source the sign-off
+                    ``cittern_nav_common.sdc``                      command's ``sdc.tcl`` for the mean clock arrival
+lane report         ``lane_report.rpt``                             d, L, d - L, setup and hold of each capture flop
 =================== =============================================== =============================================
+
+The timing views leave out the board's drivers and loads, which the top level gives. They also leave out the
+exceptions that name a ``-to`` point inside the block, so they are somewhat tighter than the block itself.
 
 Pins and edges
 --------------

@@ -24,6 +24,15 @@ r3  42          detailed route     +0.453   0.000    +0.128    4 tracks    0    
 r4  42          GDS                +0.454   0.000    +0.181    1 track     0       3,217,480  ``routing.rst``
 r8  42          GDS                +0.317   0.000    +0.174    2 tracks    4       3,221,427  ``routing.rst``
 r9  42          GDS                +0.245   0.000    +0.160    1 track     0       3,214,108  ``routing.rst``
+r10 42          whole sign-off     +0.436   0.000    +0.174    1 track     0       3,211,471  ``whole_signoff.rst``
+t1  42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``clock_insertion.rst``
+t2  42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``clock_insertion.rst``
+t3  42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+t4  42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+t5  42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+t6  42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+t7  42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+r11 42          whole sign-off     +0.750   0.000    +0.024    212 tracks  0       3,242,980  ``whole_signoff.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -43,3 +52,9 @@ routing. Runs r8 and r9 give the sign-off command's own figures on the final DEF
 items all pass, and its DRC markers on the GDS. The other DRC counts are the router's violations.
 Overflow is counted against the capacity left after the layer adjustments. Runs r5 to r7 were
 sign-off rounds on the way to r8 and are described in ``routing.rst``.
+
+Run r10 is the first whole sign-off run, on the layout of commit ``dd2e39d``, and run r11 the
+whole sign-off run on the layout of commit ``54c04ec``, which is the RTL freeze. Their WNS and
+hold come from the sign-off command at ss and ff, their DRC count from the kit's deck on the GDS.
+The trials t1 to t7 changed the clock tree alone and were judged by the tree's insertion and skew
+(``clock_insertion.rst``), so their slack columns are left empty.

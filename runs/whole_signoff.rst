@@ -1,0 +1,104 @@
+Whole sign-off runs
+===================
+
+Run r10
+-------
+
+Run r10 is the first whole ``signoff run`` on the current RTL of its time (commit ``dd2e39d``), on
+the layout of ``make final`` from a clean build. It took 29.5 minutes at ``-j 8``. Its verdict was
+``SIGNOFF FAIL``: 24 checks passed, including drc, lvs, ir, routing, slack, equiv, rtl and
+gatesim, and four failed only because their pending rows had nothing left to hold (crossings,
+electrical, sdc, record).
+
+::
+
+    OPEN  antenna      0 of 1 items passed
+            fail nets: 8 nets break an antenna rule: net21263 on met4 at u_filter.history_memory.macro/din0[14]
+            (ratio 3529.60, at most 3486.68), ... net35250 ... u_x_records.u_word2.macro/addr1[1] (ratio 11446.93,
+            at most 2773.88) ...
+    OPEN  clocks       11 of 16 items passed
+            fail slew/func/tt_025C_1v80: 160.62 ps (at most 150), u_ka_records.u_word2.read_data[31]$_DFFE_PP_/CLK;
+            8 of 13505 pins over
+            fail port_skew/shift/ss_100C_1v60/scan_clk: 3.546 ns (at most 1.2),
+            u_x_reset_sync.second_stage$_DFF_PP0_/CLK at 1.737, mean 5.283; 4 of 93 port registers over
+    PASS  drc          3 of 3 items passed
+    figures: setup_slack_ns=0.43627 hold_slack_ns=0.17385 power_mw=133.97 ir_drop_pct=0.177 drc_violations=0
+
+The project's own measurement of the same layout (``make targets``) missed three targets: core
+clock insertion 3.98 ns (with derates), core clock skew 0.654 ns (with derates) and the X lane
+spread of d - L, 0.718 ns at ss.
+
+Diagnosis and fixes
+~~~~~~~~~~~~~~~~~~~
+
+Four of the antenna nets tie the address and select pins of port 1 of the two macros at the
+ends of the record column. Those pins face the die edge, with no row between macro and core
+edge, so their tie cells stood about 430 um away across the macro, and a long met4 wire led back.
+The column now leaves at least 24 um of rows at both ends (``end_gap_least``). The other four
+nets were 1% to 6% over on met4. The router's own antenna check passes them with a margin of 30%,
+and a margin of 50% or 90% still left six or seven such nets, while 90% added diodes that broke
+the slew limit. The margin stays at 30%, and these nets remain open.
+
+The lane spread came from the synchronous clear of the capture flops by the lane reset. Timing
+repair built the AND gate in front of each flop differently, and hold repair added a 1.2 ns delay
+cell in front of three of the Ka pins. The capture flops now take the pins on every edge (the lane
+reset already blocks the write, so no port sees a difference), the lane data nets are kept from
+repair, and the twelve paths of a lane run through one input buffer each.
+
+The clock pin slew at tt asked for a lower slew aim at the leaves (0.22 ns at ss), and the upper
+nets of the tree then needed a bound on the wire between cells (500 um) to stay inside the 0.5 ns
+slew limit. In shift mode the lane registers saw the scan clock 3.5 ns before the mean of the core
+registers. A chain of delay cells now feeds the scan input of each lane mux (two on the Ka side,
+four on the X side, sized from trial layouts). The core clock insertion is described in
+``clock_insertion.rst``. Two of the synchronizer nets between first and second stage, kept from
+repair, had been routed 830 um long in trial layouts, so each second stage is now moved beside its
+first stage before detailed placement.
+
+Run r11
+-------
+
+Run r11 is the whole sign-off run on the layout of commit ``54c04ec``, the RTL freeze, built by
+``make final`` from a clean build with the fixes above. It took 27 minutes at ``-j 10`` and was
+made with ``--record``, which wrote ``runs/signoff.csv``. Its verdict was ``SIGNOFF FAIL`` only
+because four pending rows had nothing left to hold (crossings, clocks, sdc, record). They were
+removed afterwards, which leaves the run open on antenna and electrical.
+
+::
+
+    OPEN  antenna      0 of 1 items passed
+            fail nets: 8 nets break an antenna rule: _052126_ on met4 at u_ka.cfg_rdata[13]$_DFF_PP0_/D
+            (ratio 3226.17, at most 3203.96), net19006 on met4 at u_filter.history_memory.macro/din0[8]
+            (ratio 3766.13, at most 3610.04), ...
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 6 pins over; worst u_ka_fifo.storage[1][5]$_DFFE_PP_/SCE 0.6201 ns
+            (at most 0.5)
+    PASS  slack        42 of 42 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    figures: synth_cells=66709 power_mw=136.35 setup_slack_ns=0.75043 hold_slack_ns=0.024426
+
+======================================== ============== ==============
+Figure                                   r10            r11
+======================================== ============== ==============
+setup slack, functional, ss              +0.436 ns      +0.750 ns
+hold slack, functional, ff               +0.174 ns      +0.168 ns
+least hold slack, any corner             +0.174 ns      +0.024 ns (ss)
+clock pin slew at tt                     160.6 ps       147.3 ps
+shift port skew at ss                    3.546 ns       within 1.2 ns
+antenna nets over                        8              8, none a tie net
+pins over the slew limit                 0              6
+IR drop, worst rail                      0.177%         0.180%
+power                                    134.0 mW       136.3 mW
+DRC markers, LVS                         0, pass        0, pass
+lane spread, ss (own)                    0.718 ns       0.293 ns
+core clock insertion, ss (own)           3.98 ns        4.636 ns
+global route overflow                    1 track        212 tracks
+======================================== ============== ==============
+
+The six slew misses lie on nets that repair buffered on the global routes and that the detailed
+router then took round the crowded Ka lane corner (one of 4 pins is 661 um long). The repairs
+after detailed routing run on the extracted parasitics but see those nets within their 10%
+margin, so the next step is a repair round after the last detailed route. The eight antenna nets
+are 1% to 4% over, and none is a tie net any more. The global route overflow rose with the end
+gaps, which narrow the back gaps of the record column by 28 um each. Not checked in this run: a
+repair round after the last route and a diode ECO driven by the sign-off antenna report.
