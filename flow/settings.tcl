@@ -88,7 +88,7 @@ set clock_layers met3-met4
 
 # placement
 set place_density 0.45
-set lane_region_density 0.5
+set lane_region_density 0.35
 
 # scan
 set core_chains 8
