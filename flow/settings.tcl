@@ -44,7 +44,7 @@ set macro_halo 10.0
 set data_channel_least 100.0
 set back_gap_least 38.0
 set end_gap_least 24.0
-set filter_setback 200.0
+set filter_setback 250.0
 set record_macros {
     ka_word0  {*u_ka_records*word0*}
     ka_word1  {*u_ka_records*word1*}
