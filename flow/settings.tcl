@@ -87,7 +87,7 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 
 # placement
-set place_density 0.45
+set place_density 0.40
 set lane_region_density 0.35
 
 # scan
