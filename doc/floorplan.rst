@@ -11,7 +11,8 @@ west edge, the exciter outputs leave on the north edge and the test pins sit on 
 .. figure:: layout_placed.png
    :width: 60%
 
-   The placed design, drawn from the placed DEF without its supply wiring.
+   The placed design of run g4 (commit ``879925c``), drawn from the placed DEF without its
+   supply wiring.
 
 The scripts place every object by query (``flow/floorplan.tcl``, ``flow/macros.tcl``,
 ``flow/pins.tcl`` and ``flow/power.tcl``), and ``flow/settings.tcl`` holds the figures below.
@@ -74,10 +75,10 @@ edge of every macro in both orientations and face the logic.
 
 The filter macros are stacked so that their shared data channel lies in line with the channel of
 Ka3 and X1, the history macro in R0 above it and the state macro in MX below. Their east edge
-stands 200.1 um (435 sites) west of the record column, so the middle channel of the column opens
-onto a strip of standard cells and reaches the logic in the west through the filter channel.
-That leaves 478.4 um west of the filter macros for the register port, record stream, sequencer
-and FMA.
+stands 250.24 um (544 sites) west of the record column, so the middle channel of the column
+opens onto a strip of standard cells and reaches the logic in the west through the filter
+channel. That leaves 428.26 um west of the filter macros for the register port, record stream,
+sequencer and FMA. The strip is sized in the section Routing.
 
 ================================= ======= ======= ======= ====== =========
 Instance                          Role    x (um)  y (um)  Orient Data pins
@@ -88,8 +89,8 @@ Instance                          Role    x (um)  y (um)  Orient Data pins
 ``u_x_records.u_word0.macro``     X1      1371.72 1081.56 MX     north
 ``u_x_records.u_word1.macro``     X2      1371.72 557.16  R0     south
 ``u_x_records.u_word2.macro``     X3      1371.72 39.66   MX     north
-``u_filter.history_memory.macro`` history 488.52  1599.06 R0     south
-``u_filter.state_memory.macro``   state   488.52  1100.60 MX     north
+``u_filter.history_memory.macro`` history 438.38  1599.06 R0     south
+``u_filter.state_memory.macro``   state   438.38  1100.60 MX     north
 ================================= ======= ======= ======= ====== =========
 
 Each macro has a 10 um halo in which no row is left. The four data channels carry soft placement
@@ -162,8 +163,11 @@ the centre of the die. Each lane clock enters in the middle of its data pins at 
 
 The capture flops and the write side of each sample FIFO stand in a placement region at their
 lane's corner: every register of the lane clock and the logic in front of it (about 520 cells),
-in a square sized for half density (131 um). The lane tree therefore stays short, and the
-capture flops sit within about 130 um of their pins.
+in a square sized for 35% density (156 um). Timing-driven placement buffers the nets of the
+region, and each buffer joins the region of its driver, which adds about a third to the cells'
+area. The region then ends near the density of the logic around it. Sized for 50%, the Ka region
+of run r11 ended 67% full against two edges of the die and overflowed the global route. The lane
+tree stays short, and the capture flops stay inside the 156 um square at their pins.
 
 The clock muxes are sized up to ``mux2_8`` before the trees are built, because each drives the
 root of its tree from the edge. The core clock pin drives its mux without a buffer between them.
@@ -198,16 +202,38 @@ at the slow corner (``runs/clock_insertion.rst``).
 Routing
 ~~~~~~~
 
-The filter stack closes the middle band from 488 um to 1172 um, so every net between the north
-and south bands east of the filter sequencer climbs through the 200 um strip between the filter
-macros and the record column. That strip is the tightest place of the global route, at the
-north-east corner of the history macro's halo, and it is the reason why less capacity is kept
-back on the vertical layers met2 and met4 than on met1 and met3.
+Each data channel of the record column holds the port-0 data edge of two macros, 140 signal
+pins (``din0``, ``dout0``, ``wmask0`` and two ``addr0`` bits of each), and all of them leave by
+its west mouth. The global route keeps back 20% of met1 and met3, which leaves 2.35 and 1.18
+horizontal tracks per um. Between its halos a channel of 100.96 um keeps 80.96 um, about 190 met1
+and 95 met3 tracks, so it carries its pins on both layers together. A back gap faces only the
+unconnected ``dout1`` pins and six tie pins, and an end gap three, so neither is sized by its
+pins. Sizing each data channel for met3 alone (142.36 um) raised the global route's overflow
+instead (Global route congestion, section Fix).
+
+The filter stack closes the middle band from 438 um to 1122 um, so every net between the north
+and south bands east of the filter sequencer climbs through the strip between the filter macros
+and the record column. In a global route with a 200 um strip, 493 nets crossed it from south to
+north at the height of the history macro's lower edge. met2 and met4 give about 2.9 vertical
+tracks per um after what is kept back and the met4 straps, or about 520 tracks over the 180 um
+between the halos, which left no room where the nets turn at the macro corners. The strip is
+therefore 250 um wide, which adds about 145 tracks. It is also the reason why
+less capacity is kept back on the vertical layers met2 and met4 than on met1 and met3.
 
 Utilization
 ~~~~~~~~~~~
 
 Taps, the scan flops and the repair buffers raise the utilization from 45.9% at the start to
-51% after detailed placement. The placer packs the standard cells at a target density of 45%
-around their connections, so the cells of each channel form a block beside their macros, and the
-middle band holds the filter and the port logic between the west edge and the filter macros.
+51% after detailed placement, and the placer's own figure for the least density that fits is
+25%. The placer packs the standard cells at a target density of 40% around their connections.
+
+The data flow runs from the lane corners east to the record column and the filter, and the
+register port and record stream gather their data beside the column, so the logic of each
+channel forms a block beside its macros and the west edge between the lane corners and the middle
+band stays empty. At 45% those blocks were tighter and met the corners of the filter macros,
+where the global route overflowed. At 40% the logic spreads into the west band, and 35% gained
+nothing more. The regions of the plan's middle band do not suit the data flow. The sequencer
+talks far more to the observables, both carrier loops and the register port than to its two
+macros, and held west of the filter macros with the FMA it overflowed the filter channel, the
+only way east at that height. The filter logic is therefore left to the placer, which puts the
+FMA west of the state macro and the sequencer east of it.
