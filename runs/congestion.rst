@@ -94,9 +94,10 @@ on the global routes. The trials g2 and g5 to g9 were made on the working tree a
 
 The regions of g6, g8 and g9 follow the plan's middle band, which puts the sequencer and FMA west
 of the filter macros. They overflowed at the west mouth of the filter channel, the only way east
-at that height, because the filter logic talks far more to the observables, both carrier loops
-and the register port in the east than to its two macros. Without a region the sequencer sits
-east of the state macro and the FMA west of it.
+at that height. A region holds each register and the logic in front of it (5,757 cells in g8), so
+every net from that logic to the observables, the carrier loops and the register port in the east
+then crossed the filter channel. Without a region, at 40% density, the placer puts the sequencer
+and the FMA west of the filter macros by itself and leaves the rate aid registers east of them.
 
 .. figure:: congestion_r11.png
    :width: 45%
@@ -139,11 +140,12 @@ The global route still ends with 1 track over on one edge, and 2 after repair:
            bbox = (910.8000, 1097.1000) - (917.7000, 1104.0000) on Layer -
 
 That edge lies under the south-east corner of the state macro, where its bottom edge covers half
-of a gcell row. Its 13 nets join cells at x = 410 to 420 um, west of the state macro, with cells
-at x = 928 to 972 um, east of it, so they all turn round that corner. The second edge after
-repair lies at the west mouth of the Ka1 and Ka2 channel (1352.4, 2532.3 um). Moving the FMA and
-the sequencer to one side of the stack is the next step, but not through the filter channel, as
-g6 to g9 show.
+of a gcell row. Its 13 nets carry the rate aid from the filter's ``result`` register, which
+stands with the FMA west of the state macro (x = 352 to 386 um), to the ``ka_aid_next`` and
+``x_aid_next`` registers east of it (x = 985 to 1070 um), which feed both carrier loops, so they
+all turn round that corner. The second edge after repair lies at the west mouth of the Ka1 and Ka2
+channel (1352.4, 2532.3 um). Keeping the aid logic on one side of the state macro is the next
+step, but not by pulling the filter logic west through the filter channel, as g6 to g9 show.
 
 Run g4 was also taken through the ECO, the final stage and the GDS (``make final``), whose routes
 have no violation, and through the sign-off command's slack check alone, which passes with
