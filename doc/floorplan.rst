@@ -232,8 +232,10 @@ register port and record stream gather their data beside the column, so the logi
 channel forms a block beside its macros and the west edge between the lane corners and the middle
 band stays empty. At 45% those blocks were tighter and met the corners of the filter macros,
 where the global route overflowed. At 40% the logic spreads into the west band, and 35% gained
-nothing more. The regions of the plan's middle band do not suit the data flow. The sequencer
-talks far more to the observables, both carrier loops and the register port than to its two
-macros, and held west of the filter macros with the FMA it overflowed the filter channel, the
-only way east at that height. The filter logic is therefore left to the placer, which puts the
-FMA west of the state macro and the sequencer east of it.
+nothing more. A region for the plan's middle band does not suit the data flow. Held west of the filter macros,
+the sequencer and the FMA took the logic in front of their registers with them, and its nets to
+the observables, both carrier loops and the register port overflowed the filter channel, the only
+way east at that height. The filter logic is therefore left to the placer. It puts the
+sequencer and the FMA west of the filter macros and the rate aid registers east of the state
+macro, and the last track of overflow lies on the aid nets between them, at the state macro's
+south-east corner (Global route congestion, section Result and what is open).
