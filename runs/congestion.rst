@@ -86,11 +86,12 @@ g6    g4 with every filter register in a west region          4169 tracks      s
 g7    g4 with the state macro flush with the history's east   6 tracks, 5      6 tracks       116%          +0.227 ns
 g8    g4 with the sequencer and FMA in a west region          3888 tracks      stopped        831%          n/a
 g9    g8 with data channels of 142.36 um                      2134 tracks      stopped        354%          n/a
+g10   g4 with the rate aid registers west of the state macro  14 tracks, 14    8 tracks       115%          +0.208 ns
 ===== ======================================================= ================ ============== ============= ============
 
 Overflow is the global route's own count before repair, in tracks and gcell edges, and the column
 after it sums the report after the repair on the global routes. WNS is the flow's estimate at ss
-on the global routes. The trials g2 and g5 to g9 were made on the working tree and taken back.
+on the global routes. The trials g2 and g5 to g10 were made on the working tree and taken back.
 
 The regions of g6, g8 and g9 follow the plan's middle band, which puts the sequencer and FMA west
 of the filter macros. They overflowed at the west mouth of the filter channel, the only way east
@@ -144,8 +145,9 @@ of a gcell row. Its 13 nets carry the rate aid from the filter's ``result`` regi
 stands with the FMA west of the state macro (x = 352 to 386 um), to the ``ka_aid_next`` and
 ``x_aid_next`` registers east of it (x = 985 to 1070 um), which feed both carrier loops, so they
 all turn round that corner. The second edge after repair lies at the west mouth of the Ka1 and Ka2
-channel (1352.4, 2532.3 um). Keeping the aid logic on one side of the state macro is the next
-step, but not by pulling the filter logic west through the filter channel, as g6 to g9 show.
+channel (1352.4, 2532.3 um). Holding the aid registers and the logic in front of them (892
+cells) west of the state macro cleared that corner, but 14 tracks then overflowed round the
+north-east corner of the history macro (run g10). The aid logic was therefore left to the placer, and this track stays open.
 
 Run g4 was also taken through the ECO, the final stage and the GDS (``make final``), whose routes
 have no violation, and through the sign-off command's slack check alone, which passes with
