@@ -27,12 +27,16 @@ Target                           Result
 ``make final``                   ``build/final/cittern_nav.def``, ``cittern_nav.v`` and ``cittern_nav.gds``
 ``make picture``                 ``doc/layout_placed.png`` from the placed DEF
 ``make picture-routed``          ``doc/layout_routed.png`` from the final DEF
+``make picture-congestion``      ``doc/congestion.png``, global route overflow over the placed cell density
 ``make check-floorplan``         the floorplan and scan rules on the placed design
 ``make check-floorplan-fails``   the same check on ``tests/cases/floorplan_bad``, which it must refuse
 ``make equivalence``             the netlist of the placed design proved equal to the RTL
 ``make early``                   the early sign-off checks on the placed DEF
 ``make ci``                      synthesis through detailed placement, then every check above
 ================================ ======================================================================
+
+``make picture-congestion`` draws the global route of this build unless ``CONGESTION_FROM`` names
+the route folder of another, and ``CONGESTION_IMAGE`` sets the file it writes.
 
 Four variables change a run:
 
