@@ -4,7 +4,8 @@ Lane capture hold
 The least hold slack of run r11 is +0.024 ns, in functional mode at ss_100C_1v60, on the Ka lane
 capture flop that takes ``ka_lane_data[0]`` on the falling edge. The next three are the other Ka
 falling-edge flops (+0.074, +0.103 and +0.194 ns). The fast corner's least hold slack is
-+0.168 ns, on a core clock path, and the X lane's least at ss is +0.419 ns.
++0.168 ns, into the second stage of a Ka FIFO pointer synchronizer, and the X lane's least at ss
+is +0.419 ns.
 
 .. code-block:: text
 
