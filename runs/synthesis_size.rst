@@ -61,8 +61,12 @@ Even there the block has 65,911 cells, 1.73 times the plan, so no value of the p
 the design near 38,000. All range correlators together take about 26,000 cells at 77 and about
 15,000 at 42. The rest of the excess lies in the two ``observables`` (15,500 cells against 1,500
 estimated for observables and record buffers together), the filter with its FMA (8,800 against
-7,000) and the channels' own logic (6,100 cells). The sign-off limits take 76,000 cells as the
-planned size and let the synthesized netlist hold half as much again, so both ends of the range
-stay within them.
+7,000) and the channels' own logic (6,100 cells).
+
+The ``cells`` entry of the sign-off limits, 76,000, is twice the first estimate of 38,000. It is a
+ceiling on the synthesized count and not the planned size, and the sign-off size check lets the
+netlist hold half as much again, so both ends of the range stay within it. The planned size is
+the count measured at RTL freeze, 66,709 cells at 42 correlators (whole sign-off run r11 on
+commit ``54c04ec``).
 
 The flow places the value that the RTL sets. Layouts at both 42 and 77 are in the table of runs.
