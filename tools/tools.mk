@@ -37,3 +37,8 @@ run_xcheck = $(SIMULATOR) sim -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= 
 run_scan = $(SIMULATOR) sim -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(BUILD)/place/cittern_nav.v \
 	tb/xcheck/scan_shift_tb.sv --top scan_shift_tb $(2) > $(1) 2>&1; grep -q '^SCAN PASS' $(1)
+
+# bench runs with the probes that reach inside the design: run_probe(log, plusargs)
+run_probe = $(SIMULATOR) sim --threads 1 --build-threads 1 -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= -v $(CELL_MODELS)/primitives.v \
+	-v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+	$(RTL_FILES) $(BENCH_FILES) tb/probes/accel_step_check.sv tb/probes/probe_tb.sv --top probe_tb $(2) > $(1) 2>&1
