@@ -14,6 +14,7 @@ MACRO_LIBS := $(foreach macro,$(SRAMS),$(BUILD)/kit/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(SRAMS),$(BUILD)/kit/$(macro).lef)
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 SDC := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl $(SDC)
 NETLIST ?= $(BUILD)/synth/cittern_nav.v
@@ -35,7 +36,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth synth-units floorplan place cts route eco final handoff signoff picture picture-routed function ci test \
+.PHONY: all synth synth-units floorplan place cts route eco final handoff signoff picture picture-routed function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails clean FORCE
 
 all: place
@@ -211,6 +212,36 @@ xcheck-fails:
 	    echo "the reset check refused a run without reset, as it must"; \
 	fi
 
+# Runs that reach inside the design, which the sign-off bench may not: the carry run with the time tag
+# preloaded, and two runs that switch the prediction bank under the check of the Ka acceleration step.
+PROBE_RUNS := carry banks model
+
+probes:
+	@mkdir -p $(BUILD)/probes
+	@for run in $(PROBE_RUNS); do \
+	    log=$(BUILD)/probes/$$run.log; \
+	    $(call run_probe,$$log,+test=$$run); status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	        echo "probe run $$run passed: $$(grep '^ACCEL STEP' $$log)"; \
+	    else \
+	        grep -E 'error|FAIL' $$log | head -10; echo "probe run $$run failed"; exit 1; \
+	    fi; \
+	done
+	@grep -q '^ACCEL STEP reads [1-9]' $(BUILD)/probes/banks.log || { echo "the banks run read no acceleration step"; false; }
+
+# The proof that the filter reads the Ka acceleration step only where the register's load condition
+# leaves it unchanged. The same check in every cycle must fail, since the two values do differ.
+proofs:
+	@rm -rf $(BUILD)/formal && mkdir -p $(BUILD)/formal
+	@cd tb/formal && sby -f -d $(BUILD)/formal/prove accel_step.sby prove > $(BUILD)/formal/prove.log 2>&1 \
+	    || { tail -5 $(BUILD)/formal/prove.log; echo "the acceleration step proof failed"; false; }
+	@echo "the acceleration step proof passed"
+	@if (cd tb/formal && sby -f -d $(BUILD)/formal/every_cycle accel_step.sby every_cycle > $(BUILD)/formal/every_cycle.log 2>&1); then \
+	    echo "the check in every cycle passed, so the proof shows nothing"; false; \
+	else \
+	    echo "the check in every cycle failed, as it must: $$(grep -o 'failed assertion.*' $(BUILD)/formal/every_cycle.log)"; \
+	fi
+
 # a pattern shifted through each chain of the placed netlist, with the lengths of the chain report
 chain_lengths = $(shell awk -v extra=$(1) '{n[$$1]++} END {n[0] += extra; for (i = 0; i < 10; i++) printf "+length%d=%d ", i, n[i]}' $(BUILD)/place/scan_chains.rpt)
 
@@ -233,10 +264,11 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	signoff run signoff/cittern_nav.toml -j $(THREADS) --out $(BUILD)/signoff/cittern_nav; status=$$?; \
-	$(MAKE) xcheck xcheck-fails scan-shift scan-shift-fails targets-fails handoff targets || status=1; \
+	$(MAKE) xcheck xcheck-fails scan-shift scan-shift-fails probes proofs targets-fails handoff targets || status=1; \
 	exit $$status
 
-ci: place check-floorplan check-floorplan-fails targets-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails
+ci: place check-floorplan check-floorplan-fails targets-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails \
+	probes proofs
 
 test: function ci
 
