@@ -23,6 +23,9 @@ File                      Contents
 ``tb/cittern_nav_tb.sv``  clocks, the core reset, the instance, the exciter checks and the runs
 ========================= ==============================================================================================
 
+Two checks need what the pins cannot give, and their files reach inside the design. They are kept apart from the bench
+that the sign-off command runs (see Probe runs below).
+
 The bench is compiled after the design, in this order: the cell models of the PDK (``primitives.v`` and
 ``sky130_fd_sc_hd.v`` of ``sky130_fd_sc_hd``, for the cells inside ``clock_mux`` and ``clock_gate``), the two SRAM
 models in ``tb/models``, the files of ``rtl``, then ``tb/bench_pkg.sv``, ``tb/lane_driver.sv``,
@@ -179,9 +182,13 @@ stream     ``+test=stream``                                               back-p
                                                                           window
 arithmetic ``+test=arithmetic``                                           special values through the FMA and the aid
                                                                           word conversion
+carry      ``+test=carry``, only under ``probe_tb``                       both lanes at 60 MHz with the time tag
+                                                                          preloaded, 30 exact records per band across
+                                                                          the carry into bit 27 of the time tag
 ========== ============================================================== ============================================
 
-Plusargs on two lines belong to one run, in that order. The sign-off command appends ``+period_ns`` to every run.
+Plusargs on two lines belong to one run, in that order. The sign-off command appends ``+period_ns`` to every run but
+carry, which it does not run.
 
 workload
 ~~~~~~~~
@@ -394,6 +401,34 @@ must be 0x7FFFFFFF and 0x80000000 for aid factors of 1 and -1 on an infinite rat
 identity transition matrix must leave the rate state as loaded and convert 2.5, 3.5, 3e9, NaN and -2.5 into aid words
 of 2, 4, 0x7FFFFFFF, 0 and -2 for the Ka factor of 1, and the negated words for the X factor of -1.
 
+carry
+~~~~~
+
+The time tag reaches bit 27 only after 2^27 core cycles (1.8 s), so the run starts the counter close to it. At the
+falling edge of ``core_clk`` in cycle 100 after the core reset, counted by the record stream receiver, ``probe_tb``
+writes 0x07FFE800 into ``time_tag`` of ``u_registers``. The counter then reaches 0x08000000 6,144 cycles later, near
+the 16th record of each band. The first dump comes about 400 cycles after the write, so every record carries a
+preloaded tag. The receiver's check that a tag lies before the present cycle is moved by the amount that the write
+added.
+
+Both channels run with their loops off and ``N = 300``, and every field of 30 records per band is checked as in
+Expected records. Each tag must exceed the previous one of its band by ``N`` lane periods in core periods (375 at
+60 MHz), within two cycles. Each band must show a tag below 2^27 followed by one at or above it. A run without the
+write fails that last check.
+
+Probe runs
+----------
+
+``tb/probes/probe_tb.sv`` holds the bench as ``bench`` and makes the time tag write of the carry run.
+``tb/probes/accel_step_check.sv`` is bound into ``cittern_nav`` and checks every cycle in which the filter takes
+``ka_doppler_accel_step`` as operand b (``active``, slot 3 and source 8 in ``u_filter``). In those cycles a copy of the
+Ka step register whose load condition ``switch_late[6]`` is inverted must hold the register's value. The check prints
+the reads and the cycles in which the two differ. ``make probes`` runs carry, banks and model under ``probe_tb`` in
+the simulator. Each must pass, and banks must read the step at least once.
+
+The sign-off command runs none of these. Its bench may not reach inside the design, and its mutant runs use a
+flattened copy of the design in which the internal names are lost.
+
 Requirements and review findings
 --------------------------------
 
@@ -425,6 +460,7 @@ S6 order of the DDR halves                       breaks, model      first NCO wo
 FP32 rules of the filter                         arithmetic, model  special values, aid conversion, replayed cases
 register port back-pressure, every register      registers          back-to-back reads and writes
 record stream past 512 records lost              stream             counts, order and window
+time tag across the carry into bit 27            carry (probe run)  tags of both bands, exact records
 ================================================ ================== ==================================================
 
 Not tested
@@ -434,9 +470,9 @@ These outcomes of the register tables are not tested, because the bench cannot p
 from the pins: a ``STATUS`` write of 1 in the cycle of the event that sets the bit, a ``RECORDS_LOST`` write in the
 cycle in which a record is lost, a window read meeting a record write or a stream read of the same slot, and
 ``LOAD_PREDICTION``, ``prediction_switch`` or ``ACQUIRE`` in the cycle of a dump step, a bank register write or a step
-4 boundary. ``RECORDS_LOST`` saturation at 0xFFFFFFFF would take far longer than the run time, and so would a time tag
-with bit 27 set (2^27 cycles, 1.8 s). ``DOPPLER_SATURATED`` is set only in the banks run, where the X Doppler residual
-falls below -2^23 cycles.
+4 boundary. ``RECORDS_LOST`` saturation at 0xFFFFFFFF would take far longer than the run time. A time tag with bit 27
+set is reached only in the carry probe run, and tags above 0x08001408 and the wrap at 2^32 are not reached.
+``DOPPLER_SATURATED`` is set only in the banks run, where the X Doppler residual falls below -2^23 cycles.
 
 The filter outputs are compared with the reference model only in the replayed cases, in which the bank is selected
 before the samples start. The banks run shows that the running prediction ignores a bank written during updates, but
@@ -492,6 +528,19 @@ arithmetic          pass             246 us    0.15
 The twelve runs take about 3.4 s together. Every run also passes from random starts with seeds 1 to 10 and from a
 start of all ones.
 
+The probe runs and the proof were made on commit ``c99ea22`` by ``make probes proofs``, which took 50 s, nearly all of
+it in the proof:
+
+=================== ==================== ==========================================================================
+Run                 Result               Figures
+=================== ==================== ==========================================================================
+carry               pass                 Ka tags 0x07FFE98E to 0x08001408, X tags 0x07FFE98D to 0x08001408
+banks               pass                 3 step reads, 6 cycles with the inverted load different
+model               pass                 2 step reads, 4 cycles with the inverted load different
+proof               pass                 39 s
+every cycle         fails, as it must    counterexample at step 18 of the proof's clock, cycle 9 of ``core_clk``
+=================== ==================== ==========================================================================
+
 The random start run first failed, and random starts with other seeds showed the same class of fault: Ka records with
 ``carrier_lock`` 0 and a late acquisition (seed 12), the first record marked discontinuous with no break (seeds 11 and
 15), 24 samples more processed than were sent (seed 7), and the FMA pipeline assertion of ``nav_filter`` (seeds 7 and
@@ -506,16 +555,45 @@ status to turn from not busy to busy, and passes with both seeds from zero and r
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off mutant check catches 29 of 30 mutants over all modules and 19 of 20 in control logic. Two survive, and
-neither can be caught from the pins within the run time:
+A sign-off run of the lock, design, bench, coverage and mutant checks on commit ``2b0ef57`` (three cores, 6 min 46 s)
+catches 29 of 30 mutants over all modules and 19 of 20 in control logic, as the whole run r11 did. The same two survive
+in both, because the check counts only the runs of its own bench, which sees the pins alone:
 
 ============================================== ===================================================================
-Mutant                                         Reason
+Mutant                                         Answer
 ============================================== ===================================================================
-``tag_at_dump[27]`` of Ka stuck at 0           the time tag reaches bit 27 only after 2^27 cycles (1.8 s)
-``switch_late[6]`` inverted in the Ka          the wrong value is held only in cycles ``w + 6`` and ``w + 7``, and
-``doppler_accel_step`` register                the filter reads the step in frame 2 of the switch, 12 cycles later
+``tag_at_dump[27]`` of Ka stuck at 0           caught by the carry probe run
+``switch_late[6]`` inverted in the Ka          equivalent, proved by ``make proofs``
+``doppler_accel_step`` register
 ============================================== ===================================================================
+
+Applied by hand to a copy of the RTL, the first mutant fails the carry run at Ka record 17, whose time tag 0x000000FE
+follows 0x07FFFF87. The receiver's order check, the spacing check and the carry check all report it, and X passes. The
+RTL as it stands passes the run.
+
+A bank switch raises ``prediction_switch`` in cycle ``w`` and ``switch_late[6]`` in cycle ``w + 6``, and the step
+converter holds its result between outputs. With its load condition inverted, the register takes the converter
+output in every cycle but ``w + 6``. It then holds the rate step in cycles ``w + 6`` and ``w + 7``, where the real
+register holds the old and then the new acceleration step, and the same value as the real register in every other
+cycle. The register feeds only the filter, which takes it as operand b in the switch sequence. Operand a takes the
+seed or the state macro, and operand c has a 3-bit source, so neither can select it. The switch sequence starts on
+``ka_prediction_step_valid`` in cycle ``w + 7``, so its reads come later.
+
+``make proofs`` proves this with SymbiYosys (PDR) on the Ka ``observables`` and ``nav_filter``, joined as in
+``cittern_nav``, with every other input free, the SRAM read data free, ``scan_en`` at 0 and a latch model of the clock
+gate cell. In every cycle in which the filter takes operand b from source 8, a copy of the register with the inverted
+load condition must equal the register. The proof passes in 39 s, together with the design's own assertions in those
+modules. The same assertion checked in every cycle fails within nine core cycles, so the two values do differ and the
+proof rests on the cycles of the reads. The mutant therefore changes no output. The sign-off check still lists it,
+because its own proof did not finish within its time limit.
+
+These answers have limits. At a release both mutants count as survivors, since the sign-off command runs neither the
+probes nor the proof. The probes and the proof name internal signals (``time_tag`` of ``u_registers``,
+``switch_late``, ``step_converted`` and ``doppler_accel_step`` of the Ka ``observables``, and ``active``, ``slot`` and
+``frame_b_source`` of ``u_filter``), so a change of these names stops them with an error until they follow it. The
+proof covers the Ka observables and the filter alone and rests on the latch model of the gate cell. The carry run
+holds each tag to the spacing of the records and to the present cycle, not to the dump cycle, which the pins do not
+show.
 
 Line coverage is 99.8% (1836 of 1840) and branch coverage 99.4% (863 of 868). These items are not reached:
 
