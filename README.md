@@ -66,7 +66,8 @@ Open, each with its figure in `signoff/pending`:
   (`runs/synthesis_size.rst`).
 - The CCSDS component sequences C2 to C6 were entered without a check against the recommendation, and the order of
   the lane halves has not been confirmed against the digitizer's own specification.
-- Two mutants survive, each out of reach of the pins (`doc/verification.rst`).
+- Two mutants survive in the sign-off count, out of reach of the pins. A run that preloads the time tag catches one
+  and a proof shows the other equivalent, but the sign-off command runs neither (`doc/verification.rst`).
 
 ## Using it
 
@@ -83,6 +84,8 @@ with their versions in `tools/README.rst`, together with the sky130A kit in `$PD
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at ss and ff, netlist, constraints and lane report in `build/handoff/` |
 | `make signoff` | a clean build to GDS, the whole sign-off run, the project's own checks and the hand-off views |
 | `make function` | `signoff run signoff/cittern_nav.toml --only lock,design,bench,coverage,mutants` |
+| `make probes` | the bench runs that reach inside the design: the time tag carry and the acceleration step check |
+| `make proofs` | the proof that the filter reads the Ka acceleration step only where its load condition does not matter |
 | `python3 -m model.cases` | rebuilds the replay cases in `tests/cases/` from the reference model |
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface and registers
