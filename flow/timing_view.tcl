@@ -14,6 +14,9 @@ read_db $build/final/8_final.odb
 read_sdc $func_sdc
 file mkdir $build/handoff
 
+# The timer sees the extracted wires only once the SPEF is read back, so the model is written after
+# that, from the same parasitics that the hand-off carries.
 extract_parasitics -ext_model_file $rules
 write_spef $build/handoff/${design}_$corner.spef
+read_spef $build/handoff/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $build/handoff/${design}_$corner.lib
