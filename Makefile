@@ -36,8 +36,8 @@ define stage
 endef
 
 .PHONY: all synth synth-units floorplan place cts route eco final handoff handoff-views lane-report lane-report-fails \
-	signoff picture picture-routed function ci test check-floorplan check-floorplan-fails equivalence early xcheck \
-	xcheck-fails scan-shift scan-shift-fails clean FORCE
+	handoff-check signoff picture picture-routed function ci test check-floorplan check-floorplan-fails equivalence \
+	early xcheck xcheck-fails scan-shift scan-shift-fails clean FORCE
 
 all: place
 
@@ -192,6 +192,30 @@ lane-report-fails:
 	    fi; \
 	    echo "$$name: exit $$status, as it must: $$(grep -E 'error|MISS' $(BUILD)/lane_report_fails/$$name.log $(BUILD)/lane_report_fails/$$name.rpt 2>/dev/null | head -1)"; \
 	done
+
+# Each view is read back once: the GDS for its merged cells and pins, the abstract and timing
+# views against the netlist's ports, the netlists and SPEF by the router, and a few port arcs of
+# the timing view against the block's own timing from the database and the same SPEF.
+HANDOFF_RUN ?= the layout in $(BUILD)/final
+
+handoff-check:
+	@for view in cittern_nav.gds cittern_nav.lef cittern_nav.v cittern_nav_physical.v cittern_nav_slow.lib \
+	    cittern_nav_fast.lib cittern_nav_slow.spef cittern_nav_fast.spef cittern_nav_func.sdc cittern_nav_shift.sdc \
+	    cittern_nav_common.sdc lane_report.rpt; do \
+	    test -f $(HANDOFF)/$$view || { echo "no $$view in $(HANDOFF)"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF)/check && mkdir -p $(HANDOFF)/check
+	$(call run_layout,scripts/handoff_physical.tcl,$(HANDOFF)/check/physical.log)
+	for corner in slow fast; do \
+	    for source in database netlist; do \
+	        export CORNER=$$corner SOURCE=$$source; \
+	        $(call run_layout,scripts/handoff_check.tcl,$(HANDOFF)/check/$${source}_$$corner.log) || exit 1; \
+	    done; \
+	done
+	python3 scripts/check_gds.py $(HANDOFF)/cittern_nav.gds --top cittern_nav $(foreach macro,$(SRAMS),--macro $(macro))
+	python3 scripts/handoff_check.py --handoff $(HANDOFF) --lef $(HANDOFF)/cittern_nav.lef \
+	    --netlist $(HANDOFF)/cittern_nav.v --run "$(HANDOFF_RUN)" > $(HANDOFF)/check/handoff_check.rpt; \
+	    status=$$?; cat $(HANDOFF)/check/handoff_check.rpt; exit $$status
 
 # floorplan and scan rules on the placed design
 check-floorplan: $(BUILD)/place/3_detail.odb

@@ -1,0 +1,385 @@
+#!/usr/bin/env python3
+
+import argparse
+import bisect
+import os
+import re
+import sys
+
+CORNERS = ("slow", "fast")
+SOURCES = ("database", "netlist")
+SIGNAL_LAYERS = {"met2", "met3"}
+OBSTRUCTION_LAYERS = ("met1", "met2", "met3", "met4")
+SUPPLIES = ("vccd1", "vssd1")
+
+# Port arcs of the timing view against the block's own timing, in ns. Both count from the clock
+# edge at the pin, with no slew at the inputs and no load outside. The view's checks carry the
+# derates of the constraints but not the clock uncertainty, which the top level adds, so the
+# block's figure is taken without it.
+UNCERTAINTY = {("ka_lane_clk", "setup"): 0.35, ("core_clk", "setup"): 0.40,
+               ("ka_lane_clk", "hold"): 0.05, ("core_clk", "hold"): 0.05}
+TOLERANCE = 0.030
+AGREEMENT = 0.0005
+
+
+class CheckError(Exception):
+    pass
+
+
+# Liberty as nested groups: (name, arguments, attributes, children)
+TOKEN = re.compile(r'\s*(?:/\*.*?\*/|"((?:[^"\\]|\\.)*)"|([{}();:,])|([^\s{}();:,"\\]+)|(\\\n))', re.S)
+
+
+def tokens(text):
+    position = 0
+    while position < len(text):
+        match = TOKEN.match(text, position)
+        if not match:
+            if text[position:].strip() == "":
+                return
+            raise CheckError(f"Liberty: cannot read from '{text[position:position + 40]}'")
+        position = match.end()
+        if match.group(1) is not None:
+            yield ("string", match.group(1))
+        elif match.group(2):
+            yield ("mark", match.group(2))
+        elif match.group(3):
+            yield ("word", match.group(3))
+
+
+def parse_group(stream, name, arguments):
+    attributes = {}
+    children = []
+    for kind, value in stream:
+        if kind == "mark" and value == "}":
+            return (name, arguments, attributes, children)
+        if kind == "mark":
+            raise CheckError(f"Liberty: unexpected '{value}' in {name}")
+        key = value
+        kind, mark = next(stream)
+        if mark == ":":
+            parts = []
+            for kind, value in stream:
+                if kind == "mark" and value == ";":
+                    break
+                parts.append(value)
+            attributes[key] = " ".join(parts)
+        elif mark == "(":
+            values = []
+            for kind, value in stream:
+                if kind == "mark" and value == ")":
+                    break
+                if not (kind == "mark" and value == ","):
+                    values.append(value)
+            kind, after = next(stream)
+            if after == "{":
+                children.append(parse_group(stream, key, values))
+            elif after == ";":
+                attributes.setdefault(key, []).append(values)
+            else:
+                raise CheckError(f"Liberty: unexpected '{after}' after {key}(...)")
+        else:
+            raise CheckError(f"Liberty: unexpected '{mark}' after {key}")
+    raise CheckError(f"Liberty: group {name} is not closed")
+
+
+def read_liberty(path):
+    with open(path) as file:
+        stream = tokens(file.read())
+    kind, name = next(stream)
+    kind, mark = next(stream)
+    arguments = []
+    for kind, value in stream:
+        if value == ")":
+            break
+        arguments.append(value)
+    kind, mark = next(stream)
+    if name != "library" or mark != "{":
+        raise CheckError(f"{path} does not start with a library group")
+    return parse_group(stream, name, arguments)
+
+
+def numbers(text):
+    return [float(value) for value in text.replace("\\", "").split(",")]
+
+
+def lookup(table, templates, point):
+    name, arguments, attributes, _ = table
+    template = templates.get(arguments[0]) if arguments else None
+    rows = [numbers(row) for row in attributes["values"][0]]
+    if arguments[0] == "scalar":
+        return rows[0][0]
+    variables = [template[2].get(f"variable_{axis}") for axis in (1, 2)]
+    indexes = [numbers(template[2][f"index_{axis}"][0][0]) if f"index_{axis}" in template[2] else None
+               for axis in (1, 2)]
+    if indexes[1] is None:
+        rows = [[value] for value in rows[0]]
+        indexes[1] = [0.0]
+        variables[1] = None
+    coordinates = [point.get(variable, 0.0) for variable in variables]
+
+    def bracket(index, value):
+        if len(index) == 1:
+            return 0, 0, 0.0
+        upper = min(max(bisect.bisect_left(index, value), 1), len(index) - 1)
+        lower = upper - 1
+        return lower, upper, (value - index[lower]) / (index[upper] - index[lower])
+
+    row_low, row_high, row_weight = bracket(indexes[0], coordinates[0])
+    column_low, column_high, column_weight = bracket(indexes[1], coordinates[1])
+
+    def along(row):
+        return row[column_low] + column_weight * (row[column_high] - row[column_low])
+
+    return along(rows[row_low]) + row_weight * (along(rows[row_high]) - along(rows[row_low]))
+
+
+def liberty_arcs(path):
+    library = read_liberty(path)
+    templates = {child[1][0]: child for child in library[3] if child[0] == "lu_table_template"}
+    cells = [child for child in library[3] if child[0] == "cell"]
+    if len(cells) != 1:
+        raise CheckError(f"{path} holds {len(cells)} cells, not one")
+    pins = {}
+    members = [group for child in cells[0][3] if child[0] == "bus" for group in child[3]]
+    for pin in cells[0][3] + members:
+        if pin[0] != "pin":
+            continue
+        arcs = {}
+        for timing in pin[3]:
+            if timing[0] != "timing":
+                continue
+            kind = timing[2].get("timing_type", "combinational")
+            if kind == "rising_edge":
+                kind += "_early" if "sdf_cond" in timing[2] else "_late"
+            tables = {child[0]: child for child in timing[3]}
+            arcs[(timing[2].get("related_pin", ""), kind)] = (tables, templates)
+        pins[pin[1][0]] = (pin[2].get("direction"), arcs)
+    return cells[0][1][0], pins
+
+
+def model_value(pins, port, clock, kind, own_load=False):
+    if port not in pins or (clock, kind) not in pins[port][1]:
+        raise CheckError(f"the timing view has no {kind} arc from {clock} to {port}")
+    tables, templates = pins[port][1][(clock, kind)]
+    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+             "total_output_net_capacitance": 0.0}
+    names = ("rise_constraint", "fall_constraint") if "_edge" not in kind else ("cell_rise", "cell_fall")
+    values = []
+    for name in names:
+        if name not in tables:
+            continue
+        if own_load:
+            template = templates[tables[name][1][0]][2]
+            axis = [key for key in ("variable_1", "variable_2") if template.get(key) == "total_output_net_capacitance"]
+            if axis:
+                point["total_output_net_capacitance"] = numbers(template["index_" + axis[0][-1]][0][0])[0]
+        values.append(lookup(tables[name], templates, point))
+    if len(values) != 2:
+        raise CheckError(f"the {kind} arc from {clock} to {port} lacks a rise or fall table")
+    return min(values) if kind.endswith("_early") else max(values)
+
+
+def read_counts(path, first, timed):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path) as file:
+        lines = [line.split() for line in file]
+    if not lines or lines[0] != first or lines[-1] != ["end"]:
+        raise CheckError(f"{path}: no header line or no end line")
+    counts = {}
+    arcs = {}
+    for index, words in enumerate(lines[1:-1], 2):
+        try:
+            if len(words) == 2 and words[0] in ("instances", "taps", "fill", "unannotated"):
+                counts[words[0]] = int(words[1])
+            elif len(words) == 5 and words[0] == "arc" and timed:
+                arcs[tuple(words[1:4])] = float(words[4])
+            else:
+                raise ValueError
+        except ValueError:
+            raise CheckError(f"{path}:{index}: unparsed line")
+    wanted = {"instances", "taps", "fill"} | ({"unannotated"} if timed else set())
+    if set(counts) != wanted or (timed and not arcs):
+        raise CheckError(f"{path}: lacks counts or arcs")
+    return counts, arcs
+
+
+def check_netlists(folder, corner, faults):
+    database, _ = read_counts(os.path.join(folder, f"database_{corner}.rpt"), ["corner", corner, "database"], True)
+    netlist, _ = read_counts(os.path.join(folder, f"netlist_{corner}.rpt"), ["corner", corner, "netlist"], True)
+    physical, _ = read_counts(os.path.join(folder, "physical.rpt"), ["netlist", "physical"], False)
+    for kind in ("instances", "taps", "fill"):
+        if physical[kind] != database[kind]:
+            faults.append(f"the netlist with physical cells has {physical[kind]} {kind}, the database {database[kind]}")
+    logical = database["instances"] - database["taps"] - database["fill"]
+    if (netlist["instances"], netlist["taps"], netlist["fill"]) != (logical, 0, 0):
+        faults.append(f"the netlist has {netlist['instances']} instances, the database {logical} without taps and fill")
+    if netlist["unannotated"] != database["unannotated"]:
+        faults.append(f"{corner}: {netlist['unannotated']} drivers of the netlist lack parasitics, "
+                      f"{database['unannotated']} of the database")
+    return database, physical
+
+
+def read_lef(path):
+    with open(path) as file:
+        text = file.read()
+    macro = re.search(r"^MACRO (\S+)\s.*?^\s+SIZE ([\d.]+) BY ([\d.]+) ;(.*?)^END \1", text, re.S | re.M)
+    if not macro:
+        raise CheckError(f"{path} has no macro with a size")
+    name, width, height, body = macro.group(1), float(macro.group(2)), float(macro.group(3)), macro.group(4)
+    pins = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.S | re.M):
+        shapes = []
+        for port in re.finditer(r"LAYER (\S+) ;\s+((?:RECT[^;]*;\s*)+)", match.group(2)):
+            for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", port.group(2)):
+                shapes.append((port.group(1), *map(float, rect)))
+        use = re.search(r"USE (\w+)", match.group(2))
+        pins[match.group(1)] = (use.group(1) if use else "SIGNAL", shapes)
+    obstruction = re.search(r"^  OBS\n(.*?)^  END", body, re.S | re.M)
+    layers = set(re.findall(r"LAYER (\S+) ;", obstruction.group(1))) if obstruction else set()
+    return name, width, height, pins, layers
+
+
+def edge_of(shape, width, height):
+    _, left, bottom, right, top = shape
+    sides = {"west": left <= 0.0, "east": right >= width, "south": bottom <= 0.0, "north": top >= height}
+    touching = [side for side, touches in sides.items() if touches]
+    return touching[0] if len(touching) == 1 else None
+
+
+def netlist_ports(path):
+    module = None
+    bits = set()
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if module is None and words[:1] == ["module"]:
+                module = words[1]
+            elif words[:1] in (["input"], ["output"]):
+                match = re.fullmatch(r"(?:\[(\d+):(\d+)\] )?(\S+);", " ".join(words[1:]))
+                if not match:
+                    raise CheckError(f"{path}: unparsed port line: {line.strip()}")
+                if match.group(1):
+                    high, low = sorted((int(match.group(1)), int(match.group(2))), reverse=True)
+                    bits.update(f"{match.group(3)}[{bit}]" for bit in range(low, high + 1))
+                else:
+                    bits.add(match.group(3))
+            elif words[:1] == ["wire"]:
+                break
+    if module is None or not bits:
+        raise CheckError(f"{path} has no module header or no ports")
+    return module, bits
+
+
+def check_views(args, faults):
+    design, lef_width, lef_height, lef_pins, obstructions = read_lef(args.lef)
+    module, netlist_bits = netlist_ports(args.netlist)
+    if module != design:
+        faults.append(f"the netlist holds {module}, the abstract {design}")
+    signals = {name for name, (use, _) in lef_pins.items() if use == "SIGNAL"}
+    if signals != netlist_bits:
+        faults.append(f"abstract and netlist ports differ: {sorted(signals ^ netlist_bits)[:6]}")
+    sides = {}
+    for name in sorted(signals):
+        shapes = lef_pins[name][1]
+        if not shapes:
+            faults.append(f"pin {name} has no shape")
+            continue
+        layers = {shape[0] for shape in shapes}
+        if not layers <= SIGNAL_LAYERS:
+            faults.append(f"pin {name} lies on {sorted(layers)}")
+        side = edge_of(shapes[0], lef_width, lef_height)
+        if side not in ("west", "north", "south"):
+            faults.append(f"pin {name} is not on the west, north or south edge")
+        sides[side] = sides.get(side, 0) + 1
+    for supply in SUPPLIES:
+        if supply not in lef_pins:
+            faults.append(f"the abstract has no {supply} pin")
+            continue
+        shapes = lef_pins[supply][1]
+        ends = {edge_of(shape, lef_width, lef_height) for shape in shapes}
+        if {shape[0] for shape in shapes} != {"met5"} or ends != {"west", "east"}:
+            faults.append(f"{supply} is not on met5 at the west and east strap ends")
+    for layer in OBSTRUCTION_LAYERS:
+        if layer not in obstructions:
+            faults.append(f"the abstract has no obstruction on {layer}")
+    print(f"abstract {design} {lef_width} x {lef_height} um: {len(signals)} signal pins "
+          f"(west {sides.get('west', 0)}, north {sides.get('north', 0)}, south {sides.get('south', 0)}), "
+          f"obstructions on {' '.join(sorted(obstructions))}, "
+          + ", ".join(f"{supply} {len(lef_pins.get(supply, ('', []))[1])} met5 ends" for supply in SUPPLIES))
+    return design, signals
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hand-off views against the block's own timing")
+    parser.add_argument("--handoff", required=True, help="folder with the views and check/ reports")
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--run", default="", help="name of the run, for the table")
+    args = parser.parse_args()
+    faults = []
+    rows = []
+    try:
+        design, signals = check_views(args, faults)
+        for corner in CORNERS:
+            view = os.path.join(args.handoff, f"{design}_{corner}.lib")
+            if not os.path.isfile(view):
+                raise CheckError(f"{view} is missing")
+            cell, pins = liberty_arcs(view)
+            if cell != design:
+                faults.append(f"{view} holds the cell {cell}")
+            if set(pins) != signals:
+                faults.append(f"{view} and the abstract have different pins")
+            folder = os.path.join(args.handoff, "check")
+            counts, physical = check_netlists(folder, corner, faults)
+            _, database = read_counts(os.path.join(folder, f"database_{corner}.rpt"), ["corner", corner, "database"], True)
+            _, netlist = read_counts(os.path.join(folder, f"netlist_{corner}.rpt"), ["corner", corner, "netlist"], True)
+            if set(database) != set(netlist):
+                raise CheckError(f"{corner}: the database and netlist reports time different arcs")
+            print(f"{corner}: {counts['instances']} instances ({counts['taps']} taps, {counts['fill']} fill) "
+                  f"in the database and the netlist with physical cells, "
+                  f"{counts['instances'] - counts['taps'] - counts['fill']} in the netlist, "
+                  f"{counts['unannotated']} drivers without parasitics in both")
+            for key in sorted(database):
+                port, clock, kind = key
+                if abs(database[key] - netlist[key]) > AGREEMENT:
+                    faults.append(f"{corner} {port} {kind}: netlist {netlist[key]:.3f}, database {database[key]:.3f}")
+                check = kind.split("_")[0]
+                block = database[key] - (UNCERTAINTY[(clock, check)] if check in ("setup", "hold") else 0.0)
+                model = model_value(pins, port, clock, kind)
+                own = model_value(pins, port, clock, kind, own_load=True)
+                difference = model - block
+                verdict = "pass" if abs(difference) <= TOLERANCE else "MISS"
+                if verdict != "pass":
+                    faults.append(f"{corner} {port} {kind}: view {model:.3f}, block {block:.3f}")
+                rows.append((corner, port, clock, kind, model, own, block, difference, verdict))
+    except (CheckError, OSError, KeyError, StopIteration) as error:
+        print(f"error: {error}", file=sys.stderr)
+        return 2
+
+    header = ("Corner", "Port", "Clock", "Arc", "View (ns)", "View, own net", "Block (ns)", "Difference", "Result")
+    table = [header] + [(corner, f"``{port}``", f"``{clock}``", kind, f"{model:.3f}", f"{own:.3f}", f"{block:.3f}",
+                         f"{difference:+.3f}", verdict)
+                        for corner, port, clock, kind, model, own, block, difference, verdict in rows]
+    widths = [max(len(row[column]) for row in table) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    print()
+    if args.run:
+        print(f"Timing view against the block, {args.run}")
+        print()
+    print(rule)
+    for index, row in enumerate(table):
+        print(" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            print(rule)
+    print(rule)
+    print()
+    for fault in faults:
+        print(f"fault: {fault}")
+    print(f"{len(faults)} fault{'s' if len(faults) != 1 else ''}")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

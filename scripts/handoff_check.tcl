@@ -1,0 +1,97 @@
+source [file join [file dirname [info script]] .. flow common.tcl]
+
+# The block's own timing of a few ports at one corner, read either from the routed database with
+# the project's constraints or from the hand-off netlist with the hand-off constraints. Both take
+# the hand-off SPEF and leave the board's drivers and loads out, as the timing view does.
+set corner $::env(CORNER)
+set source $::env(SOURCE)
+set lib [dict get [list slow $slow_lib fast $fast_lib] $corner]
+set handoff $build/handoff
+set ::timing_view 1
+set ::clock_tree_built 1
+read_liberty $lib
+foreach macro_lib $macro_libs {
+    read_liberty $macro_lib
+}
+if {$source eq "database"} {
+    read_db $build/final/8_final.odb
+    read_sdc $func_sdc
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_verilog $handoff/$design.v
+    link_design $design
+    read_sdc $handoff/[file tail $func_sdc]
+}
+read_spef $handoff/${design}_$corner.spef
+
+# cells of each netlist, by kind
+set file [open $handoff/check/${source}_$corner.rpt w]
+puts $file "corner $corner $source"
+set counts [dict create instances 0 taps 0 fill 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict incr counts instances
+    set master [[$inst getMaster] getName]
+    if {$master eq $tap_master} {
+        dict incr counts taps
+    } elseif {$master in $filler_cells} {
+        dict incr counts fill
+    }
+}
+dict for {kind count} $counts {
+    puts $file "$kind $count"
+}
+
+# Every net of the netlist must have its parasitics.
+sta::with_output_to_variable text { report_parasitic_annotation }
+if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    error "unexpected parasitic annotation report: $text"
+}
+puts $file "unannotated $unannotated"
+
+# An input check counts from the clock edge at the pin: setup is how long before it the data must
+# arrive, hold how long after it the data must stay.
+foreach {port clock half} {
+    ka_lane_data[0] ka_lane_clk rise_half
+    ka_lane_data[0] ka_lane_clk fall_half
+    rec_ready core_clk {}
+    reg_wdata[0] core_clk {}
+} {
+    set edge [expr {$half eq "fall_half" ? "falling" : "rising"}]
+    set scope [list -from [get_ports $port]]
+    if {$half ne ""} {
+        lappend scope -to [get_pins u_ka_capture.${half}\[0\]*/D]
+    }
+    foreach {check side} {setup max hold min} {
+        set path [lindex [find_timing_paths {*}$scope -path_delay $side] 0]
+        if {$path eq ""} {
+            error "no $check path from $port"
+        }
+        set start [get_property [lindex [get_property $path points] 0] arrival]
+        set edge_time [expr {[$path target_clk_time] * 1e9}]
+        if {$check eq "setup"} {
+            set value [expr {$edge_time - ($start + [get_property $path slack])}]
+        } else {
+            set value [expr {$start - [get_property $path slack] - $edge_time}]
+        }
+        puts $file [format "arc %s %s %s_%s %.4f" $port $clock $check $edge $value]
+    }
+}
+
+# An output arc runs from the rising core clock edge at its pin to the port. The view gives these
+# arcs at nominal delay and leaves the derates to the top level, so they are taken without them.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+foreach port {rec_data[0] rec_valid reg_rdata[0] reg_ack} {
+    foreach {name side} {late max early min} {
+        set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
+        if {$path eq ""} {
+            error "no $name path to $port"
+        }
+        puts $file [format "arc %s core_clk rising_edge_%s %.4f" $port $name [get_property $path arrival]]
+    }
+}
+puts $file "end"
+close $file
