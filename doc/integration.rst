@@ -1,60 +1,234 @@
 Integration notes
 =================
 
-Cittern-NAV is delivered as one hardened block, ``cittern_nav``, for the transponder's top level. It contains no further
-partition, so flat timing across levels does not apply inside it, and the block's own static IR-drop limit of 3% per rail
-is all of the share that the top level gives it. The top level must keep its own drop to the block's supply pins within
-the rest of the chip's budget, since the two drops add.
+Cittern-NAV is delivered to the transponder's top level as one hardened block, ``cittern_nav``, on sky130hd. It
+contains no further partition, so the block is timed flat inside, and its own static IR drop is its share of the 3%
+per rail. The block is not signed off. Its views are those of the last whole sign-off run, r11, on the layout of
+commit ``54c04ec``, and every figure below is from that run unless it says otherwise. Paths through an SRAM rest on
+the macros' typical-only timing model, so their figures are estimates.
 
 Views
 -----
 
-``make handoff`` builds the views for the top level under ``build/handoff``. The block is not signed off, so they
-are views of the last routed layout with the misses listed in the README.
+``make handoff`` builds the views under ``build/handoff`` from the routed layout, and ``make handoff-check`` reads each
+of them back, as the run record Hand-off views describes.
 
-=================== =============================================== =============================================
-View                File                                            Contents
-=================== =============================================== =============================================
-layout              ``cittern_nav.gds``                             merged with the kit's cells and the SRAM layouts
-abstract            ``cittern_nav.lef``                             pins and obstructions of every used layer
-timing              ``cittern_nav_slow.lib``, ``cittern_nav_fast.lib`` one cell each, ss_100C_1v60 and ff_n40C_1v95,
-                                                                    each written in a session with one corner only
-parasitics          ``cittern_nav_slow.spef``, ``cittern_nav_fast.spef`` the kit's max and min extraction rules
-netlist             ``cittern_nav.v``                               routed, scan stitched, without taps and fill
-constraints         ``cittern_nav_func.sdc``,                       functional and scan-shift modes, with the
-                    ``cittern_nav_shift.sdc``,                      common part; they source the sign-off
-                    ``cittern_nav_common.sdc``                      command's ``sdc.tcl`` for the mean clock arrival
-lane report         ``lane_report.rpt``                             d, L, d - L, setup and hold of each capture flop
-=================== =============================================== =============================================
+=============== ============================== ===================================================================
+View            Files                          Contents
+=============== ============================== ===================================================================
+layout          ``cittern_nav.gds``            merged with the kit's cells and the SRAM layouts, pins drawn on
+                                               datatypes 16 and 20
+abstract        ``cittern_nav.lef``            signal pins on met2 and met3, obstructions on li1 to met4 and on met5
+                                               between the supply pins, supply pins at the met5 strap ends
+timing          ``cittern_nav_slow.lib``,      functional mode at ss_100C_1v60 and ff_n40C_1v95, one corner a
+                ``cittern_nav_fast.lib``       session
+parasitics      ``cittern_nav_slow.spef``,     the kit's max and min extraction rules
+                ``cittern_nav_fast.spef``
+netlist         ``cittern_nav.v``              routed and scan stitched, without taps and fill
+netlist for LVS ``cittern_nav_physical.v``     with taps, fill, diodes and supply pins
+constraints     ``cittern_nav_func.sdc``,      both modes and their common part
+                ``cittern_nav_shift.sdc``,
+                ``cittern_nav_common.sdc``
+lane report     ``lane_report.rpt``            capture flops and Gray pointer buses at ss and ff
+=============== ============================== ===================================================================
 
-The timing views leave out the board's drivers and loads, which the top level gives. They also leave out the
-exceptions that name a ``-to`` point inside the block, so they are somewhat tighter than the block itself.
+The timing views are written from the hand-off SPEF of their corner. Their checks carry the 5% derates of the
+constraints but not the clock uncertainty, and their output arcs are nominal, so the top level adds its uncertainty
+and its derates. The load axis of each output arc starts at the block's own net capacitance (0.042 pF at ``rec_data[0]``), which a
+top-level timer does not add. Of the four outputs checked, the views give one up to 0.14 ns early at ss and 0.05 ns
+at ff under a light load. The views leave out the board's drivers and loads and the exceptions that end inside the block.
 
-Pins and edges
---------------
+The constraints are the block's own, with each port budget pinned to the register whose clock arrival lies nearest
+the mean on this layout. The top level reads them with ``::clock_tree_built`` set to 1, which propagates the clocks, and with
+``::timing_view`` set to 1, which leaves out the board's drivers and loads. There is no timing view of the shift
+mode.
 
-Every wide interface enters on the west edge, north to south: the Ka lane, the record stream, the core clock and reset,
-the register port and the X lane. The exciter outputs leave on the north edge, and the test pins sit in the west half of
-the south edge. The order within each group is given by ``flow/pins.tcl``. Signals use met1 to met4 only, and met5
-carries the supply straps, which end on the east and west edges of the die. The top level feeds ``vccd1`` and
-``vssd1`` at those strap ends.
+Pins
+----
 
-Clocks and resets
------------------
+Every wide interface enters on the west edge, the exciter outputs leave on the north edge, and the test pins stand in
+the west half of the south edge. West pins are given by their centre's height above the die's south edge, in pin order
+from north to south, and north and south pins by their distance from the west edge. The die is 2064.94 um by
+3097.41 um.
 
-The three functional clocks are asynchronous to each other and to the top level's other clocks. Each has its root at
-the block's pin, through a multiplexer that selects ``scan_clk`` in test. The lane clocks are forwarded by the
-digitizers with their data, so the top level must route each lane's clock and six data bits as a matched group, with
-the data valid 1.5 ns either side of each clock edge at the block's pins. Port budgets on the core clock count from the
-mean clock arrival at the block's registers.
+.. include:: pin_map.rst
 
-The resets are asynchronous and active low. The core reset must be held for at least four periods of the slowest
-running clock, and a lane reset for at least four periods of its own lane clock, which must run during it. Their
-effects are given in the specification.
+Digitizer lanes
+---------------
+
+Each lane is a forwarded clock and six data pins, double data rate and centre aligned. The digitizer must drive bits
+11:6 of a sample on a rising edge of the lane clock and bits 5:0 on the falling edge after it, and the data must be
+valid from 1.5 ns before to 1.5 ns after every edge at the block's pins. The lane clock runs at up to 72 MHz.
+
+The capture flops stand at the lane pins, so what the top level adds between a lane's clock and its data comes
+straight out of the window that is left. The setup and hold windows below are the least slacks over the 12 capture
+flops, with each pin driven by a ``sky130_fd_sc_hd__buf_4`` as the constraints assume. The top level must keep its
+own skew from a lane's clock to its data within them, and the Ka hold window at ss is the tightest.
+
+==== ====== ============ ============ ================ ======================
+Lane Corner Setup window Hold window  Spread of d - L  Limit of the spread
+==== ====== ============ ============ ================ ======================
+Ka   ss     1.397 ns     0.027 ns     0.293 ns         0.6 ns
+Ka   ff     1.309 ns     0.932 ns     0.076 ns         0.6 ns
+X    ss     1.264 ns     0.429 ns     0.150 ns         0.6 ns
+X    ff     1.262 ns     1.071 ns     0.022 ns         0.6 ns
+==== ====== ============ ============ ================ ======================
+
+The lane report lists every capture flop. Some of its Ka rows at ss, from ``make lane-report`` on run r11 (commit
+``54c04ec``):
+
+.. code-block:: text
+
+   flop                                   pin                      d       L     d-L   setup    hold
+   u_ka_capture.rise_half[0]$_DFF_PP0_    ka_lane_data[0]      0.311   1.446  -1.135   1.585   0.387
+   u_ka_capture.rise_half[5]$_DFF_PP0_    ka_lane_data[5]      0.403   1.420  -1.017   1.397   0.662
+   u_ka_capture.fall_half[0]$_DFF_NP0_    ka_lane_data[0]      0.311   1.621  -1.310   1.690   0.027
+   u_ka_capture.fall_half[4]$_DFF_NP0_    ka_lane_data[4]      0.432   1.620  -1.188   1.497   0.319
+   window ka slow setup 1.397 hold 0.027 ns pass
+   spread ka slow 0.293 ns, limit 0.600 pass
+
+Each sample FIFO carries its Gray pointers between the lane and core clocks. Delay runs from the launching flop's
+clock pin to the first synchronizer stage, and skew is the spread of the bits' arrivals with the clock latencies of
+both ends.
+
+============================ ============= ============= ============= =============
+Bus                          Delay at ss   Skew at ss    Delay at ff   Skew at ff
+============================ ============= ============= ============= =============
+``u_ka_fifo.write_gray``     3.844 ns      1.589 ns      1.192 ns      0.506 ns
+``u_ka_fifo.read_gray``      1.929 ns      0.463 ns      0.626 ns      0.167 ns
+``u_x_fifo.write_gray``      2.424 ns      0.263 ns      0.767 ns      0.023 ns
+``u_x_fifo.read_gray``       1.759 ns      0.043 ns      0.606 ns      0.018 ns
+============================ ============= ============= ============= =============
+
+The limits are 10 ns of delay and 3 ns of skew. These figures come from the hand-off SPEF, one corner a session, and
+equal those of ``make targets`` on the flow's own extraction of the same layout.
+
+Core clock ports
+----------------
+
+The record stream, the register port and the exciter outputs are timed on ``core_clk``. Their budgets count from the
+mean clock arrival at the block's registers, 4.476 ns after the edge at the ``core_clk`` pin at ss and 1.655 ns at ff.
+The top level must therefore clock the logic on the other side of these ports at that mean arrival. Every minimum
+delay is 0 ns, so an input may change from the mean arrival on, and an output holds until then.
+
+=================== =================================================== ========= =============== ===============
+Interface           Ports                                               Direction Budget outside  Clock period
+=================== =================================================== ========= =============== ===============
+record stream       ``rec_ready``                                       in        5.3 ns          13.333 ns
+record stream       ``rec_valid``, ``rec_last``, ``rec_data[31:0]``     out       5.3 ns          13.333 ns
+register port       ``reg_req``, ``reg_write``, ``reg_addr[7:0]``,      in        6.7 ns          13.333 ns
+                    ``reg_wdata[31:0]``
+register port       ``reg_ack``, ``reg_rdata[31:0]``                    out       6.7 ns          13.333 ns
+exciter             ``exc_ka_*``, ``exc_x_*``                           out       6.0 ns          13.333 ns
+=================== =================================================== ========= =============== ===============
+
+The exciter outputs are driven from registers at the north edge. After a break in a channel's samples, its three
+outputs are low until samples return and the lock detectors assert again.
+
+Clocks
+------
+
+The three functional clocks are asynchronous to each other and to the top level's other clocks. Each enters through a
+multiplexer beside its pin, which selects ``scan_clk`` while ``scan_mode`` is high.
+
+============ ========== ============== ======= ========================== ==========================
+Clock        Period     Uncertainty    Edge    Insertion at ss (skew)     Insertion at ff (skew)
+============ ========== ============== ======= ========================== ==========================
+core_clk     13.333 ns  0.40, 0.05 ns  rising  4.166 to 4.577 ns (0.411)  1.517 to 1.647 ns (0.130)
+ka_lane_clk  16.666 ns  0.35, 0.05 ns  rising  1.287 to 1.391 ns (0.104)  0.468 to 0.507 ns (0.039)
+ka_lane_clk  16.666 ns  0.35, 0.05 ns  falling 1.584 to 1.655 ns (0.071)  0.541 to 0.568 ns (0.027)
+x_lane_clk   16.666 ns  0.35, 0.05 ns  rising  1.009 to 1.112 ns (0.103)  0.371 to 0.415 ns (0.044)
+x_lane_clk   16.666 ns  0.35, 0.05 ns  falling 1.293 to 1.355 ns (0.062)  0.441 to 0.464 ns (0.023)
+============ ========== ============== ======= ========================== ==========================
+
+The uncertainty is given for setup and hold.
+Insertion is the clock tree path of the timing views, from an ideal edge at the pin to the registers and macros at
+nominal delay. With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 4.476 and 1.655 ns for the
+core clock, 1.554 and 0.565 ns for the Ka lane clock and 1.244 and 0.459 ns for the X lane clock at ss and ff. The
+core clock's insertion misses its limit of 3.5 ns at ss, and the lanes' stay within 3.0 ns. The lane clocks need
+no balancing against any other clock.
+
+In shift mode ``scan_clk`` (40 ns) reaches every register through the three multiplexers. Its mean arrival was 6.030 ns
+at ss and 2.181 ns at ff. ``scan_in`` and ``scan_out`` have 10 ns each outside the block, counted from that mean
+arrival, with minimum delays of 0 ns, and the port registers were within 0.483 ns of the mean at ss.
+
+Resets
+------
+
+The three reset pins are active low and asynchronous. Each reaches only synchronizers, bounded at 10 ns inside the
+block.
+
+=================== ============================================ ============================================
+Reset pin           Minimum low time                             Clocks that must run while it is low
+=================== ============================================ ============================================
+``core_rst_n``      4 periods of the slowest running functional  none
+                    clock, 67 ns with the lanes at 60 MHz
+``ka_lane_rst_n``   4 periods of the Ka lane clock               the Ka lane clock
+``x_lane_rst_n``    4 periods of the X lane clock                the X lane clock
+=================== ============================================ ============================================
+
+A core reset alone clears the whole core domain and the write side of both sample FIFOs, and holds both lanes in
+reset, so the samples in the FIFOs are lost. The record buffers' SRAM contents stay, but no record is sent again. No
+clock needs to run during it, and each domain leaves reset on the second edge of its own clock after the pin rises.
+A lane reset alone blocks that lane's FIFO writes and leaves both pointers alone, so the core side reads what is
+already written, finds the FIFO empty and takes one break. The other lane and the core domain carry on. No port takes
+a transfer while the logic behind it is in reset. ``reg_ack``, ``rec_valid`` and the exciter outputs stay low.
+
+Power
+-----
+
+The supplies are ``vccd1`` and ``vssd1``. The block's grid ends in 113 met5 straps per net, 1.6 um wide at a pitch of
+27.2 um, and the supply pins are the last 10 um of every strap on the west and east edges (226 pins per net). The top
+level must feed all of them, since the drop analysis fed the grid there alone.
+
+================================= ===================================================================
+Figure                            Value
+================================= ===================================================================
+power, workload at tt             136.3 mW, of which 64.0 mW in the SRAMs (estimate)
+static IR drop, ``vccd1``         0.174% (3.14 mV), at the filter state macro
+static IR drop, ``vssd1``         0.180% (3.24 mV), at the filter history macro
+share of the 3% per rail          0.18%, which leaves 2.82% per rail to the top level's grid
+================================= ===================================================================
+
+The drop takes each SRAM at 4 mW, and the SRAM power rests on the typical-only model, so both figures are estimates.
 
 Test
 ----
 
-In test, ``scan_mode`` is held high and ``scan_en`` selects shift. There are ten chains: eight in the core domain and
-one in each lane domain, from ``scan_in[i]`` to ``scan_out[i]``. In functional use ``scan_mode`` and ``scan_en`` must
-be tied low.
+``scan_mode`` high selects ``scan_clk`` at every clock root and holds every reset synchronizer inactive, and
+``scan_en`` high shifts. Both must be tied low in functional use. While the chains shift, the tester holds the
+functional inputs low and the functional clocks stopped.
+
+====== ========== ===================================== ===============
+Chain  Domain     Ports                                 Length (flops)
+====== ========== ===================================== ===============
+0 to 7 core       ``scan_in[0:7]``, ``scan_out[0:7]``   1,630 or 1,631
+8      Ka lane    ``scan_in[8]``, ``scan_out[8]``       231
+9      X lane     ``scan_in[9]``, ``scan_out[9]``       231
+====== ========== ===================================== ===============
+
+The lengths were counted along the chains of the routed database of run r11. Falling-edge flops head the first chain
+of their domain, and no chain ends on the first stage of a synchronizer.
+
+Estimates and open items
+------------------------
+
+The SRAMs have a typical view only, and their paths carry a wider derate of 10% at every corner, so timing through a
+macro, the SRAM power and the IR drop are estimates. The CCSDS component sequences C2 to C6 were entered without a
+check against the CCSDS recommendation for pseudo-noise ranging, and the half order of a sample has not been
+confirmed against the digitizer's own specification.
+
+These items are still on the sign-off pending list, with their figures from run r11:
+
+======================== ==================================================================================
+Item                     Figure
+======================== ==================================================================================
+antennas                 8 nets over the met4 antenna ratio by up to 4% (3766 against 3610 at the filter
+                         history macro's ``din0[8]``)
+electrical               6 pins over the 0.5 ns slew limit at ss, at worst 0.620 ns
+core clock insertion     4.636 ns at ss against 3.5 ns, with 0.411 ns of skew against 0.6 ns
+global route overflow    212 tracks on 185 gcell edges after the last repair, with no detailed route violation
+======================== ==================================================================================
+
+The hand-off check of run r11 found the output arcs of the timing views up to 0.139 ns early at ss, as described
+under Views.
