@@ -1,8 +1,11 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 # The netlist with physical cells must link against the kit's views and hold every cell of the
-# routed database.
+# routed database. The shift constraints of the hand-off are read on it, since no timing view
+# covers that mode.
 set handoff $build/handoff
+set ::timing_view 1
+set ::clock_tree_built 1
 read_liberty $slow_lib
 foreach macro_lib $macro_libs {
     read_liberty $macro_lib
@@ -13,6 +16,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_verilog $handoff/${design}_physical.v
 link_design $design
+read_sdc $handoff/[file tail $shift_sdc]
 
 set counts [dict create instances 0 taps 0 fill 0]
 foreach inst [[ord::get_db_block] getInsts] {
