@@ -193,9 +193,10 @@ lane-report-fails:
 	    echo "$$name: exit $$status, as it must: $$(grep -E 'error|MISS' $(BUILD)/lane_report_fails/$$name.log $(BUILD)/lane_report_fails/$$name.rpt 2>/dev/null | head -1)"; \
 	done
 
-# Each view is read back once: the GDS for its merged cells and pins, the abstract and timing
-# views against the netlist's ports, the netlists and SPEF by the router, and a few port arcs of
-# the timing view against the block's own timing from the database and the same SPEF.
+# Each view is read back once: the GDS for its merged cells and pins, the abstract against the
+# netlist's ports, the netlists, SPEF and constraints by the router, and a few port arcs of each
+# timing view, timed as the top level reads it, against the block's own timing from the database
+# and the same SPEF.
 HANDOFF_RUN ?= the layout in $(BUILD)/final
 
 handoff-check:
@@ -207,7 +208,7 @@ handoff-check:
 	@rm -rf $(HANDOFF)/check && mkdir -p $(HANDOFF)/check
 	$(call run_layout,scripts/handoff_physical.tcl,$(HANDOFF)/check/physical.log)
 	for corner in slow fast; do \
-	    for source in database netlist; do \
+	    for source in database netlist view; do \
 	        export CORNER=$$corner SOURCE=$$source; \
 	        $(call run_layout,scripts/handoff_check.tcl,$(HANDOFF)/check/$${source}_$$corner.log) || exit 1; \
 	    done; \

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import argparse
-import bisect
 import os
 import re
 import sys
@@ -12,13 +11,15 @@ SIGNAL_LAYERS = {"met2", "met3"}
 OBSTRUCTION_LAYERS = ("met1", "met2", "met3", "met4")
 SUPPLIES = ("vccd1", "vssd1")
 
-# Port arcs of the timing view against the block's own timing, in ns. Both count from the clock
-# edge at the pin, with no slew at the inputs and no load outside. The view's checks carry the
-# derates of the constraints but not the clock uncertainty, which the top level adds, so the
-# block's figure is taken without it.
+# Port arcs of the timing view, timed as the top level reads it, against the block's own timing,
+# in ns. Both count from the clock edge at the pin, with no slew at the inputs and no load outside.
+# The view's checks carry the derates of the constraints but not the clock uncertainty, which the
+# top level adds, so the block's figure is taken without it.
 UNCERTAINTY = {("ka_lane_clk", "setup"): 0.35, ("core_clk", "setup"): 0.40,
                ("ka_lane_clk", "hold"): 0.05, ("core_clk", "hold"): 0.05}
-TOLERANCE = 0.030
+TOLERANCE = 0.010
+CELLS = ("instances", "taps", "fill")
+TIMED = CELLS + ("unannotated",)
 AGREEMENT = 0.0005
 
 
@@ -99,88 +100,17 @@ def read_liberty(path):
     return parse_group(stream, name, arguments)
 
 
-def numbers(text):
-    return [float(value) for value in text.replace("\\", "").split(",")]
-
-
-def lookup(table, templates, point):
-    name, arguments, attributes, _ = table
-    template = templates.get(arguments[0]) if arguments else None
-    rows = [numbers(row) for row in attributes["values"][0]]
-    if arguments[0] == "scalar":
-        return rows[0][0]
-    variables = [template[2].get(f"variable_{axis}") for axis in (1, 2)]
-    indexes = [numbers(template[2][f"index_{axis}"][0][0]) if f"index_{axis}" in template[2] else None
-               for axis in (1, 2)]
-    if indexes[1] is None:
-        rows = [[value] for value in rows[0]]
-        indexes[1] = [0.0]
-        variables[1] = None
-    coordinates = [point.get(variable, 0.0) for variable in variables]
-
-    def bracket(index, value):
-        if len(index) == 1:
-            return 0, 0, 0.0
-        upper = min(max(bisect.bisect_left(index, value), 1), len(index) - 1)
-        lower = upper - 1
-        return lower, upper, (value - index[lower]) / (index[upper] - index[lower])
-
-    row_low, row_high, row_weight = bracket(indexes[0], coordinates[0])
-    column_low, column_high, column_weight = bracket(indexes[1], coordinates[1])
-
-    def along(row):
-        return row[column_low] + column_weight * (row[column_high] - row[column_low])
-
-    return along(rows[row_low]) + row_weight * (along(rows[row_high]) - along(rows[row_low]))
-
-
-def liberty_arcs(path):
+def liberty_pins(path):
     library = read_liberty(path)
-    templates = {child[1][0]: child for child in library[3] if child[0] == "lu_table_template"}
     cells = [child for child in library[3] if child[0] == "cell"]
     if len(cells) != 1:
         raise CheckError(f"{path} holds {len(cells)} cells, not one")
-    pins = {}
     members = [group for child in cells[0][3] if child[0] == "bus" for group in child[3]]
-    for pin in cells[0][3] + members:
-        if pin[0] != "pin":
-            continue
-        arcs = {}
-        for timing in pin[3]:
-            if timing[0] != "timing":
-                continue
-            kind = timing[2].get("timing_type", "combinational")
-            if kind == "rising_edge":
-                kind += "_early" if "sdf_cond" in timing[2] else "_late"
-            tables = {child[0]: child for child in timing[3]}
-            arcs[(timing[2].get("related_pin", ""), kind)] = (tables, templates)
-        pins[pin[1][0]] = (pin[2].get("direction"), arcs)
+    pins = {pin[1][0] for pin in cells[0][3] + members if pin[0] == "pin"}
     return cells[0][1][0], pins
 
 
-def model_value(pins, port, clock, kind, own_load=False):
-    if port not in pins or (clock, kind) not in pins[port][1]:
-        raise CheckError(f"the timing view has no {kind} arc from {clock} to {port}")
-    tables, templates = pins[port][1][(clock, kind)]
-    point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
-             "total_output_net_capacitance": 0.0}
-    names = ("rise_constraint", "fall_constraint") if "_edge" not in kind else ("cell_rise", "cell_fall")
-    values = []
-    for name in names:
-        if name not in tables:
-            continue
-        if own_load:
-            template = templates[tables[name][1][0]][2]
-            axis = [key for key in ("variable_1", "variable_2") if template.get(key) == "total_output_net_capacitance"]
-            if axis:
-                point["total_output_net_capacitance"] = numbers(template["index_" + axis[0][-1]][0][0])[0]
-        values.append(lookup(tables[name], templates, point))
-    if len(values) != 2:
-        raise CheckError(f"the {kind} arc from {clock} to {port} lacks a rise or fall table")
-    return min(values) if kind.endswith("_early") else max(values)
-
-
-def read_counts(path, first, timed):
+def read_counts(path, first, keys, timed=True):
     if not os.path.isfile(path):
         raise CheckError(f"{path} is missing")
     with open(path) as file:
@@ -199,16 +129,17 @@ def read_counts(path, first, timed):
                 raise ValueError
         except ValueError:
             raise CheckError(f"{path}:{index}: unparsed line")
-    wanted = {"instances", "taps", "fill"} | ({"unannotated"} if timed else set())
-    if set(counts) != wanted or (timed and not arcs):
-        raise CheckError(f"{path}: lacks counts or arcs")
+    if set(counts) != set(keys):
+        raise CheckError(f"{path}: lacks its cell counts")
+    if timed and not arcs:
+        raise CheckError(f"{path}: lacks its arcs")
     return counts, arcs
 
 
 def check_netlists(folder, corner, faults):
-    database, _ = read_counts(os.path.join(folder, f"database_{corner}.rpt"), ["corner", corner, "database"], True)
-    netlist, _ = read_counts(os.path.join(folder, f"netlist_{corner}.rpt"), ["corner", corner, "netlist"], True)
-    physical, _ = read_counts(os.path.join(folder, "physical.rpt"), ["netlist", "physical"], False)
+    database, _ = read_counts(os.path.join(folder, f"database_{corner}.rpt"), ["corner", corner, "database"], TIMED)
+    netlist, _ = read_counts(os.path.join(folder, f"netlist_{corner}.rpt"), ["corner", corner, "netlist"], TIMED)
+    physical, _ = read_counts(os.path.join(folder, "physical.rpt"), ["netlist", "physical"], CELLS, timed=False)
     for kind in ("instances", "taps", "fill"):
         if physical[kind] != database[kind]:
             faults.append(f"the netlist with physical cells has {physical[kind]} {kind}, the database {database[kind]}")
@@ -218,7 +149,7 @@ def check_netlists(folder, corner, faults):
     if netlist["unannotated"] != database["unannotated"]:
         faults.append(f"{corner}: {netlist['unannotated']} drivers of the netlist lack parasitics, "
                       f"{database['unannotated']} of the database")
-    return database, physical
+    return database
 
 
 def read_lef(path):
@@ -326,42 +257,44 @@ def main():
             view = os.path.join(args.handoff, f"{design}_{corner}.lib")
             if not os.path.isfile(view):
                 raise CheckError(f"{view} is missing")
-            cell, pins = liberty_arcs(view)
+            cell, pins = liberty_pins(view)
             if cell != design:
                 faults.append(f"{view} holds the cell {cell}")
-            if set(pins) != signals:
+            if pins != signals:
                 faults.append(f"{view} and the abstract have different pins")
             folder = os.path.join(args.handoff, "check")
-            counts, physical = check_netlists(folder, corner, faults)
-            _, database = read_counts(os.path.join(folder, f"database_{corner}.rpt"), ["corner", corner, "database"], True)
-            _, netlist = read_counts(os.path.join(folder, f"netlist_{corner}.rpt"), ["corner", corner, "netlist"], True)
-            if set(database) != set(netlist):
-                raise CheckError(f"{corner}: the database and netlist reports time different arcs")
+            counts = check_netlists(folder, corner, faults)
+            reports = {source: read_counts(os.path.join(folder, f"{source}_{corner}.rpt"), ["corner", corner, source],
+                                           TIMED if source != "view" else ())[1]
+                       for source in ("database", "netlist", "view")}
+            database = reports["database"]
+            if set(database) != set(reports["netlist"]) or set(database) != set(reports["view"]):
+                raise CheckError(f"{corner}: the database, netlist and view reports time different arcs")
             print(f"{corner}: {counts['instances']} instances ({counts['taps']} taps, {counts['fill']} fill) "
                   f"in the database and the netlist with physical cells, "
                   f"{counts['instances'] - counts['taps'] - counts['fill']} in the netlist, "
                   f"{counts['unannotated']} drivers without parasitics in both")
             for key in sorted(database):
                 port, clock, kind = key
-                if abs(database[key] - netlist[key]) > AGREEMENT:
-                    faults.append(f"{corner} {port} {kind}: netlist {netlist[key]:.3f}, database {database[key]:.3f}")
+                netlist = reports["netlist"][key]
+                if abs(database[key] - netlist) > AGREEMENT:
+                    faults.append(f"{corner} {port} {kind}: netlist {netlist:.3f}, database {database[key]:.3f}")
                 check = kind.split("_")[0]
                 block = database[key] - (UNCERTAINTY[(clock, check)] if check in ("setup", "hold") else 0.0)
-                model = model_value(pins, port, clock, kind)
-                own = model_value(pins, port, clock, kind, own_load=True)
+                model = reports["view"][key]
                 difference = model - block
                 verdict = "pass" if abs(difference) <= TOLERANCE else "MISS"
                 if verdict != "pass":
                     faults.append(f"{corner} {port} {kind}: view {model:.3f}, block {block:.3f}")
-                rows.append((corner, port, clock, kind, model, own, block, difference, verdict))
+                rows.append((corner, port, clock, kind, model, block, difference, verdict))
     except (CheckError, OSError, KeyError, StopIteration) as error:
         print(f"error: {error}", file=sys.stderr)
         return 2
 
-    header = ("Corner", "Port", "Clock", "Arc", "View (ns)", "View, own net", "Block (ns)", "Difference", "Result")
-    table = [header] + [(corner, f"``{port}``", f"``{clock}``", kind, f"{model:.3f}", f"{own:.3f}", f"{block:.3f}",
+    header = ("Corner", "Port", "Clock", "Arc", "View (ns)", "Block (ns)", "Difference", "Result")
+    table = [header] + [(corner, f"``{port}``", f"``{clock}``", kind, f"{model:.3f}", f"{block:.3f}",
                          f"{difference:+.3f}", verdict)
-                        for corner, port, clock, kind, model, own, block, difference, verdict in rows]
+                        for corner, port, clock, kind, model, block, difference, verdict in rows]
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     print()

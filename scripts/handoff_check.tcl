@@ -1,82 +1,120 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# The block's own timing of a few ports at one corner, read either from the routed database with
-# the project's constraints or from the hand-off netlist with the hand-off constraints. Both take
-# the hand-off SPEF and leave the board's drivers and loads out, as the timing view does.
+# A few port arcs at one corner, timed from one of three sources: the routed database with the
+# project's constraints, the hand-off netlist with the hand-off constraints, or the timing view
+# alone as the top level reads it. The first two take the hand-off SPEF. Every source leaves the
+# board's drivers and loads out, as the timing view does.
 set corner $::env(CORNER)
 set source $::env(SOURCE)
 set lib [dict get [list slow $slow_lib fast $fast_lib] $corner]
 set handoff $build/handoff
 set ::timing_view 1
 set ::clock_tree_built 1
-read_liberty $lib
-foreach macro_lib $macro_libs {
-    read_liberty $macro_lib
-}
-if {$source eq "database"} {
-    read_db $build/final/8_final.odb
-    read_sdc $func_sdc
-} else {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
-    }
-    read_verilog $handoff/$design.v
-    link_design $design
-    read_sdc $handoff/[file tail $func_sdc]
-}
-read_spef $handoff/${design}_$corner.spef
-
-# cells of each netlist, by kind
 set file [open $handoff/check/${source}_$corner.rpt w]
 puts $file "corner $corner $source"
-set counts [dict create instances 0 taps 0 fill 0]
-foreach inst [[ord::get_db_block] getInsts] {
-    dict incr counts instances
-    set master [[$inst getMaster] getName]
-    if {$master eq $tap_master} {
-        dict incr counts taps
-    } elseif {$master in $filler_cells} {
-        dict incr counts fill
-    }
-}
-dict for {kind count} $counts {
-    puts $file "$kind $count"
-}
 
-# Every net of the netlist must have its parasitics.
-sta::with_output_to_variable text { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
-    error "unexpected parasitic annotation report: $text"
+if {$source eq "view"} {
+    read_liberty $handoff/${design}_$corner.lib
+
+    # a top level that holds the block alone, with the ports of the netlist
+    set netlist [open $handoff/$design.v]
+    set ports {}
+    set declarations {}
+    while {[gets $netlist line] >= 0} {
+        if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction range name]} {
+            lappend ports $name
+            lappend declarations [string trim $line]
+        } elseif {[regexp {^\s*wire\s} $line]} {
+            break
+        }
+    }
+    close $netlist
+    set wrapper [open $handoff/check/view_top.v w]
+    puts $wrapper "module view_top ([join $ports {, }]);"
+    foreach declaration $declarations {
+        puts $wrapper "  $declaration"
+    }
+    puts $wrapper "  $design block ([join [lmap port $ports { string cat ".$port" "($port)" }] {, }]);"
+    puts $wrapper "endmodule"
+    close $wrapper
+    read_verilog $handoff/check/view_top.v
+    link_design view_top
+
+    # The clocks as the functional constraints define them, without uncertainty. The view holds
+    # the insertion of each tree, which counts only with propagated clocks.
+    create_clock -name core_clk -period 13.333 [get_ports core_clk]
+    create_clock -name ka_lane_clk -period 16.666 [get_ports ka_lane_clk]
+    set_propagated_clock [all_clocks]
+    set_input_delay 0 -clock ka_lane_clk [get_ports {ka_lane_data[0]}]
+    set_input_delay 0 -clock ka_lane_clk -clock_fall -add_delay [get_ports {ka_lane_data[0]}]
+    set_input_delay 0 -clock core_clk [get_ports {rec_ready reg_wdata[0]}]
+    set_output_delay 0 -clock core_clk [get_ports {rec_data[0] rec_valid reg_rdata[0] reg_ack}]
+} else {
+    read_liberty $lib
+    foreach macro_lib $macro_libs {
+        read_liberty $macro_lib
+    }
+    if {$source eq "database"} {
+        read_db $build/final/8_final.odb
+        read_sdc $func_sdc
+    } else {
+        read_lef $tech_lef
+        foreach lef [concat $cell_lefs $macro_lefs] {
+            read_lef $lef
+        }
+        read_verilog $handoff/$design.v
+        link_design $design
+        read_sdc $handoff/[file tail $func_sdc]
+    }
+    read_spef $handoff/${design}_$corner.spef
+
+    # cells of each netlist, by kind
+    set counts [dict create instances 0 taps 0 fill 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict incr counts instances
+        set master [[$inst getMaster] getName]
+        if {$master eq $tap_master} {
+            dict incr counts taps
+        } elseif {$master in $filler_cells} {
+            dict incr counts fill
+        }
+    }
+    dict for {kind count} $counts {
+        puts $file "$kind $count"
+    }
+
+    # Every net of the netlist must have its parasitics.
+    sta::with_output_to_variable text { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+        error "unexpected parasitic annotation report: $text"
+    }
+    puts $file "unannotated $unannotated"
 }
-puts $file "unannotated $unannotated"
 
 # An input check counts from the clock edge at the pin: setup is how long before it the data must
 # arrive, hold how long after it the data must stay.
-foreach {port clock half} {
-    ka_lane_data[0] ka_lane_clk rise_half
-    ka_lane_data[0] ka_lane_clk fall_half
-    rec_ready core_clk {}
-    reg_wdata[0] core_clk {}
-} {
-    set edge [expr {$half eq "fall_half" ? "falling" : "rising"}]
-    set scope [list -from [get_ports $port]]
-    if {$half ne ""} {
-        lappend scope -to [get_pins u_ka_capture.${half}\[0\]*/D]
-    }
+foreach {port clock} {ka_lane_data[0] ka_lane_clk rec_ready core_clk reg_wdata[0] core_clk} {
     foreach {check side} {setup max hold min} {
-        set path [lindex [find_timing_paths {*}$scope -path_delay $side] 0]
-        if {$path eq ""} {
-            error "no $check path from $port"
+        set worst [dict create]
+        foreach path [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
+            set edge [dict get {^ rising v falling} [[$path target_clk_edge] transition]]
+            set start [get_property [lindex [get_property $path points] 0] arrival]
+            set edge_time [expr {[$path target_clk_time] * 1e9}]
+            if {$check eq "setup"} {
+                set value [expr {$edge_time - ($start + [get_property $path slack])}]
+            } else {
+                set value [expr {$start - [get_property $path slack] - $edge_time}]
+            }
+            if {![dict exists $worst $edge] || $value > [dict get $worst $edge]} {
+                dict set worst $edge $value
+            }
         }
-        set start [get_property [lindex [get_property $path points] 0] arrival]
-        set edge_time [expr {[$path target_clk_time] * 1e9}]
-        if {$check eq "setup"} {
-            set value [expr {$edge_time - ($start + [get_property $path slack])}]
-        } else {
-            set value [expr {$start - [get_property $path slack] - $edge_time}]
+        if {[dict size $worst] == 0} {
+            error "no $check check of $port"
         }
-        puts $file [format "arc %s %s %s_%s %.4f" $port $clock $check $edge $value]
+        dict for {edge value} $worst {
+            puts $file [format "arc %s %s %s_%s %.4f" $port $clock $check $edge $value]
+        }
     }
 }
 
