@@ -34,9 +34,10 @@ lane report     ``lane_report.rpt``            capture flops and Gray pointer bu
 
 The timing views are written from the hand-off SPEF of their corner. Their checks carry the 5% derates of the
 constraints but not the clock uncertainty, and their output arcs are nominal, so the top level adds its uncertainty
-and its derates. The load axis of each output arc starts at the block's own net capacitance (0.042 pF at ``rec_data[0]``), which a
-top-level timer does not add. Of the four outputs checked, the views give one up to 0.14 ns early at ss and 0.05 ns
-at ff under a light load. The views leave out the board's drivers and loads and the exceptions that end inside the block.
+and its derates. Each output pin carries the capacitance of its net inside the block, which the top level's timer adds
+to its own load. The views hold the insertion of each clock tree, so they must be timed with propagated clocks, or
+every output comes early by the insertion. The views leave out the board's drivers and loads and the exceptions that
+end inside the block.
 
 The constraints are the block's own, with each port budget pinned to the register whose clock arrival lies nearest
 the mean on this layout. The top level reads them with ``::clock_tree_built`` set to 1, which propagates the clocks, and with
@@ -229,6 +230,3 @@ electrical               6 pins over the 0.5 ns slew limit at ss, at worst 0.620
 core clock insertion     4.636 ns at ss against 3.5 ns, with 0.411 ns of skew against 0.6 ns
 global route overflow    212 tracks on 185 gcell edges after the last repair, with no detailed route violation
 ======================== ==================================================================================
-
-The hand-off check of run r11 found the output arcs of the timing views up to 0.139 ns early at ss, as described
-under Views.

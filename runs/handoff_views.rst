@@ -2,89 +2,84 @@ Hand-off views
 ==============
 
 The hand-off views of run r11 (layout of commit ``54c04ec``) were rebuilt with ``make handoff`` on that layout, with the
-hand-off scripts committed with this record, and read back with ``make handoff-check``. The check reads the GDS, the abstract, both netlists, the SPEF and both modes'
-constraints, and compares four inputs and four outputs of each timing view with the block's own timing of the routed
-database at the same corner, from the same SPEF, with the board's drivers and loads left out as in the views.
+hand-off scripts committed with this record, and read back with ``make handoff-check``. The check reads the GDS, the
+abstract, both netlists, the SPEF and both modes' constraints. It links each timing view as the only cell of a small top level with propagated clocks, and compares four
+inputs and four outputs with the block's own timing of the routed database at the same corner, from the same SPEF,
+with the board's drivers and loads left out as in the views.
 
 Timing views without wires
 --------------------------
 
 The views first written for r11 came from a session that extracted the layout and wrote the SPEF but never read it
 back, so the timer saw no wires when the model was written. Every arc that was compared missed the block's own timing
-by more than 30 ps (32 of 32). The clock-to-output arcs at ss were 2.1 to 3.0 ns short and the input checks up to
+by more than 10 ps (32 of 32). The clock-to-output arcs at ss were 2.1 to 3.0 ns short and the input checks up to
 1.5 ns off, as in these rows of the check on the first views:
 
 .. code-block:: text
 
-   slow   ``rec_data[0]``     ``core_clk``    rising_edge_late  4.343     4.343         7.079      -2.736     MISS
-   slow   ``rec_ready``       ``core_clk``    setup_rising      0.378     0.378         -0.192     +0.571     MISS
-   slow   ``reg_wdata[0]``    ``core_clk``    setup_rising      -0.503    -0.503        -2.022     +1.519     MISS
-   slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.780     0.780         0.999      -0.219     MISS
+   slow   ``rec_data[0]``     ``core_clk``    rising_edge_late  4.343     7.079      -2.736     MISS
+   slow   ``rec_ready``       ``core_clk``    setup_rising      0.379     -0.192     +0.571     MISS
+   slow   ``reg_wdata[0]``    ``core_clk``    setup_rising      -0.503    -2.022     +1.519     MISS
+   slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.780     0.999      -0.219     MISS
    32 faults
 
-The timing view session now reads its SPEF back before it writes the model. The view's checks then equal the block's
-to the picosecond, once the clock uncertainty is taken off the block's figure. The views carry the 5% derates in their
-checks and give their delay arcs at nominal delay.
+The timing view session now reads its SPEF back before it writes the model. The views' arcs then equal the block's
+within 6 ps at both corners, once the clock uncertainty is taken off the block's checks. The views carry the 5% derates
+in their checks and give their delay arcs at nominal delay. Each output pin carries the capacitance of its net inside
+the block (0.042 pF at ``rec_data[0]``), which a timer adds to the load outside. A first version of the check looked
+the tables up without it and showed the outputs up to 0.14 ns early. Timing the view through the router showed that
+this was the check's own error. With ideal clocks the view's outputs come early by the whole clock insertion, so the
+top level must propagate its clocks.
 
 ================================================= ============== ============== ==============
 Figure                                            First views    Views now      Block
 ================================================= ============== ============== ==============
-``rec_data[0]`` clock to output, late, ss         4.343 ns       6.982 ns       7.079 ns
-``reg_rdata[0]`` clock to output, late, ss        3.839 ns       5.825 ns       5.963 ns
-``rec_ready`` setup, ss                           0.378 ns       -0.192 ns      -0.192 ns
+``rec_data[0]`` clock to output, late, ss         4.343 ns       7.085 ns       7.079 ns
+``reg_rdata[0]`` clock to output, late, ss        3.839 ns       5.967 ns       5.963 ns
+``rec_ready`` setup, ss                           0.379 ns       -0.192 ns      -0.192 ns
 ``ka_lane_data[0]`` hold on the rising edge, ss   0.780 ns       0.999 ns       0.999 ns
 ``ka_lane_data[0]`` hold on the rising edge, ff   0.322 ns       0.389 ns       0.389 ns
-arcs more than 30 ps from the block               32 of 32       10 of 32
+arcs more than 10 ps from the block               32 of 32       0 of 32
 ================================================= ============== ============== ==============
-
-Output arcs at light load
--------------------------
-
-The ten arcs still missed are all clock-to-output arcs, by 36 to 139 ps, with the view's figure the earlier. The load
-axis of each output arc starts at the port's own net capacitance inside the block (0.042 pF at ``rec_data[0]``), and a
-timer at the top level looks the arc up at its own load alone. At that first point of the axis every view agrees with
-the block within 6 ps (column "View, own net"), so the views are right in terms of total load and early by the internal
-net's share at a light load. The views are handed off as they are, and the integration notes tell the top level of
-the error. ``make handoff-check`` therefore fails on these views.
 
 Timing view against the block, run r11 (commit 54c04ec)
 
-====== =================== =============== ================= ========= ============= ========== ========== ======
-Corner Port                Clock           Arc               View (ns) View, own net Block (ns) Difference Result
-====== =================== =============== ================= ========= ============= ========== ========== ======
-slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_falling      1.409     1.409         1.409      -0.000     pass
-slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.999     0.999         0.999      -0.000     pass
-slow   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_falling     -0.521    -0.521        -0.521     +0.000     pass
-slow   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_rising      -0.370    -0.370        -0.370     +0.000     pass
-slow   ``rec_data[0]``     ``core_clk``    rising_edge_early 6.939     7.075         7.075      -0.136     MISS
-slow   ``rec_data[0]``     ``core_clk``    rising_edge_late  6.982     7.085         7.079      -0.098     MISS
-slow   ``rec_ready``       ``core_clk``    hold_rising       2.645     2.645         2.645      -0.000     pass
-slow   ``rec_ready``       ``core_clk``    setup_rising      -0.192    -0.192        -0.192     +0.000     pass
-slow   ``rec_valid``       ``core_clk``    rising_edge_early 7.295     7.311         7.311      -0.016     pass
-slow   ``rec_valid``       ``core_clk``    rising_edge_late  7.315     7.329         7.323      -0.008     pass
-slow   ``reg_ack``         ``core_clk``    rising_edge_early 6.888     6.937         6.937      -0.049     MISS
-slow   ``reg_ack``         ``core_clk``    rising_edge_late  6.985     7.063         7.060      -0.076     MISS
-slow   ``reg_rdata[0]``    ``core_clk``    rising_edge_early 5.756     5.863         5.863      -0.107     MISS
-slow   ``reg_rdata[0]``    ``core_clk``    rising_edge_late  5.825     5.967         5.963      -0.139     MISS
-slow   ``reg_wdata[0]``    ``core_clk``    hold_rising       3.197     3.197         3.197      +0.000     pass
-slow   ``reg_wdata[0]``    ``core_clk``    setup_rising      -2.022    -2.022        -2.022     -0.000     pass
-fast   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_falling      0.508     0.508         0.508      +0.000     pass
-fast   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.389     0.389         0.389      +0.000     pass
-fast   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_falling     -0.254    -0.254        -0.254     -0.000     pass
-fast   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_rising      -0.203    -0.203        -0.203     +0.000     pass
-fast   ``rec_data[0]``     ``core_clk``    rising_edge_early 2.424     2.475         2.475      -0.051     MISS
-fast   ``rec_data[0]``     ``core_clk``    rising_edge_late  2.443     2.479         2.479      -0.036     MISS
-fast   ``rec_ready``       ``core_clk``    hold_rising       1.023     1.023         1.023      -0.000     pass
-fast   ``rec_ready``       ``core_clk``    setup_rising      -0.238    -0.238        -0.238     +0.000     pass
-fast   ``rec_valid``       ``core_clk``    rising_edge_early 2.547     2.554         2.554      -0.007     pass
-fast   ``rec_valid``       ``core_clk``    rising_edge_late  2.571     2.576         2.574      -0.003     pass
-fast   ``reg_ack``         ``core_clk``    rising_edge_early 2.423     2.439         2.439      -0.016     pass
-fast   ``reg_ack``         ``core_clk``    rising_edge_late  2.460     2.490         2.489      -0.029     pass
-fast   ``reg_rdata[0]``    ``core_clk``    rising_edge_early 2.029     2.070         2.070      -0.042     MISS
-fast   ``reg_rdata[0]``    ``core_clk``    rising_edge_late  2.053     2.096         2.094      -0.042     MISS
-fast   ``reg_wdata[0]``    ``core_clk``    hold_rising       1.180     1.180         1.180      +0.000     pass
-fast   ``reg_wdata[0]``    ``core_clk``    setup_rising      -0.847    -0.847        -0.847     -0.000     pass
-====== =================== =============== ================= ========= ============= ========== ========== ======
+====== =================== =============== ================= ========= ========== ========== ======
+Corner Port                Clock           Arc               View (ns) Block (ns) Difference Result
+====== =================== =============== ================= ========= ========== ========== ======
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_falling      1.409     1.409      +0.000     pass
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.999     0.999      +0.000     pass
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_falling     -0.521    -0.521     +0.000     pass
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_rising      -0.370    -0.370     +0.000     pass
+slow   ``rec_data[0]``     ``core_clk``    rising_edge_early 7.075     7.075      +0.000     pass
+slow   ``rec_data[0]``     ``core_clk``    rising_edge_late  7.085     7.079      +0.006     pass
+slow   ``rec_ready``       ``core_clk``    hold_rising       2.645     2.645      +0.000     pass
+slow   ``rec_ready``       ``core_clk``    setup_rising      -0.192    -0.192     +0.000     pass
+slow   ``rec_valid``       ``core_clk``    rising_edge_early 7.311     7.311      +0.000     pass
+slow   ``rec_valid``       ``core_clk``    rising_edge_late  7.330     7.323      +0.006     pass
+slow   ``reg_ack``         ``core_clk``    rising_edge_early 6.937     6.937      +0.000     pass
+slow   ``reg_ack``         ``core_clk``    rising_edge_late  7.063     7.060      +0.003     pass
+slow   ``reg_rdata[0]``    ``core_clk``    rising_edge_early 5.863     5.863      +0.000     pass
+slow   ``reg_rdata[0]``    ``core_clk``    rising_edge_late  5.967     5.963      +0.003     pass
+slow   ``reg_wdata[0]``    ``core_clk``    hold_rising       3.197     3.197      -0.000     pass
+slow   ``reg_wdata[0]``    ``core_clk``    setup_rising      -2.022    -2.022     +0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_falling      0.508     0.508      +0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.389     0.389      +0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_falling     -0.254    -0.254     -0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_rising      -0.203    -0.203     -0.000     pass
+fast   ``rec_data[0]``     ``core_clk``    rising_edge_early 2.475     2.475      +0.000     pass
+fast   ``rec_data[0]``     ``core_clk``    rising_edge_late  2.479     2.479      +0.000     pass
+fast   ``rec_ready``       ``core_clk``    hold_rising       1.023     1.023      +0.000     pass
+fast   ``rec_ready``       ``core_clk``    setup_rising      -0.238    -0.238     +0.000     pass
+fast   ``rec_valid``       ``core_clk``    rising_edge_early 2.554     2.554      +0.000     pass
+fast   ``rec_valid``       ``core_clk``    rising_edge_late  2.576     2.574      +0.002     pass
+fast   ``reg_ack``         ``core_clk``    rising_edge_early 2.439     2.439      +0.000     pass
+fast   ``reg_ack``         ``core_clk``    rising_edge_late  2.490     2.489      +0.000     pass
+fast   ``reg_rdata[0]``    ``core_clk``    rising_edge_early 2.070     2.070      +0.000     pass
+fast   ``reg_rdata[0]``    ``core_clk``    rising_edge_late  2.096     2.094      +0.002     pass
+fast   ``reg_wdata[0]``    ``core_clk``    hold_rising       1.180     1.180      +0.000     pass
+fast   ``reg_wdata[0]``    ``core_clk``    setup_rising      -0.847    -0.847     +0.000     pass
+====== =================== =============== ================= ========= ========== ========== ======
 
 Other views
 -----------
@@ -125,4 +120,4 @@ the whole die, signal pins included, as the layout tool writes them, and pin acc
 The shift mode has no timing view. The port budgets' reference registers are chosen in a session with both corners
 loaded, so they can differ from the registers that the sign-off command takes at each corner alone. Flat timing of a
 top level with this netlist and SPEF under a hierarchy path was not tried. ``make handoff`` took about 60 s and
-``make handoff-check`` about 17 s with two threads, on a layout already routed.
+``make handoff-check`` about 20 s with two threads, on a layout already routed.
