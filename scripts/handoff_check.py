@@ -6,7 +6,6 @@ import re
 import sys
 
 CORNERS = ("slow", "fast")
-SOURCES = ("database", "netlist")
 SIGNAL_LAYERS = {"met2", "met3"}
 OBSTRUCTION_LAYERS = ("met1", "met2", "met3", "met4")
 SUPPLIES = ("vccd1", "vssd1")
@@ -27,87 +26,13 @@ class CheckError(Exception):
     pass
 
 
-# Liberty as nested groups: (name, arguments, attributes, children)
-TOKEN = re.compile(r'\s*(?:/\*.*?\*/|"((?:[^"\\]|\\.)*)"|([{}();:,])|([^\s{}();:,"\\]+)|(\\\n))', re.S)
-
-
-def tokens(text):
-    position = 0
-    while position < len(text):
-        match = TOKEN.match(text, position)
-        if not match:
-            if text[position:].strip() == "":
-                return
-            raise CheckError(f"Liberty: cannot read from '{text[position:position + 40]}'")
-        position = match.end()
-        if match.group(1) is not None:
-            yield ("string", match.group(1))
-        elif match.group(2):
-            yield ("mark", match.group(2))
-        elif match.group(3):
-            yield ("word", match.group(3))
-
-
-def parse_group(stream, name, arguments):
-    attributes = {}
-    children = []
-    for kind, value in stream:
-        if kind == "mark" and value == "}":
-            return (name, arguments, attributes, children)
-        if kind == "mark":
-            raise CheckError(f"Liberty: unexpected '{value}' in {name}")
-        key = value
-        kind, mark = next(stream)
-        if mark == ":":
-            parts = []
-            for kind, value in stream:
-                if kind == "mark" and value == ";":
-                    break
-                parts.append(value)
-            attributes[key] = " ".join(parts)
-        elif mark == "(":
-            values = []
-            for kind, value in stream:
-                if kind == "mark" and value == ")":
-                    break
-                if not (kind == "mark" and value == ","):
-                    values.append(value)
-            kind, after = next(stream)
-            if after == "{":
-                children.append(parse_group(stream, key, values))
-            elif after == ";":
-                attributes.setdefault(key, []).append(values)
-            else:
-                raise CheckError(f"Liberty: unexpected '{after}' after {key}(...)")
-        else:
-            raise CheckError(f"Liberty: unexpected '{mark}' after {key}")
-    raise CheckError(f"Liberty: group {name} is not closed")
-
-
-def read_liberty(path):
-    with open(path) as file:
-        stream = tokens(file.read())
-    kind, name = next(stream)
-    kind, mark = next(stream)
-    arguments = []
-    for kind, value in stream:
-        if value == ")":
-            break
-        arguments.append(value)
-    kind, mark = next(stream)
-    if name != "library" or mark != "{":
-        raise CheckError(f"{path} does not start with a library group")
-    return parse_group(stream, name, arguments)
-
-
 def liberty_pins(path):
-    library = read_liberty(path)
-    cells = [child for child in library[3] if child[0] == "cell"]
+    with open(path) as file:
+        text = file.read()
+    cells = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M)
     if len(cells) != 1:
         raise CheckError(f"{path} holds {len(cells)} cells, not one")
-    members = [group for child in cells[0][3] if child[0] == "bus" for group in child[3]]
-    pins = {pin[1][0] for pin in cells[0][3] + members if pin[0] == "pin"}
-    return cells[0][1][0], pins
+    return cells[0], set(re.findall(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M))
 
 
 def read_counts(path, first, keys, timed=True):
@@ -287,7 +212,7 @@ def main():
                 if verdict != "pass":
                     faults.append(f"{corner} {port} {kind}: view {model:.3f}, block {block:.3f}")
                 rows.append((corner, port, clock, kind, model, block, difference, verdict))
-    except (CheckError, OSError, KeyError, StopIteration) as error:
+    except (CheckError, OSError, KeyError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 2
 
