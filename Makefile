@@ -294,7 +294,8 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	signoff run signoff/cittern_nav.toml -j $(THREADS) --out $(BUILD)/signoff/cittern_nav; status=$$?; \
-	$(MAKE) xcheck xcheck-fails scan-shift scan-shift-fails targets-fails handoff targets || status=1; \
+	$(MAKE) xcheck xcheck-fails scan-shift scan-shift-fails targets-fails lane-report-fails handoff handoff-check targets \
+	    || status=1; \
 	exit $$status
 
 ci: place check-floorplan check-floorplan-fails targets-fails lane-report-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails
