@@ -194,9 +194,9 @@ lane-report-fails:
 	done
 
 # Each view is read back once: the GDS for its merged cells and pins, the abstract against the
-# netlist's ports, the netlists, SPEF and constraints by the router, and a few port arcs of each
-# timing view, timed as the top level reads it, against the block's own timing from the database
-# and the same SPEF.
+# netlist's ports and routed to from a small top level, the netlists, SPEF and constraints by the
+# router, and a few port arcs of each timing view, timed as the top level reads it, against the
+# block's own timing from the database and the same SPEF.
 HANDOFF_RUN ?= the layout in $(BUILD)/final
 
 handoff-check:
@@ -207,6 +207,7 @@ handoff-check:
 	done
 	@rm -rf $(HANDOFF)/check && mkdir -p $(HANDOFF)/check
 	$(call run_layout,scripts/handoff_physical.tcl,$(HANDOFF)/check/physical.log)
+	$(call run_layout,scripts/handoff_abstract.tcl,$(HANDOFF)/check/abstract.log)
 	for corner in slow fast; do \
 	    for source in database netlist view; do \
 	        export CORNER=$$corner SOURCE=$$source; \

@@ -128,6 +128,30 @@ def netlist_ports(path):
     return module, bits
 
 
+def read_abstract_route(path, faults):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path) as file:
+        lines = [line.split() for line in file]
+    if not lines or lines[0] != ["abstract", "top"] or lines[-1] != ["end"]:
+        raise CheckError(f"{path}: no header line or no end line")
+    routed = 0
+    for index, words in enumerate(lines[1:-1], 2):
+        if len(words) == 2 and words[0] == "violations" and words[1].isdigit():
+            if int(words[1]):
+                faults.append(f"routing to the abstract left {words[1]} violations")
+        elif len(words) == 4 and words[0] == "pin" and words[2] == "wire" and words[3] in ("0", "1"):
+            if words[3] == "1":
+                routed += 1
+            else:
+                faults.append(f"no wire reached the abstract's pin {words[1]}")
+        else:
+            raise CheckError(f"{path}:{index}: unparsed line")
+    if routed == 0:
+        faults.append("no pin of the abstract was routed")
+    return routed
+
+
 def check_views(args, faults):
     design, lef_width, lef_height, lef_pins, obstructions = read_lef(args.lef)
     module, netlist_bits = netlist_ports(args.netlist)
@@ -160,10 +184,12 @@ def check_views(args, faults):
     for layer in OBSTRUCTION_LAYERS:
         if layer not in obstructions:
             faults.append(f"the abstract has no obstruction on {layer}")
+    routed = read_abstract_route(os.path.join(args.handoff, "check", "abstract.rpt"), faults)
     print(f"abstract {design} {lef_width} x {lef_height} um: {len(signals)} signal pins "
           f"(west {sides.get('west', 0)}, north {sides.get('north', 0)}, south {sides.get('south', 0)}), "
           f"obstructions on {' '.join(sorted(obstructions))}, "
-          + ", ".join(f"{supply} {len(lef_pins.get(supply, ('', []))[1])} met5 ends" for supply in SUPPLIES))
+          + ", ".join(f"{supply} {len(lef_pins.get(supply, ('', []))[1])} met5 ends" for supply in SUPPLIES)
+          + f", {routed} pins routed from a top level")
     return design, signals
 
 
