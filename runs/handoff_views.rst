@@ -89,13 +89,16 @@ the SRAMs, carry outputs, tie cells and antenna load cells), the same in the dat
 
 .. code-block:: text
 
-   abstract cittern_nav 2064.94 x 3097.41 um: 157 signal pins (west 128, north 6, south 23), obstructions on li1 met1 met2 met3 met4 met5 nwell pwell, vccd1 226 met5 ends, vssd1 226 met5 ends
+   abstract cittern_nav 2064.94 x 3097.41 um: 157 signal pins (west 128, north 6, south 23), obstructions on li1 met1 met2 met3 met4 met5 nwell pwell, vccd1 226 met5 ends, vssd1 226 met5 ends, 5 pins routed from a top level
    slow: 556975 instances (53141 taps, 405844 fill) in the database and the netlist with physical cells, 97990 in the netlist, 523 drivers without parasitics in both
    fast: 556975 instances (53141 taps, 405844 fill) in the database and the netlist with physical cells, 97990 in the netlist, 523 drivers without parasitics in both
    build/handoff/cittern_nav.gds: top cittern_nav, 1460443 instances, 581 cells placed, 243 standard cells, 609 pin shapes, macros sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
 The abstract covered all of met5 over its supply pins. Its met5 obstruction now stops at the 10 um feed strips on the
-west and east edges. The netlist with taps, fill, diodes and supply pins was added for the top level's LVS. The
+west and east edges. Its obstructions on met1 to met4 still cover the whole die, signal pins included, as the router
+writes them. A small top level with the abstract placed 200 um inside its edges routed to five pins (``core_clk``,
+``ka_lane_data[0]`` and ``rec_data[0]`` on met3 at the west edge, ``exc_ka_chip`` and ``scan_out[9]`` on met2 at the
+north and south edges) with no violation. The netlist with taps, fill, diodes and supply pins was added for the top level's LVS. The
 constraints of both modes are handed off with each port budget pinned to the register whose clock arrival lies nearest
 the mean, and the functional ones were read back on the netlist, the shift ones on the netlist with physical cells.
 
@@ -109,15 +112,15 @@ Checks seen to fail
 
 The arc comparison refused the first views (32 faults). ``scripts/check_gds.py`` refused a small GDS written for the
 purpose, whose top cell placed an empty 512x32 SRAM cell, lacked the 256x32 one and had a pin shape on met3 without
-drawn metal under it (3 faults). ``make lane-report-fails`` refuses a missing flop, an unparsed line and a missing
+drawn metal under it (3 faults). With ``core_clk`` moved 1000 um into the abstract's obstructions, the top level's
+global route stopped on congestion and the check failed. ``make lane-report-fails`` refuses a missing flop, an unparsed line and a missing
 corner, and misses a spread of 0.922 ns.
 
 Not checked
 -----------
 
-LVS of the netlist with physical cells against the GDS was not run. The abstract's obstructions on met1 to met4 cover
-the whole die, signal pins included, as the layout tool writes them, and pin access from a top level was not tried.
-The shift mode has no timing view. The port budgets' reference registers are chosen in a session with both corners
+LVS of the netlist with physical cells against the GDS was not run. Only five of the 157 signal pins were routed
+from a top level, and the supply pins not at all. The shift mode has no timing view. The port budgets' reference registers are chosen in a session with both corners
 loaded, so they can differ from the registers that the sign-off command takes at each corner alone. Flat timing of a
 top level with this netlist and SPEF under a hierarchy path was not tried. ``make handoff`` took about 60 s and
 ``make handoff-check`` about 20 s with two threads, on a layout already routed.
