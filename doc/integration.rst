@@ -18,8 +18,9 @@ View            Files                          Contents
 =============== ============================== ===================================================================
 layout          ``cittern_nav.gds``            merged with the kit's cells and the SRAM layouts, pins drawn on
                                                datatypes 16 and 20
-abstract        ``cittern_nav.lef``            signal pins on met2 and met3, obstructions on li1 to met4 and on met5
-                                               between the supply pins, supply pins at the met5 strap ends
+abstract        ``cittern_nav.lef``            signal pins on met2 and met3, obstructions on li1 to met4 over the
+                                               whole die and on met5 between the supply pins, supply pins at the met5
+                                               strap ends
 timing          ``cittern_nav_slow.lib``,      functional mode at ss_100C_1v60 and ff_n40C_1v95, one corner a
                 ``cittern_nav_fast.lib``       session
 parasitics      ``cittern_nav_slow.spef``,     the kit's max and min extraction rules
@@ -32,9 +33,9 @@ constraints     ``cittern_nav_func.sdc``,      both modes and their common part
 lane report     ``lane_report.rpt``            capture flops and Gray pointer buses at ss and ff
 =============== ============================== ===================================================================
 
-The timing views are written from the hand-off SPEF of their corner. Their checks carry the 5% derates of the
-constraints but not the clock uncertainty, and their output arcs are nominal, so the top level adds its uncertainty
-and its derates. Each output pin carries the capacitance of its net inside the block, which the top level's timer adds
+The timing views are written from the hand-off SPEF of their corner. Their checks already carry the 5% derates of the
+constraints but not the clock uncertainty, and their output arcs are nominal. The top level therefore adds its clock
+uncertainty to the checks and its derates to the output arcs alone. Each output pin carries the capacitance of its net inside the block, which the top level's timer adds
 to its own load. The views hold the insertion of each clock tree, so they must be timed with propagated clocks, or
 every output comes early by the insertion. The views leave out the board's drivers and loads and the exceptions that
 end inside the block.
