@@ -36,8 +36,8 @@ define stage
 	fi
 endef
 
-.PHONY: all synth synth-units floorplan place cts route eco final handoff signoff picture picture-routed picture-congestion \
-	function ci test probes proofs \
+.PHONY: all synth synth-units floorplan place cts route eco final handoff handoff-views lane-report lane-report-fails \
+	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails clean FORCE
 
 all: place
@@ -167,16 +167,77 @@ picture-congestion:
 	    --lef $(filter-out %.tlef,$(STREAM_LEFS)) --out $(CONGESTION_IMAGE) --comment "$(CONGESTION_NOTE)"
 
 # Views for the top level: the layout, its abstract, a timing view and parasitics for each corner,
-# each corner in a session of its own, the netlist, the constraints of both modes and the lane
-# report.
+# each corner in a session of its own, the netlist with and without physical cells, the
+# constraints of both modes and the lane report.
 HANDOFF := $(BUILD)/handoff
 
-handoff: final targets-measure
+handoff: handoff-views lane-report
+
+handoff-views: final
 	@mkdir -p $(HANDOFF)
 	$(call run_layout,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 	export CORNER=slow; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_slow.log)
 	export CORNER=fast; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_fast.log)
-	cp $(BUILD)/final/cittern_nav.gds $(BUILD)/final/cittern_nav.v $(SDC) $(BUILD)/targets/lane_report.rpt $(HANDOFF)/
+	export MODE=func; $(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF)/sdc_func.log)
+	export MODE=shift; $(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF)/sdc_shift.log)
+	cp $(BUILD)/final/cittern_nav.gds $(BUILD)/final/cittern_nav.v constraints/cittern_nav_common.sdc $(HANDOFF)/
+
+# capture flops and Gray buses from the hand-off parasitics, one corner in each session
+lane_report = python3 scripts/lane_report.py --limits scripts/targets.toml --reports $(1) --out $(2)
+
+lane-report: handoff-views
+	rm -f $(HANDOFF)/lane_slow.rpt $(HANDOFF)/lane_fast.rpt
+	export CORNER=slow; $(call run_layout,scripts/lane_report.tcl,$(HANDOFF)/lane_slow.log)
+	export CORNER=fast; $(call run_layout,scripts/lane_report.tcl,$(HANDOFF)/lane_fast.log)
+	$(call lane_report,$(HANDOFF),$(HANDOFF)/lane_report.rpt)
+
+# The report must pass the common reports, refuse a missing flop, an unparsed line and a missing
+# corner as unreadable (exit status 2), and miss a spread of 0.922 ns (exit status 1).
+LANE_CASES := tests/cases/lane_report_bad
+
+lane-report-fails:
+	@mkdir -p $(BUILD)/lane_report_fails
+	@for case in common:0 missing_flop:2 unparsed_line:2 missing_corner:2 lane_spread:1; do \
+	    name=$${case%:*}; expected=$${case#*:}; \
+	    $(call lane_report,$(LANE_CASES)/$$name,$(BUILD)/lane_report_fails/$$name.rpt) > $(BUILD)/lane_report_fails/$$name.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -ne $$expected ]; then \
+	        cat $(BUILD)/lane_report_fails/$$name.log; echo "the lane report gave $$status on $$name, not $$expected"; exit 1; \
+	    fi; \
+	    echo "$$name: exit $$status, as it must: $$(grep -E 'error|MISS' $(BUILD)/lane_report_fails/$$name.log $(BUILD)/lane_report_fails/$$name.rpt 2>/dev/null | head -1)"; \
+	done
+
+# Each view is read back once: the GDS for its merged cells and pins, the abstract against the
+# netlist's ports and routed to from a small top level, the netlists, SPEF and constraints by the
+# router, and a few port arcs of each timing view, timed as the top level reads it, against the
+# block's own timing from the database and the same SPEF.
+HANDOFF_RUN ?= the layout in $(BUILD)/final
+
+handoff-check:
+	@for view in cittern_nav.gds cittern_nav.lef cittern_nav.v cittern_nav_physical.v cittern_nav_slow.lib \
+	    cittern_nav_fast.lib cittern_nav_slow.spef cittern_nav_fast.spef cittern_nav_func.sdc cittern_nav_shift.sdc \
+	    cittern_nav_common.sdc lane_report.rpt; do \
+	    test -f $(HANDOFF)/$$view || { echo "no $$view in $(HANDOFF)"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF)/check && mkdir -p $(HANDOFF)/check
+	$(call run_layout,scripts/handoff_physical.tcl,$(HANDOFF)/check/physical.log)
+	$(call run_layout,scripts/handoff_abstract.tcl,$(HANDOFF)/check/abstract.log)
+	for corner in slow fast; do \
+	    for source in database netlist view; do \
+	        export CORNER=$$corner SOURCE=$$source; \
+	        $(call run_layout,scripts/handoff_check.tcl,$(HANDOFF)/check/$${source}_$$corner.log) || exit 1; \
+	    done; \
+	done
+	python3 scripts/check_gds.py $(HANDOFF)/cittern_nav.gds --top cittern_nav $(foreach macro,$(SRAMS),--macro $(macro))
+	python3 scripts/handoff_check.py --handoff $(HANDOFF) --lef $(HANDOFF)/cittern_nav.lef \
+	    --netlist $(HANDOFF)/cittern_nav.v --run "$(HANDOFF_RUN)" > $(HANDOFF)/check/handoff_check.rpt; \
+	    status=$$?; cat $(HANDOFF)/check/handoff_check.rpt; exit $$status
+
+# the pin map of the integration notes, from the abstract
+pin-map:
+	@test -f $(HANDOFF)/cittern_nav.lef || { echo "no abstract at $(HANDOFF)/cittern_nav.lef"; false; }
+	python3 scripts/pin_map.py $(HANDOFF)/cittern_nav.lef \
+	    --note "generated by make pin-map from the LEF abstract of $(HANDOFF_RUN)" > doc/pin_map.rst
 
 # floorplan and scan rules on the placed design
 check-floorplan: $(BUILD)/place/3_detail.odb
@@ -278,11 +339,12 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) final
 	signoff run signoff/cittern_nav.toml -j $(THREADS) --out $(BUILD)/signoff/cittern_nav; status=$$?; \
-	$(MAKE) xcheck xcheck-fails scan-shift scan-shift-fails probes proofs targets-fails handoff targets || status=1; \
+	$(MAKE) xcheck xcheck-fails scan-shift scan-shift-fails probes proofs targets-fails lane-report-fails handoff \
+	    handoff-check targets || status=1; \
 	exit $$status
 
-ci: place check-floorplan check-floorplan-fails targets-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails \
-	probes proofs
+ci: place check-floorplan check-floorplan-fails targets-fails lane-report-fails equivalence early xcheck xcheck-fails \
+	scan-shift scan-shift-fails probes proofs
 
 test: function ci
 

@@ -1,0 +1,126 @@
+Hand-off views
+==============
+
+The hand-off views of run r11 (layout of commit ``54c04ec``) were rebuilt with ``make handoff`` on that layout, with the
+hand-off scripts committed with this record, and read back with ``make handoff-check``. The check reads the GDS, the
+abstract, both netlists, the SPEF and both modes' constraints. It links each timing view as the only cell of a small top level with propagated clocks, and compares four
+inputs and four outputs with the block's own timing of the routed database at the same corner, from the same SPEF,
+with the board's drivers and loads left out as in the views.
+
+Timing views without wires
+--------------------------
+
+The views first written for r11 came from a session that extracted the layout and wrote the SPEF but never read it
+back, so the timer saw no wires when the model was written. Every arc that was compared missed the block's own timing
+by more than 10 ps (32 of 32). The clock-to-output arcs at ss were 2.1 to 3.0 ns short and the input checks up to
+1.5 ns off, as in these rows of the check on the first views:
+
+.. code-block:: text
+
+   slow   ``rec_data[0]``     ``core_clk``    rising_edge_late  4.343     7.079      -2.736     MISS
+   slow   ``rec_ready``       ``core_clk``    setup_rising      0.379     -0.192     +0.571     MISS
+   slow   ``reg_wdata[0]``    ``core_clk``    setup_rising      -0.503    -2.022     +1.519     MISS
+   slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.780     0.999      -0.219     MISS
+   32 faults
+
+The timing view session now reads its SPEF back before it writes the model. The views' arcs then equal the block's
+within 6 ps at both corners, once the clock uncertainty is taken off the block's checks. The views carry the 5% derates
+in their checks and give their delay arcs at nominal delay. Each output pin carries the capacitance of its net inside
+the block (0.042 pF at ``rec_data[0]``), which a timer adds to the load outside. A first version of the check looked
+the tables up without it and showed the outputs up to 0.14 ns early. Timing the view through the router showed that
+this was the check's own error. With ideal clocks the view's outputs come early by the whole clock insertion, so the
+top level must propagate its clocks.
+
+================================================= ============== ============== ==============
+Figure                                            First views    Views now      Block
+================================================= ============== ============== ==============
+``rec_data[0]`` clock to output, late, ss         4.343 ns       7.085 ns       7.079 ns
+``reg_rdata[0]`` clock to output, late, ss        3.839 ns       5.967 ns       5.963 ns
+``rec_ready`` setup, ss                           0.379 ns       -0.192 ns      -0.192 ns
+``ka_lane_data[0]`` hold on the rising edge, ss   0.780 ns       0.999 ns       0.999 ns
+``ka_lane_data[0]`` hold on the rising edge, ff   0.322 ns       0.389 ns       0.389 ns
+arcs more than 10 ps from the block               32 of 32       0 of 32
+================================================= ============== ============== ==============
+
+Timing view against the block, run r11 (commit 54c04ec)
+
+====== =================== =============== ================= ========= ========== ========== ======
+Corner Port                Clock           Arc               View (ns) Block (ns) Difference Result
+====== =================== =============== ================= ========= ========== ========== ======
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_falling      1.409     1.409      +0.000     pass
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.999     0.999      +0.000     pass
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_falling     -0.521    -0.521     +0.000     pass
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_rising      -0.370    -0.370     +0.000     pass
+slow   ``rec_data[0]``     ``core_clk``    rising_edge_early 7.075     7.075      +0.000     pass
+slow   ``rec_data[0]``     ``core_clk``    rising_edge_late  7.085     7.079      +0.006     pass
+slow   ``rec_ready``       ``core_clk``    hold_rising       2.645     2.645      +0.000     pass
+slow   ``rec_ready``       ``core_clk``    setup_rising      -0.192    -0.192     +0.000     pass
+slow   ``rec_valid``       ``core_clk``    rising_edge_early 7.311     7.311      +0.000     pass
+slow   ``rec_valid``       ``core_clk``    rising_edge_late  7.330     7.323      +0.006     pass
+slow   ``reg_ack``         ``core_clk``    rising_edge_early 6.937     6.937      +0.000     pass
+slow   ``reg_ack``         ``core_clk``    rising_edge_late  7.063     7.060      +0.003     pass
+slow   ``reg_rdata[0]``    ``core_clk``    rising_edge_early 5.863     5.863      +0.000     pass
+slow   ``reg_rdata[0]``    ``core_clk``    rising_edge_late  5.967     5.963      +0.003     pass
+slow   ``reg_wdata[0]``    ``core_clk``    hold_rising       3.197     3.197      -0.000     pass
+slow   ``reg_wdata[0]``    ``core_clk``    setup_rising      -2.022    -2.022     +0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_falling      0.508     0.508      +0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.389     0.389      +0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_falling     -0.254    -0.254     -0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_rising      -0.203    -0.203     -0.000     pass
+fast   ``rec_data[0]``     ``core_clk``    rising_edge_early 2.475     2.475      +0.000     pass
+fast   ``rec_data[0]``     ``core_clk``    rising_edge_late  2.479     2.479      +0.000     pass
+fast   ``rec_ready``       ``core_clk``    hold_rising       1.023     1.023      +0.000     pass
+fast   ``rec_ready``       ``core_clk``    setup_rising      -0.238    -0.238     +0.000     pass
+fast   ``rec_valid``       ``core_clk``    rising_edge_early 2.554     2.554      +0.000     pass
+fast   ``rec_valid``       ``core_clk``    rising_edge_late  2.576     2.574      +0.002     pass
+fast   ``reg_ack``         ``core_clk``    rising_edge_early 2.439     2.439      +0.000     pass
+fast   ``reg_ack``         ``core_clk``    rising_edge_late  2.490     2.489      +0.000     pass
+fast   ``reg_rdata[0]``    ``core_clk``    rising_edge_early 2.070     2.070      +0.000     pass
+fast   ``reg_rdata[0]``    ``core_clk``    rising_edge_late  2.096     2.094      +0.002     pass
+fast   ``reg_wdata[0]``    ``core_clk``    hold_rising       1.180     1.180      +0.000     pass
+fast   ``reg_wdata[0]``    ``core_clk``    setup_rising      -0.847    -0.847     +0.000     pass
+====== =================== =============== ================= ========= ========== ========== ======
+
+Other views
+-----------
+
+The check printed these lines for the other views. The 523 drivers without parasitics are unused outputs (port 1 of
+the SRAMs, carry outputs, tie cells and antenna load cells), the same in the database and in the netlist read back.
+
+.. code-block:: text
+
+   abstract cittern_nav 2064.94 x 3097.41 um: 157 signal pins (west 128, north 6, south 23), obstructions on li1 met1 met2 met3 met4 met5 nwell pwell, vccd1 226 met5 ends, vssd1 226 met5 ends, 5 pins routed from a top level
+   slow: 556975 instances (53141 taps, 405844 fill) in the database and the netlist with physical cells, 97990 in the netlist, 523 drivers without parasitics in both
+   fast: 556975 instances (53141 taps, 405844 fill) in the database and the netlist with physical cells, 97990 in the netlist, 523 drivers without parasitics in both
+   build/handoff/cittern_nav.gds: top cittern_nav, 1460443 instances, 581 cells placed, 243 standard cells, 609 pin shapes, macros sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+The abstract covered all of met5 over its supply pins. Its met5 obstruction now stops at the 10 um feed strips on the
+west and east edges. Its obstructions on met1 to met4 still cover the whole die, signal pins included, as the router
+writes them. A small top level with the abstract placed 200 um inside its edges routed to five pins (``core_clk``,
+``ka_lane_data[0]`` and ``rec_data[0]`` on met3 at the west edge, ``exc_ka_chip`` and ``scan_out[9]`` on met2 at the
+north and south edges) with no violation. The netlist with taps, fill, diodes and supply pins was added for the top level's LVS. The
+constraints of both modes are handed off with each port budget pinned to the register whose clock arrival lies nearest
+the mean, and the functional ones were read back on the netlist, the shift ones on the netlist with physical cells.
+
+The per-lane report (``make lane-report``) timed each corner in a session of its own from the hand-off SPEF. Its
+spreads of d - L (Ka 0.293 and 0.076 ns, X 0.150 and 0.022 ns at ss and ff) and Gray bus figures (3.844 ns of delay
+and 1.589 ns of skew at worst, the Ka write pointer at ss) equal those of ``make targets`` on the flow's own
+extraction, which timed both corners in one session.
+
+Checks seen to fail
+-------------------
+
+The arc comparison refused the first views (32 faults). ``scripts/check_gds.py`` refused a small GDS written for the
+purpose, whose top cell placed an empty 512x32 SRAM cell, lacked the 256x32 one and had a pin shape on met3 without
+drawn metal under it (3 faults). With ``core_clk`` moved 1000 um into the abstract's obstructions, the top level's
+global route stopped on congestion and the check failed. ``make lane-report-fails`` refuses a missing flop, an unparsed line and a missing
+corner, and misses a spread of 0.922 ns.
+
+Not checked
+-----------
+
+LVS of the netlist with physical cells against the GDS was not run. Only five of the 157 signal pins were routed
+from a top level, and the supply pins not at all. The shift mode has no timing view. The port budgets' reference registers are chosen in a session with both corners
+loaded, so they can differ from the registers that the sign-off command takes at each corner alone. Flat timing of a
+top level with this netlist and SPEF under a hierarchy path was not tried. ``make handoff`` took about 60 s and
+``make handoff-check`` about 20 s with two threads, on a layout already routed.
