@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 open_tree_stage $build/final/8_final.odb
 set reports $build/targets
 file mkdir $reports
-foreach name {clock_trees.rpt lane_report.rpt gray_bus.rpt outline.rpt summary.txt} {
+foreach name {clock_trees.rpt clock_stages.rpt lane_report.rpt gray_bus.rpt outline.rpt summary.txt} {
     file delete -force $reports/$name
 }
 extract_corners $reports/final
@@ -104,6 +104,8 @@ foreach {clock edges} {core_clk rise ka_lane_clk {rise fall} x_lane_clk {rise fa
     }
 }
 close $file
+read_sdc $func_sdc
+source [file join [file dirname [info script]] clock_stages.tcl]
 read_sdc $func_sdc
 
 # lane capture
