@@ -12,6 +12,7 @@ SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 MACRO_LIBS := $(foreach macro,$(SRAMS),$(BUILD)/kit/$(macro).lib)
 MACRO_LEFS := $(foreach macro,$(SRAMS),$(BUILD)/kit/$(macro).lef)
+CELL_LEF := $(BUILD)/kit/sky130_fd_sc_hd.lef
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SDC := $(wildcard constraints/*.sdc)
@@ -48,14 +49,21 @@ route: $(BUILD)/route/6_detail.odb
 eco: $(BUILD)/eco/7_eco.odb
 final: $(BUILD)/final/cittern_nav.gds
 
-# run-time views of the macros: no 0.04 ns slew limit, and gate areas on their inputs
+# run-time views of the macros: no 0.04 ns slew limit, and the gate area of each input pin from the
+# kit's netlist of the macro
 $(BUILD)/kit/%.lib: FORCE
 	$(call stage,$(KIT)/sky130_sram_macros/lib/$*_TT_1p8V_25C.lib,\
 	    sed '/max_transition *: *0\.04 *;/d' $(KIT)/sky130_sram_macros/lib/$*_TT_1p8V_25C.lib > $@)
 
-$(BUILD)/kit/%.lef: FORCE
-	$(call stage,$(KIT)/sky130_sram_macros/lef/$*.lef,\
-	    sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(KIT)/sky130_sram_macros/lef/$*.lef > $@)
+$(BUILD)/kit/sky130_sram_%.lef: FORCE
+	$(call stage,$(KIT)/sky130_sram_macros/lef/sky130_sram_$*.lef $(KIT)/sky130_sram_macros/spice/sky130_sram_$*.spice scripts/antenna_views.py,\
+	    python3 scripts/antenna_views.py macro $(KIT)/sky130_sram_macros/lef/sky130_sram_$*.lef \
+	    $(KIT)/sky130_sram_macros/spice/sky130_sram_$*.spice $@ --report $(BUILD)/kit/sky130_sram_$*.gate_area.rpt)
+
+# run-time view of the cells: no gate area on the diode's pin
+$(BUILD)/kit/sky130_fd_sc_hd.lef: FORCE
+	$(call stage,$(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef scripts/antenna_views.py,\
+	    python3 scripts/antenna_views.py cells $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $@)
 
 # Synthesis and the reference of the equivalence check read one copy of the RTL, taken when
 # synthesis starts, so that an edit in between cannot part them.
@@ -71,8 +79,8 @@ synth-units: $(MACRO_LIBS)
 	@mkdir -p $(BUILD)/synth_units
 	$(call rtl_copy,$(BUILD)/synth_units) && $(call run_synthesis,$(BUILD)/synth_units,units)
 
-$(BUILD)/floorplan/1_floorplan.odb: $(NETLIST) $(MACRO_LIBS) $(MACRO_LEFS) FORCE
-	$(call stage,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(MACRO_LIBS) $(MACRO_LEFS),\
+$(BUILD)/floorplan/1_floorplan.odb: $(NETLIST) $(MACRO_LIBS) $(MACRO_LEFS) $(CELL_LEF) FORCE
+	$(call stage,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(MACRO_LIBS) $(MACRO_LEFS) $(CELL_LEF),\
 	    $(call run_layout,flow/floorplan.tcl,$(BUILD)/floorplan/1_floorplan.log))
 
 $(BUILD)/floorplan/2_macros.odb: $(BUILD)/floorplan/1_floorplan.odb FORCE

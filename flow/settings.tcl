@@ -6,7 +6,6 @@ set repository [file normalize [file join [file dirname [info script]] ..]]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lefs [list $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
 set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set site unithd
@@ -18,8 +17,13 @@ set rules_folder $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set slow_rules $rules_folder/rules.openrcx.sky130A.max.calibre
 set fast_rules $rules_folder/rules.openrcx.sky130A.min.calibre
 
+# The kit's cell LEF gives the diode's pin a gate area as large as its diffusion, which the
+# antenna check adds to every net with a diode. The run-time copy drops it.
+set cell_lefs [list $build/kit/sky130_fd_sc_hd.lef $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
+
 # The macro views are run-time copies: the Liberty without the 0.04 ns slew limit on address and
-# mask pins, which no cell meets, and the LEF with gate areas for the antenna check.
+# mask pins, which no cell meets, and the LEF with the gate area of each input pin, taken from the
+# kit's netlist of the macro.
 set big_sram sky130_sram_2kbyte_1rw1r_32x512_8
 set small_sram sky130_sram_1kbyte_1rw1r_32x256_8
 set macro_lefs [list $build/kit/$big_sram.lef $build/kit/$small_sram.lef]
