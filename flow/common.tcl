@@ -75,6 +75,21 @@ proc read_corner_parasitics {stem} {
     }
 }
 
+# The router's antenna check on the routed design decides each round of diodes and bridges, and
+# the stage stops if nets are still over after the last round.
+proc repair_routed_antennas {report drc_stem} {
+    global diode_cell antenna_margin antenna_rounds signal_layers route_time_limit
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    route_in_detail ${drc_stem}_0.rpt $signal_layers $route_time_limit
+    for {set round 1} {[set over [check_antennas -report_file $report]] > 0} {incr round} {
+        if {$round > $antenna_rounds} {
+            error "$over nets are over the antenna ratio after $antenna_rounds rounds, see $report"
+        }
+        repair_antennas $diode_cell -ratio_margin $antenna_margin
+        route_in_detail ${drc_stem}_$round.rpt $signal_layers $route_time_limit
+    }
+}
+
 proc save_stage {checkpoint} {
     file mkdir [file dirname $checkpoint]
     write_db $checkpoint

@@ -15,13 +15,10 @@ detailed_placement
 global_route -end_incremental
 route_in_detail $build/eco/route_drc.rpt $signal_layers $route_time_limit
 
-# The detailed routes leave a few long nets just over the antenna ratio, so they are repaired
-# again with the same margin and routed once more.
-repair_antennas $diode_cell -ratio_margin $antenna_margin
-route_in_detail $build/eco/antenna_route_drc.rpt $signal_layers $route_time_limit
+# antennas of the detailed routes
+repair_routed_antennas $build/eco/antennas.rpt $build/eco/antenna_route_drc
 global_connect
 check_supplies
-check_antennas -report_file $build/eco/antennas.rpt
 
 save_stage $build/eco/7_eco.odb
 

@@ -142,6 +142,7 @@ set slew_margin 10
 set route_adjustments {met1 0.2 met2 0.1 met3 0.2 met4 0.0}
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 30
+set antenna_rounds 3
 set filler_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set route_time_limit 3000
 
