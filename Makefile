@@ -46,7 +46,7 @@ floorplan: $(BUILD)/floorplan/5_scan_swap.odb
 place: $(BUILD)/place/3_detail.odb $(BUILD)/place/shift_slack.rpt $(BUILD)/place/routability.rpt
 cts: $(BUILD)/cts/4_shift.odb
 route: $(BUILD)/route/6_detail.odb
-eco: $(BUILD)/eco/7_eco.odb
+eco: $(BUILD)/eco/7_slew.odb
 final: $(BUILD)/final/cittern_nav.gds
 
 # run-time views of the macros: no 0.04 ns slew limit, and the gate area of each input pin from the
@@ -129,7 +129,10 @@ $(BUILD)/eco/7_shift.odb: $(BUILD)/route/6_detail.odb FORCE
 $(BUILD)/eco/7_eco.odb: $(BUILD)/eco/7_shift.odb FORCE
 	$(call stage,$< flow/eco.tcl $(FLOW_COMMON),$(call run_layout,flow/eco.tcl,$(BUILD)/eco/7_eco.log))
 
-$(BUILD)/final/8_final.odb: $(BUILD)/eco/7_eco.odb FORCE
+$(BUILD)/eco/7_slew.odb: $(BUILD)/eco/7_eco.odb FORCE
+	$(call stage,$< flow/eco_slew.tcl $(FLOW_COMMON),$(call run_layout,flow/eco_slew.tcl,$(BUILD)/eco/7_slew.log))
+
+$(BUILD)/final/8_final.odb: $(BUILD)/eco/7_slew.odb FORCE
 	$(call stage,$< flow/final.tcl $(FLOW_COMMON),$(call run_layout,flow/final.tcl,$(BUILD)/final/8_final.log))
 
 # the layout with the kit's cell and macro layouts merged in

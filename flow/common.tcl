@@ -90,6 +90,14 @@ proc repair_routed_antennas {report drc_stem} {
     }
 }
 
+# pins over the slew, load and fanout limits at ss, the test controls among them
+proc report_limit_violators {report} {
+    global test_controls
+    unset_case_analysis [get_ports $test_controls]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -corner slow -digits 3 > $report
+    set_case_analysis 0 [get_ports $test_controls]
+}
+
 proc save_stage {checkpoint} {
     file mkdir [file dirname $checkpoint]
     write_db $checkpoint

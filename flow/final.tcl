@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_tree_stage $build/eco/7_eco.odb
+open_tree_stage $build/eco/7_slew.odb
 file mkdir $build/final
 
 # fillers and metal fill
