@@ -58,6 +58,7 @@ foreach lane {ka x} {
     }
     set_dont_touch [get_nets ${lane}_scan_clock_delayed_*]
 }
+join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
@@ -68,6 +69,7 @@ foreach inst [$block getInsts] {
 
 # clock trees
 build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew $clock_buffer_distance
+join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 
@@ -82,6 +84,7 @@ report_clock_slack $build/cts/built_slack.rpt {slow fast}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_connect

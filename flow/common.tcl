@@ -58,6 +58,48 @@ proc repair_test_controls {} {
     set_case_analysis 0 [get_ports $test_controls]
 }
 
+# The lane regions are fences, so a buffer that a repair adds in front of lane registers is kept
+# outside and lines up along the fence edge, with its wires back across the crowded corner. Each
+# buffer or inverter within lane_region_reach of a region whose loads all lie in that region joins
+# it before legalization, repeated so that a chain of them moves in together. Buffers farther out
+# are repeaters of long nets from elsewhere and stay where they are.
+proc join_lane_regions {} {
+    global lane_region_reach
+    set reach [dbu $lane_region_reach]
+    set joined 1
+    while {$joined} {
+        set joined 0
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getGroup] ne "NULL" || [$inst isDoNotTouch] || [$inst isFixed]
+                || ![regexp {__(buf|inv)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                continue
+            }
+            set groups {}
+            foreach term [$net getITerms] {
+                if {[$term getInst] ne $inst} {
+                    lappend groups [[$term getInst] getGroup]
+                }
+            }
+            set group [lsort -unique $groups]
+            if {[llength $group] != 1 || $group eq "NULL"} {
+                continue
+            }
+            set box [lindex [[$group getRegion] getBoundaries] 0]
+            set cell [$inst getBBox]
+            set dx [expr {max([$box xMin] - [$cell xMax], [$cell xMin] - [$box xMax], 0)}]
+            set dy [expr {max([$box yMin] - [$cell yMax], [$cell yMin] - [$box yMax], 0)}]
+            if {$dx + $dy <= $reach} {
+                $group addInst $inst
+                incr joined
+            }
+        }
+    }
+}
+
 # Extraction drops the router's patches from the database in memory, so it comes after the
 # checkpoint is saved, and a later stage reads the parasitics from these files.
 proc extract_corners {stem} {

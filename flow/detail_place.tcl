@@ -23,6 +23,8 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+join_lane_regions
+
 # conb_1 beside some cells breaks a spacing rule of the kit
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

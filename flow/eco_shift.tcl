@@ -13,6 +13,7 @@ read_corner_parasitics $build/route/routed
 report_clock_slack $build/eco/shift_routed_slack.rpt {slow fast}
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_route -end_incremental

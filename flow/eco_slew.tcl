@@ -9,6 +9,7 @@ report_limit_violators $build/eco/limits_routed.rpt
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_test_controls
+join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_route -end_incremental

@@ -19,6 +19,7 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_test_controls
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repaired.rpt

@@ -92,7 +92,11 @@ set clock_layers met3-met4
 
 # placement
 set place_density 0.45
-set lane_region_density 0.5
+
+# The lane regions are sized from their cells before placement, and the Ka region ended at 80%
+# after the repairs, so they start at 35%.
+set lane_region_density 0.35
+set lane_region_reach 20.0
 
 # scan
 set core_chains 8

@@ -12,6 +12,7 @@ estimate_by_rules $slow_rules
 estimate_parasitics -placement
 report_clock_slack $build/cts/shift_built_slack.rpt {slow fast}
 repair_timing -hold -hold_margin $hold_margin
+join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
 global_connect
