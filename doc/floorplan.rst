@@ -162,8 +162,11 @@ the centre of the die. Each lane clock enters in the middle of its data pins at 
 
 The capture flops and the write side of each sample FIFO stand in a placement region at their
 lane's corner: every register of the lane clock and the logic in front of it (about 520 cells),
-in a square sized for half density (131 um). The lane tree therefore stays short, and the
-capture flops sit within about 130 um of their pins.
+in a square sized for 35% of its area (156 um). The lane tree therefore stays short, and the
+capture flops sit within about 160 um of their pins. The repairs add buffers to the region, and
+at 50% the Ka region ended 80% full, with the worst routing congestion of the die in it. A
+region is a fence, so a repair buffer whose loads all lie in the region and which stands within
+20 um of its edge joins the region before each legalization (``lane_region_reach``).
 
 The clock muxes are sized up to ``mux2_8`` before the trees are built, because each drives the
 root of its tree from the edge. The core clock pin drives its mux without a buffer between them.

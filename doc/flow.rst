@@ -23,7 +23,7 @@ Target                           Result
 ``make place``                   ``build/place/3_detail.odb`` and ``build/place/cittern_nav.def``
 ``make cts``                     ``build/cts/4_shift.odb``, clock trees, repair at both corners, shift hold
 ``make route``                   ``build/route/6_detail.odb``, global and detailed routing
-``make eco``                     ``build/eco/7_eco.odb``, the last repairs on the routed design in both modes
+``make eco``                     ``build/eco/7_slew.odb``, the last repairs on the routed design in both modes
 ``make final``                   ``build/final/cittern_nav.def``, ``cittern_nav.v`` and ``cittern_nav.gds``
 ``make picture``                 ``doc/layout_placed.png`` from the placed DEF
 ``make picture-routed``          ``doc/layout_routed.png`` from the final DEF
@@ -57,8 +57,9 @@ Stages
 Stage               Checkpoint                           Work
 =================== ==================================== =======================================================
 macro views         ``build/kit/*.lib``, ``*.lef``       copies of the SRAM views without the 0.04 ns slew limit
-                                                         on address and mask pins, and with a gate area of
-                                                         0.06 um2 on every input pin for the antenna check
+                                                         on address and mask pins, and with the gate area of
+                                                         each input pin from the kit's netlist, and of the
+                                                         cell LEF without a gate area on the diode
 synthesis           ``build/synth/cittern_nav.v``        slow corner, functional constraints, registers kept
 floorplan           ``floorplan/1_floorplan.odb``        die, core, rows and tracks from the cell area
 macros              ``floorplan/2_macros.odb``           record column, filter stack, channel blockages, taps
@@ -81,7 +82,10 @@ detailed route      ``route/6_detail.odb``               detailed route on met1 
 shift ECO           ``eco/7_shift.odb``                  shift hold repair on the extracted parasitics,
                                                          incremental route
 ECO                 ``eco/7_eco.odb``                    functional repair on the extracted parasitics,
-                                                         incremental route, final timing reports
+                                                         incremental route, antenna rounds
+slew repair         ``eco/7_slew.odb``                   slew and load repair on the extraction of the last
+                                                         route, incremental route, antenna rounds, final
+                                                         timing reports
 final               ``final/8_final.odb``                filler cells, metal fill, DEF and netlist
 stream              ``final/cittern_nav.gds``            the kit's layouts merged into the final DEF
 =================== ==================================== =======================================================
@@ -184,15 +188,35 @@ and sets it again afterwards (``test_controls`` in ``flow/settings.tcl``).
 Signals route on met1 to met4 and clocks on met3 and met4. The global router keeps 20% of met1
 and met3 back for the detailed router, 10% of met2 and none of met4, which holds no
 standard-cell pin. The stage repairs timing on the global routes, routes the repaired nets again
-and repairs antennas with diodes at a margin of 30%. The SRAM views carry a gate area on every
-input pin for this check. Every detailed route stops after 3000 s at most.
+and repairs antennas with diodes at a margin of 30%. Every detailed route stops after 3000 s at most.
+
+The antenna check needs the gate area behind every pin. ``scripts/antenna_views.py`` writes it
+into the run-time SRAM LEFs, summed over the transistor gates that each input pin reaches in the
+kit's SPICE netlist of the macro (0.6 um2 on data, address, mask and control pins, 0.222 um2 on the
+clocks), and lists it in ``build/kit/*.gate_area.rpt``. It also writes the run-time copy of the
+cell LEF that the flow reads, without the gate area that the kit's LEF gives the diode's pin. With
+that gate area every diode counted as gate, and the router's check passed nets that the sign-off
+check, which reads the platform's cell LEF, found over the ratio.
 
 The two ECO stages repair on the extracted parasitics of the routed design, place the new cells
 and route them in place. The shift ECO comes first and repairs hold in shift mode alone, and the
 functional ECO then repairs setup and hold. The detailed routes leave a few long nets just over
 the antenna ratio, so the functional ECO repairs antennas once more at the same margin and routes
-again. It then writes the extracted timing, the clock reports and the lane capture report of the
-final design.
+again. The router's ``check_antennas`` on the routed database then decides further rounds of
+repair and route, at most ``antenna_rounds`` (3), and the stage stops if nets are still over.
+
+The last route can take a repaired net far round a crowded corner, which only an extraction after
+that route shows. The slew repair stage therefore reads the extraction of the functional ECO,
+writes the pins over the slew, load and fanout limits at ss with the test controls free
+(``eco/limits_routed.rpt``), repairs them and the test control nets within the 10% margin, routes
+the new nets in place and runs the antenna rounds again. It then extracts the design and writes
+the same list (``eco/limits.rpt``), the extracted timing, the clock reports and the lane capture
+report of the final design.
+
+Every legalization after a repair first lets the buffers and inverters at the edge of a lane
+region join it when all their loads lie inside (``join_lane_regions`` in ``flow/common.tcl``).
+The regions are fences, and without this the repair buffers of the lane registers lined up along
+the fence edge and their wires ran back across the crowded corner.
 
 Every legalization from the clock tree on keeps ``conb_1`` and ``and2_0`` one site from their
 neighbours (``padded_masters``), because both break the kit's npc spacing rule beside some cells. The final stage adds the filler cells and the metal fill of the
@@ -208,8 +232,11 @@ Report                                Content
 ``eco/shift_slack.rpt``               shift mode on the extracted parasitics after the shift ECO
 ``route/congestion.rpt``              gcell edges over the adjusted capacity, if any
 ``route/route_drc.rpt``               violations left by the detailed router
-``eco/eco_slack.rpt``                 setup and hold on the extracted parasitics of the final design
-``eco/lane_capture.rpt``              each lane capture flop's data delay ``d``, clock insertion
+``eco/eco_slack.rpt``                 setup and hold on the extracted parasitics after the ECO stage
+``eco/limits_routed.rpt``             pins over the slew, load and fanout limits at ss after the ECO
+``eco/limits.rpt``                    the same after the slew repair, on the final design
+``eco/slew_slack.rpt``                setup and hold on the extracted parasitics of the final design
+``eco/slew_lane_capture.rpt``         each lane capture flop's data delay ``d``, clock insertion
                                       ``L``, ``d - L``, setup and hold slack, and each lane's spread
 ===================================== ==============================================================
 
