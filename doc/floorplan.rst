@@ -167,7 +167,9 @@ in a square sized for 35% density (156 um). Timing-driven placement buffers the 
 region, and each buffer joins the region of its driver, which adds about a third to the cells'
 area. The region then ends near the density of the logic around it. Sized for 50%, the Ka region
 of run r11 ended 67% full against two edges of the die and overflowed the global route. The lane
-tree stays short, and the capture flops stay inside the 156 um square at their pins.
+tree stays short, and the capture flops stay inside the 156 um square at their pins. A region is
+a fence, so a repair buffer whose loads all lie in the region and which stands within 20 um of
+its edge joins the region before each legalization (``lane_region_reach``).
 
 The clock muxes are sized up to ``mux2_8`` before the trees are built, because each drives the
 root of its tree from the edge. The core clock pin drives its mux without a buffer between them.
