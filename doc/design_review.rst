@@ -52,6 +52,40 @@ S6 order of      high      a capture pairing the wrong edges joins halves of    
 DDR halves                 two samples                                          falling edge bits 5:0, as the interface states
 ================ ========= ==================================================== ==================================================== ====================================================
 
-The review of the budgets also found the core clock insertion tight, about 3.3 ns at the slow corner against 3.5 ns with
-a trunk from the west edge to the far corners. The clock multiplexer therefore sits at the pin, the trunk runs to the die
-centre and the clock gates sit at the leaves. The clock tree run reports insertion and skew at both corners.
+The first review of the budgets put the core clock insertion at about 3.3 ns at the slow corner against 3.5 ns. That
+figure was too low, as the review of the clock tree below shows.
+
+Review of the core clock tree
+-----------------------------
+
+After the first full pass missed the insertion target (4.636 ns at ss), a tree built by script was planned: gate copies
+of at most 16 registers at the leaves, leaf groups of 20 under ``clkbuf_8``, two local levels of ``clkbuf_16``, 8 taps
+and a trunk of three ``clkbuf_16`` stages joined in pairs, each midway between the two cells that it drives. The plan
+and the requirements were reviewed with the stage delays of the kit's ss, tt and ff tables and the stage table of one
+routed trial (t9 in ``runs/clock_insertion.rst``).
+
+================ ========= ==================================================== ==================================================== ====================================================
+Finding          Severity  Failing case                                         Fix, or reason for none                               Covered by
+================ ========= ==================================================== ==================================================== ====================================================
+T1 insertion     high      the least tree of this kind from the west pin with   not adopted; the builder's tree is kept, and its      ``make targets`` (``clock_stages.rpt``), run t10
+out of reach               ``clkbuf_16`` stages takes about 3.70 ns at ss       cells now include ``clkinv_8`` and ``clkinv_16``,     and the whole sign-off run
+                           (mux 0.48, root 0.59, trunk 0.50, 0.41 and 0.35,     which take 0.15 ns to 0.29 ns a stage against 0.3
+                           tap 0.49, local 0.48, leaf 0.40 ns); the trial       ns to 0.45 ns for a buffer; the target stays listed
+                           came at 4.777 ns                                     with its figure
+T2 skew from     high      stage counts are balanced but loads are not: a leaf  not adopted; the builder balances by delay (0.221     ``make targets``
+unequal loads              with one load takes 0.238 ns and one with 20 takes   ns of skew on run t10)
+                           0.521 ns; trial skew 0.839 ns, 1.275 ns derated
+T3 gated leaves  medium    ``sdlclkp_4`` is 0.222 ns slower than ``clkbuf_8``   not adopted; with the builder's tree a gate stands    ``make targets``, sign-off slack in both modes
+late                       at the same load at ss, so 3,000 gated registers     inside the tree and its branch is balanced
+                           arrive late
+T4 clock pin     high      at tt a ``clkbuf_8`` leaf meets 150 ps only up to    the builder aims the leaves at 0.22 ns at ss          sign-off ``clocks`` (clock pin slew at tt)
+slew at tt                 0.081 pF (about 14 registers) and a 16-register      (``clock_max_slew``)
+                           gate copy not at all
+T5 trunk slew    medium    the root drives 2,570 um (0.414 pF) and the next     not adopted                                           sign-off ``electrical``
+                           cell sees 0.639 ns against 0.5 ns
+T6 hold with     medium    at 0.84 ns of skew a direct register to register     skew kept near 0.25 ns; hold repaired in the flow     sign-off ``slack`` at ss, tt and ff in both modes
+tree skew                  hop fails hold by 0.27 ns at ff                      at both corners
+T7 shift mode    high      the delay cells on the lane muxes' scan inputs are   the counts stay settings of the flow          sign-off ``slack`` and ``clocks`` in shift mode;
+tied to core               set for one core insertion; 1 ns less core           (``scan_lane_delay_count``) and must be set again     listed as a weakness in ``doc/verification.rst``
+insertion                  insertion turns the lane scan port hold to -0.91 ns  whenever the core insertion moves
+================ ========= ==================================================== ==================================================== ====================================================

@@ -119,7 +119,7 @@ set asynchronous_inputs {core_rst_n ka_lane_rst_n x_lane_rst_n}
 # clock trees
 set test_controls {scan_en scan_mode scan_in*}
 set clock_ports {core_clk ka_lane_clk x_lane_clk scan_clk}
-set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set clock_mux_master sky130_fd_sc_hd__mux2_8
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.3
