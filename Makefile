@@ -349,7 +349,7 @@ scan-shift-fails: $(BUILD)/place/3_detail.odb
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	signoff run signoff/cittern_nav.toml -j $(THREADS) --out $(BUILD)/signoff/cittern_nav; status=$$?; \
+	signoff run signoff/cittern_nav.toml -j $(THREADS) --record --out $(BUILD)/signoff/cittern_nav; status=$$?; \
 	$(MAKE) xcheck xcheck-fails scan-shift scan-shift-fails probes proofs targets-fails lane-report-fails handoff \
 	    handoff-check targets || status=1; \
 	exit $$status

@@ -649,6 +649,14 @@ outline              3:2, long edge    die height over width within 0.5% of 1.5
 starting utilization 46%               synthesized cell and macro area over the core area, within 0.5 points
 ==================== ================= ===============================================================================
 
+The core clock insertion and skew are judged at nominal delays. The 5% derates of the
+constraints stand for on-chip variation between launch and capture paths, and sign-off already
+applies them in every setup and hold check. A tree figure taken with them would count that margin
+a second time and would not be the delay that the top level sees when it balances its own tree.
+``build/targets/clock_stages.rpt`` gives both figures at ss and ff (the derated skew is the latest
+late arrival minus the earliest early arrival) and the stage table of the latest and earliest
+core sink at ss.
+
 The lane report (``build/targets/lane_report.rpt``) is also handed to the top level. It lists
 each capture flop with d, L, d - L and its remaining setup and hold slack at both corners.
 

@@ -33,6 +33,25 @@ t5  42          GDS                n/a      n/a      n/a       n/a         0    
 t6  42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
 t7  42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
 r11 42          whole sign-off     +0.750   0.000    +0.024    212 tracks  0       3,242,980  ``whole_signoff.rst``
+g1  42          global route       n/a      n/a      n/a       8 tracks    not run n/a        ``congestion.rst``
+g2  42          global route       +0.400   n/a      n/a       22 tracks   not run n/a        ``congestion.rst``
+g3  42          global route       +0.213   n/a      n/a       3 tracks    not run n/a        ``congestion.rst``
+g4  42          sign-off slack     +0.494   0.000    +0.156    1 track     0       3,249,216  ``congestion.rst``, ``hold.rst``
+g5  42          global route       +0.192   n/a      n/a       1 track     not run n/a        ``congestion.rst``
+g6  42          global route       n/a      n/a      n/a       4,169       not run n/a        ``congestion.rst``
+g7  42          global route       +0.227   n/a      n/a       6 tracks    not run n/a        ``congestion.rst``
+g8  42          global route       n/a      n/a      n/a       3,888       not run n/a        ``congestion.rst``
+g9  42          global route       n/a      n/a      n/a       2,134       not run n/a        ``congestion.rst``
+g10 42          global route       +0.208   n/a      n/a       14 tracks   not run n/a        ``congestion.rst``
+e1  42          sign-off items     +1.138   0.000    +0.011    230 tracks  0       3,244,353  ``antenna.rst``, ``slew_repair.rst``
+e2  42          GDS                n/a      n/a      n/a       260 tracks  0       3,234,145  ``slew_repair.rst``
+e3  42          sign-off items     +0.409   0.000    +0.164    14 tracks   0       3,213,459  ``antenna.rst``, ``slew_repair.rst``
+h1  42          hand-off views     n/a      n/a      n/a       n/a         n/a     n/a        ``handoff_views.rst``
+t8  42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+t9  42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+t10 42          sign-off items     +1.162   0.000    +0.169    2 tracks    0       n/a        ``clock_insertion.rst``
+t11 42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+t12 42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -58,3 +77,12 @@ whole sign-off run on the layout of commit ``54c04ec``, which is the RTL freeze.
 hold come from the sign-off command at ss and ff, their DRC count from the kit's deck on the GDS.
 The trials t1 to t7 changed the clock tree alone and were judged by the tree's insertion and skew
 (``clock_insertion.rst``), so their slack columns are left empty.
+
+Runs g1 to g10 changed the floorplan and the placement density on the flow of the RTL freeze and
+were judged at global route, g4 also by the sign-off slack check on its routed layout. Runs e1 to
+e3 changed the antenna views and added the slew repair after the last route, on the floorplan of
+r11, and were judged by the sign-off antenna, electrical and slack checks alone (commits
+``75372f2`` and ``63eeede``). Run h1 rebuilt and read back the hand-off views of r11's layout, whose
+timing views had been written without wires. The trials t8 to t12 changed the core clock tree
+alone, t8 and t9 on the floorplan of g4 and t10 to t12 on the flow with the antenna and slew
+stages. Run t10 was also judged by the sign-off slack, clocks and electrical checks.

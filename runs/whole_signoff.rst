@@ -99,6 +99,8 @@ The six slew misses lie on nets that repair buffered on the global routes and th
 router then took round the crowded Ka lane corner (one of 4 pins is 661 um long). The repairs
 after detailed routing run on the extracted parasitics but see those nets within their 10%
 margin, so the next step is a repair round after the last detailed route. The eight antenna nets
-are 1% to 4% over, and none is a tie net any more. The global route overflow rose with the end
-gaps, which narrow the back gaps of the record column by 28 um each. Not checked in this run: a
+are 1% to 4% over, and none is a tie net any more. The global route overflow was put down to the end
+gaps here, which narrow the back gaps of the record column by 28 um each. The congestion report
+of r11 does not bear that out: all of its overflow lies in the Ka lane corner, whose placement
+region had filled to 67% (``congestion.rst``). Not checked in this run: a
 repair round after the last route and a diode ECO driven by the sign-off antenna report.
