@@ -662,3 +662,12 @@ each capture flop with d, L, d - L and its remaining setup and hold slack at bot
 
 Timing across a hierarchy does not apply to this block. It is built and signed off flat, as one
 level, so sign-off already times every path from pin to pin.
+
+Limits of the layout checks
+---------------------------
+
+The delay cells on the scan inputs of the lane clock muxes (``scan_lane_delay_count``) are set
+for the core tree's insertion in shift mode. They are not derived from the tree, so a change of
+the core insertion by about 1 ns turns the hold of the lane chains' scan ports negative (finding
+T7 of the design review). The sign-off slack and clocks checks in shift mode catch that, but the
+counts must then be set again by hand.
