@@ -174,7 +174,10 @@ its edge joins the region before each legalization (``lane_region_reach``).
 The clock muxes are sized up to ``mux2_8`` before the trees are built, because each drives the
 root of its tree from the edge. The core clock pin drives its mux without a buffer between them.
 The tree builder bounds the wire between two cells of a tree to 500 um and aims at 0.22 ns of
-slew at the register clock pins at ss, which keeps every clock pin under 150 ps at tt. The three
+slew at the register clock pins at ss, which keeps every clock pin under 150 ps at tt. It builds
+with ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16``. A clock inverter takes about
+half the delay of a buffer of the same drive at ss, because a buffer is two inverters, and the
+inverters took 0.7 ns off the core insertion (``runs/clock_insertion.rst``). The three
 clock gates each feed over a thousand registers and stand in the upper half of the core tree,
 with a subtree of their own below them. The SRAM clock pins hang on the register tree. The lane
 trees have three or four levels inside their regions.
@@ -189,17 +192,21 @@ cells.
 ============= ====== ================ =========== =====================
 Clock         Corner Insertion (ns)   Skew (ns)   Limit
 ============= ====== ================ =========== =====================
-core_clk      ss     4.23 to 4.64     0.41        3.5 ns, skew 0.6 ns
-core_clk      ff     1.54 to 1.67     0.13
-ka_lane_clk   ss     1.46 to 1.78     0.10        3.0 ns
-ka_lane_clk   ff     0.52 to 0.61     0.04
-x_lane_clk    ss     1.15 to 1.46     0.10        3.0 ns
-x_lane_clk    ff     0.42 to 0.50     0.04
+core_clk      ss     3.78 to 4.00     0.22        3.5 ns, skew 0.6 ns
+core_clk      ff     1.38 to 1.47     0.08
+ka_lane_clk   ss     1.25 to 1.52     0.08        3.0 ns
+ka_lane_clk   ff     0.47 to 0.53     0.04
+x_lane_clk    ss     1.17 to 1.46     0.07        3.0 ns
+x_lane_clk    ff     0.44 to 0.52     0.03
 ============= ====== ================ =========== =====================
 
-These are the figures of ``make targets`` on the layout of run r11, at nominal delays on the
-flow's extraction, and the lane rows take both edges. The core clock misses its insertion limit
-at the slow corner (``runs/clock_insertion.rst``).
+These are the figures of ``make targets`` on the layout of run r12 (commit ``ec1d77f``), at
+nominal delays on the flow's extraction, and the lane rows take both edges. With the 5% derates
+the core tree spreads over 3.59 to 4.20 ns at ss and 1.31 to 1.54 ns at ff. The core clock misses
+its insertion limit at the slow corner. At ss each cell of the tree costs 0.15 ns to 0.45 ns, and
+the distance from the west pin to the far sinks and the 13,059 sinks need about ten of them, so
+the limit is out of reach of any tree from this pin that the project has built
+(``runs/clock_insertion.rst``).
 
 Routing
 ~~~~~~~

@@ -52,6 +52,7 @@ t9  42          GDS                n/a      n/a      n/a       n/a         0    
 t10 42          sign-off items     +1.162   0.000    +0.169    2 tracks    0       n/a        ``clock_insertion.rst``
 t11 42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
 t12 42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+r12 42          whole sign-off     +1.162   0.000    +0.169    0           0       3,226,125  ``whole_signoff.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -86,3 +87,6 @@ r11, and were judged by the sign-off antenna, electrical and slack checks alone 
 timing views had been written without wires. The trials t8 to t12 changed the core clock tree
 alone, t8 and t9 on the floorplan of g4 and t10 to t12 on the flow with the antenna and slew
 stages. Run t10 was also judged by the sign-off slack, clocks and electrical checks.
+
+Run r12 is the release run, ``make signoff`` on a clean clone of commit ``ec1d77f``, with the
+design area of the final database as in the other rows.

@@ -104,3 +104,65 @@ gaps here, which narrow the back gaps of the record column by 28 um each. The co
 of r11 does not bear that out: all of its overflow lies in the Ka lane corner, whose placement
 region had filled to 67% (``congestion.rst``). Not checked in this run: a
 repair round after the last route and a diode ECO driven by the sign-off antenna report.
+
+Run r12, the release run
+------------------------
+
+Run r12 is ``make signoff`` on a clean clone of commit ``ec1d77f``: a clean build to GDS, the
+whole sign-off command with ``--record``, the project's own checks and the hand-off views. It
+took 32 minutes 47 seconds at ``THREADS=8``. Its layout has the floorplan of run g4, the antenna
+views and rounds and the slew repair after the last route of run e3, and the clock tree of trial
+t10. The sign-off command passed. The lock check does not apply in a clone outside the project's
+own folder, and passes in the project (``signoff lock``).
+
+.. code-block:: text
+
+    PASS  bench        18 of 18 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS cittern_nav: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The project's own checks passed (four-state reset, scan shift through all ten chains, probe runs,
+the acceleration step proof, the judges' bad cases, the hand-off views read back) except
+``make targets``, which missed the core clock insertion alone:
+
+.. code-block:: text
+
+    core_clock_skew        0.221 ns   at most 0.6 ns         core_clk rising edge at slow   PASS
+    core_clock_insertion   4.000 ns   at most 3.5 ns         core_clk rising edge at slow   MISS
+    lane_clock_insertion   1.521 ns   at most 3.0 ns         ka_lane_clk fall edge at slow  PASS
+    lane_spread            0.179 ns   at most 0.6 ns         x lane at slow                 PASS
+    gray_bus_delay         3.212 ns   at most 10.0 ns        u_ka_fifo.write_gray at slow   PASS
+    gray_bus_skew          0.563 ns   at most 3.0 ns         u_ka_fifo.read_gray at slow    PASS
+
+The global route ended without overflow (total congestion 0 on met1 to met4 after five extra
+passes), and the repair on the global routes left none.
+
+======================================== ============== ==============
+Figure                                   r11            r12
+======================================== ============== ==============
+setup slack, functional, ss              +0.750 ns      +1.162 ns
+hold slack, functional, ff               +0.168 ns      +0.169 ns
+least hold slack, any corner             +0.024 ns (ss) +0.169 ns (ff)
+setup and hold, shift, ss                +5.546, +0.700 +4.936, +0.718 ns
+clock pin slew at tt                     147.3 ps       132.6 ps
+antenna nets over                        8              0
+pins over the slew limit                 6              0
+IR drop, worst rail                      0.180%         0.174%
+power                                    136.3 mW       135.3 mW
+DRC markers, LVS                         0, pass        0, pass
+lane spread, ss (own)                    0.293 ns       0.179 ns
+core clock insertion, ss (own)           4.636 ns       4.000 ns
+core clock skew, ss (own)                0.411 ns       0.221 ns
+global route overflow                    212 tracks     0
+======================================== ============== ==============
+
+Not checked in this run: the lock check (run in the project instead), a shift-mode timing view,
+and LVS of the netlist with physical cells against the GDS.

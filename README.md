@@ -9,65 +9,75 @@ multiply-add and aids both carrier loops. The block has eight SRAM macros, a cor
 
 <img src="doc/layout_routed.png" width="240" alt="routed layout">
 
-The design is routed to a merged GDS, and it is **not signed off**. The figures below come from the whole sign-off
-run r11 and from `make targets` on the same layout, built by `make final` from a clean build at commit `54c04ec`,
-which is also the RTL freeze. The runs are listed in `runs/README.rst`. Paths through an SRAM rest on its
-typical-only timing model, so their slack is an estimate.
+The block is routed to a merged GDS and passes the sign-off command in both modes at ss, tt and ff, but it is **not
+signed off**, because the project's own core clock insertion target is missed (4.000 ns at ss against 3.5 ns). The
+figures below come from run r12, `make signoff` on a clean clone of commit `ec1d77f`, which is release 1.0. The runs are
+listed in `runs/README.rst`. Paths through an SRAM rest on its typical-only timing model, so their slack, the power and
+the IR drop are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| setup, functional, ss_100C_1v60, extracted | slack not negative | +0.750 ns (sign-off, 42 of 42 slack items pass in both modes at three corners) | r11 |
-| hold, functional, ff_n40C_1v95, extracted | slack not negative | +0.168 ns (sign-off); the least hold of any corner is +0.024 ns, at ss | r11 |
-| shift mode at ss, setup and hold | slack not negative | +5.546 ns and +0.700 ns (sign-off) | r11 |
-| port registers and clock pin slew | within the sign-off limits | all clock items pass in both modes, clock pin slew 147.3 ps at tt | r11 |
-| core clock insertion and skew at ss | 3.5 ns, 0.6 ns | 4.636 ns (**missed**), 0.411 ns | r11 |
-| lane clock insertion at ss | 3.0 ns | 1.776 ns (Ka), 1.458 ns (X) | r11 |
-| lane data-minus-clock spread, ss and ff | 0.6 ns | Ka 0.293 and 0.076 ns, X 0.150 and 0.022 ns | r11 |
-| Gray pointer buses, delay and skew | 10 ns, 3 ns | 3.844 ns and 1.589 ns at worst (Ka write pointer, ss) | r11 |
-| static IR drop, fed at the met5 strap ends, each SRAM at 4 mW | 3% per rail | 0.18% at worst, power 136 mW | r11 |
-| DRC, LVS | no marker | kit DRC clean on the GDS (0 markers), LVS passes with the SRAMs as black boxes | r11 |
-| antennas | none | 8 nets over the met4 ratio by up to 4% (**missed**) | r11 |
-| slew, capacitance, fanout | within limits | 6 pins over the 0.5 ns slew limit, worst 0.620 ns (**missed**) | r11 |
-| routing layers | met1 to met4 | met1 to met4, no router violation; 212 tracks of global overflow before detailed routing | r11 |
-| sustained channel rate | at least 59.97 Msps | 60.002 Msps (bench run `workload`) | r11 |
-| capacity at 72 Msps, no sample lost | at least 71.9 Msps | 72.005 Msps (bench run `capacity`) | r11 |
-| cells | about 38,000 planned | 66,709 synthesized at 42 correlators | r11 |
-| outline and starting utilization | 3:2, long edge west, 46% | 2064.94 um by 3097.41 um, 45.90% | r11 |
-| coverage, mutants | 90% lines and branches | 99.78% lines, 99.42% branches; mutants 96.7% and 95.0% caught | r11 |
+| sign-off command, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | r12 |
+| setup, functional, ss_100C_1v60, extracted with 5% OCV | slack not negative | +1.162 ns (tt +1.320, ff +1.300 ns) | r12 |
+| hold, functional, extracted with 5% OCV | slack not negative | ff +0.169 ns, ss +0.247 ns, tt +0.270 ns | r12 |
+| shift mode, setup and hold | slack not negative | ss +4.936 and +0.718 ns, ff +7.889 and +0.175 ns | r12 |
+| port budgets: record stream 5.3 ns, register port 6.7 ns, exciter 6.0 ns | met at the mean clock arrival | all port paths within the sign-off slack items | r12 |
+| port registers and clock pin slew | within the sign-off limits | all 16 clock items pass, clock pin slew 132.6 ps at tt | r12 |
+| core clock insertion at ss | 3.5 ns | 4.000 ns at nominal delays (**missed**), 4.200 ns with the derates | r12 |
+| core clock skew at ss | 0.6 ns | 0.221 ns at nominal delays, 0.610 ns with the derates | r12 |
+| lane clock insertion at ss | 3.0 ns | 1.521 ns (Ka), 1.463 ns (X) | r12 |
+| lane data-minus-clock spread | 0.6 ns | 0.179 ns at worst (ss); per-flop report in `build/handoff/lane_report.rpt` | r12 |
+| Gray pointer buses, delay and skew | 10 ns, 3 ns | 3.212 ns and 0.563 ns at worst (ss) | r12 |
+| static IR drop, fed at the met5 strap ends, each SRAM at 4 mW | 3% per rail | 0.174% at worst, power 135.3 mW | r12 |
+| antennas, slew, capacitance, fanout | within limits | no net or pin over | r12 |
+| DRC, LVS | no marker | kit DRC clean on the GDS (0 markers), LVS passes with the SRAMs as black boxes | r12 |
+| routing layers | met1 to met4 | met1 to met4, no global route overflow, no router violation | r12 |
+| sustained channel rate | at least 59.97 Msps | 60.002 Msps (bench run `workload`) | r12 |
+| capacity at 72 Msps, no sample lost | at least 71.9 Msps | 72.005 Msps (bench run `capacity`) | r12 |
+| cells | about 38,000 planned | 66,709 synthesized at 42 correlators | r12 |
+| outline and starting utilization | 3:2, long edge west, 46% | 2064.94 um by 3097.41 um, 45.90% | r12 |
+| coverage, mutants | 90% lines and branches | 99.78% lines, 99.42% branches; mutants 96.7% and 95.0% caught | r12 |
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints, flow and sign-off configuration are those of commit
+`ec1d77f`, on which `make signoff` ran from a clean clone in 32 minutes 47 seconds at `THREADS=8` (run r12). The
+sign-off command passed, and every project check passed except `make targets`, which misses the core clock insertion.
+The hand-off views (GDS, LEF abstract, Liberty and SPEF at ss and ff, netlists with and without physical cells, the
+constraints of both modes and the per-lane report) are built by `make handoff` into `build/handoff/` and read back by
+`make handoff-check`. The integration notes are in `doc/integration.rst`.
 
 ## RTL freeze
 
 The RTL is frozen at commit `54c04ec`. Synthesis gives 66,709 cells with 2,887,163 um2 of cell and macro area
 (704,681 um2 of standard cells and 2,182,482 um2 of SRAM). At 46% starting utilization that area needs a core of
 6,276,440 um2. The 3:2 outline with the core on the placement grid is 2064.94 um wide and 3097.41 um high, 6,395,966
-um2 of die and 6,290,152 um2 of core, which gives 45.90%. After freeze an RTL change needs a reason from a report, a
-review or a failing test.
+um2 of die and 6,290,152 um2 of core, which gives 45.90%. No RTL change was made after the freeze.
 
 ## Closed and open
 
 Closed: the specification and interface, the reference model and its replay cases, the RTL of every unit at full
-size, the top-level testbench (all twelve runs pass from zero, random and all-ones starts, and on the synthesized
-netlist in four states), coverage and mutants in CI, the constraints of both modes, synthesis, and the flow from
-floorplan through clock trees, routing, ECO and GDS. The whole sign-off run r11 passed every check except antenna and
-electrical, with DRC, LVS, IR drop, crossings, slack and clocks clean. The project's own checks pass: the floorplan
-and scan check, the scan shift simulation through every chain, the four-state reset check, and the lane, Gray bus,
-outline and lane clock targets. The hand-off views are built by `make handoff`.
+size, the top-level testbench with coverage and mutants, the constraints of both modes, synthesis, and the flow from
+floorplan through clock trees, routing, the antenna and slew repairs after the last route, and GDS. The whole sign-off
+run r12 passed every check. The project's own checks pass: the floorplan and scan check, the scan shift simulation
+through every chain, the four-state reset check, the probe runs and the proof, the hand-off views read back, and the
+lane, Gray bus, outline and lane clock targets.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Antennas: eight nets break the met4 ratio by up to 4%. The router's own antenna check passes them
-  (`runs/whole_signoff.rst`).
-- Electrical: six scan enable and repair buffer pins reach 0.620 ns of slew against 0.5 ns, on a net that the detailed
-  router took 661 um round the Ka lane corner after the last repair.
-- The core clock insertion is 4.636 ns at ss against 3.5 ns. Three attempts to put the clock gates at the leaves did
-  not meet it (`runs/clock_insertion.rst`).
-- The global route keeps 212 tracks of overflow before detailed routing, which the detailed router clears.
+- The core clock insertion is 4.000 ns at ss against 3.5 ns, with 0.221 ns of skew (`signoff/pending`). Five
+  different trees missed it, among them a tree built by script with the gates at the leaves, and the stage tables show
+  that about ten cells of 0.15 ns to 0.45 ns each are needed from the west pin to the far sinks
+  (`runs/clock_insertion.rst`, `doc/design_review.rst`).
+- The core clock skew is judged at nominal delays (0.221 ns). With the 5% derates of the constraints it reads 0.610 ns
+  at ss, just over 0.6 ns (`doc/verification.rst` gives the reason for judging it at nominal delays).
 - The block has 66,709 cells at the least legal number of range correlators, 1.76 times the planned 38,000
   (`runs/synthesis_size.rst`).
 - The CCSDS component sequences C2 to C6 were entered without a check against the recommendation, and the order of
   the lane halves has not been confirmed against the digitizer's own specification.
-- Two mutants survive in the sign-off count, out of reach of the pins. A run that preloads the time tag catches one
-  and a proof shows the other equivalent, but the sign-off command runs neither (`doc/verification.rst`).
+- Two mutants survive in the sign-off count, out of reach of the pins. A probe run that preloads the time tag catches
+  one and a proof shows the other equivalent, but the sign-off command runs neither (`doc/verification.rst`).
+- The scan clock delay cells on the lane muxes are set by hand for the core tree's insertion (`doc/verification.rst`).
 
 ## Using it
 
@@ -81,8 +91,10 @@ with their versions in `tools/README.rst`, together with the sky130A kit in `$PD
 | `make place` | the placed design in `build/place/` |
 | `make final` | the routed design, its DEF, netlist and GDS in `build/final/` |
 | `make targets` | the clock, lane, Gray bus and outline targets of the routed design, judged (`build/targets/`) |
-| `make handoff` | GDS, LEF abstract, Liberty and SPEF at ss and ff, netlist, constraints and lane report in `build/handoff/` |
-| `make signoff` | a clean build to GDS, the whole sign-off run, the project's own checks and the hand-off views |
+| `make handoff` | GDS, LEF abstract, Liberty and SPEF at ss and ff, netlist with and without physical cells, constraints of both modes and the per-lane report in `build/handoff/` |
+| `make handoff-check` | reads every view back and compares the timing views with the block |
+| `make pin-map` | regenerates the pin map of the integration notes |
+| `make signoff` | a clean build to GDS, the whole sign-off run with `--record`, the project's own checks and the hand-off views (33 minutes at `THREADS=8`) |
 | `make function` | `signoff run signoff/cittern_nav.toml --only lock,design,bench,coverage,mutants` |
 | `make probes` | the bench runs that reach inside the design: the time tag carry and the acceleration step check |
 | `make proofs` | the proof that the filter reads the Ka acceleration step only where its load condition does not matter |
