@@ -3,9 +3,10 @@ Integration notes
 
 Cittern-NAV is delivered to the transponder's top level as one hardened block, ``cittern_nav``, on sky130hd. It
 contains no further partition, so the block is timed flat inside, and its own static IR drop is its share of the 3%
-per rail. The block is not signed off. Its views are those of the last whole sign-off run, r11, on the layout of
-commit ``54c04ec``, and every figure below is from that run unless it says otherwise. Paths through an SRAM rest on
-the macros' typical-only timing model, so their figures are estimates.
+per rail. Its views are those of the release run r12, a whole sign-off run on the layout of commit ``ec1d77f``, and
+every figure below is from that run unless it says otherwise. The block passed the sign-off command in r12, but it is
+not signed off, because its core clock insertion misses the project's own target of 3.5 ns at ss. Paths through an
+SRAM rest on the macros' typical-only timing model, so their figures are estimates.
 
 Views
 -----
@@ -70,24 +71,25 @@ own skew from a lane's clock to its data within them, and the Ka hold window at 
 ==== ====== ============ ============ ================ ======================
 Lane Corner Setup window Hold window  Spread of d - L  Limit of the spread
 ==== ====== ============ ============ ================ ======================
-Ka   ss     1.397 ns     0.027 ns     0.293 ns         0.6 ns
-Ka   ff     1.309 ns     0.932 ns     0.076 ns         0.6 ns
-X    ss     1.264 ns     0.429 ns     0.150 ns         0.6 ns
-X    ff     1.262 ns     1.071 ns     0.022 ns         0.6 ns
+Ka   ss     1.377 ns     0.244 ns     0.140 ns         0.6 ns
+Ka   ff     1.318 ns     1.010 ns     0.009 ns         0.6 ns
+X    ss     1.293 ns     0.310 ns     0.179 ns         0.6 ns
+X    ff     1.292 ns     1.026 ns     0.021 ns         0.6 ns
 ==== ====== ============ ============ ================ ======================
 
-The lane report lists every capture flop. Some of its Ka rows at ss, from ``make lane-report`` on run r11 (commit
-``54c04ec``):
+The lane report lists every capture flop. Some of its Ka rows at ss, from ``make lane-report`` on run r12 (commit
+``ec1d77f``), are below. Bit 4 of the rising half sets the setup window, and bit 0 of the falling half sets the hold
+window.
 
 .. code-block:: text
 
    flop                                   pin                      d       L     d-L   setup    hold
-   u_ka_capture.rise_half[0]$_DFF_PP0_    ka_lane_data[0]      0.311   1.446  -1.135   1.585   0.387
-   u_ka_capture.rise_half[5]$_DFF_PP0_    ka_lane_data[5]      0.403   1.420  -1.017   1.397   0.662
-   u_ka_capture.fall_half[0]$_DFF_NP0_    ka_lane_data[0]      0.311   1.621  -1.310   1.690   0.027
-   u_ka_capture.fall_half[4]$_DFF_NP0_    ka_lane_data[4]      0.432   1.620  -1.188   1.497   0.319
-   window ka slow setup 1.397 hold 0.027 ns pass
-   spread ka slow 0.293 ns, limit 0.600 pass
+   u_ka_capture.rise_half[0]$_DFF_PP0_    ka_lane_data[0]      0.287   1.251  -0.964   1.431   0.546
+   u_ka_capture.rise_half[4]$_DFF_PP0_    ka_lane_data[4]      0.306   1.250  -0.944   1.377   0.619
+   u_ka_capture.rise_half[5]$_DFF_PP0_    ka_lane_data[5]      0.309   1.251  -0.942   1.391   0.599
+   u_ka_capture.fall_half[0]$_DFF_NP0_    ka_lane_data[0]      0.287   1.369  -1.082   1.484   0.244
+   window ka slow setup 1.377 hold 0.244 ns pass
+   spread ka slow 0.140 ns, limit 0.600 pass
 
 Each sample FIFO carries its Gray pointers between the lane and core clocks. Delay runs from the launching flop's
 clock pin to the first synchronizer stage, and skew is the spread of the bits' arrivals with the clock latencies of
@@ -96,20 +98,21 @@ both ends.
 ============================ ============= ============= ============= =============
 Bus                          Delay at ss   Skew at ss    Delay at ff   Skew at ff
 ============================ ============= ============= ============= =============
-``u_ka_fifo.write_gray``     3.844 ns      1.589 ns      1.192 ns      0.506 ns
-``u_ka_fifo.read_gray``      1.929 ns      0.463 ns      0.626 ns      0.167 ns
-``u_x_fifo.write_gray``      2.424 ns      0.263 ns      0.767 ns      0.023 ns
-``u_x_fifo.read_gray``       1.759 ns      0.043 ns      0.606 ns      0.018 ns
+``u_ka_fifo.write_gray``     3.212 ns      0.559 ns      1.020 ns      0.202 ns
+``u_ka_fifo.read_gray``      2.288 ns      0.563 ns      0.722 ns      0.124 ns
+``u_x_fifo.write_gray``      2.665 ns      0.143 ns      0.820 ns      0.028 ns
+``u_x_fifo.read_gray``       2.220 ns      0.370 ns      0.703 ns      0.062 ns
 ============================ ============= ============= ============= =============
 
-The limits are 10 ns of delay and 3 ns of skew. These figures come from the hand-off SPEF, one corner a session, and
-equal those of ``make targets`` on the flow's own extraction of the same layout.
+The limits are 10 ns of delay and 3 ns of skew. These figures and the lane windows above come from the hand-off SPEF,
+one corner a session. Those of ``make targets`` on the flow's own extraction of the same layout agree with them within
+1 ps.
 
 Core clock ports
 ----------------
 
 The record stream, the register port and the exciter outputs are timed on ``core_clk``. Their budgets count from the
-mean clock arrival at the block's registers, 4.476 ns after the edge at the ``core_clk`` pin at ss and 1.655 ns at ff.
+mean clock arrival at the block's registers, 3.962 ns after the edge at the ``core_clk`` pin at ss and 1.489 ns at ff.
 The top level must therefore clock the logic on the other side of these ports at that mean arrival. Every minimum
 delay is 0 ns, so an input may change from the mean arrival on, and an output holds until then.
 
@@ -136,23 +139,28 @@ multiplexer beside its pin, which selects ``scan_clk`` while ``scan_mode`` is hi
 ============ ========== ============== ======= ========================== ==========================
 Clock        Period     Uncertainty    Edge    Insertion at ss (skew)     Insertion at ff (skew)
 ============ ========== ============== ======= ========================== ==========================
-core_clk     13.333 ns  0.40, 0.05 ns  rising  4.166 to 4.577 ns (0.411)  1.517 to 1.647 ns (0.130)
-ka_lane_clk  16.666 ns  0.35, 0.05 ns  rising  1.287 to 1.391 ns (0.104)  0.468 to 0.507 ns (0.039)
-ka_lane_clk  16.666 ns  0.35, 0.05 ns  falling 1.584 to 1.655 ns (0.071)  0.541 to 0.568 ns (0.027)
-x_lane_clk   16.666 ns  0.35, 0.05 ns  rising  1.009 to 1.112 ns (0.103)  0.371 to 0.415 ns (0.044)
-x_lane_clk   16.666 ns  0.35, 0.05 ns  falling 1.293 to 1.355 ns (0.062)  0.441 to 0.464 ns (0.023)
+core_clk     13.333 ns  0.40, 0.05 ns  rising  3.779 to 4.000 ns (0.221)  1.382 to 1.465 ns (0.084)
+ka_lane_clk  16.666 ns  0.35, 0.05 ns  rising  1.245 to 1.329 ns (0.084)  0.466 to 0.503 ns (0.037)
+ka_lane_clk  16.666 ns  0.35, 0.05 ns  falling 1.441 to 1.521 ns (0.080)  0.499 to 0.534 ns (0.034)
+x_lane_clk   16.666 ns  0.35, 0.05 ns  rising  1.165 to 1.233 ns (0.068)  0.444 to 0.477 ns (0.034)
+x_lane_clk   16.666 ns  0.35, 0.05 ns  falling 1.389 to 1.463 ns (0.074)  0.486 to 0.520 ns (0.034)
 ============ ========== ============== ======= ========================== ==========================
 
-The uncertainty is given for setup and hold.
-Insertion is the clock tree path of the timing views, from an ideal edge at the pin to the registers and macros at
-nominal delay. With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 4.476 and 1.655 ns for the
-core clock, 1.554 and 0.565 ns for the Ka lane clock and 1.244 and 0.459 ns for the X lane clock at ss and ff. The
-core clock's insertion misses its limit of 3.5 ns at ss, and the lanes' stay within 3.0 ns. The lane clocks need
-no balancing against any other clock.
+The uncertainty is given for setup and hold. Insertion runs from an ideal edge at the pin to the registers and macros
+at nominal delay, as ``make targets`` measured it on the layout of run r12. With the 5% derates of the constraints the
+core clock arrives from 3.590 to 4.200 ns at ss (0.610 ns of skew) and from 1.313 to 1.539 ns at ff (0.226 ns), where
+the skew is the latest late arrival less the earliest early one. The limits are judged at nominal delay, because
+sign-off already applies the derates in every setup and hold check. The clock tree paths in the timing views come out
+0.02 to 0.15 ns shorter than the table, with the same skews, for example 3.719 to 3.940 ns for the core clock at ss.
 
-In shift mode ``scan_clk`` (40 ns) reaches every register through the three multiplexers. Its mean arrival was 6.030 ns
-at ss and 2.181 ns at ff. ``scan_in`` and ``scan_out`` have 10 ns each outside the block, counted from that mean
-arrival, with minimum delays of 0 ns, and the port registers were within 0.483 ns of the mean at ss.
+With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 3.962 and 1.489 ns for the core clock,
+1.342 and 0.508 ns for the Ka lane clock and 1.245 and 0.482 ns for the X lane clock at ss and ff. The core clock's
+insertion of 4.000 ns misses its limit of 3.5 ns at ss, and the lanes' stay within 3.0 ns, at 1.521 ns at most. The
+lane clocks need no balancing against any other clock.
+
+In shift mode ``scan_clk`` (40 ns) reaches every register through the three multiplexers. Its mean arrival was 6.124 ns
+at ss and 2.220 ns at ff. ``scan_in`` and ``scan_out`` have 10 ns each outside the block, counted from that mean
+arrival, with minimum delays of 0 ns, and the port registers were within 0.651 ns of the mean at ss.
 
 Resets
 ------
@@ -186,10 +194,10 @@ level must feed all of them, since the drop analysis fed the grid there alone.
 ================================= ===================================================================
 Figure                            Value
 ================================= ===================================================================
-power, workload at tt             136.3 mW, of which 64.0 mW in the SRAMs (estimate)
-static IR drop, ``vccd1``         0.174% (3.14 mV), at the filter state macro
-static IR drop, ``vssd1``         0.180% (3.24 mV), at the filter history macro
-share of the 3% per rail          0.18%, which leaves 2.82% per rail to the top level's grid
+power, workload at tt             135.3 mW, of which 64.0 mW in the SRAMs (estimate)
+static IR drop, ``vccd1``         0.168% (3.03 mV), at the filter history macro
+static IR drop, ``vssd1``         0.174% (3.14 mV), at the filter history macro
+share of the 3% per rail          0.17%, which leaves 2.83% per rail to the top level's grid
 ================================= ===================================================================
 
 The drop takes each SRAM at 4 mW, and the SRAM power rests on the typical-only model, so both figures are estimates.
@@ -209,8 +217,9 @@ Chain  Domain     Ports                                 Length (flops)
 9      X lane     ``scan_in[9]``, ``scan_out[9]``       231
 ====== ========== ===================================== ===============
 
-The lengths were counted along the chains of the routed database of run r11. Falling-edge flops head the first chain
-of their domain, and no chain ends on the first stage of a synchronizer.
+These are the lengths of run r12. Its scan shift simulation passed through every chain with them, and the chains of
+its routed netlist have the same lengths. Falling-edge flops head the first chain of their domain, and no chain ends
+on the first stage of a synchronizer.
 
 Estimates and open items
 ------------------------
@@ -220,14 +229,13 @@ macro, the SRAM power and the IR drop are estimates. The CCSDS component sequenc
 check against the CCSDS recommendation for pseudo-noise ranging, and the half order of a sample has not been
 confirmed against the digitizer's own specification.
 
-These items are still on the sign-off pending list, with their figures from run r11:
+One item is still on the sign-off pending list, with its figure from run r12:
 
 ======================== ==================================================================================
 Item                     Figure
 ======================== ==================================================================================
-antennas                 8 nets over the met4 antenna ratio by up to 4% (3766 against 3610 at the filter
-                         history macro's ``din0[8]``)
-electrical               6 pins over the 0.5 ns slew limit at ss, at worst 0.620 ns
-core clock insertion     4.636 ns at ss against 3.5 ns, with 0.411 ns of skew against 0.6 ns
-global route overflow    212 tracks on 185 gcell edges after the last repair, with no detailed route violation
+core clock insertion     4.000 ns at ss against 3.5 ns, with 0.221 ns of skew against 0.6 ns
 ======================== ==================================================================================
+
+The antenna, electrical and global route overflow items of run r11 are closed in r12. No net is over an antenna
+ratio, no pin is over the 0.5 ns slew limit, and the global route ends without overflow.

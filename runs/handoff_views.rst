@@ -5,7 +5,8 @@ The hand-off views of run r11 (layout of commit ``54c04ec``) were rebuilt with `
 hand-off scripts committed with this record, and read back with ``make handoff-check``. The check reads the GDS, the
 abstract, both netlists, the SPEF and both modes' constraints. It links each timing view as the only cell of a small top level with propagated clocks, and compares four
 inputs and four outputs with the block's own timing of the routed database at the same corner, from the same SPEF,
-with the board's drivers and loads left out as in the views.
+with the board's drivers and loads left out as in the views. The release run r12 (commit ``ec1d77f``) built and read
+back its views in the same way, and the last section compares them with those of r11.
 
 Timing views without wires
 --------------------------
@@ -124,3 +125,96 @@ from a top level, and the supply pins not at all. The shift mode has no timing v
 loaded, so they can differ from the registers that the sign-off command takes at each corner alone. Flat timing of a
 top level with this netlist and SPEF under a hierarchy path was not tried. ``make handoff`` took about 60 s and
 ``make handoff-check`` about 20 s with two threads, on a layout already routed.
+
+Views of run r12
+----------------
+
+``make signoff`` on a clean clone of commit ``ec1d77f`` (run r12) built the views with ``make handoff`` on its own
+layout and read them back with ``make handoff-check``. The check found no fault. Every one of the 32 arcs of the timing
+views again equals the block's own timing within 6 ps, once the clock uncertainty is taken off the block's checks. The
+arcs themselves moved with the new clock tree and layout, whose core clock arrives about 0.5 ns earlier at ss.
+
+================================================= ================= =================
+Figure                                            r11 (``54c04ec``) r12 (``ec1d77f``)
+================================================= ================= =================
+``rec_data[0]`` clock to output, late, ss, view   7.085 ns          6.627 ns
+``rec_data[0]`` clock to output, late, ss, block  7.079 ns          6.626 ns
+``reg_rdata[0]`` clock to output, late, ss, view  5.967 ns          5.468 ns
+``reg_rdata[0]`` clock to output, late, ss, block 5.963 ns          5.468 ns
+``rec_ready`` setup, ss, view                     -0.192 ns         1.194 ns
+``ka_lane_data[0]`` hold on the rising edge, ss   0.999 ns          0.832 ns
+``ka_lane_data[0]`` hold on the rising edge, ff   0.389 ns          0.347 ns
+largest difference of view from block             +0.006 ns         +0.006 ns
+arcs more than 10 ps from the block               0 of 32           0 of 32
+capacitance of ``rec_data[0]`` inside the block   0.042 pF          0.023 pF
+instances with physical cells                     556975            555976
+taps                                              53141             53221
+fill                                              405844            405682
+instances in the netlist                          97990             97073
+drivers without parasitics                        523               429
+GDS instances                                     1460443           1444903
+GDS cells placed                                  581               564
+GDS standard cells                                243               228
+Ka lane spread of d - L, ss and ff                0.293, 0.076 ns   0.140, 0.009 ns
+X lane spread of d - L, ss and ff                 0.150, 0.022 ns   0.179, 0.021 ns
+largest Gray bus delay, ss                        3.844 ns          3.212 ns
+largest Gray bus skew, ss                         1.589 ns          0.563 ns
+================================================= ================= =================
+
+The largest Gray bus delay is that of the Ka write pointer in both runs. The largest skew moved from the Ka write
+pointer in r11 to the Ka read pointer in r12. The block's own ``rec_ready`` setup at ss is 1.195 ns in r12, 1 ps from
+the view. The abstract read back as before, with the same size, pins, obstructions and supply pins, and its five routes
+from a small top level had no violation. The GDS still has 609 pin shapes and both SRAM layouts.
+
+Timing view against the block, run r12 (commit ec1d77f)
+
+====== =================== =============== ================= ========= ========== ========== ======
+Corner Port                Clock           Arc               View (ns) Block (ns) Difference Result
+====== =================== =============== ================= ========= ========== ========== ======
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_falling      1.174     1.174      +0.000     pass
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.832     0.831      +0.000     pass
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_falling     -0.302    -0.302     +0.000     pass
+slow   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_rising      -0.212    -0.212     +0.000     pass
+slow   ``rec_data[0]``     ``core_clk``    rising_edge_early 6.439     6.439      +0.000     pass
+slow   ``rec_data[0]``     ``core_clk``    rising_edge_late  6.627     6.626      +0.001     pass
+slow   ``rec_ready``       ``core_clk``    hold_rising       2.079     2.079      -0.000     pass
+slow   ``rec_ready``       ``core_clk``    setup_rising      1.194     1.195      -0.000     pass
+slow   ``rec_valid``       ``core_clk``    rising_edge_early 6.503     6.503      +0.000     pass
+slow   ``rec_valid``       ``core_clk``    rising_edge_late  6.544     6.539      +0.006     pass
+slow   ``reg_ack``         ``core_clk``    rising_edge_early 6.281     6.281      +0.000     pass
+slow   ``reg_ack``         ``core_clk``    rising_edge_late  6.401     6.396      +0.005     pass
+slow   ``reg_rdata[0]``    ``core_clk``    rising_edge_early 5.441     5.441      +0.000     pass
+slow   ``reg_rdata[0]``    ``core_clk``    rising_edge_late  5.468     5.468      +0.000     pass
+slow   ``reg_wdata[0]``    ``core_clk``    hold_rising       2.614     2.614      +0.000     pass
+slow   ``reg_wdata[0]``    ``core_clk``    setup_rising      -1.504    -1.504     +0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_falling      0.426     0.426      +0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` hold_rising       0.347     0.347      +0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_falling     -0.179    -0.179     -0.000     pass
+fast   ``ka_lane_data[0]`` ``ka_lane_clk`` setup_rising      -0.164    -0.164     +0.000     pass
+fast   ``rec_data[0]``     ``core_clk``    rising_edge_early 2.293     2.293      +0.000     pass
+fast   ``rec_data[0]``     ``core_clk``    rising_edge_late  2.318     2.317      +0.001     pass
+fast   ``rec_ready``       ``core_clk``    hold_rising       0.853     0.853      +0.000     pass
+fast   ``rec_ready``       ``core_clk``    setup_rising      0.236     0.236      -0.000     pass
+fast   ``rec_valid``       ``core_clk``    rising_edge_early 2.292     2.292      +0.000     pass
+fast   ``rec_valid``       ``core_clk``    rising_edge_late  2.306     2.305      +0.001     pass
+fast   ``reg_ack``         ``core_clk``    rising_edge_early 2.223     2.223      +0.000     pass
+fast   ``reg_ack``         ``core_clk``    rising_edge_late  2.248     2.247      +0.001     pass
+fast   ``reg_rdata[0]``    ``core_clk``    rising_edge_early 1.926     1.926      -0.000     pass
+fast   ``reg_rdata[0]``    ``core_clk``    rising_edge_late  1.940     1.938      +0.002     pass
+fast   ``reg_wdata[0]``    ``core_clk``    hold_rising       0.981     0.981      +0.000     pass
+fast   ``reg_wdata[0]``    ``core_clk``    setup_rising      -0.670    -0.670     +0.000     pass
+====== =================== =============== ================= ========= ========== ========== ======
+
+The check printed these lines for the other views of r12.
+
+.. code-block:: text
+
+   abstract cittern_nav 2064.94 x 3097.41 um: 157 signal pins (west 128, north 6, south 23), obstructions on li1 met1 met2 met3 met4 met5 nwell pwell, vccd1 226 met5 ends, vssd1 226 met5 ends, 5 pins routed from a top level
+   slow: 555976 instances (53221 taps, 405682 fill) in the database and the netlist with physical cells, 97073 in the netlist, 429 drivers without parasitics in both
+   fast: 555976 instances (53221 taps, 405682 fill) in the database and the netlist with physical cells, 97073 in the netlist, 429 drivers without parasitics in both
+   build/handoff/cittern_nav.gds: top cittern_nav, 1444903 instances, 564 cells placed, 228 standard cells, 609 pin shapes, macros sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+The lane report of r12 was timed from the hand-off SPEF, one corner a session. Its spreads equal those of
+``make targets`` on the flow's own extraction, and its slacks and Gray bus delays agree with them within 1 ps. The
+check of r12 ran without a run name, so its own table names the layout folder. The 429 drivers without parasitics of
+r12 were not sorted by kind as those of r11 were. What r11 left unchecked is still unchecked in r12.
