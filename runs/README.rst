@@ -52,6 +52,7 @@ t9  42          GDS                n/a      n/a      n/a       n/a         0    
 t10 42          sign-off items     +1.162   0.000    +0.169    2 tracks    0       n/a        ``clock_insertion.rst``
 t11 42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
 t12 42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
+t13 42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``clock_insertion.rst``
 r12 42          whole sign-off     +1.162   0.000    +0.169    0           0       3,226,125  ``whole_signoff.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
@@ -84,7 +85,7 @@ were judged at global route, g4 also by the sign-off slack check on its routed l
 e3 changed the antenna views and added the slew repair after the last route, on the floorplan of
 r11, and were judged by the sign-off antenna, electrical and slack checks alone (commits
 ``75372f2`` and ``63eeede``). Run h1 rebuilt and read back the hand-off views of r11's layout, whose
-timing views had been written without wires. The trials t8 to t12 changed the core clock tree
+timing views had been written without wires. The trials t8 to t13 changed the core clock tree
 alone, t8 and t9 on the floorplan of g4 and t10 to t12 on the flow with the antenna and slew
 stages. Run t10 was also judged by the sign-off slack, clocks and electrical checks.
 

@@ -18,7 +18,8 @@ flow's extraction. The trials t1 to t5 ran on the placement of commit ``dd2e39d`
 t7 on the placement after the lane capture change and the end gaps of the record column, and t8
 and t9 on the flow of commit ``ae76d18`` (floorplan of run g4), against its stock tree at 4.735
 ns and 0.242 ns, and t10 to t12 on the flow of commit ``a3ceaeb`` with the antenna and slew
-stages, against its stock tree at 4.702 ns and 0.264 ns.
+stages, against its stock tree at 4.702 ns and 0.264 ns, and t13 on the flow of commit
+``7e56d52``.
 
 === ============================================================= ================== ================
 Run Change to the tree                                            Insertion, ss (ns) Skew, ss (ns)
@@ -41,6 +42,8 @@ t10 stock trees with ``clkinv_8`` and ``clkinv_16`` among the    4.000 routed   
     tree's cells
 t11 stock trees of inverters alone                                4.045 routed        0.424
 t12 t10 with the gate copies of t8                                4.401 routed        0.443
+t13 t9 with a trunk of four ``clkinv_16`` stages, 16 taps, one   3.92 placed         0.93
+    local level and ``clkbuf_16`` leaves, after finding T1
 === ============================================================= ================== ================
 
 In t2 the builder left each gate driving over a thousand registers without a buffer. In t3 and
@@ -144,15 +147,26 @@ the scan clock delay cells on the lane muxes still suit the shorter core tree. A
 alone (t11) came at 4.045 ns with 0.424 ns of skew, and t10 with the gate copies of t8 (t12) at
 4.401 ns, because the builder again padded every branch to the deepest. The flow takes t10.
 
+Trial t13 followed the fix of finding T1 in the review: the tree of t9 with its root and trunk
+made of four ``clkinv_16`` (an even number, so that the registers still see the rising edge), 16
+taps of ``clkbuf_16``, one local level of at most 7 and ``clkbuf_16`` leaves of at most 20
+registers. At the placement estimate its sinks spread over 2.99 to 3.92 ns at ss without derates.
+The trunk inverters took 0.18 ns to 0.40 ns each, but the mux (0.60 ns on 0.198 pF of wire to the
+root), the root (0.57 ns on 0.446 pF), the heaviest tap (0.58 ns on 0.336 pF) and the local cell
+behind it (0.60 ns at 0.51 ns of input slew) kept the latest sink near 3.9 ns, and the unequal
+loads gave 0.93 ns of skew, against 0.6 ns. It was not routed. Meeting both limits would take
+loads matched by delay at every level (finding T2), which the project has not built.
+
 Outcome
 -------
 
 The flow keeps the builder's trees with the root buffer left out and inverters among the tree's
 cells (t10), and the leaves aim at 0.22 ns of slew at ss for the 150 ps clock pin slew limit at
-tt. Five different attempts have not met the
+tt. Six different attempts have not met the
 3.5 ns target: the builder's own gate copies (t1), gate copies at the leaves under the builder
 (t3, t5 and t8), leaves tuned for slew (t6, t7), a tree built by script with a planned trunk and
-the gates at the leaves (t9), and inverters in the tree (t10 to t12). The stage tables show the limit: at ss each cell of the tree
+the gates at the leaves (t9), inverters in the builder's tree (t10 to t12), and an inverter trunk
+in the scripted tree (t13, judged at placement). The stage tables show the limit: at ss each cell of the tree
 costs 0.35 ns to 0.45 ns at the loads that keep the slews in bounds, and the distance from the pin
 and the number of sinks need about ten of them. The target stays listed in ``signoff/pending``
 under ``core_clock_insertion`` with the figure of the last whole run.
