@@ -65,7 +65,7 @@ lane, Gray bus, outline and lane clock targets.
 
 Open:
 
-- The core clock insertion is 4.000 ns at ss against 3.5 ns, with 0.221 ns of skew (`signoff/pending`). Five
+- The core clock insertion is 4.000 ns at ss against 3.5 ns, with 0.221 ns of skew (`signoff/pending`). Six
   different trees missed it, among them a tree built by script with the gates at the leaves, and the stage tables show
   that about ten cells of 0.15 ns to 0.45 ns each are needed from the west pin to the far sinks
   (`runs/clock_insertion.rst`, `doc/design_review.rst`).
