@@ -3,11 +3,9 @@ proc estimate_by_rules {rules} {
     set_extraction_rules_file $rules
 }
 
-# The core clock pin drives its clock mux in the next row, so the net between them gets no buffer
-# of the tree.
-proc build_clock_trees {buffers root max_skew max_slew distance} {
-    set_cts_config -skip_nets {core_clk}
-    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew -max_slew $max_slew \
+# trees of the given clock nets alone; the core clock tree is built by the flow's own script
+proc build_clock_trees {nets buffers root max_skew max_slew distance} {
+    clock_tree_synthesis -clk_nets $nets -buf_list $buffers -root_buf $root -max_skew $max_skew -max_slew $max_slew \
         -distance_between_buffers $distance -apply_ndr none
 }
 
