@@ -45,19 +45,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# In shift mode the scan clock reaches the lane registers through their short trees, about
-# 3.5 ns at ss ahead of the core registers behind the core tree. A chain of delay cells on the
-# scan input of each lane mux brings them close to the core registers, and the functional clocks
-# do not pass it.
-foreach lane {ka x} {
-    set load [get_pins u_${lane}_lane_clock_mux.u_mux/A1]
-    for {set index 0} {$index < [dict get $scan_lane_delay_count $lane]} {incr index} {
-        set net [get_full_name [get_nets -of_objects $load]]
-        set_dont_touch [insert_buffer -buffer_cell $scan_lane_delay_cell -net $net -load_pins $load \
-            -buffer_name ${lane}_scan_clock_delay_$index -net_name ${lane}_scan_clock_delayed_$index]
-    }
-    set_dont_touch [get_nets ${lane}_scan_clock_delayed_*]
-}
 join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement
@@ -67,8 +54,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# clock trees
-build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew $clock_buffer_distance
+# clock trees: the core tree by script, then the lane trees by the tree builder
+source [file join [file dirname [info script]] core_clock_tree.tcl]
+set lane_roots {}
+foreach lane {ka x} {
+    lappend lane_roots [[[[$block findInst u_${lane}_lane_clock_mux.u_mux] findITerm X] getNet] getName]
+}
+build_clock_trees $lane_roots $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew $clock_buffer_distance
+
 join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement

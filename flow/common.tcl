@@ -411,3 +411,130 @@ proc second_stage {inst domain_of} {
     }
     return ""
 }
+
+# Delay matching of the core clock tree by cell size, on the parasitics at hand. The clock is
+# propagated at nominal delays of the slow corner. Every tap and leaf starts from its largest
+# size, and one whose sinks see the clock earlier than the latest by more than the tolerance is
+# made one size smaller at a time, as long as its sinks stay no later than the latest and the
+# slew at them within the tree's limit. Leaves are matched first against the latest leaf of their
+# own tap, then taps against the latest leaf of all, and last each leaf against that too.
+proc clock_cell_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match *clkinv* $master]} {
+        return Y
+    }
+    if {[string match *sdlclkp* $master]} {
+        return GCLK
+    }
+    return X
+}
+
+proc leaf_arrival {leaf} {
+    set inst [[ord::get_db_block] findInst $leaf]
+    set pin [get_pins $leaf/[clock_cell_output $inst]]
+    sta::with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {![regexp {\(core_clk \^\) r \S+:(\S+)} $text -> late] || ![string is double -strict $late]} {
+        error "no rising core clock arrival at [get_full_name $pin]: $text"
+    }
+    list $late [get_property $pin slew_max_rise]
+}
+
+proc latest_of {leaves} {
+    set latest 0.0
+    set slew 0.0
+    foreach leaf $leaves {
+        lassign [leaf_arrival $leaf] arrival leaf_slew
+        set latest [expr {max($latest, $arrival)}]
+        set slew [expr {max($slew, $leaf_slew)}]
+    }
+    list $latest $slew
+}
+
+proc match_delays {leaves_of sizes target} {
+    global core_match_tolerance core_match_guard clock_max_slew
+    set block [ord::get_db_block]
+    set resized 0
+    dict for {cell leaves} $leaves_of {
+        if {[lindex [latest_of $leaves] 0] > $target - $core_match_tolerance} {
+            continue
+        }
+        set inst [$block findInst $cell]
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        while {$index >= 0 && $index < [llength $sizes] - 1} {
+            set before [$inst getMaster]
+            $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+            lassign [latest_of $leaves] latest slew
+            if {$latest > $target - $core_match_guard || $slew > $clock_max_slew} {
+                $inst swapMaster $before
+                break
+            }
+            incr index
+            incr resized
+            if {$latest > $target - $core_match_tolerance} {
+                break
+            }
+        }
+    }
+    return $resized
+}
+
+proc match_core_clock_tree {} {
+    global core_tap_sizes core_leaf_sizes core_gate_sizes
+    set block [ord::get_db_block]
+    set database [ord::get_db]
+    set_propagated_clock [all_clocks]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+
+    # taps and their leaves, each at its largest size
+    set tap_sets [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match core_clock_tap_* [$inst getName]]} {
+            continue
+        }
+        unset_dont_touch [get_cells [$inst getName]]
+        $inst swapMaster [$database findMaster [lindex $core_tap_sizes 0]]
+        set leaves {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            set leaf [$iterm getInst]
+            if {[$iterm isOutputSignal] || [string match *diode* [[$leaf getMaster] getName]]} {
+                continue
+            }
+            unset_dont_touch [get_cells [$leaf getName]]
+            set sizes [expr {[string match *sdlclkp* [[$leaf getMaster] getName]] ? $core_gate_sizes : $core_leaf_sizes}]
+            $leaf swapMaster [$database findMaster [lindex $sizes 0]]
+            lappend leaves [$leaf getName]
+        }
+        dict set tap_sets [$inst getName] $leaves
+    }
+
+    set target 0.0
+    set resized 0
+    set free_sets [dict create]
+    set gated_sets [dict create]
+    dict for {tap leaves} $tap_sets {
+        set tap_target [lindex [latest_of $leaves] 0]
+        set target [expr {max($target, $tap_target)}]
+        set free [dict create]
+        set gated [dict create]
+        foreach leaf $leaves {
+            if {[string match core_clock_leaf_* $leaf]} {
+                dict set free $leaf [list $leaf]
+            } else {
+                dict set gated $leaf [list $leaf]
+            }
+        }
+        incr resized [match_delays $free $core_leaf_sizes $tap_target]
+        incr resized [match_delays $gated $core_gate_sizes $tap_target]
+        set free_sets [dict merge $free_sets $free]
+        set gated_sets [dict merge $gated_sets $gated]
+    }
+    incr resized [match_delays $tap_sets $core_tap_sizes $target]
+    incr resized [match_delays $free_sets $core_leaf_sizes $target]
+    incr resized [match_delays $gated_sets $core_gate_sizes $target]
+    puts "core clock leaves and taps: latest leaf at [format %.3f $target] ns, $resized steps to smaller cells"
+
+    dict for {tap leaves} $tap_sets {
+        set_dont_touch [get_cells [concat $tap $leaves]]
+    }
+}

@@ -13,8 +13,11 @@ global_route -congestion_report_file $build/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_clock_slack $build/route/routed_slack.rpt {slow fast}
 
-# repair on the global routes
+# delay matching of the core clock tree and repair on the global routes
 global_route -start_incremental
+match_core_clock_tree
+read_sdc $func_sdc
+estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_test_controls
 repair_timing -setup -setup_margin $setup_margin

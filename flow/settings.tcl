@@ -125,8 +125,30 @@ set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.3
 set clock_max_slew 0.22
 set clock_buffer_distance 500
+
+# Core clock tree. The trunk has 128 taps, and a trunk inverter drives at most 1,100 um of wire,
+# or two arms of 300 um each. Leaf loads are in pF, and the wire estimate of the clusters takes
+# 0.2 fF/um. The leaves and taps are made smaller only in the order of these lists.
+set core_clock_mux u_core_clock_mux.u_mux
+set core_trunk_inverter sky130_fd_sc_hd__clkinv_16
+set core_tap_cell sky130_fd_sc_hd__clkbuf_16
+set core_leaf_cell sky130_fd_sc_hd__clkbuf_16
+set core_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set core_trunk_levels 7
+set core_arm_most 1100.0
+set core_node_wire_most 600.0
+set core_leaf_load 0.09
+set core_gated_leaf_load 0.035
+set core_wire_capacitance 0.0002
+set core_leaf_spacing_most 250.0
+set core_leaf_small 0.25
+set core_tap_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set core_leaf_sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1}
+set core_gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set core_match_tolerance 0.03
+set core_match_guard 0.01
+
 set scan_lane_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
-set scan_lane_delay_count {ka 2 x 4}
 set lane_capture_flops {rise_half fall_half}
 
 # Cells kept one site apart from their neighbours at every legalization, because the kit's conb_1
@@ -135,7 +157,7 @@ set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # timing repair
 set port_buffer sky130_fd_sc_hd__buf_4
-set setup_margin 0.0
+set setup_margin 0.2
 set hold_margin 0.15
 
 # Sign-off extracts a little more than the router's own extraction, so the last repairs aim 10%
