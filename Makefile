@@ -46,7 +46,7 @@ all: place
 synth: $(NETLIST)
 floorplan: $(BUILD)/floorplan/5_scan_swap.odb
 place: $(BUILD)/place/3_detail.odb $(BUILD)/place/shift_slack.rpt $(BUILD)/place/routability.rpt
-cts: $(BUILD)/cts/4_shift.odb
+cts: $(BUILD)/cts/4_shift.odb $(BUILD)/cts/clock_stages.rpt
 route: $(BUILD)/route/6_detail.odb
 eco: $(BUILD)/eco/7_slew.odb
 final: $(BUILD)/final/cittern_nav.gds
@@ -115,11 +115,17 @@ $(BUILD)/place/routability.rpt: $(BUILD)/place/3_detail.odb FORCE
 $(BUILD)/cts/4_cts.odb: $(BUILD)/place/3_detail.odb FORCE
 	$(call stage,$< flow/clock_tree.tcl $(FLOW_COMMON),$(call run_layout,flow/clock_tree.tcl,$(BUILD)/cts/4_cts.log))
 
-# hold of the scan paths, which the functional constraints leave untimed
+# the lane scan clock delay cells and the hold of the scan paths, which the functional constraints
+# leave untimed
 $(BUILD)/cts/4_shift.odb: $(BUILD)/cts/4_cts.odb FORCE
 	$(call stage,$< flow/shift_hold.tcl $(FLOW_COMMON),$(call run_layout,flow/shift_hold.tcl,$(BUILD)/cts/4_shift.log))
 
-$(BUILD)/route/5_global.odb: $(BUILD)/cts/4_shift.odb FORCE
+# stage tables of the core clock tree from placement estimates, to judge a tree before routing
+$(BUILD)/cts/clock_stages.rpt: $(BUILD)/cts/4_shift.odb FORCE
+	$(call stage,$< scripts/tree_stages.tcl scripts/clock_stages.tcl scripts/clock_arrivals.tcl $(FLOW_COMMON),\
+	    $(call run_layout,scripts/tree_stages.tcl,$(BUILD)/cts/tree_stages.log))
+
+$(BUILD)/route/5_global.odb: $(BUILD)/cts/4_shift.odb $(BUILD)/cts/clock_stages.rpt FORCE
 	$(call stage,$< flow/global_route.tcl $(FLOW_COMMON),$(call run_layout,flow/global_route.tcl,$(BUILD)/route/5_global.log))
 
 $(BUILD)/route/6_detail.odb: $(BUILD)/route/5_global.odb FORCE
