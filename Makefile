@@ -177,8 +177,8 @@ picture-congestion:
 	python3 scripts/congestion_picture.py --def $(BUILD)/congestion/global.def --report $(CONGESTION_FROM)/congestion.rpt \
 	    --lef $(filter-out %.tlef,$(STREAM_LEFS)) --out $(CONGESTION_IMAGE) --comment "$(CONGESTION_NOTE)"
 
-# Views for the top level: the layout, its abstract, a timing view and parasitics for each corner,
-# each corner in a session of its own, the netlist with and without physical cells, the
+# Views for the top level: the layout, its abstract, parasitics and a timing view of each mode for
+# each corner, each view in a session of its own, the netlist with and without physical cells, the
 # constraints of both modes and the lane report.
 HANDOFF := $(BUILD)/handoff
 
@@ -187,8 +187,10 @@ handoff: handoff-views lane-report
 handoff-views: final
 	@mkdir -p $(HANDOFF)
 	$(call run_layout,flow/abstract.tcl,$(HANDOFF)/abstract.log)
-	export CORNER=slow; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_slow.log)
-	export CORNER=fast; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_fast.log)
+	export CORNER=slow MODE=func; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_slow.log)
+	export CORNER=fast MODE=func; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_fast.log)
+	export CORNER=slow MODE=shift; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_shift_slow.log)
+	export CORNER=fast MODE=shift; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_shift_fast.log)
 	export MODE=func; $(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF)/sdc_func.log)
 	export MODE=shift; $(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF)/sdc_shift.log)
 	cp $(BUILD)/final/cittern_nav.gds $(BUILD)/final/cittern_nav.v constraints/cittern_nav_common.sdc $(HANDOFF)/

@@ -2,8 +2,10 @@ source [file join [file dirname [info script]] common.tcl]
 
 # one corner in each session, so that the fast view gets only fast delays
 set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set lib [dict get [list slow $slow_lib fast $fast_lib] $corner]
 set rules [dict get [list slow $slow_rules fast $fast_rules] $corner]
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set ::timing_view 1
 set ::clock_tree_built 1
 read_liberty $lib
@@ -11,12 +13,20 @@ foreach macro_lib $macro_libs {
     read_liberty $macro_lib
 }
 read_db $build/final/8_final.odb
-read_sdc $func_sdc
+read_sdc $sdc
 file mkdir $build/handoff
 
 # The timer sees the extracted wires only once the SPEF is read back, so the model is written after
-# that, from the same parasitics that the hand-off carries.
-extract_parasitics -ext_model_file $rules
-write_spef $build/handoff/${design}_$corner.spef
-read_spef $build/handoff/${design}_$corner.spef
-write_timing_model -library_name ${design}_$corner $build/handoff/${design}_$corner.lib
+# that, from the same parasitics that the hand-off carries. The functional session extracts the
+# corner, and the shift session reads its SPEF, which must be newer than the routed database.
+set spef $build/handoff/${design}_$corner.spef
+if {$mode eq "func"} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+} elseif {![file exists $spef] || [file mtime $spef] < [file mtime $build/final/8_final.odb]} {
+    error "no hand-off SPEF of the routed database at $spef"
+}
+read_spef $spef
+
+set name [dict get [list func ${design}_$corner shift ${design}_shift_$corner] $mode]
+write_timing_model -library_name $name $build/handoff/$name.lib
