@@ -92,18 +92,22 @@ if {$source eq "view"} {
 }
 
 # An input check counts from the clock edge at the pin: setup is how long before it the data must
-# arrive, hold how long after it the data must stay.
+# arrive, hold how long after it the data must stay. The data delay is taken from the path's own
+# points, because their arrivals leave out the cycle by which the timer moves the launch edge when
+# a falling edge captures data launched on the rising edge.
 foreach {port clock} {ka_lane_data[0] ka_lane_clk rec_ready core_clk reg_wdata[0] core_clk} {
     foreach {check side} {setup max hold min} {
         set worst [dict create]
         foreach path [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
             set edge [dict get {^ rising v falling} [[$path target_clk_edge] transition]]
-            set start [get_property [lindex [get_property $path points] 0] arrival]
+            set points [get_property $path points]
+            set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
             set edge_time [expr {[$path target_clk_time] * 1e9}]
+            set required [expr {[$path required] * 1e9}]
             if {$check eq "setup"} {
-                set value [expr {$edge_time - ($start + [get_property $path slack])}]
+                set value [expr {$edge_time - $required + $delay}]
             } else {
-                set value [expr {$start - [get_property $path slack] - $edge_time}]
+                set value [expr {$required - $edge_time - $delay}]
             }
             if {![dict exists $worst $edge] || $value > [dict get $worst $edge]} {
                 dict set worst $edge $value
