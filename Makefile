@@ -222,23 +222,25 @@ lane-report-fails:
 
 # Each view is read back once: the GDS for its merged cells and pins, the abstract against the
 # netlist's ports and routed to from a small top level, the netlists, SPEF and constraints by the
-# router, and a few port arcs of each timing view, timed as the top level reads it, against the
-# block's own timing from the database and the same SPEF.
+# router, and a few port arcs of each mode's timing view, timed as the top level reads it, against
+# the block's own timing from the database with that mode's constraints and the same SPEF.
 HANDOFF_RUN ?= the layout in $(BUILD)/final
 
 handoff-check:
 	@for view in cittern_nav.gds cittern_nav.lef cittern_nav.v cittern_nav_physical.v cittern_nav_slow.lib \
-	    cittern_nav_fast.lib cittern_nav_slow.spef cittern_nav_fast.spef cittern_nav_func.sdc cittern_nav_shift.sdc \
-	    cittern_nav_common.sdc lane_report.rpt; do \
+	    cittern_nav_fast.lib cittern_nav_shift_slow.lib cittern_nav_shift_fast.lib cittern_nav_slow.spef \
+	    cittern_nav_fast.spef cittern_nav_func.sdc cittern_nav_shift.sdc cittern_nav_common.sdc lane_report.rpt; do \
 	    test -f $(HANDOFF)/$$view || { echo "no $$view in $(HANDOFF)"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF)/check && mkdir -p $(HANDOFF)/check
 	$(call run_layout,scripts/handoff_physical.tcl,$(HANDOFF)/check/physical.log)
 	$(call run_layout,scripts/handoff_abstract.tcl,$(HANDOFF)/check/abstract.log)
-	for corner in slow fast; do \
-	    for source in database netlist view; do \
-	        export CORNER=$$corner SOURCE=$$source; \
-	        $(call run_layout,scripts/handoff_check.tcl,$(HANDOFF)/check/$${source}_$$corner.log) || exit 1; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        for source in database netlist view; do \
+	            export MODE=$$mode CORNER=$$corner SOURCE=$$source; \
+	            $(call run_layout,scripts/handoff_check.tcl,$(HANDOFF)/check/$${source}_$${mode}_$$corner.log) || exit 1; \
+	        done; \
 	    done; \
 	done
 	python3 scripts/check_gds.py $(HANDOFF)/cittern_nav.gds --top cittern_nav $(foreach macro,$(SRAMS),--macro $(macro))

@@ -6,6 +6,7 @@ import re
 import sys
 
 CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
 SIGNAL_LAYERS = {"met2", "met3"}
 OBSTRUCTION_LAYERS = ("met1", "met2", "met3", "met4")
 SUPPLIES = ("vccd1", "vssd1")
@@ -14,8 +15,8 @@ SUPPLIES = ("vccd1", "vssd1")
 # in ns. Both count from the clock edge at the pin, with no slew at the inputs and no load outside.
 # The view's checks carry the derates of the constraints but not the clock uncertainty, which the
 # top level adds, so the block's figure is taken without it.
-UNCERTAINTY = {("ka_lane_clk", "setup"): 0.35, ("core_clk", "setup"): 0.40,
-               ("ka_lane_clk", "hold"): 0.05, ("core_clk", "hold"): 0.05}
+UNCERTAINTY = {("ka_lane_clk", "setup"): 0.35, ("core_clk", "setup"): 0.40, ("scan_clk", "setup"): 0.40,
+               ("ka_lane_clk", "hold"): 0.05, ("core_clk", "hold"): 0.05, ("scan_clk", "hold"): 0.05}
 TOLERANCE = 0.010
 CELLS = ("instances", "taps", "fill")
 TIMED = CELLS + ("unannotated",)
@@ -26,13 +27,20 @@ class CheckError(Exception):
     pass
 
 
+def view_name(design, mode, corner):
+    return f"{design}_{corner}" if mode == "func" else f"{design}_{mode}_{corner}"
+
+
 def liberty_pins(path):
     with open(path) as file:
         text = file.read()
+    library = re.search(r'^\s*library\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M)
     cells = re.findall(r'^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M)
+    if not library:
+        raise CheckError(f"{path} has no library name")
     if len(cells) != 1:
         raise CheckError(f"{path} holds {len(cells)} cells, not one")
-    return cells[0], set(re.findall(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M))
+    return library.group(1), cells[0], set(re.findall(r'^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', text, re.M))
 
 
 def read_counts(path, first, keys, timed=True):
@@ -61,9 +69,11 @@ def read_counts(path, first, keys, timed=True):
     return counts, arcs
 
 
-def check_netlists(folder, corner, faults):
-    database, _ = read_counts(os.path.join(folder, f"database_{corner}.rpt"), ["corner", corner, "database"], TIMED)
-    netlist, _ = read_counts(os.path.join(folder, f"netlist_{corner}.rpt"), ["corner", corner, "netlist"], TIMED)
+def check_netlists(folder, mode, corner, faults):
+    database, _ = read_counts(os.path.join(folder, f"database_{mode}_{corner}.rpt"),
+                              ["corner", corner, mode, "database"], TIMED)
+    netlist, _ = read_counts(os.path.join(folder, f"netlist_{mode}_{corner}.rpt"),
+                             ["corner", corner, mode, "netlist"], TIMED)
     physical, _ = read_counts(os.path.join(folder, "physical.rpt"), ["netlist", "physical"], CELLS, timed=False)
     for kind in ("instances", "taps", "fill"):
         if physical[kind] != database[kind]:
@@ -72,7 +82,7 @@ def check_netlists(folder, corner, faults):
     if (netlist["instances"], netlist["taps"], netlist["fill"]) != (logical, 0, 0):
         faults.append(f"the netlist has {netlist['instances']} instances, the database {logical} without taps and fill")
     if netlist["unannotated"] != database["unannotated"]:
-        faults.append(f"{corner}: {netlist['unannotated']} drivers of the netlist lack parasitics, "
+        faults.append(f"{mode} {corner}: {netlist['unannotated']} drivers of the netlist lack parasitics, "
                       f"{database['unannotated']} of the database")
     return database
 
@@ -204,48 +214,54 @@ def main():
     rows = []
     try:
         design, signals = check_views(args, faults)
-        for corner in CORNERS:
-            view = os.path.join(args.handoff, f"{design}_{corner}.lib")
-            if not os.path.isfile(view):
-                raise CheckError(f"{view} is missing")
-            cell, pins = liberty_pins(view)
-            if cell != design:
-                faults.append(f"{view} holds the cell {cell}")
-            if pins != signals:
-                faults.append(f"{view} and the abstract have different pins")
-            folder = os.path.join(args.handoff, "check")
-            counts = check_netlists(folder, corner, faults)
-            reports = {source: read_counts(os.path.join(folder, f"{source}_{corner}.rpt"), ["corner", corner, source],
-                                           TIMED if source != "view" else ())[1]
-                       for source in ("database", "netlist", "view")}
-            database = reports["database"]
-            if set(database) != set(reports["netlist"]) or set(database) != set(reports["view"]):
-                raise CheckError(f"{corner}: the database, netlist and view reports time different arcs")
-            print(f"{corner}: {counts['instances']} instances ({counts['taps']} taps, {counts['fill']} fill) "
-                  f"in the database and the netlist with physical cells, "
-                  f"{counts['instances'] - counts['taps'] - counts['fill']} in the netlist, "
-                  f"{counts['unannotated']} drivers without parasitics in both")
-            for key in sorted(database):
-                port, clock, kind = key
-                netlist = reports["netlist"][key]
-                if abs(database[key] - netlist) > AGREEMENT:
-                    faults.append(f"{corner} {port} {kind}: netlist {netlist:.3f}, database {database[key]:.3f}")
-                check = kind.split("_")[0]
-                block = database[key] - (UNCERTAINTY[(clock, check)] if check in ("setup", "hold") else 0.0)
-                model = reports["view"][key]
-                difference = model - block
-                verdict = "pass" if abs(difference) <= TOLERANCE else "MISS"
-                if verdict != "pass":
-                    faults.append(f"{corner} {port} {kind}: view {model:.3f}, block {block:.3f}")
-                rows.append((corner, port, clock, kind, model, block, difference, verdict))
+        folder = os.path.join(args.handoff, "check")
+        for mode in MODES:
+            for corner in CORNERS:
+                name = view_name(design, mode, corner)
+                view = os.path.join(args.handoff, f"{name}.lib")
+                if not os.path.isfile(view):
+                    raise CheckError(f"{view} is missing")
+                library, cell, pins = liberty_pins(view)
+                if library != name:
+                    faults.append(f"{view} holds the library {library}")
+                if cell != design:
+                    faults.append(f"{view} holds the cell {cell}")
+                if pins != signals:
+                    faults.append(f"{view} and the abstract have different pins")
+                counts = check_netlists(folder, mode, corner, faults)
+                reports = {source: read_counts(os.path.join(folder, f"{source}_{mode}_{corner}.rpt"),
+                                               ["corner", corner, mode, source],
+                                               TIMED if source != "view" else ())[1]
+                           for source in ("database", "netlist", "view")}
+                database = reports["database"]
+                if set(database) != set(reports["netlist"]) or set(database) != set(reports["view"]):
+                    raise CheckError(f"{mode} {corner}: the database, netlist and view reports time different arcs")
+                print(f"{mode} {corner}: {counts['instances']} instances ({counts['taps']} taps, "
+                      f"{counts['fill']} fill) in the database and the netlist with physical cells, "
+                      f"{counts['instances'] - counts['taps'] - counts['fill']} in the netlist, "
+                      f"{counts['unannotated']} drivers without parasitics in both")
+                for key in sorted(database):
+                    port, clock, kind = key
+                    netlist = reports["netlist"][key]
+                    if abs(database[key] - netlist) > AGREEMENT:
+                        faults.append(f"{mode} {corner} {port} {kind}: netlist {netlist:.3f}, "
+                                      f"database {database[key]:.3f}")
+                    check = kind.split("_")[0]
+                    block = database[key] - (UNCERTAINTY[(clock, check)] if check in ("setup", "hold") else 0.0)
+                    model = reports["view"][key]
+                    difference = model - block
+                    verdict = "pass" if abs(difference) <= TOLERANCE else "MISS"
+                    if verdict != "pass":
+                        faults.append(f"{mode} {corner} {port} {kind}: view {model:.3f}, block {block:.3f}")
+                    rows.append((mode, corner, port, clock, kind, model, block, difference, verdict))
     except (CheckError, OSError, KeyError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 2
 
-    header = ("Corner", "Port", "Clock", "Arc", "View (ns)", "Block (ns)", "Difference", "Result")
-    table = [header] + [(corner, f"``{port}``", f"``{clock}``", kind, f"{model:.3f}", f"{block:.3f}",
+    header = ("Mode", "Corner", "Port", "Clock", "Arc", "View (ns)", "Block (ns)", "Difference", "Result")
+    table = [header] + [(mode, corner, f"``{port}``", f"``{clock}``", kind, f"{model:.3f}", f"{block:.3f}",
                          f"{difference:+.3f}", verdict)
-                        for corner, port, clock, kind, model, block, difference, verdict in rows]
+                        for mode, corner, port, clock, kind, model, block, difference, verdict in rows]
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     print()
@@ -259,6 +275,11 @@ def main():
             print(rule)
     print(rule)
     print()
+    for mode in MODES:
+        for corner in CORNERS:
+            worst = max((row for row in rows if row[:2] == (mode, corner)), key=lambda row: abs(row[7]), default=None)
+            if worst:
+                print(f"largest difference {mode} {corner}: {worst[7]:+.4f} ns, {worst[2]} {worst[4]}")
     for fault in faults:
         print(f"fault: {fault}")
     print(f"{len(faults)} fault{'s' if len(faults) != 1 else ''}")

@@ -1,20 +1,33 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# A few port arcs at one corner, timed from one of three sources: the routed database with the
-# project's constraints, the hand-off netlist with the hand-off constraints, or the timing view
-# alone as the top level reads it. The first two take the hand-off SPEF. Every source leaves the
-# board's drivers and loads out, as the timing view does.
+# A few port arcs of one mode at one corner, timed from one of three sources: the routed database
+# with the project's constraints, the hand-off netlist with the hand-off constraints, or the timing
+# view alone as the top level reads it. The first two take the hand-off SPEF. Every source leaves
+# the board's drivers and loads out, as the timing view does.
 set corner $::env(CORNER)
 set source $::env(SOURCE)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set lib [dict get [list slow $slow_lib fast $fast_lib] $corner]
+set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
+set view [dict get [list func ${design}_$corner shift ${design}_shift_$corner] $mode]
 set handoff $build/handoff
 set ::timing_view 1
 set ::clock_tree_built 1
-set file [open $handoff/check/${source}_$corner.rpt w]
-puts $file "corner $corner $source"
+set file [open $handoff/check/${source}_${mode}_$corner.rpt w]
+puts $file "corner $corner $mode $source"
+
+# ports of each mode and their clocks
+set inputs [dict get {
+    func {ka_lane_data[0] ka_lane_clk rec_ready core_clk reg_wdata[0] core_clk}
+    shift {scan_in[0] scan_clk scan_in[8] scan_clk}
+} $mode]
+set outputs [dict get {
+    func {rec_data[0] core_clk rec_valid core_clk reg_rdata[0] core_clk reg_ack core_clk}
+    shift {scan_out[0] scan_clk scan_out[9] scan_clk rec_valid scan_clk}
+} $mode]
 
 if {$source eq "view"} {
-    read_liberty $handoff/${design}_$corner.lib
+    read_liberty $handoff/$view.lib
 
     # a top level that holds the block alone, with the ports of the netlist
     set netlist [open $handoff/$design.v]
@@ -40,15 +53,22 @@ if {$source eq "view"} {
     read_verilog $handoff/check/view_top.v
     link_design view_top
 
-    # The clocks as the functional constraints define them, without uncertainty. The view holds
+    # The clocks as the constraints of the mode define them, without uncertainty. The view holds
     # the insertion of each tree, which counts only with propagated clocks.
-    create_clock -name core_clk -period 13.333 [get_ports core_clk]
-    create_clock -name ka_lane_clk -period 16.666 [get_ports ka_lane_clk]
+    if {$mode eq "func"} {
+        create_clock -name core_clk -period 13.333 [get_ports core_clk]
+        create_clock -name ka_lane_clk -period 16.666 [get_ports ka_lane_clk]
+        set_input_delay 0 -clock ka_lane_clk -clock_fall -add_delay [get_ports {ka_lane_data[0]}]
+    } else {
+        create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+    }
     set_propagated_clock [all_clocks]
-    set_input_delay 0 -clock ka_lane_clk [get_ports {ka_lane_data[0]}]
-    set_input_delay 0 -clock ka_lane_clk -clock_fall -add_delay [get_ports {ka_lane_data[0]}]
-    set_input_delay 0 -clock core_clk [get_ports {rec_ready reg_wdata[0]}]
-    set_output_delay 0 -clock core_clk [get_ports {rec_data[0] rec_valid reg_rdata[0] reg_ack}]
+    foreach {port clock} $inputs {
+        set_input_delay 0 -clock $clock -add_delay [get_ports $port]
+    }
+    foreach {port clock} $outputs {
+        set_output_delay 0 -clock $clock -add_delay [get_ports $port]
+    }
 } else {
     read_liberty $lib
     foreach macro_lib $macro_libs {
@@ -56,7 +76,7 @@ if {$source eq "view"} {
     }
     if {$source eq "database"} {
         read_db $build/final/8_final.odb
-        read_sdc $func_sdc
+        read_sdc $sdc
     } else {
         read_lef $tech_lef
         foreach lef [concat $cell_lefs $macro_lefs] {
@@ -64,7 +84,7 @@ if {$source eq "view"} {
         }
         read_verilog $handoff/$design.v
         link_design $design
-        read_sdc $handoff/[file tail $func_sdc]
+        read_sdc $handoff/[file tail $sdc]
     }
     read_spef $handoff/${design}_$corner.spef
 
@@ -95,7 +115,7 @@ if {$source eq "view"} {
 # arrive, hold how long after it the data must stay. The data delay is taken from the path's own
 # points, because their arrivals leave out the cycle by which the timer moves the launch edge when
 # a falling edge captures data launched on the rising edge.
-foreach {port clock} {ka_lane_data[0] ka_lane_clk rec_ready core_clk reg_wdata[0] core_clk} {
+foreach {port clock} $inputs {
     foreach {check side} {setup max hold min} {
         set worst [dict create]
         foreach path [find_timing_paths -from [get_ports $port] -path_delay $side -group_path_count 100 -endpoint_path_count 100] {
@@ -122,17 +142,24 @@ foreach {port clock} {ka_lane_data[0] ka_lane_clk rec_ready core_clk reg_wdata[0
     }
 }
 
-# An output arc runs from the rising core clock edge at its pin to the port. The view gives these
-# arcs at nominal delay and leaves the derates to the top level, so they are taken without them.
+# An output arc runs from the launching edge of its clock at the pin to the port. The view gives
+# these arcs at nominal delay and leaves the derates to the top level, so they are taken without
+# them.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
-foreach port {rec_data[0] rec_valid reg_rdata[0] reg_ack} {
+foreach {port clock} $outputs {
     foreach {name side} {late max early min} {
-        set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $side] 0]
-        if {$path eq ""} {
-            error "no $name path to $port"
+        set found 0
+        foreach {edge from} {rising -rise_from falling -fall_from} {
+            set path [lindex [find_timing_paths $from [get_clocks $clock] -to [get_ports $port] -path_delay $side] 0]
+            if {$path ne ""} {
+                puts $file [format "arc %s %s %s_edge_%s %.4f" $port $clock $edge $name [get_property $path arrival]]
+                incr found
+            }
         }
-        puts $file [format "arc %s core_clk rising_edge_%s %.4f" $port $name [get_property $path arrival]]
+        if {!$found} {
+            error "no $name path from $clock to $port"
+        }
     }
 }
 puts $file "end"
