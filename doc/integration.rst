@@ -14,25 +14,27 @@ Views
 ``make handoff`` builds the views under ``build/handoff`` from the routed layout, and ``make handoff-check`` reads each
 of them back, as the run record Hand-off views describes.
 
-=============== ============================== ===================================================================
-View            Files                          Contents
-=============== ============================== ===================================================================
-layout          ``cittern_nav.gds``            merged with the kit's cells and the SRAM layouts, pins drawn on
-                                               datatypes 16 and 20
-abstract        ``cittern_nav.lef``            signal pins on met2 and met3, obstructions on li1 to met4 over the
-                                               whole die and on met5 between the supply pins, supply pins at the met5
-                                               strap ends
-timing          ``cittern_nav_slow.lib``,      functional mode at ss_100C_1v60 and ff_n40C_1v95, one corner a
-                ``cittern_nav_fast.lib``       session
-parasitics      ``cittern_nav_slow.spef``,     the kit's max and min extraction rules
+=============== ================================ =======================================================================
+View            Files                            Contents
+=============== ================================ =======================================================================
+layout          ``cittern_nav.gds``              merged with the kit's cells and the SRAM layouts, pins drawn on
+                                                 datatypes 16 and 20
+abstract        ``cittern_nav.lef``              signal pins on met2 and met3, obstructions on li1 to met4 over the
+                                                 whole die and on met5 between the supply pins, supply pins at the met5
+                                                 strap ends
+timing          ``cittern_nav_slow.lib``,        functional mode at ss_100C_1v60 and ff_n40C_1v95, one corner a
+                ``cittern_nav_fast.lib``         session
+shift timing    ``cittern_nav_shift_slow.lib``,  shift mode at ss_100C_1v60 and ff_n40C_1v95, one corner a session
+                ``cittern_nav_shift_fast.lib``
+parasitics      ``cittern_nav_slow.spef``,       the kit's max and min extraction rules
                 ``cittern_nav_fast.spef``
-netlist         ``cittern_nav.v``              routed and scan stitched, without taps and fill
-netlist for LVS ``cittern_nav_physical.v``     with taps, fill, diodes and supply pins
-constraints     ``cittern_nav_func.sdc``,      both modes and their common part
+netlist         ``cittern_nav.v``                routed and scan stitched, without taps and fill
+netlist for LVS ``cittern_nav_physical.v``       with taps, fill, diodes and supply pins
+constraints     ``cittern_nav_func.sdc``,        both modes and their common part
                 ``cittern_nav_shift.sdc``,
                 ``cittern_nav_common.sdc``
-lane report     ``lane_report.rpt``            capture flops and Gray pointer buses at ss and ff
-=============== ============================== ===================================================================
+lane report     ``lane_report.rpt``              capture flops and Gray pointer buses at ss and ff
+=============== ================================ =======================================================================
 
 The timing views are written from the hand-off SPEF of their corner. Their checks already carry the 5% derates of the
 constraints but not the clock uncertainty, and their output arcs are nominal. The top level therefore adds its clock
@@ -41,10 +43,19 @@ to its own load. The views hold the insertion of each clock tree, so they must b
 every output comes early by the insertion. The views leave out the board's drivers and loads and the exceptions that
 end inside the block.
 
+The shift views hold the arcs of ``scan_clk`` alone. The core chains' inputs ``scan_in[0:7]`` are checked against its
+rising edge and the lane chains' inputs ``scan_in[8]`` and ``scan_in[9]`` against its falling edge, and every output,
+the functional ones included, is launched on its rising edge. The functional clocks and inputs, which are held low
+while the chains shift, have no arcs, and of the reset pins only ``ka_lane_rst_n`` and ``x_lane_rst_n`` have a setup
+check. The shift views were added after run r12 and checked on the layout of commit ``ac9fa2d`` rebuilt by
+``make final``, whose flow and constraints are those of r12. There the late output arcs of every view came out up to
+10.1 ps later than the block's own timing (``scan_out[9]`` in the shift view at ss), while the checks and the early
+output arcs agreed within 1 ps.
+
 The constraints are the block's own, with each port budget pinned to the register whose clock arrival lies nearest
 the mean on this layout. The top level reads them with ``::clock_tree_built`` set to 1, which propagates the clocks, and with
-``::timing_view`` set to 1, which leaves out the board's drivers and loads. There is no timing view of the shift
-mode.
+``::timing_view`` set to 1, which leaves out the board's drivers and loads. The timing views of both modes were
+written with the same two settings.
 
 Pins
 ----
