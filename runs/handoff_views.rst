@@ -218,3 +218,82 @@ The lane report of r12 was timed from the hand-off SPEF, one corner a session. I
 ``make targets`` on the flow's own extraction, and its slacks and Gray bus delays agree with them within 1 ps. The
 check of r12 ran without a run name, so its own table names the layout folder. The 429 drivers without parasitics of
 r12 were not sorted by kind as those of r11 were. What r11 left unchecked is still unchecked in r12.
+
+Views of the shift mode
+-----------------------
+
+``make handoff`` now also writes a timing view of the shift mode at each corner (``cittern_nav_shift_slow.lib`` and
+``cittern_nav_shift_fast.lib``), each in a session of its own, from the shift constraints with the board's drivers and
+loads left out and from the SPEF that the functional session of the same corner wrote. ``make handoff-check`` reads
+them back as it reads the functional views. It times ``scan_in[0]`` (a core chain, captured on the rising edge) and
+``scan_in[8]`` (the Ka lane chain, captured on the falling edge), and ``scan_out[0]``, ``scan_out[9]`` and
+``rec_valid`` on ``scan_clk``, against the routed database under the shift constraints with the same SPEF. Both ran on
+the layout of commit ``ac9fa2d`` rebuilt by ``make final``. Its flow and constraints are those of run r12, and its
+functional arcs and cell counts equal those of r12.
+
+The first shift check gave ``scan_in[8]`` a hold of -36.954 ns at ss, in the view and the block alike, so it passed
+with a figure one period off. In the hold check of rising-edge data captured on a falling edge, the timer moves the
+launch by a cycle, and the point arrivals from which the check took the start leave that cycle out. The check now
+takes the data delay from the path's own points and the rest from the path's required time, which gives 3.046 ns, the
+figure in the view's table. The functional arcs did not move.
+
+========== ========== ======================= ============================== ================================
+Mode       Corner     Arcs more than 10 ps    Largest difference             Arc
+========== ========== ======================= ============================== ================================
+functional ss         0 of 16                 +0.006 ns                      ``rec_valid`` rising_edge_late
+functional ff         0 of 16                 +0.002 ns                      ``reg_rdata[0]`` rising_edge_late
+shift      ss         1 of 10                 +0.0101 ns                     ``scan_out[9]`` rising_edge_late
+shift      ff         0 of 10                 +0.003 ns                      ``rec_valid`` rising_edge_late
+========== ========== ======================= ============================== ================================
+
+Shift view against the block, the layout of commit ac9fa2d rebuilt by make final
+
+===== ====== =============== ============ ================= ========= ========== ========== ======
+Mode  Corner Port            Clock        Arc               View (ns) Block (ns) Difference Result
+===== ====== =============== ============ ================= ========= ========== ========== ======
+shift slow   ``rec_valid``   ``scan_clk`` rising_edge_early 8.297     8.297      +0.000     pass
+shift slow   ``rec_valid``   ``scan_clk`` rising_edge_late  8.339     8.333      +0.006     pass
+shift slow   ``scan_in[0]``  ``scan_clk`` hold_rising       4.380     4.380      +0.000     pass
+shift slow   ``scan_in[0]``  ``scan_clk`` setup_rising      -3.155    -3.155     +0.000     pass
+shift slow   ``scan_in[8]``  ``scan_clk`` hold_falling      3.046     3.046      +0.000     pass
+shift slow   ``scan_in[8]``  ``scan_clk`` setup_falling     -1.681    -1.681     +0.000     pass
+shift slow   ``scan_out[0]`` ``scan_clk`` rising_edge_early 7.224     7.224      +0.000     pass
+shift slow   ``scan_out[0]`` ``scan_clk`` rising_edge_late  7.406     7.403      +0.003     pass
+shift slow   ``scan_out[9]`` ``scan_clk`` rising_edge_early 7.499     7.499      +0.000     pass
+shift slow   ``scan_out[9]`` ``scan_clk`` rising_edge_late  7.525     7.515      +0.010     MISS
+shift fast   ``rec_valid``   ``scan_clk`` rising_edge_early 2.869     2.869      +0.000     pass
+shift fast   ``rec_valid``   ``scan_clk`` rising_edge_late  2.885     2.882      +0.003     pass
+shift fast   ``scan_in[0]``  ``scan_clk`` hold_rising       1.571     1.571      +0.000     pass
+shift fast   ``scan_in[0]``  ``scan_clk`` setup_rising      -1.213    -1.213     +0.000     pass
+shift fast   ``scan_in[8]``  ``scan_clk`` hold_falling      1.020     1.020      +0.000     pass
+shift fast   ``scan_in[8]``  ``scan_clk`` setup_falling     -0.610    -0.610     -0.000     pass
+shift fast   ``scan_out[0]`` ``scan_clk`` rising_edge_early 2.531     2.531      +0.000     pass
+shift fast   ``scan_out[0]`` ``scan_clk`` rising_edge_late  2.585     2.582      +0.003     pass
+shift fast   ``scan_out[9]`` ``scan_clk`` rising_edge_early 2.617     2.617      +0.000     pass
+shift fast   ``scan_out[9]`` ``scan_clk`` rising_edge_late  2.628     2.626      +0.003     pass
+===== ====== =============== ============ ================= ========= ========== ========== ======
+
+The check failed on one arc, as its report says:
+
+.. code-block:: text
+
+   largest difference shift slow: +0.0101 ns, scan_out[9] rising_edge_late
+   fault: shift slow scan_out[9] rising_edge_late: view 7.525, block 7.515
+   1 fault
+
+The views give each output an early and a late table. On the compared outputs the early tables equal the block's own
+arrivals, and the late tables of all four views lie 0 to 10.1 ps above the early ones at every slew and load. The
+largest step is 7.1 ps in the functional view at ss, 2.9 ps at ff, 10.1 ps in the shift view at ss (``scan_out[9]``)
+and 5.0 ps at ff. It stayed the same in a shift view at ss written with the derates set to 1.0, and its cause inside
+the model writer was not found. A top level therefore sees these outputs up to 10.1 ps later than the block, which costs setup
+margin there but hides no hold miss. The tolerance of 10 ps was kept, so ``make handoff-check`` fails on this layout.
+
+The check was seen to fail on bad shift views, each restored afterwards. With ``cittern_nav_shift_fast.lib`` moved
+away, ``make handoff-check`` stopped at its list of views (``no cittern_nav_shift_fast.lib``). With
+``cittern_nav_shift_slow.lib`` moved away after the sessions, ``scripts/handoff_check.py`` stopped with exit status 2
+(``cittern_nav_shift_slow.lib is missing``). With the hold table of ``scan_in[0]`` raised by 0.05 ns in the fast view,
+the check reported ``shift fast scan_in[0] hold_rising: view 1.621, block 1.571``, and with its library renamed
+``cittern_nav_fast`` it reported the wrong library name.
+
+Only five ports of the shift views were compared, and their reset arcs not at all. No top level has timed the shift
+views beyond the check's own. ``make handoff`` and ``make handoff-check`` took 74 s together at ``THREADS=4``.
