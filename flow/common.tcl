@@ -538,3 +538,175 @@ proc match_core_clock_tree {} {
         set_dont_touch [get_cells [concat $tap $leaves]]
     }
 }
+
+# In shift mode the scan clock reaches the lane registers through their short trees, well ahead of
+# the core registers behind the core tree, and the scan ports are timed against the mean arrival
+# at the registers on port paths. Delay cells on the scan input of each lane mux bring the lane's
+# port registers to the mean of the other port registers at both corners. The count follows from
+# the trees as built and the parasitics at hand: the one that keeps the larger of the two
+# corners' offsets least, with the delay of a cell measured on the first one. Cells are added or
+# taken away at the mux. The functional clocks do not pass them.
+proc mean_scan_arrival {pins corner} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [scan_arrival $pin $corner]}]
+    }
+    expr {$sum / [llength $pins]}
+}
+
+proc scan_arrival {pin corner} {
+    sta::with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+    if {![regexp {\(scan_clk \^\) r \S+:(\S+)} $text -> late] || ![string is double -strict $late]} {
+        error "no rising scan clock arrival at [get_full_name $pin] at the $corner corner: $text"
+    }
+    return $late
+}
+
+# delay cells of a lane, from the scan clock to the mux
+proc scan_delay_cells {lane} {
+    set cells {}
+    set iterm [[[ord::get_db_block] findInst u_${lane}_lane_clock_mux.u_mux] findITerm A1]
+    while 1 {
+        set driver ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] getName] ne $::scan_lane_delay_cell} {
+            return [lreverse $cells]
+        }
+        lappend cells $driver
+        set iterm [$driver findITerm A]
+    }
+}
+
+# a cell beside the mux, so that each cell drives a short net
+proc add_scan_delay {lane} {
+    global scan_lane_delay_cell
+    set mux [[ord::get_db_block] findInst u_${lane}_lane_clock_mux.u_mux]
+    lassign [$mux getLocation] x y
+    set load [get_pins u_${lane}_lane_clock_mux.u_mux/A1]
+    set net [get_nets -of_objects $load]
+    unset_dont_touch $net
+    set index [llength [scan_delay_cells $lane]]
+    insert_buffer -buffer_cell $scan_lane_delay_cell -load_pins $load -location [list [microns $x] [microns $y]] \
+        -buffer_name ${lane}_scan_clock_delay_$index -net_name ${lane}_scan_clock_delayed_$index
+
+    # The cells and the nets between them stay as they are; the scan clock's own net is left to
+    # the repairs, which buffer its long way to the muxes.
+    foreach cell [scan_delay_cells $lane] {
+        set_dont_touch [get_cells [$cell getName]]
+        set_dont_touch [get_nets [[[$cell findITerm X] getNet] getName]]
+    }
+}
+
+# the cell at the mux goes, and the mux takes its input net
+proc remove_scan_delay {lane} {
+    set cell [lindex [scan_delay_cells $lane] end]
+    set source [[$cell findITerm A] getNet]
+    set delayed [[$cell findITerm X] getNet]
+    set load [[[ord::get_db_block] findInst u_${lane}_lane_clock_mux.u_mux] findITerm A1]
+    unset_dont_touch [get_cells [$cell getName]]
+    unset_dont_touch [get_nets [$delayed getName]]
+    $load disconnect
+    $load connect $source
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $delayed
+}
+
+# clock pins of the flops below a clock mux, through the tree's buffers, inverters and gates
+proc flops_below {mux} {
+    set pins {}
+    set nets [list [[[[ord::get_db_block] findInst $mux] findITerm X] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {__(clkbuf|clkinv|buf|inv|sdlclkp)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {![$inst isBlock]} {
+                lappend pins [get_full_name [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+            }
+        }
+    }
+    return $pins
+}
+
+proc set_scan_lane_delays {report} {
+    set port_flops {}
+    foreach pin [concat [get_fanout -from [get_ports scan_in*] -endpoints_only -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+        foreach cell [get_cells -quiet -of_objects $pin] {
+            foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+                lappend port_flops [get_full_name $clock_pin]
+            }
+        }
+    }
+    set port_flops [lsort -unique $port_flops]
+
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    set file [open $report w]
+    puts $file "port registers: [llength $port_flops], arrivals at nominal delays"
+    foreach lane {ka x} {
+        set lane_flops [flops_below u_${lane}_lane_clock_mux.u_mux]
+        set lane_ports {}
+        set other_ports {}
+        foreach pin $port_flops {
+            if {$pin in $lane_flops} {
+                lappend lane_ports $pin
+            } else {
+                lappend other_ports $pin
+            }
+        }
+        if {[llength $lane_ports] == 0} {
+            error "no port register below the $lane lane clock mux"
+        }
+        if {[llength [scan_delay_cells $lane]] == 0} {
+            add_scan_delay $lane
+        }
+        set cells [scan_delay_cells $lane]
+        set first [lindex $cells 0]
+        foreach corner {slow fast} {
+            set others($corner) [mean_scan_arrival $other_ports $corner]
+            set now($corner) [mean_scan_arrival $lane_ports $corner]
+            set cell_delay($corner) [expr {[scan_arrival [get_pins [$first getName]/X] $corner] \
+                - [scan_arrival [get_pins [$first getName]/A] $corner]}]
+        }
+        set count 0
+        set least ""
+        for {set wanted 0} {$wanted <= 8} {incr wanted} {
+            set offset 0.0
+            foreach corner {slow fast} {
+                set arrival [expr {$now($corner) + ($wanted - [llength $cells]) * $cell_delay($corner)}]
+                set offset [expr {max($offset, abs($arrival - $others($corner)))}]
+            }
+            if {$least eq "" || $offset < $least} {
+                set least $offset
+                set count $wanted
+            }
+        }
+        foreach corner {slow fast} {
+            puts $file [format "%s lane %s: %d port registers at %.3f ns with %d cells, the others at %.3f ns, %.3f ns a cell, %d cells wanted, at %.3f ns then" \
+                $lane $corner [llength $lane_ports] $now($corner) [llength $cells] $others($corner) $cell_delay($corner) \
+                $count [expr {$now($corner) + ($count - [llength $cells]) * $cell_delay($corner)}]]
+        }
+        while {[llength [scan_delay_cells $lane]] > $count} {
+            remove_scan_delay $lane
+        }
+        while {[llength [scan_delay_cells $lane]] < $count} {
+            add_scan_delay $lane
+        }
+    }
+    close $file
+}

@@ -9,9 +9,11 @@ estimate_by_rules $slow_rules
 file mkdir $build/eco
 read_corner_parasitics $build/route/routed
 
-# shift hold on the extracted parasitics, routed again in place
+# lane scan clock delays and shift hold on the extracted parasitics, routed again in place
 report_clock_slack $build/eco/shift_routed_slack.rpt {slow fast}
 global_route -start_incremental
+set_scan_lane_delays $build/eco/scan_lane_delay.rpt
+read_sdc $shift_sdc
 repair_timing -hold -hold_margin $hold_margin
 join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
