@@ -54,6 +54,11 @@ t11 42          GDS                n/a      n/a      n/a       n/a         0    
 t12 42          GDS                n/a      n/a      n/a       n/a         0       n/a        ``clock_insertion.rst``
 t13 42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``clock_insertion.rst``
 r12 42          whole sign-off     +1.162   0.000    +0.169    0           0       3,226,125  ``whole_signoff.rst``
+t14 42          GDS                n/a      n/a      n/a       3 tracks    0       3,251,202  ``clock_insertion.rst``
+t15 42          sign-off items     +0.970   0.000    +0.121    3 tracks    0       3,238,636  ``clock_insertion.rst``
+t16 42          GDS                n/a      n/a      n/a       1 track     0       3,255,267  ``clock_insertion.rst``
+t17 42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``clock_insertion.rst``
+t18 42          sign-off items     +0.975   0.000    +0.125    3 tracks    0       3,238,776  ``clock_insertion.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -91,3 +96,8 @@ stages. Run t10 was also judged by the sign-off slack, clocks and electrical che
 
 Run r12 is the release run, ``make signoff`` on a clean clone of commit ``ec1d77f``, with the
 design area of the final database as in the other rows.
+
+The trials t14 to t18 build the core clock tree by the flow's own script, on the flow of commit
+``197c1ae`` and its successors. Their WNS and hold come from the sign-off slack check where it was
+run (t15 and t18), and the overflow is what the global route leaves, one track at each of three
+macro corners, which the detailed router clears.

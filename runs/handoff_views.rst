@@ -297,3 +297,20 @@ the check reported ``shift fast scan_in[0] hold_rising: view 1.621, block 1.571`
 
 Only five ports of the shift views were compared, and their reset arcs not at all. No top level has timed the shift
 views beyond the check's own. ``make handoff`` and ``make handoff-check`` took 74 s together at ``THREADS=4``.
+
+Release run r13
+---------------
+
+Run r13 (``make signoff`` on a clean clone of commit ``00f5d6b``, with the designed core clock
+tree) rebuilt every view and read it back. Every one of the 52 arcs of both modes lay within 10 ps
+of the block, and the late-output step of the model writer stayed below it on this layout:
+
+.. code-block:: text
+
+   largest difference func slow: +0.0040 ns, rec_valid rising_edge_late
+   largest difference func fast: +0.0013 ns, reg_ack rising_edge_late
+   largest difference shift slow: +0.0062 ns, scan_out[9] rising_edge_late
+   largest difference shift fast: +0.0028 ns, rec_valid rising_edge_late
+
+The step is still in the views, and the check's margin over it is 3.8 ps on ``scan_out[9]``, so a
+later layout can fail it again. The lane report of r13 has no miss.

@@ -1,16 +1,16 @@
 name,figure,value
 cittern_nav,bench_capacity_msps,72.0046
 cittern_nav,bench_channel_msps,60.0015
-cittern_nav,cell_area_um2,977053
+cittern_nav,cell_area_um2,989704
 cittern_nav,core_area_um2,6.29015e+06
 cittern_nav,die_area_um2,6.39597e+06
-cittern_nav,excepted_endpoints,122
+cittern_nav,excepted_endpoints,130
 cittern_nav,exceptions,21
-cittern_nav,hold_slack_ns,0.169401
+cittern_nav,hold_slack_ns,0.124935
 cittern_nav,max_delays_ns,10
 cittern_nav,period_ns,13.333
-cittern_nav,power_mw,135.257
-cittern_nav,setup_slack_ns,1.16154
+cittern_nav,power_mw,141.094
+cittern_nav,setup_slack_ns,0.974796
 cittern_nav,synth_cells,66709
-cittern_nav,timed_endpoints,63392
-cittern_nav,wire_length_um,4.46935e+06
+cittern_nav,timed_endpoints,64338
+cittern_nav,wire_length_um,4.54511e+06

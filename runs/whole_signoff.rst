@@ -166,3 +166,61 @@ global route overflow                    212 tracks     0
 
 Not checked in this run: the lock check (run in the project instead), a shift-mode timing view,
 and LVS of the netlist with physical cells against the GDS.
+
+Run r13, the release run of 1.1
+-------------------------------
+
+Run r13 is ``make signoff`` on a clean clone of commit ``00f5d6b``. Its layout is that of r12 but
+for the core clock tree, which the flow now builds by its own script (trial t18 in
+``clock_insertion.rst``), and the lane scan clock delay cells, which the flow derives from the
+trees (one on the Ka mux, two on the X mux, against two and four set by hand in r12). It took 46
+minutes 46 seconds at ``THREADS=8`` on this machine, with 15.7 GB at most. The sign-off command
+passed, and every project check passed, ``make targets`` and ``make handoff-check`` among them.
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS cittern_nav: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+    core_clock_skew        0.361 ns   at most 0.6 ns         core_clk rising edge at slow   PASS
+    core_clock_insertion   3.188 ns   at most 3.5 ns         core_clk rising edge at slow   PASS
+    lane_clock_insertion   1.609 ns   at most 3.0 ns         x_lane_clk fall edge at slow   PASS
+    lane_spread            0.280 ns   at most 0.6 ns         x lane at slow                 PASS
+    gray_bus_delay         2.692 ns   at most 10.0 ns        u_x_fifo.write_gray at slow    PASS
+    gray_bus_skew          0.206 ns   at most 3.0 ns         u_x_fifo.write_gray at slow    PASS
+    targets: all 8 met
+
+The equivalence check proved the 474 copies of the three clock gates as enables. The global route
+left three tracks of overflow, one at each of three macro corners, and the detailed router
+finished without a violation. Setup lost 0.19 ns against r12, because the tree builder of r12
+spent skew on the long carry paths of the range correlators and the designed tree does not.
+
+======================================== ============== ==============
+Figure                                   r12            r13
+======================================== ============== ==============
+setup slack, functional, ss              +1.162 ns      +0.975 ns
+hold slack, functional, ff               +0.169 ns      +0.164 ns
+least hold slack, any corner             +0.169 ns (ff) +0.125 ns (ss)
+setup and hold, shift, ss                +4.936, +0.718 +5.700, +0.683 ns
+clock pin slew at tt                     132.6 ps       142.1 ps
+IR drop, worst rail                      0.174%         0.177%
+power                                    135.3 mW       141.1 mW
+DRC markers, LVS                         0, pass        0, pass
+core clock insertion, ss (own)           4.000 ns       3.188 ns
+core clock skew, ss (own, nominal)       0.221 ns       0.361 ns
+core clock skew, ss (own, derated)       0.610 ns       0.662 ns
+lane spread, ss (own)                    0.179 ns       0.280 ns
+global route overflow                    0              3 tracks
+design area (flow)                       3,226,125 um2  3,238,776 um2
+======================================== ============== ==============
+
+Not checked in this run: the lock check (run in the project instead) and LVS of the netlist with
+physical cells against the GDS.
