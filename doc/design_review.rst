@@ -65,27 +65,69 @@ and the requirements were reviewed with the stage delays of the kit's ss, tt and
 routed trial (t9 in ``runs/clock_insertion.rst``).
 
 ================ ========= ==================================================== ==================================================== ====================================================
-Finding          Severity  Failing case                                         Fix, or reason for none                               Covered by
+Finding          Severity  Failing case                                         Fix, or reason for none                              Covered by
 ================ ========= ==================================================== ==================================================== ====================================================
-T1 insertion     high      the least tree of this kind from the west pin with   not adopted; the builder's tree is kept, and its      ``make targets`` (``clock_stages.rpt``), run t10
-out of reach               ``clkbuf_16`` stages takes about 3.70 ns at ss       cells now include ``clkinv_8`` and ``clkinv_16``,     and the whole sign-off run
-                           (mux 0.48, root 0.59, trunk 0.50, 0.41 and 0.35,     which take 0.15 ns to 0.29 ns a stage against 0.3
-                           tap 0.49, local 0.48, leaf 0.40 ns); the trial       ns to 0.45 ns for a buffer; the target stays listed
-                           came at 4.777 ns                                     with its figure
-T2 skew from     high      stage counts are balanced but loads are not: a leaf  not adopted; the builder balances by delay (0.221     ``make targets``
-unequal loads              with one load takes 0.238 ns and one with 20 takes   ns of skew on run t10)
-                           0.521 ns; trial skew 0.839 ns, 1.275 ns derated
-T3 gated leaves  medium    ``sdlclkp_4`` is 0.222 ns slower than ``clkbuf_8``   not adopted; with the builder's tree a gate stands    ``make targets``, sign-off slack in both modes
-late                       at the same load at ss, so 3,000 gated registers     inside the tree and its branch is balanced
-                           arrive late
-T4 clock pin     high      at tt a ``clkbuf_8`` leaf meets 150 ps only up to    the builder aims the leaves at 0.22 ns at ss          sign-off ``clocks`` (clock pin slew at tt)
-slew at tt                 0.081 pF (about 14 registers) and a 16-register      (``clock_max_slew``)
-                           gate copy not at all
-T5 trunk slew    medium    the root drives 2,570 um (0.414 pF) and the next     not adopted                                           sign-off ``electrical``
-                           cell sees 0.639 ns against 0.5 ns
-T6 hold with     medium    at 0.84 ns of skew a direct register to register     skew kept near 0.25 ns; hold repaired in the flow     sign-off ``slack`` at ss, tt and ff in both modes
-tree skew                  hop fails hold by 0.27 ns at ff                      at both corners
-T7 shift mode    high      the delay cells on the lane muxes' scan inputs are   the counts stay settings of the flow          sign-off ``slack`` and ``clocks`` in shift mode;
-tied to core               set for one core insertion; 1 ns less core           (``scan_lane_delay_count``) and must be set again     listed as a weakness in ``doc/verification.rst``
-insertion                  insertion turns the lane scan port hold to -0.91 ns  whenever the core insertion moves
+T1 insertion out high      the least tree of this kind from the west pin with   fixed: the tree of the flow is designed stage by     ``make targets`` (``clock_stages.rpt``), runs t18
+of reach                   ``clkbuf_16`` stages takes about 3.70 ns at ss (mux  stage with a ``clkinv_16`` trunk, and its latest     and r13
+                           0.48, root 0.59, trunk 0.50, 0.41 and 0.35, tap      sink comes at 3.188 ns at ss (t18)
+                           0.49, local 0.48, leaf 0.40 ns); the trial came at
+                           4.777 ns
+T2 skew from     high      stage counts are balanced but loads are not: a leaf  fixed: leaves and taps are grouped by estimated load ``make targets``, runs t18 and r13
+unequal loads              with one load takes 0.238 ns and one with 20 takes   and matched by cell size on the placement and the
+                           0.521 ns; trial skew 0.839 ns, 1.275 ns derated      global routes; 0.361 ns of skew at nominal delays
+                                                                                (t18)
+T3 gated leaves  medium    ``sdlclkp_4`` is 0.222 ns slower than ``clkbuf_8``   fixed in part: the gate copies take less than half   ``make targets``, sign-off slack in both modes
+late                       at the same load at ss, so 3,000 gated registers     the load of a free leaf and are matched by size;
+                           arrive late                                          0.08 ns is left (T11)
+T4 clock pin     high      at tt a ``clkbuf_8`` leaf meets 150 ps only up to    the leaves are sized for 0.09 pF and the gate copies sign-off ``clocks`` (clock pin slew at tt), run r13
+slew at tt                 0.081 pF (about 14 registers) and a 16-register gate for 0.035 pF, and a smaller size is kept only within
+                           copy not at all                                      0.22 ns of slew at ss
+T5 trunk slew    medium    the root drives 2,570 um (0.414 pF) and the next     fixed: no trunk inverter drives two arms of over 300 sign-off ``electrical``
+                           cell sees 0.639 ns against 0.5 ns                    um; the largest trunk load is 0.303 pF with 0.30 ns
+                                                                                of slew (t18)
+T6 hold with     medium    at 0.84 ns of skew a direct register to register hop skew 0.36 ns at ss and 0.13 ns at ff; hold repaired  sign-off ``slack`` at ss, tt and ff in both modes
+tree skew                  fails hold by 0.27 ns at ff                          in the flow at both corners
+T7 shift mode    high      the delay cells on the lane muxes' scan inputs are   fixed: the flow derives the count from the trees as  sign-off ``clocks`` and ``slack`` in shift mode,
+tied to core               set for one core insertion; 1 ns less core insertion built, in the shift stage and again in the shift     runs t18 and r13
+insertion                  turns the lane scan port hold to -0.91 ns            ECO; on t18, 0.81 ns shorter than t10, it gives one
+                                                                                cell on Ka and two on X
+================ ========= ==================================================== ==================================================== ====================================================
+
+Review of the designed core clock tree
+--------------------------------------
+
+The tree of the flow (``flow/core_clock_tree.tcl``) and its documents were reviewed with the kit's
+ss, tt and ff tables and the routed stage tables of trial t18 (``runs/clock_insertion.rst``). The
+review found the structure sound: every path passes one inverter at each trunk level with an even
+number of inversions, the trunk and spine stay under 0.5 ns of slew, and the enable of each gate
+copy loses one leaf delay against the single gate of the builder's tree.
+
+================ ========= ==================================================== ==================================================== ====================================================
+Finding          Severity  Failing case                                         Fix, or reason for none                              Covered by
+================ ========= ==================================================== ==================================================== ====================================================
+T8 budget not a  medium    the stage budget by class left out the wire delay    documents corrected: the budget follows the latest   ``make targets`` (``clock_stages.rpt``)
+bound                      (0.148 ns on the latest path) and took class maxima  path (3.316 ns from the tables) and gives the
+                           below the latest path's own loads; stacked with      stacked figure as no bound
+                           both, a gated leaf comes to 3.54 ns, over 3.5 ns
+T9 matching not  high      the matching sizes cells on the global routes and    not adopted in release 1.1: no matching on the       sign-off ``clocks`` (clock pin slew at tt), ``make
+checked after              measures at the leaf outputs; on t18 the latest path extracted routes; the sign-off check judges every    targets``
+routing                    runs through a tap and a leaf that it made smaller   clock pin at tt on its own extraction
+                           (``clkbuf_8``, ``clkbuf_4``), and the leaf's net
+                           grew from 0.042 to 0.051 pF, where the tt tables
+                           give 0.162 ns of clock pin slew
+T10 tap step and medium    a tap of 0.206 pF made ``clkbuf_8`` reaches 0.543 ns not adopted: the step test does not check the tap's  sign-off ``electrical``
+max transition             of slew on its own net, over 0.5 ns, while its       own slew; no tap over 0.29 ns on t18
+                           leaves stay within 0.22 ns, so the step is taken
+T11 gated leaves medium    at the two cluster limits ``sdlclkp_4`` takes 0.498  not adopted: free leaves of at most 0.07 pF would    ``make targets`` (derated skew)
+still slower               ns against 0.419 ns for ``clkbuf_16``; a free leaf   leave a step; the derated skew of 0.662 ns stays
+                           over 0.075 pF has no smaller size within the slew    listed
+                           limit, so a tap that holds both keeps 0.08 ns of
+                           skew
+T12 joined       low       a lone register joins a cluster up to 1.25 times the documents corrected; no change to the join rule      sign-off ``clocks`` (clock pin slew at tt)
+clusters over              limit, so a gate copy can reach 0.044 pF, 0.527 ns
+the limit                  and 0.142 ns of slew at tt, 6% under the 150 ps rule
+T13 lane delay   low       the count is extrapolated from the first delay cell, the shift ECO measures again on the extracted        sign-off ``clocks`` (port skew in shift mode)
+count from one             which sees the scan clock net's own slew; a cell     routes; the counts of t18 stay the same under either
+cell                       added at the mux adds 1.056 ns where 1.593 ns is     figure
+                           predicted, which can keep one cell too few
 ================ ========= ==================================================== ==================================================== ====================================================

@@ -172,41 +172,70 @@ a fence, so a repair buffer whose loads all lie in the region and which stands w
 its edge joins the region before each legalization (``lane_region_reach``).
 
 The clock muxes are sized up to ``mux2_8`` before the trees are built, because each drives the
-root of its tree from the edge. The core clock pin drives its mux without a buffer between them.
-The tree builder bounds the wire between two cells of a tree to 500 um and aims at 0.22 ns of
-slew at the register clock pins at ss, which keeps every clock pin under 150 ps at tt. It builds
-with ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16``. A clock inverter takes about
-half the delay of a buffer of the same drive at ss, because a buffer is two inverters, and the
-inverters took 0.7 ns off the core insertion (``runs/clock_insertion.rst``). The three
-clock gates each feed over a thousand registers and stand in the upper half of the core tree,
-with a subtree of their own below them. The SRAM clock pins hang on the register tree. The lane
-trees have three or four levels inside their regions.
+root of its tree from the edge. The lane trees are built by the tree builder inside their regions,
+with ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and ``clkinv_16``, at most 500 um of wire between two
+cells and a slew aim of 0.22 ns at the register clock pins at ss, which keeps every clock pin
+under 150 ps at tt. They have three or four levels.
 
-In shift mode the scan clock enters all three muxes. The lane trees are about 3 ns shorter than
-the core tree at ss, so the scan input of each lane mux takes a chain of
-``sky130_fd_sc_hd__dlygate4sd3_1`` delay cells (two on the Ka side and four on the X side, whose
-scan clock wire from the south edge is shorter). The lane registers then come within the
-sign-off command's 1.2 ns of the mean scan clock arrival. The functional clocks do not pass these
-cells.
+The core tree is built by the flow's own script (``flow/core_clock_tree.tcl``). Its 13,059 sinks
+lie over the whole core, up to 3,300 um from the west pin, and about 4,000 of them stand behind the
+three clock gates (the filter datapath and the correlator bank of each channel). Every sink passes
+the same classes of cell:
+
+============ ================ ================================================================
+Class        Cell             Rule
+============ ================ ================================================================
+mux          ``mux2_8``       at the west pin, drives only the first spine inverter beside it
+spine        ``clkinv_16``    one cell for each 1,100 um (estimated) from the mux to the root
+trunk        ``clkinv_16``    seven levels of a binary tree over the taps, each node at the
+                              midpoint of its halves, one cell for each arm where the two arms
+                              of a level pass 600 um
+tap          ``clkbuf_16``    128 taps over groups of leaves of equal estimated load
+leaf         ``clkbuf_16``    clusters of sinks of at most 0.09 pF estimated
+gated leaf   ``sdlclkp_4``    copies of the clock gate at clusters of at most 0.035 pF
+============ ================ ================================================================
+
+The trunk has an even number of inversions, so every register sees the rising edge of the pin. A
+``clkinv_16`` costs 0.14 ns to 0.35 ns at ss at the trunk's loads of 0.03 pF to 0.30 pF, about
+half of a ``clkbuf_16`` at the same load, because a buffer is two inverters. Long arms therefore go
+without repeaters: an inverter stage that drives 1,000 um costs less than two that drive 500 um
+each. The taps weigh each leaf by its input capacitance and the wire to its nearest neighbour, so
+that a tap in a sparse part of the core gets fewer leaves. The gated registers hang on copies of
+their gate at the leaf level, so that no path passes an extra gate. A ``sdlclkp_4`` is about
+0.14 ns slower than a ``clkbuf_16`` at equal load, so its clusters take less than half the load,
+and at the two limits it is still 0.08 ns slower. After legalization, and again on the global
+routes, each tap and leaf is made smaller where its leaf outputs see the clock early, while they
+stay 10 ps under the latest and their slew within 0.22 ns at ss. The spine and trunk nets carry double spacing on met3 and met4.
+
+Along the latest path the kit's ss tables give 3.32 ns and the timer 3.19 ns, against the 3.5 ns
+limit. Stacked at the largest load of every class, with the wire delay of that path, the classes
+would take 3.46 ns to a leaf and 3.54 ns to a gated leaf, so the limit holds on the real paths,
+whose largest loads lie on different branches, and not by construction. The stage budget and the
+trials behind these rules are in ``runs/clock_insertion.rst``.
+
+In shift mode the scan clock enters all three muxes. The lane trees are about 1.5 ns shorter than
+the core tree at ss, and the scan ports are timed against the mean arrival of the registers on
+port paths. The scan input of each lane mux therefore takes ``sky130_fd_sc_hd__dlygate4sd3_1``
+delay cells beside the mux. Their count is derived by the flow, first in the shift stage from
+placement estimates and again in the shift ECO from the extracted routes: the count that keeps the
+lane's port registers nearest the mean of the other port registers at both corners. It came to one
+on the Ka mux and two on the X mux, whose scan clock wire from the south edge is shorter. The
+functional clocks do not pass these cells.
 
 ============= ====== ================ =========== =====================
 Clock         Corner Insertion (ns)   Skew (ns)   Limit
 ============= ====== ================ =========== =====================
-core_clk      ss     3.78 to 4.00     0.22        3.5 ns, skew 0.6 ns
-core_clk      ff     1.38 to 1.47     0.08
-ka_lane_clk   ss     1.25 to 1.52     0.08        3.0 ns
-ka_lane_clk   ff     0.47 to 0.53     0.04
-x_lane_clk    ss     1.17 to 1.46     0.07        3.0 ns
-x_lane_clk    ff     0.44 to 0.52     0.03
+core_clk      ss     2.83 to 3.19     0.36        3.5 ns, skew 0.6 ns
+core_clk      ff     1.09 to 1.22     0.13
+ka_lane_clk   ss     1.26 to 1.60     0.04        3.0 ns
+ka_lane_clk   ff     0.47 to 0.56     0.02
+x_lane_clk    ss     1.26 to 1.61     0.04        3.0 ns
+x_lane_clk    ff     0.47 to 0.56     0.02
 ============= ====== ================ =========== =====================
 
-These are the figures of ``make targets`` on the layout of run r12 (commit ``ec1d77f``), at
-nominal delays on the flow's extraction, and the lane rows take both edges. With the 5% derates
-the core tree spreads over 3.59 to 4.20 ns at ss and 1.31 to 1.54 ns at ff. The core clock misses
-its insertion limit at the slow corner. At ss each cell of the tree costs 0.15 ns to 0.45 ns, and
-the distance from the west pin to the far sinks and the 13,059 sinks need about ten of them, so
-the limit is out of reach of any tree from this pin that the project has built
-(``runs/clock_insertion.rst``).
+These are the figures of ``make targets`` on the layout of run r13 (commit ``00f5d6b``), at nominal
+delays on the flow's extraction, and the lane rows take both edges. With the 5% derates the core
+tree spreads over 2.69 to 3.35 ns at ss (skew 0.66 ns) and 1.04 to 1.28 ns at ff.
 
 Routing
 ~~~~~~~

@@ -78,13 +78,17 @@ detailed placement  ``place/3_detail.odb``               design repair, second s
 shift mode          ``place/shift_slack.rpt``            the placed design timed in shift mode
 trial route         ``place/routability.rpt``            a global route of a copy of the placed design
 clock trees         ``cts/4_cts.odb``                    tie cells at their loads, port buffers, ``scan_en``
-                                                         tree, clock muxes sized, trees built, repair at both
-                                                         corners with port budgets at the mean clock arrival
-shift hold          ``cts/4_shift.odb``                  hold repair of the scan paths in shift mode
-global route        ``route/5_global.odb``               global route, repair on its wires, antenna repair
+                                                         tree, clock muxes sized, core tree by script and
+                                                         matched, lane trees, repair at both corners with
+                                                         port budgets at the mean clock arrival
+shift hold          ``cts/4_shift.odb``                  lane scan clock delay cells, hold repair of the scan
+                                                         paths in shift mode
+tree stages         ``cts/clock_stages.rpt``             stage tables of the core tree from placement estimates
+global route        ``route/5_global.odb``               global route, core tree matched on its wires, repair
+                                                         on its wires, antenna repair
 detailed route      ``route/6_detail.odb``               detailed route on met1 to met4, extraction
-shift ECO           ``eco/7_shift.odb``                  shift hold repair on the extracted parasitics,
-                                                         incremental route
+shift ECO           ``eco/7_shift.odb``                  lane scan clock delay cells and shift hold repair on
+                                                         the extracted parasitics, incremental route
 ECO                 ``eco/7_eco.odb``                    functional repair on the extracted parasitics,
                                                          incremental route, antenna rounds
 slew repair         ``eco/7_slew.odb``                   slew and load repair on the extraction of the last
@@ -173,16 +177,20 @@ checkpoint is written.
 Before the trees are built, each tie cell gets copies beside its loads, every input port that
 reaches logic directly gets a buffer, kept by ``dont_touch`` from the repairs that would remove
 it, and the three clock muxes are sized up to ``mux2_8``. The lane data nets are kept from repair,
-so that each pin reaches its capture flops through its input buffer alone. The scan input of
-each lane mux gets its chain of delay cells (``scan_lane_delay_count``). The trees are built of
-``clkbuf_8`` and ``clkbuf_16`` at a slew aim of 0.22 ns, with their skew bounded at 0.3 ns and
-at most 500 um of wire between two cells of a tree. The net from the core clock pin to its mux
-gets no tree buffer. Once the trees exist, the stage sets
+so that each pin reaches its capture flops through its input buffer alone. The core tree is
+then built by ``flow/core_clock_tree.tcl`` and matched by cell size (``doc/floorplan.rst``), and
+the tree builder builds the two lane trees alone, of ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and
+``clkinv_16`` at a slew aim of 0.22 ns, with their skew bounded at 0.3 ns and at most 500 um of
+wire between two cells. The stage writes the stage tables of the core tree from placement
+estimates (``build/cts/clock_stages.rpt``), which judge a tree before it is routed. Once the trees exist, the stage sets
 ``clock_tree_built`` and reads the functional constraints again, so that the port budgets count
-from the mean clock arrival. It then repairs setup, and hold with a margin of 0.15 ns, and places
+from the mean clock arrival. It then repairs setup with a margin of 0.2 ns and hold with a margin of 0.15 ns, and places
 the design again. Every repair of slew and load from here on aims 10% inside the limits
-(``slew_margin``), because the sign-off extraction gives a little more than the router's. The shift stage reads the shift constraints on the same trees and repairs the
-hold of the scan paths, which the scan clock reaches through the functional trees.
+(``slew_margin``), because the sign-off extraction gives a little more than the router's. The shift stage reads the shift constraints on the same trees, sets the delay
+cells on the scan input of each lane mux from the trees as built, and repairs the hold of the scan
+paths, which the scan clock reaches through the functional trees. The global route stage matches
+the core tree's taps and leaves again on the global routes before its repairs, and the shift ECO
+sets the lane delay cells again from the extracted routes.
 
 Both modes hold ``scan_en`` and ``scan_mode`` constant, and the functional mode holds
 ``scan_in`` too, so the timer sees no slew on their nets. Each repair of slew and load (in the

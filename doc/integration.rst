@@ -3,10 +3,10 @@ Integration notes
 
 Cittern-NAV is delivered to the transponder's top level as one hardened block, ``cittern_nav``, on sky130hd. It
 contains no further partition, so the block is timed flat inside, and its own static IR drop is its share of the 3%
-per rail. Its views are those of the release run r12, a whole sign-off run on the layout of commit ``ec1d77f``, and
-every figure below is from that run unless it says otherwise. The block passed the sign-off command in r12, but it is
-not signed off, because its core clock insertion misses the project's own target of 3.5 ns at ss. Paths through an
-SRAM rest on the macros' typical-only timing model, so their figures are estimates.
+per rail. Its views are those of the release run r13 (release 1.1), a whole sign-off run on the layout of commit
+``00f5d6b``, and every figure below is from that run unless it says otherwise. The block passed the sign-off command
+and every project check in r13 and is signed off. Paths through an SRAM rest on the macros' typical-only timing model,
+so their figures are estimates.
 
 Views
 -----
@@ -47,10 +47,9 @@ The shift views hold the arcs of ``scan_clk`` alone. The core chains' inputs ``s
 rising edge and the lane chains' inputs ``scan_in[8]`` and ``scan_in[9]`` against its falling edge, and every output,
 the functional ones included, is launched on its rising edge. The functional clocks and inputs, which are held low
 while the chains shift, have no arcs, and of the reset pins only ``ka_lane_rst_n`` and ``x_lane_rst_n`` have a setup
-check. The shift views were added after run r12 and checked on the layout of commit ``ac9fa2d`` rebuilt by
-``make final``, whose flow and constraints are those of r12. There the late output arcs of every view came out up to
-10.1 ps later than the block's own timing (``scan_out[9]`` in the shift view at ss), while the checks and the early
-output arcs agreed within 1 ps.
+check. The late output arcs of every view come out a few picoseconds later than the block's own timing, up to 6.2 ps
+(``scan_out[9]`` in the shift view at ss) in r13 and 10.1 ps on an earlier layout, while the checks and the early
+output arcs agree within 1 ps.
 
 The constraints are the block's own, with each port budget pinned to the register whose clock arrival lies nearest
 the mean on this layout. The top level reads them with ``::clock_tree_built`` set to 1, which propagates the clocks, and with
@@ -82,25 +81,24 @@ own skew from a lane's clock to its data within them, and the Ka hold window at 
 ==== ====== ============ ============ ================ ======================
 Lane Corner Setup window Hold window  Spread of d - L  Limit of the spread
 ==== ====== ============ ============ ================ ======================
-Ka   ss     1.377 ns     0.244 ns     0.140 ns         0.6 ns
-Ka   ff     1.318 ns     1.010 ns     0.009 ns         0.6 ns
-X    ss     1.293 ns     0.310 ns     0.179 ns         0.6 ns
-X    ff     1.292 ns     1.026 ns     0.021 ns         0.6 ns
+Ka   ss     1.329 ns     0.128 ns     0.279 ns         0.6 ns
+Ka   ff     1.300 ns     0.972 ns     0.055 ns         0.6 ns
+X    ss     1.347 ns     0.139 ns     0.280 ns         0.6 ns
+X    ff     1.303 ns     0.974 ns     0.062 ns         0.6 ns
 ==== ====== ============ ============ ================ ======================
 
-The lane report lists every capture flop. Some of its Ka rows at ss, from ``make lane-report`` on run r12 (commit
-``ec1d77f``), are below. Bit 4 of the rising half sets the setup window, and bit 0 of the falling half sets the hold
-window.
+The lane report lists every capture flop. Some of its Ka rows at ss, from run r13 (commit ``00f5d6b``), are below.
+Bit 5 of the rising half sets the setup window, and bit 0 of the falling half sets the hold window.
 
 .. code-block:: text
 
    flop                                   pin                      d       L     d-L   setup    hold
-   u_ka_capture.rise_half[0]$_DFF_PP0_    ka_lane_data[0]      0.287   1.251  -0.964   1.431   0.546
-   u_ka_capture.rise_half[4]$_DFF_PP0_    ka_lane_data[4]      0.306   1.250  -0.944   1.377   0.619
-   u_ka_capture.rise_half[5]$_DFF_PP0_    ka_lane_data[5]      0.309   1.251  -0.942   1.391   0.599
-   u_ka_capture.fall_half[0]$_DFF_NP0_    ka_lane_data[0]      0.287   1.369  -1.082   1.484   0.244
-   window ka slow setup 1.377 hold 0.244 ns pass
-   spread ka slow 0.140 ns, limit 0.600 pass
+   u_ka_capture.rise_half[0]$_DFF_PP0_    ka_lane_data[0]      0.293   1.235  -0.942   1.401   0.577
+   u_ka_capture.rise_half[4]$_DFF_PP0_    ka_lane_data[4]      0.310   1.226  -0.917   1.357   0.634
+   u_ka_capture.rise_half[5]$_DFF_PP0_    ka_lane_data[5]      0.315   1.226  -0.911   1.329   0.677
+   u_ka_capture.fall_half[0]$_DFF_NP0_    ka_lane_data[0]      0.293   1.483  -1.190   1.590   0.128
+   window ka slow setup 1.329 hold 0.128 ns pass
+   spread ka slow 0.279 ns, limit 0.600 pass
 
 Each sample FIFO carries its Gray pointers between the lane and core clocks. Delay runs from the launching flop's
 clock pin to the first synchronizer stage, and skew is the spread of the bits' arrivals with the clock latencies of
@@ -109,15 +107,15 @@ both ends.
 ============================ ============= ============= ============= =============
 Bus                          Delay at ss   Skew at ss    Delay at ff   Skew at ff
 ============================ ============= ============= ============= =============
-``u_ka_fifo.write_gray``     3.212 ns      0.559 ns      1.020 ns      0.202 ns
-``u_ka_fifo.read_gray``      2.288 ns      0.563 ns      0.722 ns      0.124 ns
-``u_x_fifo.write_gray``      2.665 ns      0.143 ns      0.820 ns      0.028 ns
-``u_x_fifo.read_gray``       2.220 ns      0.370 ns      0.703 ns      0.062 ns
+``u_ka_fifo.write_gray``     2.670 ns      0.179 ns      0.927 ns      0.141 ns
+``u_ka_fifo.read_gray``      1.771 ns      0.090 ns      0.616 ns      0.094 ns
+``u_x_fifo.write_gray``      2.692 ns      0.206 ns      0.927 ns      0.143 ns
+``u_x_fifo.read_gray``       1.143 ns      0.109 ns      0.354 ns      0.028 ns
 ============================ ============= ============= ============= =============
 
 The limits are 10 ns of delay and 3 ns of skew. These figures and the lane windows above come from the hand-off SPEF,
-one corner a session. Those of ``make targets`` on the flow's own extraction of the same layout agree with them within
-1 ps.
+one corner a session. ``make targets`` on the flow's own extraction of the same layout gives the same worst delay and
+skew (2.692 ns and 0.206 ns).
 
 Core clock ports
 ----------------
@@ -150,28 +148,29 @@ multiplexer beside its pin, which selects ``scan_clk`` while ``scan_mode`` is hi
 ============ ========== ============== ======= ========================== ==========================
 Clock        Period     Uncertainty    Edge    Insertion at ss (skew)     Insertion at ff (skew)
 ============ ========== ============== ======= ========================== ==========================
-core_clk     13.333 ns  0.40, 0.05 ns  rising  3.779 to 4.000 ns (0.221)  1.382 to 1.465 ns (0.084)
-ka_lane_clk  16.666 ns  0.35, 0.05 ns  rising  1.245 to 1.329 ns (0.084)  0.466 to 0.503 ns (0.037)
-ka_lane_clk  16.666 ns  0.35, 0.05 ns  falling 1.441 to 1.521 ns (0.080)  0.499 to 0.534 ns (0.034)
-x_lane_clk   16.666 ns  0.35, 0.05 ns  rising  1.165 to 1.233 ns (0.068)  0.444 to 0.477 ns (0.034)
-x_lane_clk   16.666 ns  0.35, 0.05 ns  falling 1.389 to 1.463 ns (0.074)  0.486 to 0.520 ns (0.034)
+core_clk     13.333 ns  0.40, 0.05 ns  rising  2.826 to 3.188 ns (0.361)  1.094 to 1.219 ns (0.125)
+ka_lane_clk  16.666 ns  0.35, 0.05 ns  rising  1.264 to 1.301 ns (0.036)  0.468 to 0.489 ns (0.020)
+ka_lane_clk  16.666 ns  0.35, 0.05 ns  falling 1.561 to 1.599 ns (0.038)  0.538 to 0.558 ns (0.019)
+x_lane_clk   16.666 ns  0.35, 0.05 ns  rising  1.262 to 1.306 ns (0.044)  0.468 to 0.488 ns (0.021)
+x_lane_clk   16.666 ns  0.35, 0.05 ns  falling 1.575 to 1.609 ns (0.034)  0.544 to 0.560 ns (0.016)
 ============ ========== ============== ======= ========================== ==========================
 
 The uncertainty is given for setup and hold. Insertion runs from an ideal edge at the pin to the registers and macros
-at nominal delay, as ``make targets`` measured it on the layout of run r12. With the 5% derates of the constraints the
-core clock arrives from 3.590 to 4.200 ns at ss (0.610 ns of skew) and from 1.313 to 1.539 ns at ff (0.226 ns), where
+at nominal delay, as ``make targets`` measured it on the layout of run r13. With the 5% derates of the constraints the
+core clock arrives from 2.685 to 3.347 ns at ss (0.662 ns of skew) and from 1.040 to 1.280 ns at ff (0.240 ns), where
 the skew is the latest late arrival less the earliest early one. The limits are judged at nominal delay, because
-sign-off already applies the derates in every setup and hold check. The clock tree paths in the timing views come out
-0.02 to 0.15 ns shorter than the table, with the same skews, for example 3.719 to 3.940 ns for the core clock at ss.
+sign-off already applies the derates in every setup and hold check. On the layout of run r12 the clock tree paths in
+the timing views came out 0.02 to 0.15 ns shorter than ``make targets`` gave; this was not measured again on r13.
 
-With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 3.962 and 1.489 ns for the core clock,
-1.342 and 0.508 ns for the Ka lane clock and 1.245 and 0.482 ns for the X lane clock at ss and ff. The core clock's
-insertion of 4.000 ns misses its limit of 3.5 ns at ss, and the lanes' stay within 3.0 ns, at 1.521 ns at most. The
+With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 3.074 and 1.207 ns for the core clock,
+1.303 and 0.492 ns for the Ka lane clock and 1.298 and 0.487 ns for the X lane clock at ss and ff. The core clock's
+insertion of 3.188 ns is within its limit of 3.5 ns at ss, and the lanes' within 3.0 ns, at 1.609 ns at most. The
 lane clocks need no balancing against any other clock.
 
-In shift mode ``scan_clk`` (40 ns) reaches every register through the three multiplexers. Its mean arrival was 6.124 ns
-at ss and 2.220 ns at ff. ``scan_in`` and ``scan_out`` have 10 ns each outside the block, counted from that mean
-arrival, with minimum delays of 0 ns, and the port registers were within 0.651 ns of the mean at ss.
+In shift mode ``scan_clk`` (40 ns) reaches every register through the three multiplexers, and the lane multiplexers'
+scan inputs pass one delay cell (Ka) and two (X) that the flow sets from the built trees. Its mean arrival was
+4.173 ns at ss and 1.593 ns at ff. ``scan_in`` and ``scan_out`` have 10 ns each outside the block, counted from that
+mean arrival, with minimum delays of 0 ns, and the port registers were within 0.433 ns of the mean.
 
 Resets
 ------
@@ -205,10 +204,10 @@ level must feed all of them, since the drop analysis fed the grid there alone.
 ================================= ===================================================================
 Figure                            Value
 ================================= ===================================================================
-power, workload at tt             135.3 mW, of which 64.0 mW in the SRAMs (estimate)
-static IR drop, ``vccd1``         0.168% (3.03 mV), at the filter history macro
-static IR drop, ``vssd1``         0.174% (3.14 mV), at the filter history macro
-share of the 3% per rail          0.17%, which leaves 2.83% per rail to the top level's grid
+power, workload at tt             141.1 mW, of which 64.0 mW in the SRAMs (estimate)
+static IR drop, ``vccd1``         0.17% (3.08 mV)
+static IR drop, ``vssd1``         0.18% (3.19 mV)
+share of the 3% per rail          0.18%, which leaves 2.82% per rail to the top level's grid
 ================================= ===================================================================
 
 The drop takes each SRAM at 4 mW, and the SRAM power rests on the typical-only model, so both figures are estimates.
@@ -228,7 +227,7 @@ Chain  Domain     Ports                                 Length (flops)
 9      X lane     ``scan_in[9]``, ``scan_out[9]``       231
 ====== ========== ===================================== ===============
 
-These are the lengths of run r12. Its scan shift simulation passed through every chain with them, and the chains of
+These are the lengths of run r13. Its scan shift simulation passed through every chain with them, and the chains of
 its routed netlist have the same lengths. Falling-edge flops head the first chain of their domain, and no chain ends
 on the first stage of a synchronizer.
 
@@ -240,13 +239,5 @@ macro, the SRAM power and the IR drop are estimates. The CCSDS component sequenc
 check against the CCSDS recommendation for pseudo-noise ranging, and the half order of a sample has not been
 confirmed against the digitizer's own specification.
 
-One item is still on the sign-off pending list, with its figure from run r12:
-
-======================== ==================================================================================
-Item                     Figure
-======================== ==================================================================================
-core clock insertion     4.000 ns at ss against 3.5 ns, with 0.221 ns of skew against 0.6 ns
-======================== ==================================================================================
-
-The antenna, electrical and global route overflow items of run r11 are closed in r12. No net is over an antenna
-ratio, no pin is over the 0.5 ns slew limit, and the global route ends without overflow.
+The sign-off pending list is empty. No net is over an antenna ratio, and no pin is over the 0.5 ns slew limit. With
+the 5% derates the core clock's skew reads 0.662 ns at ss, over 0.6 ns, and it is judged at nominal delay, as above.

@@ -666,8 +666,11 @@ level, so sign-off already times every path from pin to pin.
 Limits of the layout checks
 ---------------------------
 
-The delay cells on the scan inputs of the lane clock muxes (``scan_lane_delay_count``) are set
-for the core tree's insertion in shift mode. They are not derived from the tree, so a change of
-the core insertion by about 1 ns turns the hold of the lane chains' scan ports negative (finding
-T7 of the design review). The sign-off slack and clocks checks in shift mode catch that, but the
-counts must then be set again by hand.
+The delay cells on the scan inputs of the lane clock muxes are derived by the flow from the
+trees as built, in the shift stage and again in the shift ECO (``doc/floorplan.rst``), so a change
+of the core insertion moves their count with it. The derivation takes nominal delays of the flow's
+own extraction, and the sign-off clocks check judges the result at every corner.
+
+The core tree's skew is 0.36 ns at nominal delays but 0.66 ns with the 5% derates of the
+constraints, over the 0.6 ns of the specification read that way. The target is judged at nominal
+delays for the reason given above, and the derated figure is listed as a weakness in the README.
