@@ -47,13 +47,29 @@ In functional use ``scan_mode`` and ``scan_en`` are held low and ``scan_in`` is 
 Digitizer lanes
 ---------------
 
-Each lane carries one 12-bit sample per lane clock cycle as two 6-bit halves, center-aligned with the forwarded clock. A sample
-starts on a rising edge of the lane clock, which carries bits 11:6 of the sample, and the falling edge that follows carries
-bits 5:0. Pin ``*_lane_data[i]`` carries bit ``i`` of each half. Samples are two's complement, from -2048 to 2047.
+Each lane carries one 12-bit sample per lane clock cycle as two 6-bit halves, center-aligned with the forwarded clock. Pin
+``*_lane_data[i]`` carries bit ``i`` of each half. Samples are two's complement, from -2048 to 2047. Each channel takes one
+of four arrangements of a sample on its lane, set by ``FALLING_START`` and ``UPPER_SECOND`` in its ``CONTROL`` register
+(added in release 1.2):
+
+================= ================ ============================================ ============================================
+``FALLING_START`` ``UPPER_SECOND`` Bits 11:6                                    Bits 5:0
+================= ================ ============================================ ============================================
+0                 0                rising edge                                  the falling edge that follows
+0                 1                the falling edge that follows                rising edge
+1                 0                falling edge                                 the rising edge that follows
+1                 1                the rising edge that follows                 falling edge
+================= ================ ============================================ ============================================
+
+The first row is the reset value and the format of release 1.1. In the two falling-start formats the channel forms no
+sample from the first lane cycle that it reads after a reset, after ``ENABLE`` rises or after a change to a falling-start
+format, and a lane reset drops the half that was waiting for its partner. The specification of the channel's sample
+format gives the rules, and the outcome of a change of format while the channel runs.
 
 At the pins, data is valid from 1.5 ns before to 1.5 ns after every lane clock edge. The lane clock runs at up to 72 MHz and
-may stop and restart at any time. A sample whose falling half has been captured enters the sample FIFO on the next rising
-edge.
+may stop and restart at any time. The two halves of one lane clock cycle, rising edge first, enter the sample FIFO as one
+word on the next rising edge. In a falling-start format the lane clock must therefore give one more full cycle after the
+last sample of a burst before it stops.
 
 Each lane feeds a 16-entry FIFO into the core clock. The core side reads at most one sample per core cycle, and always
 reads when the FIFO is not empty, so the FIFO fills only if the lane clock runs faster than the core clock. A sample that

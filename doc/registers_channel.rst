@@ -10,7 +10,11 @@ Offset Name                         Access Reset      Fields
 ====== ============================ ====== ========== ======================================================================
 0x00   ``CONTROL``                  RW     0x00000000 bit 0 ``ENABLE``, the channel processes samples. Bit 1
                                                       ``AID_ENABLE``, the carrier loop uses ``aid_word``. Bit 2
-                                                      ``CARRIER_LOOP``. Bit 3 ``CHIP_LOOP``.
+                                                      ``CARRIER_LOOP``. Bit 3 ``CHIP_LOOP``. Bit 4
+                                                      ``FALLING_START``, a sample starts on a falling edge. Bit 5
+                                                      ``UPPER_SECOND``, the second half of a sample carries bits
+                                                      11:6. Bits 5:4 were added in release 1.2, see the sample
+                                                      format in the specification.
 0x01   ``STATUS``                   RO/W1C 0x00000000 bits 3:0 read only: bit 0 ``CARRIER_LOCK``, bit 1 ``RANGE_LOCK``,
                                                       bit 2 ``ACQUIRING`` (enabled and not range locked), bit 3
                                                       ``STARVED`` (no sample for 64 cycles or more). Bits 11:8 sticky,
@@ -80,6 +84,7 @@ a ``STATUS`` write of 1 to a bit and the event that sets it      the bit stays s
 a break and any acquisition step                                 the break wins, as ``ACQUIRE``
 a break and a lock detector update                               the break wins, the flag is cleared
 a write of ``ENABLE`` = 0 and any update                         the tracking state is cleared from the next cycle on
+a ``CONTROL`` write that changes the format and a word read      the word takes the old format, the next word the new one
 ================================================================ ==========================================================
 
 A write of ``ENABLE`` = 0 also abandons any loop update in flight. A carrier word in flight is not delivered, and the

@@ -201,8 +201,9 @@ Lane reset alone
 
 A lane reset blocks writes into the FIFO of that lane. It does not touch the FIFO pointers,
 so the core side reads out the samples already written and then finds the FIFO empty. When ``lane_reset_active`` rises,
-the channel receives one ``lane_break`` pulse, which it treats as a break. Nothing else in the core domain is affected,
-and the other lane carries on.
+the channel receives one ``lane_break`` pulse, which it treats as a break. In a falling-start sample format the channel
+also drops the half that it holds from the last word before the break, at the same point at every phase, as the
+channel's sample format describes. Nothing else in the core domain is affected, and the other lane carries on.
 
 No transfer during reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
