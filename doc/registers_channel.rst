@@ -84,7 +84,8 @@ a ``STATUS`` write of 1 to a bit and the event that sets it      the bit stays s
 a break and any acquisition step                                 the break wins, as ``ACQUIRE``
 a break and a lock detector update                               the break wins, the flag is cleared
 a write of ``ENABLE`` = 0 and any update                         the tracking state is cleared from the next cycle on
-a ``CONTROL`` write that changes the format and a word read      the word takes the old format, the next word the new one
+a ``CONTROL`` write that changes the format and a word that the  the word takes the old format, and a word presented in the
+sample FIFO presents                                             cycle of the acknowledge takes the new one
 ================================================================ ==========================================================
 
 A write of ``ENABLE`` = 0 also abandons any loop update in flight. A carrier word in flight is not delivered, and the

@@ -26,10 +26,12 @@ given in bits, and signed values are two's complement.
 Sample format
 ~~~~~~~~~~~~~
 
-The sample format was added in release 1.2. Each word read from the sample FIFO holds the two halves of one lane clock
-cycle, the rising half in bits 11:6 and the falling half in bits 5:0. The channel forms its samples from these words
-at its sample input, in the cycle in which a word is read, as ``FALLING_START`` and ``UPPER_SECOND`` in ``CONTROL``
-select (the values of that cycle apply). A sample has a first half and a second half:
+The sample format was added in release 1.2. Each word that the sample FIFO presents holds the two halves of one lane
+clock cycle, the rising half in bits 11:6 and the falling half in bits 5:0. The channel forms its samples from these
+words at its sample input, in the cycle in which the FIFO presents a word with ``read_valid`` high, as ``FALLING_START``
+and ``UPPER_SECOND`` in ``CONTROL`` select. The values of ``CONTROL`` in that cycle apply, so a word presented in the
+request cycle of a ``CONTROL`` write takes the old format and a word presented in the cycle of its acknowledge takes
+the new one. A sample has a first half and a second half:
 
 ============== ========================================== ===========================================================
 Start edge     First half                                 Second half
@@ -42,33 +44,48 @@ falling        the held half, the falling half of the     rising half of the wor
 With ``UPPER_SECOND`` at 0 the first half is bits 11:6 of the sample, and with ``UPPER_SECOND`` at 1 the second half
 is. The reset value of both bits gives the format of release 1.1.
 
-Each channel holds one half (``held_half``, 6 bits) and a flag that says it is held (``half_held``). When a word is
-read with ``FALLING_START`` at 1, a sample is formed if ``half_held`` is 1, and the falling half of the word is then
-held and ``half_held`` set. When a word is read with ``FALLING_START`` at 0, a sample is formed from the word alone.
-The sample valid seen by the rest of the channel is the FIFO's read valid qualified in this way, so a word that forms
-no sample is not processed and is not counted. ``half_held`` is cleared:
+Each channel holds one half (``held_half``, 6 bits) and a flag that says it is held (``half_held``). A word presented
+with ``FALLING_START`` at 0 forms a sample of its own. A word presented with ``FALLING_START`` at 1 forms a sample if
+``half_held`` is 1, and its falling half is then held. The sample valid seen by the rest of the channel is the FIFO's
+``read_valid`` qualified in this way, so a word that forms no sample is not processed. At the end of each cycle
+``half_held`` takes the first of these that applies:
 
-* by a core reset,
-* in every cycle in which ``ENABLE`` or ``FALLING_START`` is 0,
-* in the cycle after a ``lane_break`` pulse. A word read in that cycle still forms its sample from the held half, but
-  its own falling half is not held.
+1. 0 at a core reset,
+2. 0 if ``ENABLE`` or ``FALLING_START`` is 0 in the cycle,
+3. 0 in the cycle after a ``lane_break`` pulse,
+4. 1 if a word is presented in the cycle,
+5. its old value.
 
-The first word read after a core reset, after ``ENABLE`` rises, or after ``FALLING_START`` is set therefore forms a
-sample in a rising-start format and no sample in a falling-start format. In a falling-start format every later word
-forms one sample, so ``N`` processed samples take ``N + 1`` words after the start. A write that clears
-``FALLING_START`` while a half is held drops that half, and the next word forms a sample of its own. A write that
-changes only ``UPPER_SECOND`` applies from the next sample and drops nothing. The integration count, the sample
-counts of the records, the 64-cycle break counter and the time tags count formed samples only.
+A word presented in the cycle after a ``lane_break`` pulse therefore still forms its sample from the held half, but its
+own falling half is not kept. The first word presented after a core reset, after ``ENABLE`` rises, or after
+``FALLING_START`` changes from 0 to 1 forms a sample in a rising-start format and no sample in a falling-start format.
+In a falling-start format every later word forms one sample, so ``N`` processed samples take ``N + 1`` words after the
+start. A write that clears ``FALLING_START`` while a half is held drops that half, and the next word forms a sample of
+its own. A write that changes only ``UPPER_SECOND`` applies from the next sample and drops nothing, and a write that
+leaves both format bits as they are has no effect on the sample format.
+
+Only formed samples count as processed samples: the integration counter counts them, and the count of empty cycles
+that gives a break restarts only at a formed sample. A record therefore covers ``N`` formed samples. ``time_tag``
+still counts every core cycle.
+
+The halves of a lane form one sequence across a stop of its lane clock. The halves that the lane carries on the edges
+after the last sample of a burst are joined with those after the restart like any others, and are processed. In a
+rising-start format this gives one such sample at the restart. In a falling-start format it gives one if the clock
+stops high and two if it stops low, and the second of them joins a half from before the stop with one from after it.
+A digitizer that starts each burst afresh must hold a lane reset across the stop, which drops the held half and marks
+the record that carries the break.
 
 In a falling-start format a lane reset alone drops the half held from the last word written before the break, and the
-first word written after the lane reset forms no sample. Every sample formed joins two halves from the same side of
-the break, whatever the phase of the lane reset against the core clock, because the last word written before the
-reset is read at the latest in the cycle after the ``lane_break`` pulse and the first word after it at the earliest in
-the third cycle after. The last word is written one lane clock edge before the edge that toggles the break, and its
-write pointer passes four core clock edges (two synchronizer stages, the empty flag and the read) while the toggle
-passes three (two synchronizer stages and the edge detector), with a lane clock period longer than the core clock
-period. After the toggling edge, the lane capture writes again no earlier than the third lane clock edge, at least
-41.66 ns later at 72 MHz, which is more than three core clock periods.
+first word written after the lane reset forms no sample, so the reset loses one sample more than in a rising-start
+format. Every sample formed joins two halves from the same side of the break, whatever the phase of the lane reset
+against the core clock, because the last word written before the reset is presented at the latest in the cycle after
+the ``lane_break`` pulse and the first word after it at the earliest in the third cycle after. The last word is written
+one lane clock edge before the edge that toggles the break, and its write pointer passes four core clock edges (two
+synchronizer stages, the empty flag and the read) while the toggle passes three (two synchronizer stages and the edge
+detector). A lane clock period is longer than a core clock period and than the 10 ns to which the constraints bound each of the
+two crossings, so the toggle cannot overtake the last word. After the toggling edge the lane
+capture writes again no earlier than the third lane clock edge, at least 41.66 ns later at 72 MHz, which is more than
+three core clock periods.
 
 In a falling-start format the second half of a sample arrives on a rising edge and its word is written on the rising
 edge after the next falling edge, so the lane clock must give one more full cycle after the last sample of a burst
