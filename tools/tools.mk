@@ -33,9 +33,9 @@ run_xcheck = $(SIMULATOR) sim -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= 
 	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(1) tb/xcheck/reset_xcheck_tb.sv \
 	--top reset_xcheck_tb $(3) > $(2) 2>&1; grep -q '^XCHECK PASS' $(2)
 
-# shift through every scan chain of the placed netlist: run_scan(log, plusargs)
+# shift through every scan chain of a netlist with its chains stitched: run_scan(log, plusargs)
 run_scan = $(SIMULATOR) sim -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
-	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(BUILD)/place/cittern_nav.v \
+	tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(LAYOUT_NETLIST) \
 	tb/xcheck/scan_shift_tb.sv --top scan_shift_tb $(2) > $(1) 2>&1; grep -q '^SCAN PASS' $(1)
 
 # bench runs with the probes that reach inside the design: run_probe(log, plusargs)
