@@ -1,4 +1,5 @@
 BUILD ?= build
+BUILD_NAME := $(BUILD)
 THREADS ?= 8
 RANGE_CORRELATORS ?=
 
@@ -6,6 +7,37 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 override BUILD := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 export BUILD
+
+# Release 1.2 is an ECO on the routed layout of release 1.1. The hand-off, the targets, the lane
+# report and the checks of the layout read release 1.2's layout, or release 1.1's with RELEASE=1.1.
+ECO := $(BUILD)/lane_format
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
+LAYOUT := $(BUILD)/final
+LAYOUT_GOAL := final
+LAYOUT_DATABASE := $(LAYOUT)/8_final.odb
+LAYOUT_DEF := $(BUILD)/place/cittern_nav.def
+LAYOUT_NETLIST := $(BUILD)/place/cittern_nav.v
+LAYOUT_CHAINS := $(BUILD)/place/scan_chains.rpt
+LAYOUT_CHECKED := $(BUILD)/place/3_detail.odb
+XCHECK_RTL = $(RTL_FILES)
+XCHECK_NETLIST := $(NETLIST)
+HANDOFF := $(BUILD)/handoff
+TARGET_REPORTS := $(BUILD)/targets
+else
+LAYOUT := $(ECO)/final
+LAYOUT_GOAL := lane-format
+LAYOUT_DATABASE := $(LAYOUT)/4_final.odb
+LAYOUT_DEF := $(LAYOUT)/cittern_nav.def
+LAYOUT_NETLIST := $(LAYOUT)/cittern_nav.v
+LAYOUT_CHAINS := $(ECO)/layout/scan_chains.rpt
+LAYOUT_CHECKED := $(LAYOUT)/cittern_nav.gds
+XCHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO)/source/design.json'))['files']))")
+XCHECK_NETLIST := $(ECO)/synth/cittern_nav.v
+HANDOFF := $(ECO)/handoff
+TARGET_REPORTS := $(ECO)/targets
+endif
+export LAYOUT_DATABASE HANDOFF TARGET_REPORTS
 
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -37,7 +69,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth synth-units floorplan place cts route eco final handoff handoff-views lane-report lane-report-fails \
+.PHONY: all synth synth-units floorplan place cts route eco final lane-format handoff handoff-views lane-report lane-report-fails \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails clean FORCE
 
@@ -154,6 +186,47 @@ $(BUILD)/final/cittern_nav.gds: $(BUILD)/final/8_final.odb FORCE
 	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd def_file=$(BUILD)/final/cittern_nav.def -rd out=$@ \
 	    -r flow/stream.py > $(BUILD)/final/stream.log 2>&1 || { tail -5 $(BUILD)/final/stream.log; false; })
 
+# Release 1.2: the patches of eco/ apply to a copy of the sources, the patched RTL is synthesized,
+# and its new cones are patched into release 1.1's routed layout, which stays as it is.
+ECO_PATCHES := eco/lane_format_rtl.patch eco/lane_format_model.patch eco/lane_format_bench.patch
+ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv tb/*/*.sv) design.json $(ECO_PATCHES) scripts/eco_source.py
+ECO_FLOW := flow/lane_format/settings.tcl $(FLOW_COMMON)
+
+lane-format: $(ECO)/final/cittern_nav.gds
+
+$(ECO)/source/design.json: FORCE
+	$(call stage,$(ECO_SOURCES) $$(find tests -type f | sort),\
+	    python3 scripts/eco_source.py --out $(ECO)/source --name $(BUILD_NAME)/lane_format/source --patches $(ECO_PATCHES))
+
+$(ECO)/synth/cittern_nav.v: $(ECO)/source/design.json $(MACRO_LIBS) FORCE
+	$(call stage,$(ECO)/source/rtl/*.sv tools/synth.tcl $(SDC) $(MACRO_LIBS),\
+	    rm -rf $(ECO)/synth/rtl && mkdir -p $(ECO)/synth/rtl && cp $(ECO)/source/rtl/*.sv $(ECO)/synth/rtl/ && \
+	    $(call run_synthesis,$(ECO)/synth,flat) && $(call refuse_synthesis,$(ECO)/synth))
+
+$(ECO)/patch/cones.tcl: $(ECO)/synth/cittern_nav.v $(BUILD)/final/8_final.odb FORCE
+	$(call stage,$(ECO)/synth/cittern_nav.v $(BUILD)/final/cittern_nav.v scripts/eco_patch.py flow/lane_format/settings.tcl,\
+	    python3 scripts/eco_patch.py --patched $(ECO)/synth/cittern_nav.v --release $(BUILD)/final/cittern_nav.v \
+	    --settings flow/lane_format/settings.tcl --out $@ --report $(ECO)/patch/cones.rpt)
+
+$(ECO)/layout/1_patch.odb: $(ECO)/patch/cones.tcl $(BUILD)/final/8_final.odb FORCE
+	$(call stage,$(ECO)/patch/cones.tcl $(BUILD)/final/8_final.odb.inputs $(BUILD)/place/scan_chains.rpt \
+	    flow/lane_format/patch.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/patch.tcl,$(ECO)/layout/1_patch.log))
+
+$(ECO)/layout/2_shift.odb: $(ECO)/layout/1_patch.odb FORCE
+	$(call stage,$<.inputs flow/lane_format/shift.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/shift.tcl,$(ECO)/layout/2_shift.log))
+
+$(ECO)/layout/3_repair.odb: $(ECO)/layout/2_shift.odb FORCE
+	$(call stage,$<.inputs flow/lane_format/repair.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/repair.tcl,$(ECO)/layout/3_repair.log))
+
+$(ECO)/final/4_final.odb: $(ECO)/layout/3_repair.odb FORCE
+	$(call stage,$<.inputs flow/lane_format/final.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/final.tcl,$(ECO)/final/4_final.log))
+
+$(ECO)/final/cittern_nav.gds: $(ECO)/final/4_final.odb FORCE
+	$(call stage,$<.inputs flow/stream.py,\
+	    klayout -zz -rd platform_tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd tech_copy=$(ECO)/final/cittern_nav.lyt \
+	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd def_file=$(ECO)/final/cittern_nav.def -rd out=$@ \
+	    -r flow/stream.py > $(ECO)/final/stream.log 2>&1 || { tail -5 $(ECO)/final/stream.log; false; })
+
 $(BUILD)/final/layout_routed.png: $(BUILD)/final/8_final.odb FORCE
 	$(call stage,$(BUILD)/final/cittern_nav.def flow/picture.tcl,\
 	    DEF=$(BUILD)/final/cittern_nav.def IMAGE=$@ $(call run_picture,flow/picture.tcl,$(BUILD)/final/picture.log))
@@ -186,11 +259,9 @@ picture-congestion:
 # Views for the top level: the layout, its abstract, parasitics and a timing view of each mode for
 # each corner, each view in a session of its own, the netlist with and without physical cells, the
 # constraints of both modes and the lane report.
-HANDOFF := $(BUILD)/handoff
-
 handoff: handoff-views lane-report
 
-handoff-views: final
+handoff-views: $(LAYOUT_GOAL)
 	@mkdir -p $(HANDOFF)
 	$(call run_layout,flow/abstract.tcl,$(HANDOFF)/abstract.log)
 	export CORNER=slow MODE=func; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_slow.log)
@@ -199,7 +270,7 @@ handoff-views: final
 	export CORNER=fast MODE=shift; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_shift_fast.log)
 	export MODE=func; $(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF)/sdc_func.log)
 	export MODE=shift; $(call run_layout,scripts/handoff_sdc.tcl,$(HANDOFF)/sdc_shift.log)
-	cp $(BUILD)/final/cittern_nav.gds $(BUILD)/final/cittern_nav.v constraints/cittern_nav_common.sdc $(HANDOFF)/
+	cp $(LAYOUT)/cittern_nav.gds $(LAYOUT)/cittern_nav.v constraints/cittern_nav_common.sdc $(HANDOFF)/
 
 # capture flops and Gray buses from the hand-off parasitics, one corner in each session
 lane_report = python3 scripts/lane_report.py --limits scripts/targets.toml --reports $(1) --out $(2)
@@ -230,7 +301,7 @@ lane-report-fails:
 # netlist's ports and routed to from a small top level, the netlists, SPEF and constraints by the
 # router, and a few port arcs of each mode's timing view, timed as the top level reads it, against
 # the block's own timing from the database with that mode's constraints and the same SPEF.
-HANDOFF_RUN ?= the layout in $(BUILD)/final
+HANDOFF_RUN ?= the layout in $(LAYOUT)
 
 handoff-check:
 	@for view in cittern_nav.gds cittern_nav.lef cittern_nav.v cittern_nav_physical.v cittern_nav_slow.lib \
@@ -260,10 +331,10 @@ pin-map:
 	python3 scripts/pin_map.py $(HANDOFF)/cittern_nav.lef \
 	    --note "generated by make pin-map from the LEF abstract of $(HANDOFF_RUN)" > doc/pin_map.rst
 
-# floorplan and scan rules on the placed design
-check-floorplan: $(BUILD)/place/3_detail.odb
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/cittern_nav.def --settings flow/settings.tcl \
-	    --chains $(BUILD)/place/scan_chains.rpt --floorplan $(BUILD)/floorplan/floorplan.rpt
+# floorplan and scan rules on the placed design, or on release 1.2's layout
+check-floorplan: $(LAYOUT_CHECKED)
+	python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --settings flow/settings.tcl \
+	    --chains $(LAYOUT_CHAINS) --floorplan $(BUILD)/floorplan/floorplan.rpt
 
 # The check must refuse a floorplan that breaks its rules.
 check-floorplan-fails:
@@ -287,17 +358,21 @@ equivalence: $(BUILD)/place/3_detail.odb $(MACRO_LIBS)
 early: $(BUILD)/place/3_detail.odb
 	signoff run signoff/cittern_nav.toml --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early
 
-# lock, design.json and every bench run, as the sign-off command judges them
-function:
+# lock, design.json and every bench run, as the sign-off command judges them, for release 1.1 and
+# for the patched sources of release 1.2, whose patches must still apply
+function: $(ECO)/source/design.json
 	signoff run signoff/cittern_nav.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/cittern_nav_lane_format.toml -D build=$(BUILD_NAME) --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(BUILD)/signoff/function_lane_format
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 # no control output unknown after reset, in four states, on the RTL and the synthesized netlist
-xcheck: $(NETLIST)
+xcheck: $(XCHECK_NETLIST)
 	@mkdir -p $(BUILD)/xcheck
-	$(call run_xcheck,$(RTL_FILES),$(BUILD)/xcheck/rtl.log,) || { tail -5 $(BUILD)/xcheck/rtl.log; false; }
-	$(call run_xcheck,$(NETLIST),$(BUILD)/xcheck/netlist.log,) || { tail -5 $(BUILD)/xcheck/netlist.log; false; }
+	$(call run_xcheck,$(XCHECK_RTL),$(BUILD)/xcheck/rtl_$(RELEASE).log,) || { tail -5 $(BUILD)/xcheck/rtl_$(RELEASE).log; false; }
+	$(call run_xcheck,$(XCHECK_NETLIST),$(BUILD)/xcheck/netlist_$(RELEASE).log,) || { tail -5 $(BUILD)/xcheck/netlist_$(RELEASE).log; false; }
 
 # The same check must fail on the RTL when no reset is given.
 xcheck-fails:
@@ -338,39 +413,51 @@ proofs:
 	    echo "the check in every cycle failed, as it must: $$(grep -o 'failed assertion.*' $(BUILD)/formal/every_cycle.log)"; \
 	fi
 
-# a pattern shifted through each chain of the placed netlist, with the lengths of the chain report
-chain_lengths = $(shell awk -v extra=$(1) '{n[$$1]++} END {n[0] += extra; for (i = 0; i < 10; i++) printf "+length%d=%d ", i, n[i]}' $(BUILD)/place/scan_chains.rpt)
+# a pattern shifted through each chain of the placed netlist, or of release 1.2's layout, with the
+# lengths of the chain report
+chain_lengths = $(shell awk -v extra=$(1) '{n[$$1]++} END {n[0] += extra; for (i = 0; i < 10; i++) printf "+length%d=%d ", i, n[i]}' $(LAYOUT_CHAINS))
 
-scan-shift: $(BUILD)/place/3_detail.odb
+scan-shift: $(LAYOUT_CHECKED)
 	@mkdir -p $(BUILD)/scan
-	$(call run_scan,$(BUILD)/scan/shift.log,$(call chain_lengths,0)) || { tail -12 $(BUILD)/scan/shift.log; false; }
+	$(call run_scan,$(BUILD)/scan/shift_$(RELEASE).log,$(call chain_lengths,0)) || { tail -12 $(BUILD)/scan/shift_$(RELEASE).log; false; }
 
 # The same simulation must refuse a chain one flop longer than it is.
-scan-shift-fails: $(BUILD)/place/3_detail.odb
+scan-shift-fails: $(LAYOUT_CHECKED)
 	@mkdir -p $(BUILD)/scan
-	@if $(call run_scan,$(BUILD)/scan/wrong_length.log,$(call chain_lengths,1)); then \
+	@if $(call run_scan,$(BUILD)/scan/wrong_length_$(RELEASE).log,$(call chain_lengths,1)); then \
 	    echo "the scan simulation passed a wrong chain length"; false; \
 	else \
 	    echo "the scan simulation refused a wrong chain length, as it must"; \
 	fi
 
-# The whole sign-off from a clean build: every stage to GDS, the sign-off command in both modes,
-# the project's own checks and the views for the top level. Its misses are the next work.
+# The whole sign-off from a clean build: release 1.1 to GDS and the ECO of release 1.2 on it, the
+# sign-off command on both layouts side by side, the project's own checks on both, and the views for
+# the top level from release 1.2. Its misses are the next work.
+SIGNOFF_THREADS ?= 7
+LAYOUT_CHECKS := check-floorplan xcheck scan-shift scan-shift-fails targets lane-report
+
 signoff:
 	$(MAKE) clean
-	$(MAKE) final
-	signoff run signoff/cittern_nav.toml -j $(THREADS) --record --out $(BUILD)/signoff/cittern_nav; status=$$?; \
-	$(MAKE) xcheck xcheck-fails scan-shift scan-shift-fails probes proofs targets-fails lane-report-fails handoff \
-	    handoff-check targets || status=1; \
+	$(MAKE) final lane-format
+	signoff run signoff/cittern_nav.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/cittern_nav \
+	    > $(BUILD)/signoff_1.1.log 2>&1 & release=$$!; \
+	signoff run signoff/cittern_nav_lane_format.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/cittern_nav_lane_format \
+	    > $(BUILD)/signoff_1.2.log 2>&1 & eco=$$!; \
+	wait $$release; status=$$?; tail -3 $(BUILD)/signoff_1.1.log; \
+	wait $$eco || status=1; tail -3 $(BUILD)/signoff_1.2.log; \
+	$(MAKE) RELEASE=1.1 $(LAYOUT_CHECKS) || status=1; \
+	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) handoff-check || status=1; \
+	$(MAKE) xcheck-fails probes proofs targets-fails lane-report-fails check-floorplan-fails || status=1; \
 	exit $$status
 
-ci: place check-floorplan check-floorplan-fails targets-fails lane-report-fails equivalence early xcheck xcheck-fails \
-	scan-shift scan-shift-fails probes proofs
+ci:
+	$(MAKE) RELEASE=1.1 place check-floorplan check-floorplan-fails targets-fails lane-report-fails equivalence early \
+	    xcheck xcheck-fails scan-shift scan-shift-fails probes proofs
 
 test: function ci
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
-	    $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final
+	    $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(ECO)
 
 FORCE:

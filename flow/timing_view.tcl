@@ -12,21 +12,21 @@ read_liberty $lib
 foreach macro_lib $macro_libs {
     read_liberty $macro_lib
 }
-read_db $build/final/8_final.odb
+read_db $::env(LAYOUT_DATABASE)
 read_sdc $sdc
-file mkdir $build/handoff
+file mkdir $::env(HANDOFF)
 
 # The timer sees the extracted wires only once the SPEF is read back, so the model is written after
 # that, from the same parasitics that the hand-off carries. The functional session extracts the
 # corner, and the shift session reads its SPEF, which must be newer than the routed database.
-set spef $build/handoff/${design}_$corner.spef
+set spef $::env(HANDOFF)/${design}_$corner.spef
 if {$mode eq "func"} {
     extract_parasitics -ext_model_file $rules
     write_spef $spef
-} elseif {![file exists $spef] || [file mtime $spef] < [file mtime $build/final/8_final.odb]} {
+} elseif {![file exists $spef] || [file mtime $spef] < [file mtime $::env(LAYOUT_DATABASE)]} {
     error "no hand-off SPEF of the routed database at $spef"
 }
 read_spef $spef
 
 set name [dict get [list func ${design}_$corner shift ${design}_shift_$corner] $mode]
-write_timing_model -library_name $name $build/handoff/$name.lib
+write_timing_model -library_name $name $::env(HANDOFF)/$name.lib

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 
 # The abstract is placed in a small top level, and one pin on each edge and layer is routed to
 # the top level's own edge, so that pins under the abstract's obstructions are seen to be reached.
-set handoff $build/handoff
+set handoff $::env(HANDOFF)
 set margin 200.0
 read_lef $tech_lef
 foreach lef $cell_lefs {

@@ -10,7 +10,7 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set lib [dict get [list slow $slow_lib fast $fast_lib] $corner]
 set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set view [dict get [list func ${design}_$corner shift ${design}_shift_$corner] $mode]
-set handoff $build/handoff
+set handoff $::env(HANDOFF)
 set ::timing_view 1
 set ::clock_tree_built 1
 set file [open $handoff/check/${source}_${mode}_$corner.rpt w]
@@ -75,7 +75,7 @@ if {$source eq "view"} {
         read_liberty $macro_lib
     }
     if {$source eq "database"} {
-        read_db $build/final/8_final.odb
+        read_db $::env(LAYOUT_DATABASE)
         read_sdc $sdc
     } else {
         read_lef $tech_lef

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow common.tcl]
 # The netlist with physical cells must link against the kit's views and hold every cell of the
 # routed database. The shift constraints of the hand-off are read on it too, so that both modes'
 # constraints are seen to name only what the netlist holds.
-set handoff $build/handoff
+set handoff $::env(HANDOFF)
 set ::timing_view 1
 set ::clock_tree_built 1
 read_liberty $slow_lib

@@ -8,9 +8,9 @@ set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set ::timing_view 1
 set ::clock_tree_built 1
 read_corner_views
-read_db $build/final/8_final.odb
+read_db $::env(LAYOUT_DATABASE)
 read_sdc $sdc
-read_corner_parasitics $build/handoff/$design
+read_corner_parasitics $::env(HANDOFF)/$design
 
 set file [open $sdc]
 set text [read $file]
@@ -32,6 +32,6 @@ foreach clock [lsort -unique [regexp -all -inline -- {\[at_mean_arrival \w+\]} $
 if {[string match *at_mean_arrival* $text] || [string match */opt/signoff* $text]} {
     error "$sdc still needs the sign-off procedures"
 }
-set file [open $build/handoff/[file tail $sdc] w]
+set file [open $::env(HANDOFF)/[file tail $sdc] w]
 puts -nonewline $file $text
 close $file

@@ -9,11 +9,11 @@ read_liberty $lib
 foreach macro_lib $macro_libs {
     read_liberty $macro_lib
 }
-read_db $build/final/8_final.odb
+read_db $::env(LAYOUT_DATABASE)
 read_sdc $func_sdc
-read_spef $build/handoff/${design}_$corner.spef
+read_spef $::env(HANDOFF)/${design}_$corner.spef
 
-set report $build/handoff/lane_$corner.rpt
+set report $::env(HANDOFF)/lane_$corner.rpt
 file delete -force $report
 set file [open $report.part w]
 regexp {__(\w+)\.lib$} $lib -> view

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-open_tree_stage $build/final/8_final.odb
-set reports $build/targets
+open_tree_stage $::env(LAYOUT_DATABASE)
+set reports $::env(TARGET_REPORTS)
 file mkdir $reports
 foreach name {clock_trees.rpt clock_stages.rpt lane_report.rpt gray_bus.rpt outline.rpt summary.txt} {
     file delete -force $reports/$name

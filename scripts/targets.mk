@@ -1,12 +1,11 @@
 .PHONY: targets targets-measure targets-fails
 
-TARGET_REPORTS = $(BUILD)/targets
 TARGET_CASES := tests/cases/targets_bad
 judge_targets = python3 scripts/judge_targets.py --limits scripts/targets.toml --reports $(1)
 
 # The routed layout is measured as it stands, so that no stage of the flow starts from here.
 targets-measure:
-	@test -f $(BUILD)/final/8_final.odb || { echo "no routed layout at $(BUILD)/final/8_final.odb"; false; }
+	@test -f $(LAYOUT_DATABASE) || { echo "no routed layout at $(LAYOUT_DATABASE)"; false; }
 	@test -f $(BUILD)/floorplan/floorplan.rpt || { echo "no floorplan report at $(BUILD)/floorplan/floorplan.rpt"; false; }
 	@mkdir -p $(TARGET_REPORTS)
 	$(call run_layout,scripts/measure_targets.tcl,$(TARGET_REPORTS)/measure.log)
