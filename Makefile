@@ -27,7 +27,7 @@ TARGET_REPORTS := $(BUILD)/targets
 else
 LAYOUT := $(ECO)/final
 LAYOUT_GOAL := lane-format
-LAYOUT_DATABASE := $(LAYOUT)/4_final.odb
+LAYOUT_DATABASE := $(LAYOUT)/5_final.odb
 LAYOUT_DEF := $(LAYOUT)/cittern_nav.def
 LAYOUT_NETLIST := $(LAYOUT)/cittern_nav.v
 LAYOUT_CHAINS := $(ECO)/layout/scan_chains.rpt
@@ -69,7 +69,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth synth-units floorplan place cts route eco final lane-format handoff handoff-views lane-report lane-report-fails \
+.PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except handoff handoff-views lane-report lane-report-fails \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails clean FORCE
 
@@ -192,7 +192,15 @@ ECO_PATCHES := eco/lane_format_rtl.patch eco/lane_format_model.patch eco/lane_fo
 ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv tb/*/*.sv) design.json $(ECO_PATCHES) scripts/eco_source.py
 ECO_FLOW := flow/lane_format/settings.tcl $(FLOW_COMMON)
 
+# The sign-off configuration of the ECO lists the cells that the patch sweeps, and must list
+# exactly these. make frozen-except writes the list anew.
+ECO_CONFIG := signoff/cittern_nav_lane_format.toml
+
 lane-format: $(ECO)/final/cittern_nav.gds
+	python3 scripts/frozen_except.py --report $(ECO)/layout/cells.rpt --config $(ECO_CONFIG)
+
+frozen-except: $(ECO)/layout/1_patch.odb
+	python3 scripts/frozen_except.py --report $(ECO)/layout/cells.rpt --config $(ECO_CONFIG) --write
 
 $(ECO)/source/design.json: FORCE
 	$(call stage,$(ECO_SOURCES) $$(find tests -type f | sort),\
@@ -205,7 +213,7 @@ $(ECO)/synth/cittern_nav.v: $(ECO)/source/design.json $(MACRO_LIBS) FORCE
 
 $(ECO)/patch/cones.tcl: $(ECO)/synth/cittern_nav.v $(BUILD)/final/8_final.odb FORCE
 	$(call stage,$(ECO)/synth/cittern_nav.v $(BUILD)/final/cittern_nav.v scripts/eco_patch.py flow/lane_format/settings.tcl,\
-	    python3 scripts/eco_patch.py --patched $(ECO)/synth/cittern_nav.v --release $(BUILD)/final/cittern_nav.v \
+	    python3 scripts/eco_patch.py --patched $(ECO)/synth/cittern_nav.v --release $(BUILD)/final/cittern_nav.v --liberty $(SLOW_LIB) \
 	    --settings flow/lane_format/settings.tcl --out $@ --report $(ECO)/patch/cones.rpt)
 
 $(ECO)/layout/1_patch.odb: $(ECO)/patch/cones.tcl $(BUILD)/final/8_final.odb FORCE
@@ -218,10 +226,13 @@ $(ECO)/layout/2_shift.odb: $(ECO)/layout/1_patch.odb FORCE
 $(ECO)/layout/3_repair.odb: $(ECO)/layout/2_shift.odb FORCE
 	$(call stage,$<.inputs flow/lane_format/repair.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/repair.tcl,$(ECO)/layout/3_repair.log))
 
-$(ECO)/final/4_final.odb: $(ECO)/layout/3_repair.odb FORCE
-	$(call stage,$<.inputs flow/lane_format/final.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/final.tcl,$(ECO)/final/4_final.log))
+$(ECO)/layout/4_slew.odb: $(ECO)/layout/3_repair.odb FORCE
+	$(call stage,$<.inputs flow/lane_format/slew.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/slew.tcl,$(ECO)/layout/4_slew.log))
 
-$(ECO)/final/cittern_nav.gds: $(ECO)/final/4_final.odb FORCE
+$(ECO)/final/5_final.odb: $(ECO)/layout/4_slew.odb FORCE
+	$(call stage,$<.inputs flow/lane_format/final.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/final.tcl,$(ECO)/final/5_final.log))
+
+$(ECO)/final/cittern_nav.gds: $(ECO)/final/5_final.odb FORCE
 	$(call stage,$<.inputs flow/stream.py,\
 	    klayout -zz -rd platform_tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd tech_copy=$(ECO)/final/cittern_nav.lyt \
 	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd def_file=$(ECO)/final/cittern_nav.def -rd out=$@ \

@@ -106,6 +106,60 @@ derates and uncertainties of the constraints and ideal clocks. ``routability.rpt
 script in ``tools/``, since the command belongs to the layout tool alone. ``cittern_nav.v`` is the netlist of the placed design without its taps, and
 ``cittern_nav_equivalence.v`` the same without the scan outputs.
 
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the lane sample format as a functional ECO on the routed layout of release 1.1,
+which ``make final`` still builds from the frozen RTL and scripts. ``make lane-format`` runs the
+stages below in ``build/lane_format/``, and ``RELEASE=1.1`` points the hand-off, the targets, the
+lane report and the layout checks at release 1.1's layout instead of release 1.2's.
+
+=================== ==================================== =======================================================
+Stage               Checkpoint                           Work
+=================== ==================================== =======================================================
+sources             ``lane_format/source/design.json``   a copy of ``rtl/``, ``model/``, ``tb/`` and ``tests/``
+                                                         with the patches of ``eco/`` applied, the cases of the
+                                                         patched model, and a ``design.json`` whose paths name
+                                                         the copy
+synthesis           ``lane_format/synth/cittern_nav.v``  the patched RTL, with the script and settings of the
+                                                         release
+cones               ``lane_format/patch/cones.tcl``      the cones of the new flops, of ``cfg_rdata[5:4]`` of
+                                                         both channels and of the formed sample, each back to
+                                                         registers, ports and nets of the release of equal
+                                                         function, by ``scripts/eco_patch.py``
+patch               ``lane_format/layout/1_patch.odb``   the cones copied into the release layout, the formed
+                                                         sample driving the nets that the channel reads, the
+                                                         old read-back gates swept, the new logic placed with
+                                                         every release cell held, the new flops on free core
+                                                         leaves and in the core chains, incremental route
+shift hold          ``lane_format/layout/2_shift.odb``   hold of the scan paths on extracted parasitics
+repair              ``lane_format/layout/3_repair.odb``  slew, load, setup and hold of the functional mode on
+                                                         extracted parasitics, antenna rounds
+slew repair         ``lane_format/layout/4_slew.odb``    slew, load and setup once more on the extraction of
+                                                         the last route
+final               ``lane_format/final/5_final.odb``    filler cells, metal fill, DEF and netlist
+stream              ``lane_format/final/cittern_nav.gds`` the kit's layouts merged into the final DEF
+=================== ==================================== =======================================================
+
+The patch works at nets. The formed sample and its valid are kept nets of the patched RTL. Their
+cones take over the nets that the FIFO read registers drive, so every cell that reads the sample in
+release 1.1 keeps its place and its connections, and the registers get nets of their own for their
+hold logic and scan path. A net of a cone whose values under 4,096 random register and port values
+equal those of a release net, on the same registers and ports and through no register whose net is
+taken over, is read from that release net, from its copy nearest the reader. The rest of each cone
+is copied without the buffers of the patched netlist. The sign-off equivalence check proves the
+result against the patched netlist and the patched RTL.
+
+The repairs after the patch hold every release cell in size and place, pad no end that meets its
+hold margin, and move no cell, so that only the ECO's own cells are placed by the legalizer. A new
+flop takes the nearest free core leaf that has room for it within the tree builder's leaf load,
+15 um of wire short of the limit, and is placed inside that leaf's spread of sinks. Each joins the
+nearest place in a core chain that is shorter than the shortest chain plus two, ahead of a
+rising-edge flop and never behind a synchronizer's first stage, and the stage writes the chain
+report again. The sign-off configuration ``signoff/cittern_nav_lane_format.toml`` lists the
+cells that the patch sweeps, and ``make lane-format`` fails until it lists exactly those of the
+patch stage's report (``make frozen-except`` writes them).
+
 Checks
 ------
 

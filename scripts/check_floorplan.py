@@ -176,6 +176,8 @@ def check_utilization(check, design, sizes, core):
     area = 0.0
     missing = set()
     for component in design["components"].values():
+        if re.search(r"__fill_\d+$", component["master"]):
+            continue
         size = sizes.get(component["master"])
         if size is None:
             missing.add(component["master"])
@@ -348,7 +350,7 @@ def check_chains(check, design, chains_path):
         while net in driver:
             inst, pin = driver[net]
             master = design["components"].get(inst, {}).get("master", "")
-            if inst != "PIN" and re.search(r"__(clk)?(buf|inv)_|__dlygate", master):
+            if inst != "PIN" and re.search(r"__(clk)?(buf|bufbuf|inv)_|__dlygate|__clkdlybuf|__dlymetal", master):
                 inverted ^= "inv_" in master
                 net = net_of.get((inst, "A"))
                 continue

@@ -69,8 +69,8 @@ proc master_matches {inst patterns} {
 }
 
 # Nets that carry the value of a net, through buffers and inverter pairs, each with its driver.
-proc copies_of {net} {
-    set copies [list $net]
+proc copies_of {net {wanted 0}} {
+    set copies [expr {$wanted ? {} : [list $net]}]
     set queue [list [list $net 0]]
     while {[llength $queue]} {
         set queue [lassign $queue entry]
@@ -90,7 +90,7 @@ proc copies_of {net} {
             }
             set polarity [expr {$inverted ^ $flip}]
             lappend queue [list $next $polarity]
-            if {!$polarity} {
+            if {$polarity == $wanted} {
                 lappend copies $next
             }
         }
@@ -129,15 +129,63 @@ proc scan_readers {net} {
     return $readers
 }
 
-# the formed sample takes over the nets that the FIFO read registers drive, and the registers
-# get nets of their own, which keep their scan path
+# cells of a register's next state, back to registers and ports
+proc next_state_cells {register} {
+    set cells [dict create]
+    set queue {}
+    foreach term [$register getITerms] {
+        if {![$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"
+            && [[$term getMTerm] getName] ni {CLK SCD SCE}} {
+            lappend queue [$term getNet]
+        }
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[dict exists $cells [$inst getName]] || [string match *sdf* [[$inst getMaster] getName]]} {
+            continue
+        }
+        dict set cells [$inst getName] 1
+        foreach term [$inst getITerms] {
+            if {![$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
+                lappend queue [$term getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+# readers of a net or its copies that belong to the given cells
+proc readers_in {net cells {polarity 0}} {
+    set readers {}
+    foreach copy [copies_of $net $polarity] {
+        foreach term [$copy getITerms] {
+            if {![$term isOutputSignal] && [dict exists $cells [[$term getInst] getName]]} {
+                lappend readers $term
+            }
+        }
+    }
+    return $readers
+}
+
+# The formed sample takes over the nets that the FIFO read registers drive. The registers get nets
+# of their own, which keep their scan path and the hold logic of their own next state.
 set driven [dict create]
 foreach takeover $eco_takeovers {
     lassign $takeover kept register pin
-    set term [[find_inst $register] findITerm $pin]
+    set register_inst [find_inst $register]
+    set term [$register_inst findITerm $pin]
     set net [$term getNet]
     set source [odb::dbNet_create $block "$eco_prefix[plain_name $register]_$pin"]
-    set scan [scan_readers $net]
+    set own [next_state_cells $register_inst]
+    set scan [concat [scan_readers $net] [readers_in $net $own]]
+    if {[llength [readers_in $net $own 1]]} {
+        error "$register reads its own output through an inverter, which the patch does not move"
+    }
     $term disconnect
     $term connect $source
     foreach reader $scan {
@@ -596,7 +644,9 @@ close $clock_report
 set chains [dict create]
 set chain_file [open $build/place/scan_chains.rpt]
 while {[gets $chain_file line] >= 0} {
-    lassign $line index domain edge first name
+    if {![regexp {^(\d+) (\S+) (\S+) (\d) (\S+)$} $line -> index domain edge first name]} {
+        error "unparsed line of the scan chain report: $line"
+    }
     dict lappend chains $index [list $domain $edge $first $name]
 }
 close $chain_file

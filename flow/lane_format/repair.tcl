@@ -25,7 +25,5 @@ save_stage $eco_build/layout/3_repair.odb
 extract_corners $eco_build/layout/repair
 report_limit_violators $eco_build/layout/limits_repair.rpt
 check_constraints $eco_build/layout/check_setup.rpt
-report_clock_trees $eco_build/layout/clock
 report_clock_slack $eco_build/layout/repair_slack.rpt {slow fast}
-report_lane_capture $eco_build/layout/lane_capture.rpt
-report_design_area > $eco_build/layout/area.rpt
+report_design_area > $eco_build/layout/repair_area.rpt
