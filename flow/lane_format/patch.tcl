@@ -159,12 +159,15 @@ proc next_state_cells {register} {
     return $cells
 }
 
-# readers of a net or its copies that belong to the given cells
+# Readers of a net or its copies that belong to the given cells. Buffers stay where they are,
+# since their copies may also carry the net to readers outside the cells.
 proc readers_in {net cells {polarity 0}} {
     set readers {}
     foreach copy [copies_of $net $polarity] {
         foreach term [$copy getITerms] {
-            if {![$term isOutputSignal] && [dict exists $cells [[$term getInst] getName]]} {
+            set inst [$term getInst]
+            if {![$term isOutputSignal] && [dict exists $cells [$inst getName]]
+                && ![master_matches $inst [concat $::eco_repeater_masters {*__inv_* *__clkinv_*}]]} {
                 lappend readers $term
             }
         }
@@ -350,8 +353,9 @@ foreach inst $new_cells {
 }
 relax $new_cells 60
 
-# New flops take a free core clock leaf, the nearest one that has room for them inside its own
-# spread of sinks, and are placed there, because the leaves near the sample input are full.
+# New flops take a free core clock leaf of the full size, the nearest one that has room for them
+# inside its own spread of sinks, and are placed there, because the leaves near the sample input
+# are full. Leaves that the matching made smaller have no room to spare at tt.
 proc pin_capacitance {master pin} {
     set lib_pin [lindex [get_lib_pins -quiet */$master/$pin] 0]
     if {$lib_pin eq ""} {
@@ -382,7 +386,7 @@ proc clamp {value low high} {
 
 set leaves [dict create]
 foreach inst [$block getInsts] {
-    if {![string match $eco_free_leaves [$inst getName]]} {
+    if {![string match $eco_free_leaves [$inst getName]] || [[$inst getMaster] getName] ne $core_leaf_cell} {
         continue
     }
     set net [[$inst getFirstOutput] getNet]

@@ -28,9 +28,9 @@ set eco_place_density 0.95
 set eco_repeater_masters {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_*}
 
 # New flops go on free core clock leaves only, nearest first, within the load of the tree builder.
-# The guard, 15 um of wire, leaves room for the legalizer to move a flop out of its leaf's spread.
+# The guard, 30 um of wire, leaves room for the legalizer to move a flop out of its leaf's spread.
 set eco_free_leaves core_clock_leaf_*
-set eco_leaf_guard 0.003
+set eco_leaf_guard 0.006
 
 # Repairs after the patch may resize and add the ECO's own cells but never touch a cell of the
 # release, which is held in size and place until the stage ends. The patch stage lists them.
