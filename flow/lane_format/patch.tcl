@@ -68,7 +68,7 @@ proc master_matches {inst patterns} {
     return 0
 }
 
-# Nets that carry the value of a net, through buffers and inverter pairs, each with its driver.
+# Nets that carry the value of a net, through the release's buffers and inverter pairs.
 proc copies_of {net {wanted 0}} {
     set copies [expr {$wanted ? {} : [list $net]}]
     set queue [list [list $net 0]]
@@ -80,6 +80,9 @@ proc copies_of {net {wanted 0}} {
                 continue
             }
             set inst [$term getInst]
+            if {[string match $::eco_prefix* [$inst getName]]} {
+                continue
+            }
             set flip [master_matches $inst {*__inv_* *__clkinv_*}]
             if {!$flip && ![master_matches $inst $::eco_repeater_masters]} {
                 continue
@@ -451,13 +454,16 @@ proc source_net {patched_net inst} {
     switch [lindex $source 0] {
         register {
             set register [find_inst [lindex $source 1]]
-            return [nearest_copy [[$register findITerm [lindex $source 2]] getNet] $x $y]
+            set net [[$register findITerm [lindex $source 2]] getNet]
+            lappend ::copy_readers [list $inst $patched_net $net]
+            return [nearest_copy $net $x $y]
         }
         release_net {
             set net [$::block findNet [db_name [lindex $source 1]]]
             if {$net eq "NULL"} {
                 error "no net [lindex $source 1] in the release layout"
             }
+            lappend ::copy_readers [list $inst $patched_net $net]
             return [nearest_copy $net $x $y]
         }
         new_register -
@@ -488,6 +494,7 @@ proc source_net {patched_net inst} {
     }
 }
 set tie_count 0
+set copy_readers {}
 
 foreach entry $copied {
     lassign $entry inst pins
@@ -591,6 +598,25 @@ while {[llength $queue]} {
     lappend swept [list [$inst getName] [[$inst getMaster] getName]]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+}
+
+# the copies of release nets picked again from the legal places of their readers
+foreach entry $copy_readers {
+    lassign $entry inst patched_net base
+    lassign [location $inst] x y
+    set best [nearest_copy $base $x $y]
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$term isOutputSignal] || $net eq $best} {
+            continue
+        }
+        if {[lsearch -exact [copies_of $base] $net] >= 0} {
+            $term disconnect
+            $term connect $best
+            touch $net
+            touch $best
+        }
+    }
 }
 
 # The leaf loads again from the legal places. A flop that the legalizer took too far from its

@@ -14,6 +14,15 @@ detailed_placement
 global_route -end_incremental
 route_in_detail $eco_build/layout/slew_route_drc.rpt $signal_layers $route_time_limit
 repair_routed_antennas $eco_build/layout/slew_antennas.rpt $eco_build/layout/slew_antenna_route_drc
+
+# The antenna rounds add load to some of the new nets, which took three pins 16 ps over the slew
+# limit on the first ECO layout, so slew and load are repaired once more on their extraction.
+extract_corners $eco_build/layout/slew_antennas
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+detailed_placement
+global_route -end_incremental
+route_in_detail $eco_build/layout/slew_last_route_drc.rpt $signal_layers $route_time_limit
 free_release_cells
 global_connect
 check_supplies
