@@ -24,6 +24,9 @@ set eco_prefix lane_format_
 # the global placer places the new logic alone, every release cell held
 set eco_place_density 0.95
 
+# slew margin of the last repair, in percent of the limit
+set eco_last_slew_margin 17
+
 # single-input cells through which a register output or the scan enable is spread
 set eco_repeater_masters {sky130_fd_sc_hd__buf_* sky130_fd_sc_hd__clkbuf_*}
 

@@ -15,11 +15,11 @@ global_route -end_incremental
 route_in_detail $eco_build/layout/slew_route_drc.rpt $signal_layers $route_time_limit
 repair_routed_antennas $eco_build/layout/slew_antennas.rpt $eco_build/layout/slew_antenna_route_drc
 
-# The antenna rounds add load to some of the new nets, which took three pins 16 ps over the slew
-# limit on the first ECO layout, so slew and load are repaired once more on their extraction.
+# Sign-off extraction read three long new nets 18% slower than the flow's own at a 10% margin, so
+# slew and load are repaired once more on the extraction of the antenna rounds with more in hand.
 extract_corners $eco_build/layout/slew_antennas
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $eco_last_slew_margin -cap_margin $slew_margin
 detailed_placement
 global_route -end_incremental
 route_in_detail $eco_build/layout/slew_last_route_drc.rpt $signal_layers $route_time_limit
