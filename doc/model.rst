@@ -57,6 +57,44 @@ second rising edge and releases ``lane_reset_active`` two edges later, so when t
 samples of a case, the samples whose first halves arrive on the first four rising edges are never written. The model
 drops them, and the case generator puts four zero samples at the head of each sample file.
 
+Sample format
+~~~~~~~~~~~~~
+
+The sample format of release 1.2 enters the model with the release's model patch (``eco/lane_format_model.patch``),
+which changes its interface. ``Block.run`` takes the words that cross each lane's pins, one per lane clock cycle as
+``{rise_half, fall_half}``, and each channel forms its samples from the words written into its FIFO with
+``Channel.form``, in the format that its ``CONTROL`` register holds when the samples start. A read of ``CONTROL``
+returns bits 5:0. Two functions of ``model/channel.py`` give the format on its own:
+
+=================================================== =====================================================================
+Function                                            Result
+=================================================== =====================================================================
+``lane_words(samples, falling_start, upper_second,  the lane words that carry a sample stream, ``n + 1`` words for ``n``
+filler)``                                           samples in a falling-start format
+``form_samples(words, falling_start,                the samples that a channel forms from the words it is presented,
+upper_second)``                                     starting with ``half_held`` clear
+=================================================== =====================================================================
+
+In a falling-start format the rising half of the first word and the falling half of the last word belong to no sample,
+and the case generator fills them with 0x2A. It also checks that the words of each case form the samples of its tone
+again. The dumps of a falling-start channel come one lane cycle later than its sample count gives, because its first
+word forms no sample, and the filter schedule adds that lead. In the reset format each word is its own sample, so the
+cases of release 1.1 come out byte for byte as before.
+
+The patch adds three cases, each of them a range acquisition on both channels like ``model_range``, with the channels in
+different formats:
+
+================== ================================== ==================================
+Case               Ka                                 X
+================== ================================== ==================================
+``model_format_a`` falling start, bits 11:6 first     rising start, bits 11:6 second
+``model_format_b`` rising start, bits 11:6 second     falling start, bits 11:6 second
+``model_format_c`` falling start, bits 11:6 second    falling start, bits 11:6 first
+================== ================================== ==================================
+
+With 42 correlators range lock comes at the 29th Ka dump and the 33rd X dump, and the records of each channel differ
+from those that any other format gives for the same lane words.
+
 A channel applies a new carrier or chip NCO word a fixed number of core cycles after a dump. How many samples are
 processed in those cycles depends on the phase of the lane clock against the core clock, which the model does not
 know. The model therefore applies the word after a fixed count of samples, and every case keeps the loop words equal to
@@ -75,7 +113,9 @@ Not modelled
 ~~~~~~~~~~~~
 
 The model has no notion of time tags, lane resets, FIFO overflow, the record stream order between the two bands, the
-``chip`` output, the channel status and count registers, or register access timing. A break is modelled only where it matters
+``chip`` output, the channel status and count registers, or register access timing. It forms samples in one format
+for the whole case, so a change of ``CONTROL`` while words arrive, and the held half across a lane reset or a stop of
+the lane clock, are left to the testbench, which derives them from the specification. A break is modelled only where it matters
 to the filter, at the end of a case, when the lane stops and 64 core cycles pass without a sample. It clears the lock
 flags that a later selection cycle would take.
 
