@@ -190,7 +190,7 @@ $(BUILD)/final/cittern_nav.gds: $(BUILD)/final/8_final.odb FORCE
 # and its new cones are patched into release 1.1's routed layout, which stays as it is.
 ECO_PATCHES := eco/lane_format_rtl.patch eco/lane_format_model.patch eco/lane_format_bench.patch
 ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv tb/*/*.sv) design.json $(ECO_PATCHES) scripts/eco_source.py
-ECO_FLOW := flow/lane_format/settings.tcl $(FLOW_COMMON)
+ECO_FLOW := flow/lane_format/settings.tcl tools/eco_hooks.tcl $(FLOW_COMMON)
 
 # The sign-off configuration of the ECO lists the cells that the patch sweeps, and must list
 # exactly these. make frozen-except writes the list anew.

@@ -1,3 +1,5 @@
+source [file join $repository tools eco_hooks.tcl]
+
 # the routed layout of release 1.1 and the folder of this ECO
 set release_database $build/final/8_final.odb
 set eco_build $build/lane_format
