@@ -66,14 +66,14 @@ which changes its interface. ``Block.run`` takes the words that cross each lane'
 ``Channel.form``, in the format that its ``CONTROL`` register holds when the samples start. A read of ``CONTROL``
 returns bits 5:0. Two functions of ``model/channel.py`` give the format on its own:
 
-=================================================== =====================================================================
-Function                                            Result
-=================================================== =====================================================================
-``lane_words(samples, falling_start, upper_second,  the lane words that carry a sample stream, ``n + 1`` words for ``n``
-filler)``                                           samples in a falling-start format
-``form_samples(words, falling_start,                the samples that a channel forms from the words it is presented,
-upper_second)``                                     starting with ``half_held`` clear
-=================================================== =====================================================================
+================ =====================================================================================================
+Function         Result
+================ =====================================================================================================
+``lane_words``   the lane words that carry a sample stream in a format, ``n + 1`` words for ``n`` samples in a
+                 falling-start format, with a given filler half
+``form_samples`` the samples that a channel forms from the words that it is presented in a format, starting with
+                 ``half_held`` clear
+================ =====================================================================================================
 
 In a falling-start format the rising half of the first word and the falling half of the last word belong to no sample,
 and the case generator fills them with 0x2A. It also checks that the words of each case form the samples of its tone
