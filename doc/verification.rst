@@ -416,6 +416,227 @@ Expected records. Each tag must exceed the previous one of its band by ``N`` lan
 60 MHz), within two cycles. Each band must show a tag below 2^27 followed by one at or above it. A run without the
 write fails that last check.
 
+Sample format runs
+------------------
+
+Release 1.2 adds the lane sample format, set by ``FALLING_START`` and ``UPPER_SECOND`` in each channel's ``CONTROL``.
+The release is built from a copy of the checkout with the patches of ``eco/`` applied, and its bench comes from
+``eco/lane_format_bench.patch``. That patch keeps every run above and adds the runs below, and the ``bench`` entry of
+the patched ``design.json`` lists only the new ones. The checkout's bench, unchanged, runs on the patched design as a
+bench of its own with the twelve runs above, because the reset value of both bits is the format of release 1.1. The
+model cases that the new runs replay are written into the copy when it is built, so the model run takes their folder
+from ``+case_folder``, which the build points at the copy.
+
+The lane driver carries its samples in any of the four formats. In a falling-start format the rising half of the first
+word and the falling half of the last word of a burst carry a filler half, and a burst ends with one more lane cycle
+so that its last sample is written. When the driver leaves a falling-start format while a sample is open, it closes
+that sample with one word whose falling half is the filler. Every sample on the lane thus keeps its place in the
+count, whichever of the neighbouring words a change of format in the channel meets. The driver can also stretch one
+low phase of its clock, to place its next rising edge at a given phase of the core clock, and put the filler in the
+rising half of the word on a given edge.
+
+Several runs read the formed samples themselves through the carrier loop, as the breaks run does: a carrier base of
+2^29, a proportional shift of 0 with the integral path off, so that the first NCO word after a dump is the base plus 256
+times the Q sum of the interval, and a chip rate of 1, so that ``CHIP_PHASE`` counts the processed samples. The bench
+forms the expected samples from the words sent by the rules of the sample format, word by word with the ``CONTROL``
+bits that apply to each.
+
+============== ================================================================ ==========================================
+Run            Plusargs                                                         Contents
+============== ================================================================ ==========================================
+format         ``+test=format_workload``                                        the workload once in each format on each
+workload                                                                        channel
+format         ``+test=format_capacity +ka_ns=13.888 +x_ns=13.888``             both lanes at 72 MHz in the two
+capacity                                                                        falling-start formats, no sample lost
+format model   ``+test=model +case_folder=@SOURCE@/tests/cases``                replay of the three format cases of the
+               ``+cases=model_format_a,model_format_b,model_format_c``          model
+formats        ``+test=formats``                                                ``CONTROL`` read back, changes of format
+                                                                                and of ``ENABLE`` timed against the words
+format locked  ``+test=format_locked``                                          changes of format with both channels
+                                                                                range locked
+format resets  ``+test=format_resets``                                          lane resets, core resets and all resets
+                                                                                together in the falling-start formats
+format resets  ``+test=format_resets``                                          the same from a random start state
+               ``+verilator+rand+reset+2 +verilator+seed+12``
+lane phases    ``+test=lane_phases``                                            a lane reset at 20 phases of the core
+                                                                                clock, both falling-start formats, both
+                                                                                lanes at 60 MHz
+lane phases    ``+test=lane_phases +ka_ns=13.888 +x_ns=13.888``                 the same at 72 MHz
+============== ================================================================ ==========================================
+
+``@SOURCE@`` stands for the folder of the patched copy, which the build puts in its place.
+
+format_workload
+~~~~~~~~~~~~~~~
+
+The workload run is made four times, each from a core reset. Ka takes the four formats in turn, with its loops off and
+every field of its records, its chip output and its processed samples checked as in the workload run. X runs with both
+loops and the filter as in the workload run, one format further on, so that each channel sees each format. The run
+prints the sample rate of each channel in each format and ``FIGURE channel_msps``, the lowest of the eight.
+
+format_capacity
+~~~~~~~~~~~~~~~
+
+The capacity run with Ka in the falling-start format with bits 11:6 first and X in the falling-start format with bits
+11:6 second. Every field of every record of both channels, both chip outputs and the processed samples of both are
+checked, and ``OVERFLOW_COUNT`` must stay 0. The run prints ``FIGURE capacity_msps``.
+
+formats
+~~~~~~~
+
+All 64 values of ``CONTROL`` bits 5:0 are written to each channel and must read back exactly, with bits 31:6 at 0,
+each access acknowledged in cycle 3.
+
+A word written on a lane clock edge is presented after the fourth core clock edge that follows, so the bench can place
+the request of a ``CONTROL`` write in the cycle in which a given word is presented, or in the cycle before. It takes
+only lane edges at least 2 ns from a core clock edge. For each of eight changes, from each format to the other start
+edge and to the other order of the halves, a channel is started in the old format from a lane reset release with 40
+random words and then zeros, and the write of the new format is placed against the 13th word or a later one, once in
+each of the two cycles. The first NCO word after the first dump of 256 samples must give the Q sum of the samples that
+the rules form when the met word takes the old format in the first case and the new one in the second. Only a word at
+which the two cases give different sums is met, so that a write that acts one cycle early or late is seen. Once the lane has stopped, ``CHIP_PHASE`` must equal the words sent less
+one for the start in a falling-start format and one for a change from rising to falling start. The changes alternate
+between the channels.
+
+``ENABLE`` is then cleared and set again by two writes placed in the same way, in each format and in both cycles, with
+56 random words. Only the words from the first one presented with ``ENABLE`` at 1 count, and in a falling-start format
+the first of them forms no sample.
+
+format_locked
+~~~~~~~~~~~~~
+
+Both channels are brought to range lock, Ka in the falling-start format with bits 11:6 first and X in the rising-start
+format with bits 11:6 second. Once range lock is reached, the correlator banks' clocks are gated off. The run first
+writes ``CONTROL`` again with the same format, then changes the format of both channels four times, ten records apart,
+so that each channel passes through every format and every kind of change. The lane driver follows each write as it is
+acknowledged, so the words in flight are formed in the wrong format. Every record must be exact, the lock outputs must
+stay high in every cycle, ``BREAK_COUNT`` must stay 0, and at the end the processed samples must equal those sent. A
+frozen format bit or held half would turn the carrier by a quarter of a cycle or scramble the samples, and the carrier
+lock would fall within eight records.
+
+format_resets
+~~~~~~~~~~~~~
+
+Ka runs in the falling-start format with bits 11:6 first and X in the one with bits 11:6 second, from a core reset with
+the lane clocks stopped. ``CONTROL`` must read 0 after the power-up reset. Once both channels are range locked, six
+lane resets of four lane periods, the minimum, are given at random points, the first on Ka and the second on X, each
+with a channel register read in the first cycle after the reset, and the rest on a random lane. Each has the checks of
+the resets run, and each loses one sample more than in a rising-start format. Once the lanes stop, the processed
+samples of each channel must equal those sent less those lost.
+
+A core reset of four core periods with the lane clocks stopped follows, with every reset value checked and six exact
+records after it. Then a core reset of 67 ns, the minimum, in mid-traffic at a random point of a core cycle, with a
+``CONTROL`` write of the format in the first cycle after it. ``CONTROL`` must read back the written format, and the
+channels are configured and enabled by a write placed against a word, as in the formats run, while their lanes go on.
+The first four records must be exact in their count fields, and the processed samples must equal the words presented
+after the enabling write, less one in a falling-start format. Last, the core reset and both lane resets are given
+together at their minimum lengths, and both channels must reach range lock again with exact records.
+
+lane_phases
+~~~~~~~~~~~
+
+For each lane and each falling-start format, the lane carries the constant sample 128 with the filler 0x15. The
+channel runs with ``N = 64`` and restarts at each step from a lane reset release, so that every step is checked on its
+own. After 40 words the next rising edge of the lane clock is moved to a phase of ``k / 20`` of a core period after a
+core clock edge, for ``k`` from 0 to 19, and a lane reset of four lane periods starts 0.375 lane periods after that
+edge. Its start therefore passes through a whole core clock period in steps of 0.67 ns. The rising half of the first
+word written after the reset is the filler, so a sample that joined the held half with it would read 0x095 or 0x540
+and move the NCO word. After 150 more words the lane stops and:
+
+* ``CHIP_PHASE`` must equal the words sent less the five lost to the reset and less two, for the first word after the
+  release and the first word after the reset,
+* the NCO word must be on its base,
+* ``BREAK_COUNT`` must have advanced by one,
+* every record must be exact in its count fields, exactly one must be marked discontinuous, none before the reset, and
+  no record may come beyond the samples formed.
+
+The second run does the same with both lanes at 72 MHz, where the first word after the reset comes closest to the
+break.
+
+Results of the sample format runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs were made on the RTL of release 1.1 with ``eco/lane_format_rtl.patch`` applied (``RANGE_CORRELATORS`` at
+42), with the model and bench patches and the cases written by the patched model, built by Verilator 5.046 with
+``--binary --timing`` and the cell models as above, from the repository root with ``+period_ns=13.333`` last. The
+time is the wall time of the run.
+
+=================== ================ ========= ========= ======================
+Run                 Result           Simulated Time (s)  Figure
+=================== ================ ========= ========= ======================
+format workload     pass             1 ms      0.9       channel_msps 60.0015
+format capacity     pass             178 us    0.1       capacity_msps 72.0046
+format model        pass             583 us    0.5
+formats             pass             169 us    0.1
+format locked       pass             403 us    0.3
+format resets       pass             544 us    0.3
+format resets       pass             554 us    0.3
+(random)
+lane phases         pass             440 us    0.2
+lane phases 72 MHz  pass             397 us    0.2
+=================== ================ ========= ========= ======================
+
+The nine runs take 2.9 s together. Every run also passes from random starts with seeds 1 to 11 and 13, and from a
+start of all ones, on a build with plain models of the mux and clock gate cells. The twelve runs of the checkout's bench pass
+on the same patched RTL in 4.2 s, and so do the twelve runs of release 1.1 kept in the patched bench.
+
+Each run was also made on copies of the patched RTL with one fault put in by hand. The table lists the runs that
+failed:
+
+=============================================================== =========================================================
+Fault in ``channel``                                            Runs that fail
+=============================================================== =========================================================
+``half_held`` not cleared after a ``lane_break`` pulse          format resets (both), lane phases (both)
+``half_held`` cleared in the ``lane_break`` cycle itself        none, see below
+``UPPER_SECOND`` taken inverted in a falling-start format       all nine
+``CONTROL`` bits 5:4 not read back                              format model, formats, format locked, format resets
+                                                                (both)
+``half_held`` not cleared while ``ENABLE`` is 0                 formats, format resets (both)
+``held_half`` loaded only while ``half_held`` is 0              all but lane phases (both), whose samples are all equal
+=============================================================== =========================================================
+
+A zero-delay simulation never catches a synchronizer in transition, so the last word before a lane reset is presented
+at the latest in the cycle of the ``lane_break`` pulse, never in the cycle after it. A flag cleared one cycle early
+therefore gives the same samples at every phase of the sweep, and no run can tell it from the specified one.
+
+Requirements of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================ ================== ==================================================
+Item                                             Run                Check
+================================================ ================== ==================================================
+workload in each format                          format workload    ``FIGURE channel_msps``, exact records
+capacity at 72 Msps in a falling-start format    format capacity    ``FIGURE capacity_msps``, processed samples
+change of format while enabled, both directions  formats, format    NCO word, processed samples, exact records, locks
+and ``UPPER_SECOND`` alone, ``ENABLE`` toggled   locked
+core reset alone in mid-traffic, ``CONTROL`` in  format resets      ``CONTROL`` read back, processed samples
+the first cycle after
+resets at minimum length from a random start     format resets      the whole run from a random start state
+                                                 (random)
+E3 lane reset alone at each phase                lane phases        processed samples, NCO word, records
+E5 new flops after range lock                    format locked,     exact records and locks after every change
+                                                 format workload
+================================================ ================== ==================================================
+
+Not tested in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The samples formed across a stop of the lane clock in a falling-start format, one or two according to the level at
+  which the clock stops. Every run stops a lane only with its channel disabled or before a reset.
+* The last word before a lane reset presented in the cycle after the ``lane_break`` pulse, which needs a synchronizer
+  in transition (see the fault table above).
+* A ``CONTROL`` write that keeps the format is made only in the format locked run, where a dropped half would show as
+  a lost carrier lock and a wrong sample count, not as a wrong sample.
+* The model forms samples in one format per case, so changes of format, ``ENABLE`` toggles and lane resets are held
+  to the bench's own reading of the rules and not to the model.
+
+Questions on the sample format
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Whether a break that comes shortly before ``ENABLE`` is cleared marks the first record after ``ENABLE`` is set again
+  is not said. The lane phases run clears ``ENABLE`` within 30 cycles of the last sample, before the 64-cycle break, so
+  that it does not depend on the answer.
+
 Probe runs
 ----------
 
