@@ -109,8 +109,8 @@ T8 budget not a  medium    the stage budget by class left out the wire delay    
 bound                      (0.148 ns on the latest path) and took class maxima  path (3.316 ns from the tables) and gives the
                            below the latest path's own loads; stacked with      stacked figure as no bound
                            both, a gated leaf comes to 3.54 ns, over 3.5 ns
-T9 matching not  high      the matching sizes cells on the global routes and    not adopted in release 1.1: no matching on the       sign-off ``clocks`` (clock pin slew at tt), ``make
-checked after              measures at the leaf outputs; on t18 the latest path extracted routes; the sign-off check judges every    targets``
+T9 matching not  high      the matching sizes cells on the global routes and    not adopted in release 1.1: no matching on the       sign-off ``clocks`` (clock pin slew at tt),
+checked after              measures at the leaf outputs; on t18 the latest path extracted routes; the sign-off check judges every    ``make targets``
 routing                    runs through a tap and a leaf that it made smaller   clock pin at tt on its own extraction
                            (``clkbuf_8``, ``clkbuf_4``), and the leaf's net
                            grew from 0.042 to 0.051 pF, where the tt tables
@@ -130,4 +130,55 @@ T13 lane delay   low       the count is extrapolated from the first delay cell, 
 count from one             which sees the scan clock net's own slew; a cell     routes; the counts of t18 stay the same under either
 cell                       added at the mux adds 1.056 ns where 1.593 ns is     figure
                            predicted, which can keep one cell too few
+================ ========= ==================================================== ==================================================== ====================================================
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 adds the lane sample format as a functional ECO on the routed layout of release 1.1.
+The plan of the change was reviewed against the requirements, findings E1 to E5 below. Its
+specification (the sample format of the channel, the lane reset, ``CONTROL`` and the table of
+requests that meet) was then reviewed against the rest of the specification before the RTL patch
+was written, by working the rules cycle by cycle through the RTL of the lane capture and the
+sample FIFO and by a sweep of the lane reset phase against the core clock, findings L1 to L5. The
+review found the rule for a lane reset sound: over 20,000 random phases at 60 and 72 MHz, with
+crossing delays up to the 10 ns of the constraints, the last word before a reset is presented
+from two cycles before to one cycle after the ``lane_break`` pulse and the first word after it
+four or more cycles after, so no sample joins halves from both sides.
+
+================ ========= ==================================================== ==================================================== ====================================================
+Finding          Severity  Failing case                                         Fix, or reason for none                              Covered by
+================ ========= ==================================================== ==================================================== ====================================================
+E1 formed valid  high      a formed-sample valid that reaches the channel's     the patch works at nets: the formed sample and valid ECO run record (cells added, removed and moved
+pulls the NCOs             enables changes the next state of about 280 flops    drive the nets that the channel reads, and only the  against the estimate, NCO path slack before and
+into the patch             per channel, and copying their cones re-synthesizes  new flops and ``cfg_rdata[5:4]`` get new cones;      after), sign-off ``equiv`` and ``rtl`` of the ECO
+                           the NCO adders around locked cells                   the equivalence check proves the rest                configuration
+E2 removed gates high      the read-back gates of ``cfg_rdata[5:4]`` drive      the swept gates are listed under ``except`` with the sign-off ``frozen`` and ``goals`` of the ECO
+fail the frozen            nothing once the new cones are in, and the frozen    reason, and a goal bounds the cells removed          configuration
+placement                  placement fails on any removed start cell
+E3 lane reset    medium    in a falling-start format the held half of the last  the held half is dropped in the cycle after the      bench run ``lane_phases`` at 60 and 72 MHz (a lane
+joins two                  word before a lane reset is joined to the first      ``lane_break`` pulse, and the specification shows    reset alone in each falling-start format at each
+samples                    rising half after it                                 that this keeps order with the data at every phase   phase, records checked against the model)
+E4 chain         medium    six new flops placed together join one chain, which  new flops join the core chains only, each a chain    floorplan and scan check and scan shift simulation
+balance and                grows to a spread of 7, and the held half beside     shorter than the shortest plus two; chain report     on the ECO layout, ECO sign-off ``slack`` in shift
+domains                    the FIFO could join a lane chain                     written again; shift and functional hold repaired    mode
+                                                                                on the extracted ECO layout
+E5 new flops on  medium    a held half or ``CONTROL`` bit on a correlator       new flops only on free core leaves, within the leaf  ECO sign-off ``equiv`` and ``clocks``, bench run
+gated leaves               bank's gated leaf stops loading when the gate closes load limit                                           ``format_locked`` (each format after range lock)
+                           after range lock
+L1 presenting    medium    "the cycle in which a word is read" named the FIFO's defined as the cycle in which ``read_valid``         bench run ``formats`` (``CONTROL`` writes around a
+cycle ambiguous            read in one place and ``read_valid`` in another, so  presents the word, in the channel and in the table   presented word)
+                           a ``CONTROL`` write beside a word had two outcomes   of requests that meet
+L2 lane clock    medium    a lane clock that stops and restarts without a lane  stated: the halves form one sequence across a stop,  no bench run, listed as open
+stop                       reset joins the filler halves of the extra cycle     with one joined sample at the restart in a
+                           into one or two samples, and nothing said so         rising-start format, and one or two in a
+                                                                                falling-start one; a lane reset across the stop
+                                                                                starts afresh
+L3 time tags     low       "time tags count formed samples" contradicted the    corrected: only the integration counter and the      bench runs ``format_workload`` and
+                           time tag, which counts core cycles                   empty-cycle count follow formed samples              ``format_capacity``
+L4 samples lost  low       a lane reset loses one sample more in a falling-     stated in the specification                          bench run ``lane_phases``
+at a lane reset            start format than in a rising-start one
+L5 flag rules    low       the order of the set and clear rules of              given as an ordered list; a write that leaves both   bench run ``formats``
+implied                    ``half_held`` was implied, and "after                format bits as they are has no effect
+                           ``FALLING_START`` is set" could be read as any write
 ================ ========= ==================================================== ==================================================== ====================================================

@@ -138,7 +138,7 @@ repair              ``lane_format/layout/3_repair.odb``  slew, load, setup and h
 slew repair         ``lane_format/layout/4_slew.odb``    slew, load and setup once more on the extraction of
                                                          the last route
 final               ``lane_format/final/5_final.odb``    filler cells, metal fill, DEF and netlist
-stream              ``lane_format/final/cittern_nav.gds`` the kit's layouts merged into the final DEF
+stream              ``lane_format/final/*.gds``          the kit's layouts merged into the final DEF
 =================== ==================================== =======================================================
 
 The patch works at nets. The formed sample and its valid are kept nets of the patched RTL. Their

@@ -69,9 +69,16 @@ from north to south, and north and south pins by their distance from the west ed
 Digitizer lanes
 ---------------
 
-Each lane is a forwarded clock and six data pins, double data rate and centre aligned. The digitizer must drive bits
-11:6 of a sample on a rising edge of the lane clock and bits 5:0 on the falling edge after it, and the data must be
-valid from 1.5 ns before to 1.5 ns after every edge at the block's pins. The lane clock runs at up to 72 MHz.
+Each lane is a forwarded clock and six data pins, double data rate and centre aligned. The data must be valid from
+1.5 ns before to 1.5 ns after every edge at the block's pins, and the lane clock runs at up to 72 MHz. After a reset
+each channel takes bits 11:6 of a sample on a rising edge of the lane clock and bits 5:0 on the falling edge after it.
+From release 1.2, bits 4 (``FALLING_START``) and 5 (``UPPER_SECOND``) of the channel's ``CONTROL`` register select
+any of the four arrangements of a sample's halves on the lane, so the order that the digitizer uses can be set by
+software without a change of the block. The interface description gives the four formats, and the specification of
+the channel the first sample after a reset or a change of format and what a lane reset or a stop of the lane clock
+does in each. Software should set the format while ``ENABLE`` is 0. In a falling-start format the lane clock must
+give one full cycle more after the last sample of a burst, and a digitizer that starts each burst afresh must hold
+the lane reset across the stop of its clock.
 
 The capture flops stand at the lane pins, so what the top level adds between a lane's clock and its data comes
 straight out of the window that is left. The setup and hold windows below are the least slacks over the 12 capture
