@@ -442,20 +442,16 @@ scan-shift-fails: $(LAYOUT_CHECKED)
 	fi
 
 # The whole sign-off from a clean build: release 1.1 to GDS and the ECO of release 1.2 on it, the
-# sign-off command on both layouts side by side, the project's own checks on both, and the views for
-# the top level from release 1.2. Its misses are the next work.
-SIGNOFF_THREADS ?= 7
+# sign-off command on both layouts, the project's own checks on both, and the views for the top
+# level from release 1.2. The two sign-off runs go one after the other, since side by side they
+# took more memory than this machine's 47 GB. Its misses are the next work.
 LAYOUT_CHECKS := check-floorplan xcheck scan-shift scan-shift-fails targets lane-report
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) final lane-format
-	signoff run signoff/cittern_nav.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/cittern_nav \
-	    > $(BUILD)/signoff_1.1.log 2>&1 & release=$$!; \
-	signoff run signoff/cittern_nav_lane_format.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/cittern_nav_lane_format \
-	    > $(BUILD)/signoff_1.2.log 2>&1 & eco=$$!; \
-	wait $$release; status=$$?; tail -3 $(BUILD)/signoff_1.1.log; \
-	wait $$eco || status=1; tail -3 $(BUILD)/signoff_1.2.log; \
+	signoff run signoff/cittern_nav.toml -j $(THREADS) --record --out $(BUILD)/signoff/cittern_nav; status=$$?; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/cittern_nav_lane_format || status=1; \
 	$(MAKE) RELEASE=1.1 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) handoff-check || status=1; \
 	$(MAKE) xcheck-fails probes proofs targets-fails lane-report-fails check-floorplan-fails || status=1; \
