@@ -2,7 +2,7 @@ Release 1.2 ECO: the lane sample format
 =======================================
 
 Release 1.2 patches the routed layout of release 1.1 with the sample format of the channels
-(``doc/spec_channel.rst``, Sample format). The trials e1 to e8 below were run on this machine at
+(``doc/spec_channel.rst``, Sample format). The trials f1 to f8 below were run on this machine at
 ``THREADS=8`` from ``make final`` of the release 1.1 scripts, with the RTL patch of ``eco/`` and
 the stages of ``flow/lane_format/`` as they stood at each step. Each layout trial took under two
 minutes from the release database to GDS.
@@ -27,17 +27,17 @@ The goals of ``signoff/cittern_nav_lane_format.toml`` are these bounds.
 Trials
 ------
 
-e1. The cones were copied whole (457 cells) and placed at the mean of their neighbours, and each
+f1. The cones were copied whole (457 cells) and placed at the mean of their neighbours, and each
 new flop joined the shortest core chain. Setup at ss read -24.0 ns on 246 ends after the patch,
 from slews of up to 8.5 ns on new nets of up to 2.6 mm, and a Ka flop was chained to a flop
 2.3 mm south. Not kept.
 
-e2. The patched netlist's buffers were left out and nets of equal structure taken from the
+f2. The patched netlist's buffers were left out and nets of equal structure taken from the
 release (381 cells). The free leaves near the FIFO read side had no room, so the patch stopped:
 ``no free leaf has room for u_x.control[4]``. New flops now take a leaf first and are placed
 inside its spread of sinks.
 
-e3. The new logic was placed by the global placer with every release cell and the new flops held.
+f3. The new logic was placed by the global placer with every release cell and the new flops held.
 The patch added 401 cells and removed 170. The functional repair added 367 buffers and the shift
 hold repair 63, the latter on release paths that only met their margin narrowly:
 
@@ -48,7 +48,7 @@ hold repair 63, the latter on release paths that only met their margin narrowly:
 
 Hold is since repaired only where the margin is missed (``repair_eco_hold`` in ``tools/``).
 
-e4. Nets of the cones are now matched to release nets by their values under 4,096 random
+f4. Nets of the cones are now matched to release nets by their values under 4,096 random
 register and port values, on the same registers and ports, which cut the copy to 157 cells
 (the first form also matched the new read-back of ``cfg_rdata[5]`` to its old one, which differs
 only when ``CONTROL`` is read with bit 5 set, so a match now also needs the same registers). The
@@ -65,17 +65,17 @@ The FIFO read registers hold their value through their own next-state logic, whi
 that the formed sample took over. The swept cells are now listed under ``except``, the registers'
 own hold logic moves with them to their new nets, and a slew stage follows the repairs.
 
-e5. The move took the buffers of the read nets along, and the buffers also feed the mixer, so
+f5. The move took the buffers of the read nets along, and the buffers also feed the mixer, so
 equivalence failed on 19 ``stage1_sample`` registers. A leaf that the clock tree matching had made
 smaller took new flops and broke the clock pin slew at tt (154.86 ps at ``u_ka.cfg_rdata[10]``).
-Since e6 only logic cells move, and new flops go only on ``clkbuf_16`` leaves, with 30 um of wire
+Since f6 only logic cells move, and new flops go only on ``clkbuf_16`` leaves, with 30 um of wire
 in hand.
 
-e6. Equivalence, frozen, slack and clocks passed. Three pins behind the last antenna round were
-16 ps over the slew limit. e7 kept 20% in hand in every repair and added 322 buffers, and was not
+f6. Equivalence, frozen, slack and clocks passed. Three pins behind the last antenna round were
+16 ps over the slew limit. f7 kept 20% in hand in every repair and added 322 buffers, and was not
 kept.
 
-e8. The copy of a release net is picked again from each reader's legal place, and slew is
+f8. The copy of a release net is picked again from each reader's legal place, and slew is
 repaired once more after the antenna rounds. Sign-off extraction still read the longest new nets
 up to 18% slower than the flow's (``net48383``, 794 um: 0.437 ns in the flow, 0.5165 ns at
 sign-off), so the last repair keeps 17% in hand, which added 25 buffers.
@@ -83,20 +83,22 @@ sign-off), so the last repair keeps 17% in hand, which added 25 buffers.
 Before and after
 ----------------
 
-Figures of e8 from the flow's own extraction, against release 1.1 on the same extraction
-(``build/eco/slew_*.spef``). The NCO paths are the worst setup ends of each channel's carrier
-NCO registers at ss.
+The NCO paths are the worst setup ends of each channel's carrier NCO registers at ss, timed on the
+hand-off SPEF of each layout from run r14 (``build/handoff/`` for release 1.1,
+``build/lane_format/handoff/`` for release 1.2). Setup and hold are the sign-off figures of r13
+and of the release 1.2 configuration in r15.
 
-=========================== =============== ===============
-Figure                      Release 1.1     e8
-=========================== =============== ===============
-setup, core clock, ss       +0.975 ns (r13) +0.226 ns
-NCO phase, Ka and X, ss     +2.077, +3.042  +2.055, +3.039
-NCO frequency, Ka and X, ss +1.531, +1.582  +1.528, +1.573
-NCO cycles, Ka and X, ss    +1.804, +1.891  +1.787, +1.891
-core chain lengths          1630 to 1631    1632 to 1634
-=========================== =============== ===============
+=============================== =============== ===============
+Figure                          Release 1.1     Release 1.2
+=============================== =============== ===============
+NCO phase, Ka and X, ss         +2.076, +3.032  +2.056, +3.027
+NCO frequency, Ka and X, ss     +1.531, +1.564  +1.526, +1.556
+NCO cycles, Ka and X, ss        +1.803, +1.894  +1.783, +1.890
+core clock sinks                13,059          13,079
+core clock at ss (make targets) 2.826 to 3.188  2.829 to 3.190
+core chain lengths              1630 to 1631    1632 to 1634
+=============================== =============== ===============
 
-The worst setup path of e8 is the new read-back of ``cfg_rdata[5]``: the patched netlist builds the
+The worst setup path of f8 is the new read-back of ``cfg_rdata[5]``: the patched netlist builds the
 read multiplexer as a chain of ten gates whose leaves lie across the whole Ka channel, and each
 hop needs a buffer. The formed valid adds one gate to the NCO's advance, 22 ps on the Ka phase.
