@@ -3,9 +3,11 @@ Integration notes
 
 Cittern-NAV is delivered to the transponder's top level as one hardened block, ``cittern_nav``, on sky130hd. It
 contains no further partition, so the block is timed flat inside, and its own static IR drop is its share of the 3%
-per rail. Its views are those of the release run r13 (release 1.1), a whole sign-off run on the layout of commit
-``00f5d6b``, and every figure below is from that run unless it says otherwise. The block passed the sign-off command
-and every project check in r13 and is signed off. Paths through an SRAM rest on the macros' typical-only timing model,
+per rail. Its views are those of release 1.2, the ECO of the lane sample format on the layout of release 1.1, from
+the release run r15, ``make signoff`` on a clean clone of commit ``1dd41a6``, and every figure below is from that run
+unless it says otherwise. The ECO holds every cell of release 1.1 in place, its ports, pins, outline and clock tree,
+and adds 20 flops on free core clock leaves, so the lane and pin figures are those of release 1.1 and the core clock
+reaches 20 sinks more. Paths through an SRAM rest on the macros' typical-only timing model,
 so their figures are estimates.
 
 Views
@@ -48,7 +50,7 @@ rising edge and the lane chains' inputs ``scan_in[8]`` and ``scan_in[9]`` agains
 the functional ones included, is launched on its rising edge. The functional clocks and inputs, which are held low
 while the chains shift, have no arcs, and of the reset pins only ``ka_lane_rst_n`` and ``x_lane_rst_n`` have a setup
 check. The late output arcs of every view come out a few picoseconds later than the block's own timing, up to 6.2 ps
-(``scan_out[9]`` in the shift view at ss) in r13 and 10.1 ps on an earlier layout, while the checks and the early
+(``scan_out[9]`` in the shift view at ss) in r15 and 10.1 ps on an earlier layout, while the checks and the early
 output arcs agree within 1 ps.
 
 The constraints are the block's own, with each port budget pinned to the register whose clock arrival lies nearest
@@ -94,7 +96,8 @@ X    ss     1.347 ns     0.139 ns     0.280 ns         0.6 ns
 X    ff     1.303 ns     0.974 ns     0.062 ns         0.6 ns
 ==== ====== ============ ============ ================ ======================
 
-The lane report lists every capture flop. Some of its Ka rows at ss, from run r13 (commit ``00f5d6b``), are below.
+The lane report lists every capture flop. Some of its Ka rows at ss, from run r13 of release 1.1 (commit ``00f5d6b``), are below; the
+ECO keeps the lane capture, and run r15 gives the same windows and spreads.
 Bit 5 of the rising half sets the setup window, and bit 0 of the falling half sets the hold window.
 
 .. code-block:: text
@@ -155,7 +158,7 @@ multiplexer beside its pin, which selects ``scan_clk`` while ``scan_mode`` is hi
 ============ ========== ============== ======= ========================== ==========================
 Clock        Period     Uncertainty    Edge    Insertion at ss (skew)     Insertion at ff (skew)
 ============ ========== ============== ======= ========================== ==========================
-core_clk     13.333 ns  0.40, 0.05 ns  rising  2.826 to 3.188 ns (0.361)  1.094 to 1.219 ns (0.125)
+core_clk     13.333 ns  0.40, 0.05 ns  rising  2.829 to 3.190 ns (0.360)  1.095 to 1.220 ns (0.124)
 ka_lane_clk  16.666 ns  0.35, 0.05 ns  rising  1.264 to 1.301 ns (0.036)  0.468 to 0.489 ns (0.020)
 ka_lane_clk  16.666 ns  0.35, 0.05 ns  falling 1.561 to 1.599 ns (0.038)  0.538 to 0.558 ns (0.019)
 x_lane_clk   16.666 ns  0.35, 0.05 ns  rising  1.262 to 1.306 ns (0.044)  0.468 to 0.488 ns (0.021)
@@ -163,15 +166,15 @@ x_lane_clk   16.666 ns  0.35, 0.05 ns  falling 1.575 to 1.609 ns (0.034)  0.544 
 ============ ========== ============== ======= ========================== ==========================
 
 The uncertainty is given for setup and hold. Insertion runs from an ideal edge at the pin to the registers and macros
-at nominal delay, as ``make targets`` measured it on the layout of run r13. With the 5% derates of the constraints the
-core clock arrives from 2.685 to 3.347 ns at ss (0.662 ns of skew) and from 1.040 to 1.280 ns at ff (0.240 ns), where
+at nominal delay, as ``make targets`` measured it on the layout of release 1.2. With the 5% derates of the constraints the
+core clock arrives from 2.688 to 3.349 ns at ss (0.661 ns of skew) and from 1.041 to 1.281 ns at ff (0.240 ns), where
 the skew is the latest late arrival less the earliest early one. The limits are judged at nominal delay, because
 sign-off already applies the derates in every setup and hold check. On the layout of run r12 the clock tree paths in
-the timing views came out 0.02 to 0.15 ns shorter than ``make targets`` gave; this was not measured again on r13.
+the timing views came out 0.02 to 0.15 ns shorter than ``make targets`` gave; this was not measured again since.
 
-With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 3.074 and 1.207 ns for the core clock,
+With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 3.080 and 1.209 ns for the core clock,
 1.303 and 0.492 ns for the Ka lane clock and 1.298 and 0.487 ns for the X lane clock at ss and ff. The core clock's
-insertion of 3.188 ns is within its limit of 3.5 ns at ss, and the lanes' within 3.0 ns, at 1.609 ns at most. The
+insertion of 3.190 ns is within its limit of 3.5 ns at ss, and the lanes' within 3.0 ns, at 1.609 ns at most. The
 lane clocks need no balancing against any other clock.
 
 In shift mode ``scan_clk`` (40 ns) reaches every register through the three multiplexers, and the lane multiplexers'
@@ -229,13 +232,13 @@ functional inputs low and the functional clocks stopped.
 ====== ========== ===================================== ===============
 Chain  Domain     Ports                                 Length (flops)
 ====== ========== ===================================== ===============
-0 to 7 core       ``scan_in[0:7]``, ``scan_out[0:7]``   1,630 or 1,631
+0 to 7 core       ``scan_in[0:7]``, ``scan_out[0:7]``   1,632 to 1,634
 8      Ka lane    ``scan_in[8]``, ``scan_out[8]``       231
 9      X lane     ``scan_in[9]``, ``scan_out[9]``       231
 ====== ========== ===================================== ===============
 
-These are the lengths of run r13. Its scan shift simulation passed through every chain with them, and the chains of
-its routed netlist have the same lengths. Falling-edge flops head the first chain of their domain, and no chain ends
+These are the lengths of release 1.2, whose 20 new flops joined the core chains. The scan shift simulation of run r15
+passed through every chain of its routed netlist with them. Falling-edge flops head the first chain of their domain, and no chain ends
 on the first stage of a synchronizer.
 
 Estimates and open items

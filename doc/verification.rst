@@ -721,6 +721,16 @@ Questions on the specification
 * The test case description does not say how the lanes start. The bench starts them from stopped clocks after the
   core reset, as the case files expect.
 
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration of release 1.2 (``signoff/cittern_nav_lane_format.toml``) takes the patched ``design.json``,
+whose bench holds the nine runs above, and the checkout's bench with its twelve runs as an extra bench. In run r15 its
+bench check passed the nine runs, and its coverage and mutant checks, which count both benches, gave 99.78% of the
+lines, 99.43% of the branches and 96.7% and 95.0% of the mutants caught; the nine runs alone reach 88.9% of the
+branches and catch 63.3% and 50.0% of the mutants. Its gate-level runs take the nine runs on the patched netlist and on
+the ECO layout's netlist from four starts each. The unchanged bench was not run at gate level on the ECO netlist.
+
 Results
 -------
 

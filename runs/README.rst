@@ -59,6 +59,17 @@ t15 42          sign-off items     +0.970   0.000    +0.121    3 tracks    0    
 t16 42          GDS                n/a      n/a      n/a       1 track     0       3,255,267  ``clock_insertion.rst``
 t17 42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``clock_insertion.rst``
 t18 42          sign-off items     +0.975   0.000    +0.125    3 tracks    0       3,238,776  ``clock_insertion.rst``
+r13 42          whole sign-off     +0.975   0.000    +0.125    3 tracks    0       3,238,776  ``whole_signoff.rst``
+f1  42          ECO patch          -24.028  -368.486 +0.689    n/a         not run n/a        ``lane_format_eco.rst``
+f2  42          ECO patch, stopped n/a      n/a      n/a       n/a         not run n/a        ``lane_format_eco.rst``
+f3  42          ECO GDS            +0.030   0.000    +0.166    n/a         0       n/a        ``lane_format_eco.rst``
+f4  42          sign-off items     n/a      n/a      n/a       n/a         0       n/a        ``lane_format_eco.rst``
+f5  42          sign-off items     n/a      n/a      n/a       n/a         0       n/a        ``lane_format_eco.rst``
+f6  42          sign-off items     n/a      n/a      n/a       n/a         0       n/a        ``lane_format_eco.rst``
+f7  42          ECO GDS            n/a      n/a      n/a       n/a         0       n/a        ``lane_format_eco.rst``
+f8  42          sign-off items     +0.352   0.000    +0.126    n/a         0       3,242,261  ``lane_format_eco.rst``
+r14 42          whole sign-off     see text n/a      n/a       3 tracks    0       3,242,261  ``whole_signoff.rst``
+r15 42          whole sign-off     +0.352   0.000    +0.126    n/a         0       3,242,261  ``whole_signoff.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -101,3 +112,12 @@ The trials t14 to t18 build the core clock tree by the flow's own script, on the
 ``197c1ae`` and its successors. Their WNS and hold come from the sign-off slack check where it was
 run (t15 and t18), and the overflow is what the global route leaves, one track at each of three
 macro corners, which the detailed router clears.
+
+Run r13 is the release run of release 1.1, ``make signoff`` on a clean clone of commit ``00f5d6b``.
+The trials f1 to f8 are the ECO of release 1.2 on r13's layout (``lane_format_eco.rst``); their
+slack comes from the flow's own extraction after the last stage they reached, or from the sign-off
+slack check where it was run, and the DRC count is the router's. Run r14 was ``make signoff`` on a
+clean clone of commit ``a7494c7``: release 1.1's configuration passed, and the sign-off run of
+release 1.2 was killed for want of memory beside it, so ``make signoff`` now runs the two one after
+the other. Run r15 is the release run of release 1.2, on commit ``1dd41a6``. Rows r14 and r15 give
+the area of release 1.2's layout.

@@ -102,3 +102,14 @@ core chain lengths              1630 to 1631    1632 to 1634
 The worst setup path of f8 is the new read-back of ``cfg_rdata[5]``: the patched netlist builds the
 read multiplexer as a chain of ten gates whose leaves lie across the whole Ka channel, and each
 hop needs a buffer. The formed valid adds one gate to the NCO's advance, 22 ps on the Ka phase.
+
+Release run
+-----------
+
+The layout of f8 is the one that run r15 built from a clean clone of commit ``1dd41a6`` and
+signed off (``whole_signoff.rst``). Against the estimate the patch added 514 cells (450
+estimated) and removed 110 (182 estimated), and moved none. The cone report then gave 156 copied
+cells and 20 flops, and the repairs added the rest, 282 buffers for slew and load of the long new
+nets in the repair stage and 29 in the slew stage. Fewer cells were removed than estimated because
+the matching of nets by function keeps many old gates of the read-back cones as readers of the new
+ones. 1,139 nets were routed again. The goals held all three figures.

@@ -14,3 +14,18 @@ cittern_nav,setup_slack_ns,0.974796
 cittern_nav,synth_cells,66709
 cittern_nav,timed_endpoints,64338
 cittern_nav,wire_length_um,4.54511e+06
+cittern_nav_lane_format,bench_capacity_msps,72.0046
+cittern_nav_lane_format,bench_channel_msps,60.0015
+cittern_nav_lane_format,cell_area_um2,993189
+cittern_nav_lane_format,core_area_um2,6.29015e+06
+cittern_nav_lane_format,die_area_um2,6.39597e+06
+cittern_nav_lane_format,excepted_endpoints,130
+cittern_nav_lane_format,exceptions,21
+cittern_nav_lane_format,hold_slack_ns,0.125592
+cittern_nav_lane_format,max_delays_ns,10
+cittern_nav_lane_format,period_ns,13.333
+cittern_nav_lane_format,power_mw,141.427
+cittern_nav_lane_format,setup_slack_ns,0.35193
+cittern_nav_lane_format,synth_cells,66931
+cittern_nav_lane_format,timed_endpoints,64438
+cittern_nav_lane_format,wire_length_um,4.65875e+06

@@ -224,3 +224,55 @@ design area (flow)                       3,226,125 um2  3,238,776 um2
 
 Not checked in this run: the lock check (run in the project instead) and LVS of the netlist with
 physical cells against the GDS.
+
+Runs r14 and r15, the release run of 1.2
+----------------------------------------
+
+Run r14 was ``make signoff`` on a clean clone of commit ``a7494c7``, the first with the ECO of release
+1.2. It ran the two sign-off configurations side by side. Release 1.1's passed all 29 checks, and
+the sign-off run of release 1.2 was killed for want of memory after 15 of its checks had passed:
+
+.. code-block:: text
+
+   [25125.377057] Out of memory: Killed process 2361 (python3) total-vm:19949680kB, anon-rss:14803872kB
+
+Its project checks passed on both layouts. ``make signoff`` now runs the two configurations one
+after the other (commit ``1dd41a6``).
+
+Run r15 is ``make signoff`` on a clean clone of commit ``1dd41a6``. Both configurations passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cittern_nav: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cittern_nav_lane_format: 30 passed; not applicable: rebuilt, levels, faults, record
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 110 changes
+           note: clock_tree: frozen.except allows 20 changes
+   PASS  goals        7 of 7 items passed
+   figures: cells_added=514 cells_removed=110 cells_resized=0 cells_moved=0 nets_rerouted=1139
+
+Release 1.1's layout and figures are those of r13 to the last digit. On release 1.2's layout the
+worst functional setup path is the new read-back of ``cfg_rdata[5]`` (``runs/lane_format_eco.rst``).
+
+======================================== ============== ==============
+Figure                                   r13 (1.1)      r15 (1.2)
+======================================== ============== ==============
+setup slack, functional, ss              +0.975 ns      +0.352 ns
+hold slack, functional, ff               +0.164 ns      +0.164 ns
+least hold slack, any corner             +0.125 ns (ss) +0.126 ns (ss)
+setup and hold, shift, ss                +5.700, +0.683 +5.661, +0.683 ns
+clock pin slew at tt                     142.1 ps       144.6 ps
+IR drop, worst rail                      0.177%         0.177%
+power                                    141.1 mW       141.4 mW
+DRC markers, LVS                         0, pass        0, pass
+core clock insertion, ss (own)           3.188 ns       3.190 ns
+core clock skew, ss (own, nominal)       0.361 ns       0.360 ns
+core clock skew, ss (own, derated)       0.662 ns       0.661 ns
+lane spread, ss (own)                    0.280 ns       0.280 ns
+cells (synthesized netlist)              66,709         66,931
+design area (flow)                       3,238,776 um2  3,242,261 um2
+======================================== ============== ==============
+
+Not checked in this run: LVS of the netlist with physical cells against the GDS, and a gate-level
+run of the unchanged release 1.1 bench on release 1.2's netlist.
+
