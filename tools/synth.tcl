@@ -1,4 +1,4 @@
-lassign $argv out build threads range_correlators kind
+lassign $argv out build threads range_correlators kind sdc
 set repository [file normalize [file join [file dirname [info script]] ..]]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set_thread_count $threads
@@ -47,7 +47,7 @@ if {$kind eq "units"} {
     set_keep_hierarchy -all -across
 }
 link_design cittern_nav
-read_sdc -read_dir /opt/signoff $repository/constraints/cittern_nav_func.sdc
+read_sdc -read_dir /opt/signoff $repository/$sdc
 
 synthesize -stages $out/stages
 

@@ -7,8 +7,8 @@ PICTURE := openroad
 SYNTHESIS_REFUSED := SDC-002\] .*(nothing is named|names nothing)
 ROUTER_REFUSED := ^\[WARNING STA-[0-9]+\] .* not found\.
 
-# synthesis: run_synthesis(out folder, flat or units)
-run_synthesis = { $(SYNTHESIS) tools/synth.tcl $(abspath $(1)) $(BUILD) $(THREADS) "$(RANGE_CORRELATORS)" $(2) \
+# synthesis against the functional constraints: run_synthesis(out folder, flat or units)
+run_synthesis = { $(SYNTHESIS) tools/synth.tcl $(abspath $(1)) $(BUILD) $(THREADS) "$(RANGE_CORRELATORS)" $(2) $(FUNC_SDC) \
 	> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; false; }; }
 refuse_synthesis = { ! grep -E '$(SYNTHESIS_REFUSED)' $(1)/synth.log || { echo "a constraint matches nothing"; false; }; }
 
