@@ -1,18 +1,31 @@
 BUILD ?= build
-BUILD_NAME := $(BUILD)
 THREADS ?= 8
 RANGE_CORRELATORS ?=
+
+# Release 1.2 is an ECO on the routed layout of release 1.1. Release 2.0, the 90 MHz grade, is
+# release 1.2's function built again from synthesis, with its own functional constraints and
+# settings, in a build folder of its own. The hand-off, the targets, the lane report and the checks
+# of the layout read the layout of the release that RELEASE names.
+RELEASE ?= 1.2
+ifeq ($(filter $(RELEASE),1.1 1.2 2.0),)
+$(error RELEASE is 1.1, 1.2 or 2.0, not $(RELEASE))
+endif
+GRADE_FOLDER := grade_90mhz
+BUILD_ROOT ?= $(BUILD)
+ifeq ($(RELEASE),2.0)
+override BUILD := $(BUILD_ROOT)/$(GRADE_FOLDER)
+else
+override BUILD := $(BUILD_ROOT)
+endif
+BUILD_NAME := $(BUILD)
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 override BUILD := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
-export BUILD
+export BUILD BUILD_ROOT
 
-# Release 1.2 is an ECO on the routed layout of release 1.1. The hand-off, the targets, the lane
-# report and the checks of the layout read release 1.2's layout, or release 1.1's with RELEASE=1.1.
 ECO := $(BUILD)/lane_format
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.1)
+ifneq ($(RELEASE),1.2)
 LAYOUT := $(BUILD)/final
 LAYOUT_GOAL := final
 LAYOUT_DATABASE := $(LAYOUT)/8_final.odb
@@ -20,7 +33,11 @@ LAYOUT_DEF := $(BUILD)/place/cittern_nav.def
 LAYOUT_NETLIST := $(BUILD)/place/cittern_nav.v
 LAYOUT_CHAINS := $(BUILD)/place/scan_chains.rpt
 LAYOUT_CHECKED := $(BUILD)/place/3_detail.odb
+ifeq ($(RELEASE),2.0)
+XCHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO)/source/design.json'))['files']))")
+else
 XCHECK_RTL = $(RTL_FILES)
+endif
 XCHECK_NETLIST := $(NETLIST)
 HANDOFF := $(BUILD)/handoff
 TARGET_REPORTS := $(BUILD)/targets
@@ -48,9 +65,23 @@ CELL_LEF := $(BUILD)/kit/sky130_fd_sc_hd.lef
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-SDC := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl $(SDC)
-NETLIST ?= $(BUILD)/synth/cittern_nav.v
+
+# The grade synthesizes the patched copy of the RTL that the ECO of release 1.2 also reads.
+ifeq ($(RELEASE),2.0)
+FUNC_SDC := constraints/cittern_nav_90mhz_func.sdc
+GRADE_SETTINGS := flow/grade_90mhz.tcl
+SYNTH_RTL = $(ECO)/source/rtl/*.sv
+SYNTH_SOURCE := $(ECO)/source/design.json
+else
+FUNC_SDC := constraints/cittern_nav_func.sdc
+GRADE_SETTINGS :=
+SYNTH_RTL = $(RTL)
+SYNTH_SOURCE :=
+endif
+export GRADE_SETTINGS
+SDC := constraints/cittern_nav_common.sdc $(FUNC_SDC) constraints/cittern_nav_shift.sdc
+FLOW_COMMON := flow/settings.tcl flow/common.tcl tools/layout_hooks.tcl $(SDC) $(GRADE_SETTINGS)
+NETLIST := $(BUILD)/synth/cittern_nav.v
 export NETLIST
 
 include tools/tools.mk
@@ -69,7 +100,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except handoff handoff-views lane-report lane-report-fails \
+.PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except design-file path-classes handoff handoff-views lane-report lane-report-fails \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails clean FORCE
 
@@ -101,10 +132,10 @@ $(BUILD)/kit/sky130_fd_sc_hd.lef: FORCE
 
 # Synthesis and the reference of the equivalence check read one copy of the RTL, taken when
 # synthesis starts, so that an edit in between cannot part them.
-rtl_copy = rm -rf $(1)/rtl && mkdir -p $(1)/rtl && cp $(RTL) $(1)/rtl/
+rtl_copy = rm -rf $(1)/rtl && mkdir -p $(1)/rtl && cp $(SYNTH_RTL) $(1)/rtl/
 
-$(BUILD)/synth/cittern_nav.v: $(MACRO_LIBS) FORCE
-	$(call stage,$(RTL) tools/synth.tcl $(SDC) $(MACRO_LIBS),\
+$(BUILD)/synth/cittern_nav.v: $(SYNTH_SOURCE) $(MACRO_LIBS) FORCE
+	$(call stage,$(SYNTH_RTL) tools/synth.tcl $(SDC) $(MACRO_LIBS),\
 	    $(call rtl_copy,$(BUILD)/synth) && $(call run_synthesis,$(BUILD)/synth,flat) && $(call refuse_synthesis,$(BUILD)/synth))
 
 # Cell count by unit, from a run that keeps the units apart. Its cell names carry the module
@@ -112,6 +143,14 @@ $(BUILD)/synth/cittern_nav.v: $(MACRO_LIBS) FORCE
 synth-units: $(MACRO_LIBS)
 	@mkdir -p $(BUILD)/synth_units
 	$(call rtl_copy,$(BUILD)/synth_units) && $(call run_synthesis,$(BUILD)/synth_units,units)
+
+# worst setup by path class in both channels, on the synthesized netlist and at placement
+path-classes: $(NETLIST) $(BUILD)/place/3_detail.odb
+	export PATH_SOURCE=synth PATH_REPORT=$(BUILD)/synth/path_classes.rpt; \
+	    $(call run_layout,scripts/path_classes.tcl,$(BUILD)/synth/path_classes.log)
+	export PATH_SOURCE=$(BUILD)/place/3_detail.odb PATH_REPORT=$(BUILD)/place/path_classes.rpt; \
+	    $(call run_layout,scripts/path_classes.tcl,$(BUILD)/place/path_classes.log)
+	@cat $(BUILD)/synth/path_classes.rpt $(BUILD)/place/path_classes.rpt
 
 $(BUILD)/floorplan/1_floorplan.odb: $(NETLIST) $(MACRO_LIBS) $(MACRO_LEFS) $(CELL_LEF) FORCE
 	$(call stage,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(MACRO_LIBS) $(MACRO_LEFS) $(CELL_LEF),\
@@ -237,6 +276,15 @@ $(ECO)/final/cittern_nav.gds: $(ECO)/final/5_final.odb FORCE
 	    klayout -zz -rd platform_tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd tech_copy=$(ECO)/final/cittern_nav.lyt \
 	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd def_file=$(ECO)/final/cittern_nav.def -rd out=$@ \
 	    -r flow/stream.py > $(ECO)/final/stream.log 2>&1 || { tail -5 $(ECO)/final/stream.log; false; })
+
+# The grade's design file is release 1.2's, with every run of its bench at the grade's clocks.
+GRADE_CONFIG := signoff/cittern_nav_90mhz.toml
+
+design-file: $(BUILD)/design.json
+
+$(BUILD)/design.json: $(ECO)/source/design.json FORCE
+	$(call stage,$(ECO)/source/design.json scripts/grade_design.py,\
+	    python3 scripts/grade_design.py --release $(ECO)/source/design.json --out $@ --table $(BUILD)/run_lists.rst)
 
 $(LAYOUT)/layout_routed.png: $(LAYOUT_DATABASE) FORCE
 	$(call stage,$(LAYOUT)/cittern_nav.def flow/picture.tcl,\

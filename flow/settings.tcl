@@ -183,3 +183,8 @@ set dont_use {
     sky130_fd_sc_hd__edf*
     sky130_fd_sc_hd__sedf*
 }
+
+# a speed grade's own settings, over these
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source [file join $repository $::env(GRADE_SETTINGS)]
+}
