@@ -4,14 +4,16 @@ RANGE_CORRELATORS ?=
 
 # Release 1.2 is an ECO on the routed layout of release 1.1. Release 2.0, the 90 MHz grade, is
 # release 1.2's function built again from synthesis, with its own functional constraints and
-# settings, in a build folder of its own. The hand-off, the targets, the lane report and the checks
-# of the layout read the layout of the release that RELEASE names.
-RELEASE ?= 1.2
+# settings, in a build folder of its own. The layout stages, the hand-off, the targets, the lane
+# report and the checks of the layout work on the release that RELEASE names, by default the grade.
+RELEASE ?= 2.0
 ifeq ($(filter $(RELEASE),1.1 1.2 2.0),)
 $(error RELEASE is 1.1, 1.2 or 2.0, not $(RELEASE))
 endif
 GRADE_FOLDER := grade_90mhz
-BUILD_ROOT ?= $(BUILD)
+ifndef BUILD_ROOT
+BUILD_ROOT := $(BUILD)
+endif
 ifeq ($(RELEASE),2.0)
 override BUILD := $(BUILD_ROOT)/$(GRADE_FOLDER)
 else
@@ -25,6 +27,10 @@ override BUILD := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 export BUILD BUILD_ROOT
 
 ECO := $(BUILD)/lane_format
+CONFIG_1.1 := signoff/cittern_nav.toml
+CONFIG_1.2 := signoff/cittern_nav_lane_format.toml
+CONFIG_2.0 := signoff/cittern_nav_90mhz.toml
+CONFIG := $(CONFIG_$(RELEASE))
 ifneq ($(RELEASE),1.2)
 LAYOUT := $(BUILD)/final
 LAYOUT_GOAL := final
@@ -100,7 +106,7 @@ define stage
 	fi
 endef
 
-.PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except design-file path-classes handoff handoff-views lane-report lane-report-fails \
+.PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except design-file path-classes path-classes-routed eco-source handoff handoff-views lane-report lane-report-fails \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails clean FORCE
 
@@ -151,6 +157,13 @@ path-classes: $(NETLIST) $(BUILD)/place/3_detail.odb
 	export PATH_SOURCE=$(BUILD)/place/3_detail.odb PATH_REPORT=$(BUILD)/place/path_classes.rpt; \
 	    $(call run_layout,scripts/path_classes.tcl,$(BUILD)/place/path_classes.log)
 	@cat $(BUILD)/synth/path_classes.rpt $(BUILD)/place/path_classes.rpt
+
+# the same on the routed layout with its clock tree and the hand-off parasitics of the slow corner
+path-classes-routed:
+	@test -f $(HANDOFF)/cittern_nav_slow.spef || { echo "no hand-off parasitics in $(HANDOFF)"; false; }
+	export PATH_SOURCE=$(LAYOUT_DATABASE) PATH_SPEF=$(HANDOFF)/cittern_nav_slow.spef PATH_REPORT=$(HANDOFF)/path_classes_slow.rpt; \
+	    $(call run_layout,scripts/path_classes.tcl,$(HANDOFF)/path_classes_slow.log)
+	@cat $(HANDOFF)/path_classes_slow.rpt
 
 $(BUILD)/floorplan/1_floorplan.odb: $(NETLIST) $(MACRO_LIBS) $(MACRO_LEFS) $(CELL_LEF) FORCE
 	$(call stage,$(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(MACRO_LIBS) $(MACRO_LEFS) $(CELL_LEF),\
@@ -233,13 +246,20 @@ ECO_FLOW := flow/lane_format/settings.tcl tools/eco_hooks.tcl $(FLOW_COMMON)
 
 # The sign-off configuration of the ECO lists the cells that the patch sweeps, and must list
 # exactly these. make frozen-except writes the list anew.
-ECO_CONFIG := signoff/cittern_nav_lane_format.toml
+ECO_CONFIG := $(CONFIG_1.2)
 
+ifeq ($(RELEASE),1.2)
 lane-format: $(ECO)/final/cittern_nav.gds
 	python3 scripts/frozen_except.py --report $(ECO)/layout/cells.rpt --config $(ECO_CONFIG)
 
 frozen-except: $(ECO)/layout/1_patch.odb
 	python3 scripts/frozen_except.py --report $(ECO)/layout/cells.rpt --config $(ECO_CONFIG) --write
+else
+lane-format frozen-except:
+	$(MAKE) RELEASE=1.2 $@
+endif
+
+eco-source: $(ECO)/source/design.json
 
 $(ECO)/source/design.json: FORCE
 	$(call stage,$(ECO_SOURCES) $$(find tests -type f | sort),\
@@ -278,7 +298,7 @@ $(ECO)/final/cittern_nav.gds: $(ECO)/final/5_final.odb FORCE
 	    -r flow/stream.py > $(ECO)/final/stream.log 2>&1 || { tail -5 $(ECO)/final/stream.log; false; })
 
 # The grade's design file is release 1.2's, with every run of its bench at the grade's clocks.
-GRADE_CONFIG := signoff/cittern_nav_90mhz.toml
+GRADE_CONFIG := $(CONFIG_2.0)
 
 design-file: $(BUILD)/design.json
 
@@ -415,18 +435,24 @@ equivalence: $(BUILD)/place/3_detail.odb $(MACRO_LIBS)
 	sed -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(BUILD)/equivalence/job.yaml
 	$(call run_equivalence,$(BUILD)/equivalence)
 
-early: $(BUILD)/place/3_detail.odb
-	signoff run signoff/cittern_nav.toml --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early
+early: $(BUILD)/place/3_detail.odb $(if $(filter 2.0,$(RELEASE)),$(BUILD)/design.json)
+	signoff run $(CONFIG) -D build=$(BUILD_ROOT) --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early
 
-# lock, design.json and every bench run, as the sign-off command judges them, for release 1.1 and
-# for the patched sources of release 1.2, whose patches must still apply
-function: $(ECO)/source/design.json
-	signoff run signoff/cittern_nav.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/function
-	signoff run signoff/cittern_nav_lane_format.toml -D build=$(BUILD_NAME) --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) \
-	    --out $(BUILD)/signoff/function_lane_format
+# lock, design.json and every bench run, as the sign-off command judges them, for release 1.1, for
+# the patched sources of release 1.2, whose patches must still apply, and for the grade's runs
+function:
+	$(MAKE) RELEASE=1.2 eco-source
+	$(MAKE) RELEASE=2.0 design-file
+	signoff run signoff/cittern_nav.toml -D build=$(BUILD_ROOT) --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(BUILD_ROOT)/signoff/function
+	signoff run $(ECO_CONFIG) -D build=$(BUILD_ROOT) --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(BUILD_ROOT)/signoff/function_lane_format
+	signoff run $(GRADE_CONFIG) -D build=$(BUILD_ROOT) --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(BUILD_ROOT)/signoff/function_90mhz
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants
+GRADE_FUNCTION_CHECKS ?= lock,design,bench
 
 # no control output unknown after reset, in four states, on the RTL and the synthesized netlist
 xcheck: $(XCHECK_NETLIST)
@@ -491,29 +517,37 @@ scan-shift-fails: $(LAYOUT_CHECKED)
 	fi
 
 # The whole sign-off from a clean build: release 1.1 to GDS and the ECO of release 1.2 on it, the
-# sign-off command on both layouts, the project's own checks on both, and the views for the top
-# level from release 1.2. The two sign-off runs go one after the other, since side by side they
-# took more memory than this machine's 47 GB. Its misses are the next work.
+# 90 MHz grade from synthesis to GDS, the sign-off command on the three layouts, the project's own
+# checks on all three, and the views for the top level from the grade. The sign-off runs go one
+# after the other, since two side by side took more memory than this machine's 47 GB. Its misses
+# are the next work.
 LAYOUT_CHECKS := check-floorplan xcheck scan-shift scan-shift-fails targets lane-report
 
 signoff:
-	$(MAKE) clean
-	$(MAKE) final lane-format
-	signoff run signoff/cittern_nav.toml -j $(THREADS) --record --out $(BUILD)/signoff/cittern_nav; status=$$?; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) --record --out $(BUILD)/signoff/cittern_nav_lane_format || status=1; \
+	$(MAKE) RELEASE=1.1 clean
+	$(MAKE) RELEASE=2.0 clean
+	$(MAKE) RELEASE=1.1 final
+	$(MAKE) RELEASE=1.2 lane-format
+	$(MAKE) RELEASE=2.0 final design-file
+	signoff run $(CONFIG_1.1) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav; status=$$?; \
+	signoff run $(CONFIG_1.2) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav_lane_format || status=1; \
+	signoff run $(CONFIG_2.0) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav_90mhz || status=1; \
 	$(MAKE) RELEASE=1.1 $(LAYOUT_CHECKS) || status=1; \
-	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) handoff-check || status=1; \
-	$(MAKE) xcheck-fails probes proofs targets-fails lane-report-fails check-floorplan-fails || status=1; \
+	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) || status=1; \
+	$(MAKE) RELEASE=2.0 $(LAYOUT_CHECKS) path-classes-routed handoff-check || status=1; \
+	$(MAKE) RELEASE=2.0 xcheck-fails probes proofs targets-fails lane-report-fails check-floorplan-fails || status=1; \
 	exit $$status
 
+# The grade is placed in CI, with its checks, the early sign-off and the equivalence proof.
+# Release 1.1's placement left CI for time, and make signoff still builds it.
 ci:
-	$(MAKE) RELEASE=1.1 place check-floorplan check-floorplan-fails targets-fails lane-report-fails equivalence early \
+	$(MAKE) RELEASE=2.0 place check-floorplan check-floorplan-fails targets-fails lane-report-fails equivalence early \
 	    xcheck xcheck-fails scan-shift scan-shift-fails probes proofs
 
 test: function ci
 
 clean:
-	rm -rf $(BUILD)/kit $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
+	rm -rf $(BUILD)/design.json* $(BUILD)/kit $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
 	    $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(ECO)
 
 FORCE:

@@ -56,8 +56,15 @@ if {$source eq "view"} {
     # The clocks as the constraints of the mode define them, without uncertainty. The view holds
     # the insertion of each tree, which counts only with propagated clocks.
     if {$mode eq "func"} {
-        create_clock -name core_clk -period 13.333 [get_ports core_clk]
-        create_clock -name ka_lane_clk -period 16.666 [get_ports ka_lane_clk]
+        set text [read [set constraints [open $func_sdc]]]
+        close $constraints
+        foreach clock {core_clk ka_lane_clk} {
+            if {![regexp "create_clock -name $clock -period (\\S+)" $text -> period($clock)]} {
+                error "no period of $clock in $func_sdc"
+            }
+        }
+        create_clock -name core_clk -period $period(core_clk) [get_ports core_clk]
+        create_clock -name ka_lane_clk -period $period(ka_lane_clk) [get_ports ka_lane_clk]
         set_input_delay 0 -clock ka_lane_clk -clock_fall -add_delay [get_ports {ka_lane_data[0]}]
     } else {
         create_clock -name scan_clk -period 40.0 [get_ports scan_clk]

@@ -1,9 +1,13 @@
 source [file join [file dirname [info script]] .. flow common.tcl]
 
-# the synthesized netlist with ideal clocks and no wires, or a placed database with its wire
-# estimate
+# the synthesized netlist with ideal clocks and no wires, a placed database with its wire estimate,
+# or a routed one with its clock tree and the parasitics of the slow corner
 set source $::env(PATH_SOURCE)
-if {$source eq "synth"} {
+if {[info exists ::env(PATH_SPEF)]} {
+    set ::clock_tree_built 1
+    open_stage $source
+    read_spef $::env(PATH_SPEF)
+} elseif {$source eq "synth"} {
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
