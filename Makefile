@@ -44,7 +44,7 @@ XCHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(E
 else
 XCHECK_RTL = $(RTL_FILES)
 endif
-XCHECK_NETLIST := $(NETLIST)
+XCHECK_NETLIST = $(NETLIST)
 HANDOFF := $(BUILD)/handoff
 TARGET_REPORTS := $(BUILD)/targets
 else

@@ -39,7 +39,14 @@ proc worst {name options} {
     set end [lindex $ends 0]
     set start [get_full_name [get_property $end startpoint]]
     set finish [get_full_name [get_property $end endpoint]]
-    return [format "%-24s %8.3f  %s -> %s" $name [get_property $end slack] $start $finish]
+    set cells {}
+    foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+            lappend cells [get_full_name [get_property $pin instance]]
+        }
+    }
+    return [format "%-24s %8.3f %6d  %s -> %s" $name [get_property $end slack] [llength [lsort -unique $cells]] $start $finish]
 }
 
 set lines {}
@@ -72,7 +79,7 @@ lappend lines [worst lane_capture [list -from [get_ports {ka_lane_data* x_lane_d
 lappend lines [worst core_clk [list -to [get_pins -of_objects [all_registers -cells -clock [get_clocks core_clk]] -filter "name == D"]]]
 
 set report [open $::env(PATH_REPORT) w]
-puts $report [format "%-24s %8s  %s" class slack path]
+puts $report [format "%-24s %8s %6s  %s" class slack cells path]
 foreach line $lines {
     puts $report $line
 }

@@ -34,6 +34,13 @@ plusargs = [
     "+test=arithmetic +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
 ]
 
+# outline derived again at 46% starting utilization of the grade's 2,898,402 um2 of cell and macro
+# area: 3:2, long edge west, die 2064.94 x 3097.41 um
+[[goal]]
+figure = "die_area_um2"
+min = 6380000
+max = 6400000
+
 [[mode]]
 name = "func"
 sdc = ["constraints/cittern_nav_90mhz_func.sdc"]
