@@ -451,7 +451,7 @@ proc latest_of {leaves} {
 }
 
 proc match_delays {leaves_of sizes target} {
-    global core_match_tolerance core_match_guard clock_max_slew core_match_own_slew
+    global core_match_tolerance core_match_guard core_match_slew core_match_own_slew
     set block [ord::get_db_block]
     set resized 0
     dict for {cell leaves} $leaves_of {
@@ -468,7 +468,7 @@ proc match_delays {leaves_of sizes target} {
             if {$core_match_own_slew > 0.0} {
                 set own [get_property [get_pins $cell/[clock_cell_output $inst]] slew_max_rise]
             }
-            if {$latest > $target - $core_match_guard || $slew > $clock_max_slew || $own > $core_match_own_slew} {
+            if {$latest > $target - $core_match_guard || $slew > $core_match_slew || $own > $core_match_own_slew} {
                 $inst swapMaster $before
                 break
             }

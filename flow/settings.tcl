@@ -149,7 +149,9 @@ set core_match_tolerance 0.03
 set core_match_guard 0.01
 
 # Release 1.1 holds only the slew at the leaves' outputs to the tree's limit while it makes taps
-# and leaves smaller. A grade may also hold each resized cell's own output to a limit in ns.
+# and leaves smaller. A grade may hold them to a tighter one, and each resized cell's own output
+# to a limit in ns.
+set core_match_slew $clock_max_slew
 set core_match_own_slew 0.0
 
 set scan_lane_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
