@@ -91,7 +91,7 @@ if {$source eq "view"} {
         }
         read_verilog $handoff/$design.v
         link_design $design
-        read_sdc $handoff/[file tail $sdc]
+        read_sdc $handoff/${design}_$mode.sdc
     }
     read_spef $handoff/${design}_$corner.spef
 

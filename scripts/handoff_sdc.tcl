@@ -32,6 +32,6 @@ foreach clock [lsort -unique [regexp -all -inline -- {\[at_mean_arrival \w+\]} $
 if {[string match *at_mean_arrival* $text] || [string match */opt/signoff* $text]} {
     error "$sdc still needs the sign-off procedures"
 }
-set file [open $::env(HANDOFF)/[file tail $sdc] w]
+set file [open $::env(HANDOFF)/${design}_$mode.sdc w]
 puts -nonewline $file $text
 close $file
