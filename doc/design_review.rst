@@ -182,3 +182,34 @@ L5 flag rules    low       the order of the set and clear rules of              
 implied                    ``half_held`` was implied, and "after                format bits as they are has no effect
                            ``FALLING_START`` is set" could be read as any write
 ================ ========= ==================================================== ==================================================== ====================================================
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 is the 90 MHz grade: release 1.2's function built again from synthesis with every
+functional clock 1.2 times faster. The plan was reviewed against the requirements, the grade's
+limits and the measured figures of releases 1.1 and 1.2, by recomputing its budgets at 90 MHz core
+and 72 MHz lanes and reading the testbench's clock arguments. The review confirmed the lane capture
+window (1.15 ns of setup, as at 60 MHz), the Gray and crossing bounds below both new periods and
+below 11.574 ns, the SRAM read data half period, the port arithmetic, the carrier update at 5 of
+22 cycles, the FIFO depth and an IR drop near 0.21%. Findings G1 to G4:
+
+================ ========= ==================================================== ==================================================== ====================================================
+Finding          Severity  Failing case                                         Fix, or reason for none                              Covered by
+================ ========= ==================================================== ==================================================== ====================================================
+G1 run lists     high      the bench defaults to 16.666 ns lanes and takes the  the grade has its own design file, written from     grade sign-off ``bench`` and ``goals``
+hold the old               first ``+ka_ns``, so at the grade the workload       release 1.2's with every run at 11.111 ns core and   (``channel_msps`` 72.0045, ``capacity_msps``
+lane rates                 prints 60.0015 against 71.96 and capacity 72.0046    13.888 ns lanes, the capacity runs and the second    86.3975), the two run lists side by side in
+                           against 86.28, and the ``lane_phases`` run near the  ``lane_phases`` run at 11.574 ns, and the release    ``runs/grade_layout.rst``
+                           break is never run                                   1.1 bench as an extra bench at the same clocks
+G2 setup         medium    release 1.2's worst setup is the ten-gate read-back  register read-back named as a path class; synthesis  path classes before layout and at placement
+baseline was               of ``cfg_rdata[5]``, -1.870 ns at 11.111 ns, which   builds it as a mux tree into the channel's           (``runs/grade_synthesis.rst``), grade sign-off
+release 1.1                faster adders do not touch                           registered ``cfg_rdata``                             ``slack``
+G3 NCO paths     medium    the frequency path is -0.696 and -0.666 ns and the   prefix adders from synthesis at 11.111 ns, both      path classes of both NCOs before layout and at
+short in logic             cycle count -0.439 and -0.332 ns at 90 MHz, nearly   channels checked before layout, the NCO kept in one  placement, and on the grade's hand-off parasitics
+                           equal on both channels, so placement cannot recover  cycle; a branch of its own for ``advance`` if still  (``runs/grade_layout.rst``)
+                           them                                                 short
+G4 cell ceiling  low       ``cells = 76000`` passes up to 114,000 synthesized   the sign-off bar is stated, and the grade's count is  first synthesis record of the grade, with the count
+misread                    cells, and the patched RTL starts at 66,931 cells,   reported by unit against 66,931 and 38,000           by unit (``runs/grade_synthesis.rst``)
+                           not 66,709
+================ ========= ==================================================== ==================================================== ====================================================

@@ -61,6 +61,14 @@ The margin on the west and east sides is 10.12 um (22 sites), and the top margin
 of the 3:2 height. A strip under one row high above and below the column gets no row, so no short
 row without a tap is left there.
 
+The 90 MHz grade derives the outline again by the same rule from its own synthesis at 11.111 ns,
+which has 715,920 um2 of standard cells against 704,681 um2 at the RTL freeze. The 11,240 um2
+added raise the utilization by 0.18 points, while each step of ``g`` moves it by about 0.4, so
+the same gap of 135.46 um comes nearest 46%. The grade's die is therefore again 2064.94
+um by 3097.41 um (6,395,966 um2), with the same macro places, pin order and pin sides, at 46.08%
+starting utilization. Its sign-off configuration holds ``die_area_um2`` between 6,380,000 and
+6,400,000 um2 (``runs/grade_synthesis.rst``).
+
 Macros
 ~~~~~~
 

@@ -637,6 +637,27 @@ Questions on the sample format
   is not said. The lane phases run clears ``ENABLE`` within 30 cycles of the last sample, before the 64-cycle break, so
   that it does not depend on the answer.
 
+Runs of the 90 MHz grade
+------------------------
+
+The grade runs the bench of release 1.2 unchanged, with every functional clock 1.2 times faster.
+Its design file is written by ``scripts/grade_design.py`` from that of release 1.2's patched
+sources (``make RELEASE=2.0 design-file``), and keeps every run of release 1.2's list. Each run
+gets ``+period_ns=11.111`` and both lanes at 13.888 ns, ahead of its own plusargs, since the bench
+takes the first lane period that it finds. The two runs that drove the lanes at 96% of the core
+rate in release 1.2 (``format_capacity`` and the second ``lane_phases``, 13.888 ns against
+13.333 ns) keep that ratio with lanes at 11.574 ns, the capacity of 86.4 Msps. The release 1.1 bench
+is an extra bench of the grade's configuration with its twelve runs given the same way, its
+capacity run at 11.574 ns. The two lists are side by side in ``runs/grade_layout.rst``.
+
+The limits hold ``bench_channel_msps`` at 71.96 or more and ``bench_capacity_msps`` at 86.28 or
+more. On the grade's RTL the runs passed with 72.0045 and 86.3975 (run b1, the sign-off command with ``--only lock,design,bench``).
+
+The four-state reset check and the scan shift simulation keep their fixed clocks (13.333 ns core,
+16.666 ns and 16.202 ns lanes, 40 ns scan clock). The first counts cycles from the reset release
+and the second shifts on the scan clock alone, so neither outcome depends on the functional
+period. Both run on the grade's netlists.
+
 Probe runs
 ----------
 
