@@ -12,7 +12,10 @@ Running
 
 ``make place`` runs every stage up to the placed design, and ``make final`` every stage up to the
 GDS. Each stage reads the checkpoint of the stage before it and writes its own, so a stage can be
-rerun alone by its target.
+rerun alone by its target. The stages build the release that ``RELEASE`` names: by default the
+90 MHz grade, release 2.0, in ``build/grade_90mhz/``, and with ``RELEASE=1.1`` release 1.1 in
+``build/``. The paths below are those of release 1.1, and the grade's lie under
+``build/grade_90mhz/`` in the same way.
 
 ================================ ======================================================================
 Target                           Result
@@ -38,12 +41,13 @@ Target                           Result
 ``make picture-congestion`` draws the global route of this build unless ``CONGESTION_FROM`` names
 the route folder of another, and ``CONGESTION_IMAGE`` sets the file it writes.
 
-Four variables change a run:
+Five variables change a run:
 
 ====================== =================================================================================
 Variable               Use
 ====================== =================================================================================
 ``BUILD``              folder for every product, ``build`` by default
+``RELEASE``            the release that the stages, hand-off and checks work on: 2.0 (default), 1.2 or 1.1
 ``THREADS``            threads of every tool, 8 by default (results repeat only at the same count)
 ``RANGE_CORRELATORS``  overrides the RTL default of the top-level parameter, for the sizing runs
 ``NETLIST``            the netlist that the floorplan reads, the synthesized one by default
@@ -159,6 +163,35 @@ rising-edge flop and never behind a synchronizer's first stage, and the stage wr
 report again. The sign-off configuration ``signoff/cittern_nav_lane_format.toml`` lists the
 cells that the patch sweeps, and ``make lane-format`` fails until it lists exactly those of the
 patch stage's report (``make frozen-except`` writes them).
+
+Release 2.0, the 90 MHz grade
+-----------------------------
+
+The grade builds release 1.2's function again from synthesis with every functional clock 1.2
+times faster. ``make RELEASE=2.0 final`` (or ``make final``) applies the patches of ``eco/`` to a
+copy of the sources in ``build/grade_90mhz/lane_format/source/``, synthesizes that copy against
+``constraints/cittern_nav_90mhz_func.sdc`` and runs every stage of release 1.1 on it in
+``build/grade_90mhz/``. The stages read ``flow/grade_90mhz.tcl`` over ``flow/settings.tcl``, and
+release 1.1's stages leave it out, so their inputs are those that built release 1.1.
+
+============================ =========================================================================
+Setting                      Grade
+============================ =========================================================================
+``func_sdc``                 ``constraints/cittern_nav_90mhz_func.sdc``: core clock 11.111 ns, lane
+                             clocks 13.888 ns, lane data 1.5 ns to 5.444 ns against the pin; ports,
+                             crossings and derates as in release 1.1
+``core_match_slew``          0.20 ns at ss for the leaves' outputs while the tree makes them smaller
+                             (0.22 ns in releases 1.1 and 1.2)
+``core_match_own_slew``      0.4 ns at ss for the own output of every tap and leaf made smaller (no
+                             bound in releases 1.1 and 1.2)
+============================ =========================================================================
+
+The outline, the macro places, the pins, the power grid, the scan chains and the trees come from
+the same scripts, which find their sizes from the grade's netlist. ``make RELEASE=2.0 design-file``
+writes the grade's design file for the sign-off command, ``make path-classes`` reports the worst
+setup by path class on the synthesized netlist and at placement, and ``make path-classes-routed``
+the same on the routed layout with the hand-off parasitics of the slow corner. The trials behind
+the two tree settings are in ``runs/grade_layout.rst``.
 
 Checks
 ------

@@ -10,11 +10,63 @@ and adds 20 flops on free core clock leaves, so the lane and pin figures are tho
 reaches 20 sinks more. Paths through an SRAM rest on the macros' typical-only timing model,
 so their figures are estimates.
 
+Two grades are delivered. Release 1.2 runs the core at 75 MHz and the lanes at 60 MHz, and release 2.0, the 90 MHz
+grade, runs the core at 90 MHz and the lanes at 72 MHz with the same function, pins and outline. The sections after
+the grade's own describe release 1.2, and hold for the grade except where its section gives other figures.
+
+The 90 MHz grade
+----------------
+
+The grade is laid out again from synthesis. Its pins, pin order, outline (2064.94 um by 3097.41 um), macro places,
+power grid, resets, registers and test ports are those of release 1.2, and so is every budget in nanoseconds. Only
+the clock periods, the lane input delay and the figures of the layout differ. The figures below are from the grade's
+layout in the release run r16.
+
+============ ========== ============== ======= ========================== ==========================
+Clock        Period     Uncertainty    Edge    Insertion at ss (skew)     Insertion at ff (skew)
+============ ========== ============== ======= ========================== ==========================
+core_clk     11.111 ns  0.40, 0.05 ns  rising  2.791 to 3.253 ns (0.462)  1.072 to 1.252 ns (0.180)
+ka_lane_clk  13.888 ns  0.35, 0.05 ns  rising  1.234 to 1.307 ns (0.073)  0.459 to 0.489 ns (0.030)
+ka_lane_clk  13.888 ns  0.35, 0.05 ns  falling 1.549 to 1.606 ns (0.057)  0.537 to 0.559 ns (0.022)
+x_lane_clk   13.888 ns  0.35, 0.05 ns  rising  1.305 to 1.336 ns (0.031)  0.480 to 0.500 ns (0.020)
+x_lane_clk   13.888 ns  0.35, 0.05 ns  falling 1.589 to 1.634 ns (0.046)  0.543 to 0.569 ns (0.025)
+============ ========== ============== ======= ========================== ==========================
+
+With the 5% derates the core clock arrives from 2.652 to 3.416 ns at ss (0.764 ns of skew) and from 1.018 to 1.315 ns
+at ff. The lane data must be valid 1.5 ns before and after every lane clock edge at the pins, so its input delay is
+1.5 ns to 5.444 ns against the preceding opposite edge, and the capture window is the one of release 1.2.
+
+=================== =================================================== ========= =============== =================
+Interface           Ports                                               Direction Budget outside  Left in the block
+=================== =================================================== ========= =============== =================
+record stream       ``rec_ready``, ``rec_valid``, ``rec_last``,         both      5.3 ns          5.411 ns
+                    ``rec_data[31:0]``
+register port       ``reg_req``, ``reg_write``, ``reg_addr[7:0]``,      both      6.7 ns          4.011 ns
+                    ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+exciter             ``exc_ka_*``, ``exc_x_*``                           out       6.0 ns          4.711 ns
+=================== =================================================== ========= =============== =================
+
+The budgets count from the mean arrival of the core clock at the block's registers, as in release 1.2, and what is
+left in the block is the 11.111 ns period less the budget and the 0.4 ns uncertainty.
+
+==== ====== ============ =========== ================
+Lane Corner Setup window Hold window Spread of d - L
+==== ====== ============ =========== ================
+Ka   ss     1.323 ns     0.151 ns    0.273 ns
+Ka   ff     1.298 ns     0.977 ns    0.056 ns
+X    ss     1.347 ns     0.100 ns    0.284 ns
+X    ff     1.301 ns     0.967 ns    0.058 ns
+==== ====== ============ =========== ================
+
+The Gray pointer buses reach their first synchronizer stage within 2.692 ns at ss, with 0.493 ns of skew at most,
+against the limits of 10 ns and 3 ns. ``make handoff`` builds the grade's views in ``build/grade_90mhz/handoff/``,
+with the same files as below, and ``make handoff RELEASE=1.2`` those of release 1.2 in ``build/lane_format/handoff/``.
+
 Views
 -----
 
-``make handoff`` builds the views under ``build/handoff`` from the routed layout, and ``make handoff-check`` reads each
-of them back, as the run record Hand-off views describes.
+``make handoff`` builds the views of the grade, and ``make handoff-check`` reads each of them back, as the run record
+Hand-off views describes. The files are the same for every release.
 
 =============== ================================ =======================================================================
 View            Files                            Contents

@@ -70,6 +70,13 @@ f7  42          ECO GDS            n/a      n/a      n/a       n/a         0    
 f8  42          sign-off items     +0.352   0.000    +0.126    n/a         0       3,242,261  ``lane_format_eco.rst``
 r14 42          whole sign-off     see text n/a      n/a       3 tracks    0       3,242,261  ``whole_signoff.rst``
 r15 42          whole sign-off     +0.352   0.000    +0.126    n/a         0       3,242,261  ``whole_signoff.rst``
+s4  42          synthesis          +0.732   n/a      n/a       n/a         n/a     2,898,402  ``grade_synthesis.rst``
+p10 42          detailed placement +0.134   0.000    +0.171    routable    not run 3,210,837  ``grade_synthesis.rst``
+b1  42          bench              n/a      n/a      n/a       n/a         n/a     n/a        ``grade_layout.rst``
+v1  42          whole sign-off     +0.377   0.000    +0.112    1 track     0       3,251,438  ``grade_layout.rst``
+v2  42          sign-off items     +0.443   0.000    +0.133    1 track     0       3,247,000  ``grade_layout.rst``
+v3  42          sign-off items     +0.673   0.000    +0.108    1 track     0       3,261,733  ``grade_layout.rst``
+v4  42          sign-off items     +0.691   0.000    +0.103    1 track     0       3,267,814  ``grade_layout.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -121,3 +128,11 @@ clean clone of commit ``a7494c7``: release 1.1's configuration passed, and the s
 release 1.2 was killed for want of memory beside it, so ``make signoff`` now runs the two one after
 the other. Run r15 is the release run of release 1.2, on commit ``1dd41a6``. Rows r14 and r15 give
 the area of release 1.2's layout.
+
+Runs s4 to v4 are the 90 MHz grade, release 2.0, whose slack is against the 11.111 ns period. The
+WNS of s4 is the layout tool's timer on the synthesized netlist with ideal clocks and no wires, and
+p10's is at placement with the wire estimate. Run b1 ran the grade's bench runs alone, with both
+throughput goals met. Runs v1 to v4 went to GDS and were judged by the sign-off command, v1 by a
+whole run and v2 to v4 by its slack, clocks and electrical checks; they differ in two bounds of
+the core clock tree (``grade_layout.rst``). Their area is the final database's, and the DRC count
+the router's, except v1's, which is the kit's deck on the GDS.

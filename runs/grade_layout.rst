@@ -81,3 +81,74 @@ tap with 508 um. The taps stand at the centres of groups of equal estimated load
 group spreads over a sparse part of the core its tap drives a long net that the delay matching on
 global routes can only partly offset. The derated skew stays over 0.6 ns in every run, as in
 release 1.2 (0.661 ns).
+
+Clock tree and scan delay cells
+-------------------------------
+
+The tree script sizes the grade's tree from its own sinks, 13,079 on the core clock as in release
+1.2. Its stage budget, from ``make targets`` on the routed layout of v4, to the latest sink at ss
+at nominal delays:
+
+.. code-block:: text
+
+   stage  cell                                master             delay  length_um
+       1  u_core_clock_mux.u_mux              mux2_8             0.372       78.2
+       2  core_clock_spine_0                  clkinv_16          0.252      745.1
+       3  core_clock_trunk_arm_1              clkinv_16          0.309     1443.5
+     4-9  six trunk levels                    clkinv_16          1.255
+      10  core_clock_tap_127                  clkbuf_16          0.450     1275.6
+      11  core_clock_leaf_552                 clkbuf_16          0.393      169.2
+          total with wires                                       3.253
+
+The lane scan clock delay cells came out at one on the Ka mux and two on the X mux, as in release
+1.2, from the shift stage and again from the extracted routes.
+
+Run lists
+---------
+
+``scripts/grade_design.py`` writes the grade's design file and the two lists side by side in
+``build/grade_90mhz/run_lists.rst``. Each run of release 1.2 is kept with its own plusargs, and the
+grade's clocks go ahead of them.
+
+======================= ========================= =========================================
+Run                     Release 1.2 (core, lanes) 90 MHz grade (core, lanes)
+======================= ========================= =========================================
+``format_workload``     13.333, 16.666            11.111, 13.888
+``format_capacity``     13.333, 13.888            11.111, 11.574
+``model`` (3 cases)     13.333, 16.666            11.111, 13.888
+``formats``             13.333, 16.666            11.111, 13.888
+``format_locked``       13.333, 16.666            11.111, 13.888
+``format_resets``       13.333, 16.666            11.111, 13.888
+``format_resets``       13.333, 16.666            11.111, 13.888, random start, seed 12
+``lane_phases``         13.333, 16.666            11.111, 13.888
+``lane_phases``         13.333, 13.888            11.111, 11.574
+======================= ========================= =========================================
+
+The release 1.1 bench, an extra bench of the grade's configuration, keeps its twelve runs the same
+way: ``capacity`` at 11.111 ns and 11.574 ns, and ``workload``, ``model``, ``resets`` (twice),
+``phases``, ``review``, ``banks``, ``breaks``, ``registers``, ``stream`` and ``arithmetic`` at
+11.111 ns and 13.888 ns. Run b1 gave ``bench_channel_msps`` 72.0045 and ``bench_capacity_msps``
+86.3975, against 71.96 and 86.28.
+
+Path classes on the routed layout
+---------------------------------
+
+``make path-classes-routed`` times the routed layout of v4 with its clock tree and the hand-off SPEF
+of the slow corner (the flow's extraction), at ss with the derates. The NCO paths of both channels:
+
+=================== ============ ============ ===================================================
+Class               Ka           X            Release 1.2 at 13.333 ns, Ka and X (r14 hand-off)
+=================== ============ ============ ===================================================
+NCO frequency       +0.904       +0.898       +1.526, +1.556
+NCO cycle count     +1.244       +1.180       +1.783, +1.890
+NCO phase           +1.479       +1.937       +2.056, +3.027
+register read-back  +0.865       +0.953
+correlator sums     +0.466       +0.522
+=================== ============ ============ ===================================================
+
+The frequency step and phase accumulation still close in one core cycle, with 0.9 ns to spare on
+a period 2.222 ns shorter. The shared classes: SRAM read data +1.860 ns, register port outputs
++1.105 ns, exciter outputs +1.099 ns, record stream outputs +1.748 ns, port inputs +1.053 ns, lane
+capture +1.323 ns. The worst path on this SPEF is a Ka correlator sum at +0.466 ns, while
+sign-off's own extraction gives +0.691 ns as the worst setup of the whole layout. The difference
+lies in the parasitics and was not traced further.
