@@ -42,7 +42,8 @@ Interface           Ports                                               Directio
 record stream       ``rec_ready``, ``rec_valid``, ``rec_last``,         both      5.3 ns          5.411 ns
                     ``rec_data[31:0]``
 register port       ``reg_req``, ``reg_write``, ``reg_addr[7:0]``,      both      6.7 ns          4.011 ns
-                    ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+                    ``reg_wdata[31:0]``, ``reg_ack``,
+                    ``reg_rdata[31:0]``
 exciter             ``exc_ka_*``, ``exc_x_*``                           out       6.0 ns          4.711 ns
 =================== =================================================== ========= =============== =================
 
