@@ -197,16 +197,16 @@ below 11.574 ns, the SRAM read data half period, the port arithmetic, the carrie
 ================ ========= ==================================================== ==================================================== ====================================================
 Finding          Severity  Failing case                                         Fix, or reason for none                              Covered by
 ================ ========= ==================================================== ==================================================== ====================================================
-G1 run lists     high      the bench defaults to 16.666 ns lanes and takes the  the grade has its own design file, written from      runs b1 and r16, grade sign-off ``bench`` and
+G1 run lists     high      the bench defaults to 16.666 ns lanes and takes the  the grade has its own design file, written from      runs b1 and r17, grade sign-off ``bench`` and
 hold the old               first ``+ka_ns``, so at the grade the workload       release 1.2's with every run at 11.111 ns core and   ``goals`` (``channel_msps`` 72.0045,
 lane rates                 prints 60.0015 against 71.96 and capacity 72.0046    13.888 ns lanes, the capacity runs and the second    ``capacity_msps`` 86.3975); the two run lists side
                            against 86.28, and the ``lane_phases`` run near the  ``lane_phases`` run at 11.574 ns, and the release    by side in ``runs/grade_layout.rst``
                            break is never run                                   1.1 bench as an extra bench at the same clocks
 G2 setup         medium    release 1.2's worst setup is the ten-gate read-back  register read-back named as a path class; synthesis  runs s4 and p10, path classes before layout and
 baseline was               of ``cfg_rdata[5]``, -1.870 ns at 11.111 ns, which   builds it as a mux tree into the channel's           at placement (``runs/grade_synthesis.rst``); run
-release 1.1                faster adders do not touch                           registered ``cfg_rdata``                             r16, grade sign-off ``slack``
+release 1.1                faster adders do not touch                           registered ``cfg_rdata``                             r17, grade sign-off ``slack``
 G3 NCO paths     medium    the frequency path is -0.696 and -0.666 ns and the   prefix adders from synthesis at 11.111 ns, both      runs s4 and p10 (both NCOs before layout and at
-short in logic             cycle count -0.439 and -0.332 ns at 90 MHz, nearly   channels checked before layout, the NCO kept in one  placement), run r16 (both NCOs on the grade's
+short in logic             cycle count -0.439 and -0.332 ns at 90 MHz, nearly   channels checked before layout, the NCO kept in one  placement), run r17 (both NCOs on the grade's
                            equal on both channels, so placement cannot recover  cycle; a branch of its own for ``advance`` if still  hand-off parasitics, ``runs/grade_layout.rst``)
                            them                                                 short
 G4 cell ceiling  low       ``cells = 76000`` passes up to 114,000 synthesized   the sign-off bar is stated, and the grade's count is  run s4, the first synthesis of the grade, with the

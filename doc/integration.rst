@@ -20,7 +20,7 @@ The 90 MHz grade
 The grade is laid out again from synthesis. Its pins, pin order, outline (2064.94 um by 3097.41 um), macro places,
 power grid, resets, registers and test ports are those of release 1.2, and so is every budget in nanoseconds. Only
 the clock periods, the lane input delay and the figures of the layout differ. The figures below are from the grade's
-layout in the release run r16.
+layout in the release run r17.
 
 ============ ========== ============== ======= ========================== ==========================
 Clock        Period     Uncertainty    Edge    Insertion at ss (skew)     Insertion at ff (skew)
@@ -58,6 +58,10 @@ Ka   ff     1.298 ns     0.977 ns    0.056 ns
 X    ss     1.347 ns     0.100 ns    0.284 ns
 X    ff     1.301 ns     0.967 ns    0.058 ns
 ==== ====== ============ =========== ================
+
+With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 3.088 and 1.211 ns for the core clock and
+1.301 and 0.492 ns (Ka) and 1.338 and 0.502 ns (X) at ss and ff for the lane clocks. The workload at tt takes 164.9 mW, and the static IR drop is 0.202% at
+worst, each SRAM taken at 4 mW (estimates, as for release 1.2).
 
 The Gray pointer buses reach their first synchronizer stage within 2.692 ns at ss, with 0.493 ns of skew at most,
 against the limits of 10 ns and 3 ns. ``make handoff`` builds the grade's views in ``build/grade_90mhz/handoff/``,

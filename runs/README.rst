@@ -77,6 +77,8 @@ v1  42          whole sign-off     +0.377   0.000    +0.112    1 track     0    
 v2  42          sign-off items     +0.443   0.000    +0.133    1 track     0       3,247,000  ``grade_layout.rst``
 v3  42          sign-off items     +0.673   0.000    +0.108    1 track     0       3,261,733  ``grade_layout.rst``
 v4  42          sign-off items     +0.691   0.000    +0.103    1 track     0       3,267,814  ``grade_layout.rst``
+r16 42          whole sign-off     see text n/a      n/a       1 track     n/a     3,267,814  ``whole_signoff.rst``
+r17 42          whole sign-off     +0.691   0.000    +0.103    1 track     0       3,267,814  ``whole_signoff.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -135,4 +137,6 @@ p10's is at placement with the wire estimate. Run b1 ran the grade's bench runs 
 throughput goals met. Runs v1 to v4 went to GDS and were judged by the sign-off command, v1 by a
 whole run and v2 to v4 by its slack, clocks and electrical checks; they differ in two bounds of
 the core clock tree (``grade_layout.rst``). Their area is the final database's, and the DRC count
-the router's, except v1's, which is the kit's deck on the GDS.
+the router's, except v1's, which is the kit's deck on the GDS. Run r16 was ``make signoff`` on
+commit ``96180c7`` and stopped in the grade's sign-off when the disk filled; run r17, on commit
+``6b30702``, is the release run of 2.0. Rows r16 and r17 give the grade's figures.

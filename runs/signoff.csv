@@ -14,6 +14,21 @@ cittern_nav,setup_slack_ns,0.974796
 cittern_nav,synth_cells,66709
 cittern_nav,timed_endpoints,64338
 cittern_nav,wire_length_um,4.54511e+06
+cittern_nav_90mhz,bench_capacity_msps,86.3975
+cittern_nav_90mhz,bench_channel_msps,72.0045
+cittern_nav_90mhz,cell_area_um2,1.01874e+06
+cittern_nav_90mhz,core_area_um2,6.29015e+06
+cittern_nav_90mhz,die_area_um2,6.39597e+06
+cittern_nav_90mhz,excepted_endpoints,126
+cittern_nav_90mhz,exceptions,21
+cittern_nav_90mhz,hold_slack_ns,0.102951
+cittern_nav_90mhz,max_delays_ns,10
+cittern_nav_90mhz,period_ns,11.111
+cittern_nav_90mhz,power_mw,164.905
+cittern_nav_90mhz,setup_slack_ns,0.69118
+cittern_nav_90mhz,synth_cells,69974
+cittern_nav_90mhz,timed_endpoints,64448
+cittern_nav_90mhz,wire_length_um,4.61101e+06
 cittern_nav_lane_format,bench_capacity_msps,72.0046
 cittern_nav_lane_format,bench_channel_msps,60.0015
 cittern_nav_lane_format,cell_area_um2,993189

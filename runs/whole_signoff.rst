@@ -276,3 +276,63 @@ design area (flow)                       3,238,776 um2  3,242,261 um2
 Not checked in this run: LVS of the netlist with physical cells against the GDS, and a gate-level
 run of the unchanged release 1.1 bench on release 1.2's netlist.
 
+
+Runs r16 and r17, the release runs of 2.0
+-----------------------------------------
+
+Run r16 was ``make signoff`` on a clean clone of commit ``96180c7``, the first with the 90 MHz grade.
+It rebuilt release 1.1's layout and release 1.2's ECO byte for byte as in r15, built the grade's
+layout byte for byte as the trial v4, and passed the configurations of releases 1.1 and 1.2:
+
+.. code-block:: text
+
+   SIGNOFF PASS cittern_nav: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cittern_nav_lane_format: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The grade's sign-off run then stopped when the disk filled, which the trial builds kept in the build
+cache had nearly done, and ``make signoff`` ended with it:
+
+.. code-block:: text
+
+   ERROR drc          0 of 1 items passed, 39 s
+           error run: openroad exited with 1: no output; see .../cittern_nav_90mhz/decks/database.log
+
+No figure of the grade's configuration and none of the project's checks came from r16. The trial
+builds were removed, and run r17 is ``make signoff`` again, on a clean clone of commit ``6b30702``,
+whose build inputs are those of ``96180c7``.
+
+Run r17 is ``make signoff`` on a clean clone of commit ``6b30702``. It took 2 hours 23 minutes at
+``THREADS=8`` with 31.9 GB in use at most. Releases 1.1 and 1.2 came out byte for byte as in r15,
+and the grade's layout byte for byte as v4. All three configurations passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cittern_nav: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cittern_nav_lane_format: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS cittern_nav_90mhz: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff exit 0 after 8600 s
+
+Every project check passed on the three layouts, and the grade's hand-off views were read back
+with 0 faults.
+
+======================================== ============== ==============
+Figure                                   r15 (1.2)      r17 (2.0)
+======================================== ============== ==============
+core clock period                        13.333 ns      11.111 ns
+setup slack, functional, ss              +0.352 ns      +0.691 ns
+hold slack, functional, ss and ff        +0.126, +0.164 +0.103, +0.172 ns
+setup and hold, shift, ss                +5.661, +0.683 +5.863, +0.669 ns
+clock pin slew at tt                     144.6 ps       137.0 ps
+IR drop, worst rail                      0.177%         0.202%
+power                                    141.4 mW       164.9 mW
+DRC markers, LVS                         0, pass        0, pass
+core clock insertion, ss (own)           3.190 ns       3.253 ns
+core clock skew, ss (own, nominal)       0.360 ns       0.462 ns
+core clock skew, ss (own, derated)       0.661 ns       0.764 ns
+lane spread, ss (own)                    0.280 ns       0.284 ns
+bench_channel_msps, bench_capacity_msps  60.0, 72.0     72.004, 86.397
+cells (synthesized netlist)              66,931         69,974
+======================================== ============== ==============
+
+Not checked in this run: LVS of the netlist with physical cells against the GDS, and a gate-level
+run of the release 1.1 bench on the grade's netlist.
