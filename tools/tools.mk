@@ -42,3 +42,9 @@ run_scan = $(SIMULATOR) sim -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= -v
 run_probe = $(SIMULATOR) sim --threads 1 --build-threads 1 -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= -v $(CELL_MODELS)/primitives.v \
 	-v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	$(RTL_FILES) $(BENCH_FILES) tb/probes/accel_step_check.sv tb/probes/probe_tb.sv --top probe_tb $(2) > $(1) 2>&1
+
+# the macros preloaded, every chain shifted, the macros read back: run_macro_shift(netlist, log, plusargs)
+run_macro_shift = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= \
+	-v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(1) tb/probes/macro_shift_tb.sv --top macro_shift_tb $(3) > $(2) 2>&1; \
+	grep -q '^MACRO SHIFT PASS' $(2)
