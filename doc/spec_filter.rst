@@ -278,4 +278,6 @@ The FMA pipeline, the operand and result registers, the seed, the converted aid 
 inputs are clocked through one ``clock_gate``, enabled while the filter is busy or the core logic is in reset, with
 ``test_enable`` on ``scan_en``. The gate is open in reset so that the FMA valid pipeline is cleared by a clock edge
 even when the reset net has no falling edge, as in a simulation from a random start state.
-The sequencer, the register block and the aid outputs run on the ungated clock.
+The sequencer and the register block run on the ungated clock. In release 2.1 the update count, the kinds of the
+last update and the aid outputs are clocked through a gate that opens only in the last cycle of an update (see Clock
+gates).

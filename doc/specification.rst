@@ -70,6 +70,54 @@ The three functional clocks are asynchronous to each other. Every clock root is 
 selects ``scan_clk`` while ``scan_mode`` is high. There are two modes: ``func`` with ``scan_mode`` and ``scan_en`` low,
 and ``shift`` with both high.
 
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate`` wrapper with ``test_enable`` on ``scan_en``, so every gate passes the clock in each
+shift cycle. A gate whose registers take a reset value is also open while the core reset is asserted. Gate enables come
+from registers through a few gates, because the gate copies at the leaves of the clock tree see the clock earlier than
+the registers do. Only core registers and the macros are gated. The lane domains and the synchronizers run on their
+free clocks. Releases 1.0 to 2.0 have the first three gates of the table. Release 2.1 adds the others, which cut the
+clock power of registers that change once per dump, per update or per register access.
+
+============================================ =================================================== ====================================================
+Gate                                         Registers                                           Enable
+============================================ =================================================== ====================================================
+``nav_filter.datapath_gate``                 FMA pipeline, operands, result, seed, converted     filter busy, or reset
+                                             aid words, copies of the channel inputs
+``range_correlators.u_bank_gate``            range correlator bank                               a pass or a search runs
+``channel.config_gate``                      channel configuration, offsets 0x00 and 0x03 to     a register write to the channel, or reset
+                                             0x23
+``observables.prediction_gate``              running prediction (range, Doppler and their        ``dump``, a prediction load or a prediction switch,
+                                             rates), the differences taken at a dump, the time   or reset
+                                             tag at a dump, the switch steps in fixed point
+``observables.result_gate``                  residuals in fixed point, residual holds and        dump delay 1, 2, 6, 7 or 8, switch delay 5 or 6, or
+                                             outputs, the record, the switch step outputs        reset
+``record_buffer.window_gate``                the register window's record                        the second stage of a window read, or reset
+``nav_filter.update_gate``                   update count, kinds of the last update, aid words   the last cycle of an update, or reset
+``sram_512x32.macro_gate``,                  port 0 clock of the macro                           the wrapper's ``enable``
+``sram_256x32.macro_gate``
+============================================ =================================================== ====================================================
+
+Each register behind a gate keeps its own load condition, and the gate's enable covers every such condition, so a
+gate changes no register value. Valid flags, counters and every register that can change in any cycle stay on the
+free clock. The macro's read register and its pending flag stay on the free clock, and the read data is still
+registered in the cycle after the read.
+
+Macros in shift. No shift cycle reads or writes a macro. The macro gate is open in shift like every other gate, so each
+SRAM wrapper holds ``csb0`` high while ``scan_en`` is high, and the macro contents after a shift are those before it.
+Port 1 of every macro is unused (``csb1`` high, ``addr1`` zero), and from release 2.1 its clock ``clk1`` is tied low.
+
+Release 2.1 differs from release 2.0 in two ways that the equivalence of the two RTL versions must leave out:
+
+* the ``clk1`` pins of the eight macros are tied low, where release 2.0 clocks them with the core clock;
+* a register that a gate loads in reset where release 2.0 held it. Release 2.1 has none, because every register behind
+  a new gate has an asynchronous reset and keeps its load condition, but the comparison holds the reset inactive so that
+  it does not depend on that.
+
+In shift, release 2.1 also deselects the macros, which release 2.0 does not. The comparison is made in the functional
+mode, with ``scan_en`` low.
+
 Lane timing budget
 ~~~~~~~~~~~~~~~~~~
 
