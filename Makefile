@@ -4,18 +4,22 @@ RANGE_CORRELATORS ?=
 
 # Release 1.2 is an ECO on the routed layout of release 1.1. Release 2.0, the 90 MHz grade, is
 # release 1.2's function built again from synthesis, with its own functional constraints and
-# settings, in a build folder of its own. The layout stages, the hand-off, the targets, the lane
-# report and the checks of the layout work on the release that RELEASE names, by default the grade.
-RELEASE ?= 2.0
-ifeq ($(filter $(RELEASE),1.1 1.2 2.0),)
-$(error RELEASE is 1.1, 1.2 or 2.0, not $(RELEASE))
+# settings, in a build folder of its own. Release 2.1 is the grade with its clock power cut, from
+# a second patch on the same sources, in another folder. The layout stages, the hand-off, the
+# targets, the lane report and the checks of the layout work on the release that RELEASE names,
+# by default release 2.1.
+RELEASE ?= 2.1
+ifeq ($(filter $(RELEASE),1.1 1.2 2.0 2.1),)
+$(error RELEASE is 1.1, 1.2, 2.0 or 2.1, not $(RELEASE))
 endif
-GRADE_FOLDER := grade_90mhz
+GRADE := $(filter $(RELEASE),2.0 2.1)
+FOLDER_2.0 := grade_90mhz
+FOLDER_2.1 := grade_low_power
 ifndef BUILD_ROOT
 BUILD_ROOT := $(BUILD)
 endif
-ifeq ($(RELEASE),2.0)
-override BUILD := $(BUILD_ROOT)/$(GRADE_FOLDER)
+ifneq ($(GRADE),)
+override BUILD := $(BUILD_ROOT)/$(FOLDER_$(RELEASE))
 else
 override BUILD := $(BUILD_ROOT)
 endif
@@ -30,6 +34,20 @@ ECO := $(BUILD)/lane_format
 CONFIG_1.1 := signoff/cittern_nav.toml
 CONFIG_1.2 := signoff/cittern_nav_lane_format.toml
 CONFIG_2.0 := signoff/cittern_nav_90mhz.toml
+CONFIG_2.1 := signoff/cittern_nav_90mhz_low_power.toml
+
+# The patched copy of the sources: release 1.2's patches, and for release 2.1 the clock gating patch
+# in three parts, one for each measure (the port 1 clock, the port 0 gate, the register groups), so
+# that the power of each step can be measured on a layout of its own.
+ECO_PATCHES := eco/lane_format_rtl.patch eco/lane_format_model.patch eco/lane_format_bench.patch
+LOW_POWER_PATCHES ?= eco/low_power_macro_port1.patch eco/low_power_macro_gate.patch eco/low_power_registers.patch
+ifeq ($(RELEASE),2.1)
+SOURCE := $(BUILD)/source
+SOURCE_PATCHES := $(ECO_PATCHES) $(LOW_POWER_PATCHES)
+else
+SOURCE := $(ECO)/source
+SOURCE_PATCHES := $(ECO_PATCHES)
+endif
 CONFIG := $(CONFIG_$(RELEASE))
 ifneq ($(RELEASE),1.2)
 LAYOUT := $(BUILD)/final
@@ -39,8 +57,8 @@ LAYOUT_DEF := $(BUILD)/place/cittern_nav.def
 LAYOUT_NETLIST := $(BUILD)/place/cittern_nav.v
 LAYOUT_CHAINS := $(BUILD)/place/scan_chains.rpt
 LAYOUT_CHECKED := $(BUILD)/place/3_detail.odb
-ifeq ($(RELEASE),2.0)
-XCHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO)/source/design.json'))['files']))")
+ifneq ($(GRADE),)
+XCHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SOURCE)/design.json'))['files']))")
 else
 XCHECK_RTL = $(RTL_FILES)
 endif
@@ -72,12 +90,15 @@ RTL := $(sort $(wildcard rtl/*.sv))
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-# The grade synthesizes the patched copy of the RTL that the ECO of release 1.2 also reads.
-ifeq ($(RELEASE),2.0)
+# The grades synthesize the patched copy of the RTL, which for release 2.0 is the one that the ECO
+# of release 1.2 also reads.
+SETTINGS_2.0 := flow/grade_90mhz.tcl
+SETTINGS_2.1 := flow/low_power_90mhz.tcl
+ifneq ($(GRADE),)
 FUNC_SDC := constraints/cittern_nav_90mhz_func.sdc
-GRADE_SETTINGS := flow/grade_90mhz.tcl
-SYNTH_RTL = $(ECO)/source/rtl/*.sv
-SYNTH_SOURCE := $(ECO)/source/design.json
+GRADE_SETTINGS := $(SETTINGS_$(RELEASE))
+SYNTH_RTL = $(SOURCE)/rtl/*.sv
+SYNTH_SOURCE := $(SOURCE)/design.json
 else
 FUNC_SDC := constraints/cittern_nav_func.sdc
 GRADE_SETTINGS :=
@@ -108,7 +129,8 @@ endef
 
 .PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except design-file path-classes path-classes-routed eco-source handoff handoff-views lane-report lane-report-fails \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
-	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails clean FORCE
+	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift \
+	macro-shift-fails clean FORCE
 
 all: place
 
@@ -240,8 +262,7 @@ $(BUILD)/final/cittern_nav.gds: $(BUILD)/final/8_final.odb FORCE
 
 # Release 1.2: the patches of eco/ apply to a copy of the sources, the patched RTL is synthesized,
 # and its new cones are patched into release 1.1's routed layout, which stays as it is.
-ECO_PATCHES := eco/lane_format_rtl.patch eco/lane_format_model.patch eco/lane_format_bench.patch
-ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv tb/*/*.sv) design.json $(ECO_PATCHES) scripts/eco_source.py
+ECO_SOURCES := $(RTL) $(wildcard model/*.py tb/*.sv tb/*/*.sv) design.json $(SOURCE_PATCHES) scripts/eco_source.py
 ECO_FLOW := flow/lane_format/settings.tcl tools/eco_hooks.tcl $(FLOW_COMMON)
 
 # The sign-off configuration of the ECO lists the cells that the patch sweeps, and must list
@@ -259,11 +280,11 @@ lane-format frozen-except:
 	$(MAKE) RELEASE=1.2 $@
 endif
 
-eco-source: $(ECO)/source/design.json
+eco-source: $(SOURCE)/design.json
 
-$(ECO)/source/design.json: FORCE
+$(SOURCE)/design.json: FORCE
 	$(call stage,$(ECO_SOURCES) $$(find tests -type f | sort),\
-	    python3 scripts/eco_source.py --out $(ECO)/source --name $(BUILD_NAME)/lane_format/source --patches $(ECO_PATCHES))
+	    python3 scripts/eco_source.py --out $(SOURCE) --name $(BUILD_NAME)/$(patsubst $(BUILD)/%,%,$(SOURCE)) --patches $(SOURCE_PATCHES))
 
 $(ECO)/synth/cittern_nav.v: $(ECO)/source/design.json $(MACRO_LIBS) FORCE
 	$(call stage,$(ECO)/source/rtl/*.sv tools/synth.tcl $(SDC) $(MACRO_LIBS),\
@@ -297,14 +318,13 @@ $(ECO)/final/cittern_nav.gds: $(ECO)/final/5_final.odb FORCE
 	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd def_file=$(ECO)/final/cittern_nav.def -rd out=$@ \
 	    -r flow/stream.py > $(ECO)/final/stream.log 2>&1 || { tail -5 $(ECO)/final/stream.log; false; })
 
-# The grade's design file is release 1.2's, with every run of its bench at the grade's clocks.
-GRADE_CONFIG := $(CONFIG_2.0)
-
+# A grade's design file is that of its patched sources, with every run of its bench at the grade's
+# clocks.
 design-file: $(BUILD)/design.json
 
-$(BUILD)/design.json: $(ECO)/source/design.json FORCE
-	$(call stage,$(ECO)/source/design.json scripts/grade_design.py,\
-	    python3 scripts/grade_design.py --release $(ECO)/source/design.json --out $@ --table $(BUILD)/run_lists.rst)
+$(BUILD)/design.json: $(SOURCE)/design.json FORCE
+	$(call stage,$(SOURCE)/design.json scripts/grade_design.py,\
+	    python3 scripts/grade_design.py --release $(SOURCE)/design.json --out $@ --table $(BUILD)/run_lists.rst)
 
 $(LAYOUT)/layout_routed.png: $(LAYOUT_DATABASE) FORCE
 	$(call stage,$(LAYOUT)/cittern_nav.def flow/picture.tcl,\
@@ -435,20 +455,23 @@ equivalence: $(BUILD)/place/3_detail.odb $(MACRO_LIBS)
 	sed -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(BUILD)/equivalence/job.yaml
 	$(call run_equivalence,$(BUILD)/equivalence)
 
-early: $(BUILD)/place/3_detail.odb $(if $(filter 2.0,$(RELEASE)),$(BUILD)/design.json)
+early: $(BUILD)/place/3_detail.odb $(if $(GRADE),$(BUILD)/design.json)
 	signoff run $(CONFIG) -D build=$(BUILD_ROOT) --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early
 
 # lock, design.json and every bench run, as the sign-off command judges them, for release 1.1, for
-# the patched sources of release 1.2, whose patches must still apply, and for the grade's runs
+# the patched sources of release 1.2, whose patches must still apply, and for the runs of both grades
 function:
 	$(MAKE) RELEASE=1.2 eco-source
 	$(MAKE) RELEASE=2.0 design-file
+	$(MAKE) RELEASE=2.1 design-file
 	signoff run signoff/cittern_nav.toml -D build=$(BUILD_ROOT) --only $(FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD_ROOT)/signoff/function
 	signoff run $(ECO_CONFIG) -D build=$(BUILD_ROOT) --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD_ROOT)/signoff/function_lane_format
-	signoff run $(GRADE_CONFIG) -D build=$(BUILD_ROOT) --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) \
+	signoff run $(CONFIG_2.0) -D build=$(BUILD_ROOT) --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD_ROOT)/signoff/function_90mhz
+	signoff run $(CONFIG_2.1) -D build=$(BUILD_ROOT) --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(BUILD_ROOT)/signoff/function_low_power
 
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants
@@ -516,38 +539,62 @@ scan-shift-fails: $(LAYOUT_CHECKED)
 	    echo "the scan simulation refused a wrong chain length, as it must"; \
 	fi
 
-# The whole sign-off from a clean build: release 1.1 to GDS and the ECO of release 1.2 on it, the
-# 90 MHz grade from synthesis to GDS, the sign-off command on the three layouts, the project's own
-# checks on all three, and the views for the top level from the grade. The sign-off runs go one
-# after the other, since two side by side took more memory than this machine's 47 GB. Its misses
-# are the next work.
+# No shift cycle may select a macro: every macro preloaded, every chain shifted with scan_en high,
+# and every word read back.
+macro-shift: $(LAYOUT_CHECKED)
+	@mkdir -p $(BUILD)/scan
+	$(call run_macro_shift,$(LAYOUT_NETLIST),$(BUILD)/scan/macro_shift_$(RELEASE).log,) \
+	    || { grep -E '^(macro|csb0|MACRO)' $(BUILD)/scan/macro_shift_$(RELEASE).log | tail -12; false; }
+
+# Release 1.1 selects the macros in shift, as release 2.0 does, so the same run must fail on its
+# placed netlist with words changed, and not for any other reason.
+MACRO_SHIFT_BAD := $(BUILD_ROOT)/place/cittern_nav.v
+
+macro-shift-fails:
+	@mkdir -p $(BUILD)/scan
+	@test -f $(MACRO_SHIFT_BAD) || { echo "no placed netlist of release 1.1 at $(MACRO_SHIFT_BAD)"; false; }
+	@log=$(BUILD)/scan/macro_shift_release_1.1.log; \
+	if $(call run_macro_shift,$(MACRO_SHIFT_BAD),$$log,); then \
+	    echo "the macro shift probe passed release 1.1, which selects the macros in shift"; false; \
+	elif grep -q '^MACRO SHIFT FAIL: [1-9][0-9]* shift cycles, [1-9]' $$log; then \
+	    echo "the macro shift probe refused release 1.1, as it must: $$(grep '^MACRO SHIFT' $$log)"; \
+	else \
+	    tail -5 $$log; echo "the macro shift probe did not run on release 1.1"; false; \
+	fi
+
+# The whole sign-off from a clean build: release 1.1 to GDS and the ECO of release 1.2 on it,
+# release 2.1 from synthesis to GDS, the sign-off command on the three layouts, the project's own
+# checks on all three, and the views for the top level from release 2.1. The sign-off runs go one
+# after the other, since two side by side took more memory than this machine's 47 GB. Release 2.0
+# keeps its configuration and its build (RELEASE=2.0), and its sign-off is that of run r17. The
+# misses are the next work.
 LAYOUT_CHECKS := check-floorplan xcheck scan-shift scan-shift-fails targets lane-report
 
 signoff:
 	$(MAKE) RELEASE=1.1 clean
-	$(MAKE) RELEASE=2.0 clean
+	$(MAKE) RELEASE=2.1 clean
 	$(MAKE) RELEASE=1.1 final
 	$(MAKE) RELEASE=1.2 lane-format
-	$(MAKE) RELEASE=2.0 final design-file
+	$(MAKE) RELEASE=2.1 final design-file
 	signoff run $(CONFIG_1.1) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav; status=$$?; \
 	signoff run $(CONFIG_1.2) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav_lane_format || status=1; \
-	signoff run $(CONFIG_2.0) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav_90mhz || status=1; \
+	signoff run $(CONFIG_2.1) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav_90mhz_low_power || status=1; \
 	$(MAKE) RELEASE=1.1 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) || status=1; \
-	$(MAKE) RELEASE=2.0 $(LAYOUT_CHECKS) path-classes-routed handoff-check || status=1; \
-	$(MAKE) RELEASE=2.0 xcheck-fails probes proofs targets-fails lane-report-fails check-floorplan-fails || status=1; \
+	$(MAKE) RELEASE=2.1 $(LAYOUT_CHECKS) macro-shift macro-shift-fails path-classes path-classes-routed handoff-check || status=1; \
+	$(MAKE) RELEASE=2.1 xcheck-fails probes proofs targets-fails lane-report-fails check-floorplan-fails || status=1; \
 	exit $$status
 
-# The grade is placed in CI, with its checks, the early sign-off and the equivalence proof.
-# Release 1.1's placement left CI for time, and make signoff still builds it.
+# Release 2.1 is placed in CI, with its checks, the early sign-off and the equivalence proof.
+# Releases 1.1 and 2.0 left CI for time, and make signoff still builds release 1.1.
 ci:
-	$(MAKE) RELEASE=2.0 place check-floorplan check-floorplan-fails targets-fails lane-report-fails equivalence early \
-	    xcheck xcheck-fails scan-shift scan-shift-fails probes proofs
+	$(MAKE) RELEASE=2.1 place check-floorplan check-floorplan-fails targets-fails lane-report-fails equivalence early \
+	    xcheck xcheck-fails scan-shift scan-shift-fails macro-shift probes proofs
 
 test: function ci
 
 clean:
-	rm -rf $(BUILD)/design.json* $(BUILD)/kit $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
+	rm -rf $(BUILD)/design.json* $(BUILD)/source $(BUILD)/kit $(BUILD)/synth $(BUILD)/synth_units $(BUILD)/floorplan $(BUILD)/place $(BUILD)/equivalence \
 	    $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(ECO)
 
 FORCE:

@@ -76,6 +76,18 @@ lappend lines [worst exciter_out [list -to [get_ports exc_*]]]
 lappend lines [worst stream_out [list -to [get_ports {rec_valid rec_last rec_data*}]]]
 lappend lines [worst port_in [list -from [get_ports {rec_ready reg_req reg_write reg_addr* reg_wdata*}]]]
 lappend lines [worst lane_capture [list -from [get_ports {ka_lane_data* x_lane_data*}]]]
+# clock gate enables, at the latch of every gate and its copies in the tree
+set gate_classes {datapath *.datapath_gate.u_gate* bank *.u_bank_gate.u_gate*}
+if {[info exists added_gate_classes]} {
+    lappend gate_classes {*}$added_gate_classes
+}
+foreach {class pattern} $gate_classes {
+    set pins [get_pins -quiet $pattern/GATE]
+    if {[llength $pins] == 0} {
+        error "path class gate_$class names no clock gate"
+    }
+    lappend lines [worst gate_$class [list -to $pins]]
+}
 lappend lines [worst core_clk [list -to [get_pins -of_objects [all_registers -cells -clock [get_clocks core_clk]] -filter "name == D"]]]
 
 set report [open $::env(PATH_REPORT) w]

@@ -1,0 +1,16 @@
+# functional clocks of the 90 MHz grade
+set func_sdc $repository/constraints/cittern_nav_90mhz_func.sdc
+
+# slew bounds of the grade's tree, for the reasons given in grade_90mhz.tcl
+set core_match_own_slew 0.4
+set core_match_slew 0.20
+
+# gates of release 2.1, each a path class of its enable
+set added_gate_classes {
+    config *.config_gate.u_gate*
+    prediction *.prediction_gate.u_gate*
+    result *.result_gate.u_gate*
+    window *.window_gate.u_gate*
+    update *.update_gate.u_gate*
+    macro *.macro_gate.u_gate*
+}

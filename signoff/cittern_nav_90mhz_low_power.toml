@@ -1,0 +1,131 @@
+include = "signoff/cittern_nav_90mhz_low_power.limits.toml"
+name = "cittern_nav_90mhz_low_power"
+
+# Release 2.1, the 90 MHz grade with its clock power cut: release 1.2's sources with the clock
+# gating patch, built from synthesis in a build folder of its own. Its design file is written from
+# that of the patched sources with every run at the grade's clocks, as release 2.0's is.
+design = "$build/grade_low_power/design.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/grade_low_power/synth/cittern_nav.v"
+def = "$build/grade_low_power/final/cittern_nav.def"
+gds = "$build/grade_low_power/final/cittern_nav.gds"
+
+# the testbench of release 1.1, unchanged, at the grade's clocks, on the patched design at the
+# reset value of the format
+[[extra_bench]]
+top = "cittern_nav_tb"
+files = ["tb/bench_pkg.sv", "tb/lane_driver.sv", "tb/register_driver.sv", "tb/stream_monitor.sv", "tb/cittern_nav_tb.sv"]
+plusargs = [
+    "+test=workload +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+    "+test=capacity +period_ns=11.111 +ka_ns=11.574 +x_ns=11.574",
+    "+test=model +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+    "+test=resets +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+    "+test=resets +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888 +verilator+rand+reset+2 +verilator+seed+12",
+    "+test=phases +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+    "+test=review +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+    "+test=banks +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+    "+test=breaks +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+    "+test=registers +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+    "+test=stream +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+    "+test=arithmetic +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cittern_nav_90mhz_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cittern_nav_shift.sdc"]
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/grade_low_power/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$build/grade_low_power/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "rec_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "exc_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.macro_pin]]
+name = ["*.macro/addr0*", "*.macro/addr1*"]
+reason = "the kit's 0.04 ns transition limit on the SRAM address pins is met by no cell, on port 0 and on the tied address of the unused port 1; the constraints hold these nets to 0.5 ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ka_fifo.write_gray", "u_ka_fifo.read_gray", "u_x_fifo.write_gray", "u_x_fifo.read_gray"]
+reason = "Gray pointers of the sample FIFOs, one bit changing per step, each bit through a dual-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ka_fifo.break_toggle", "u_ka_fifo.overflow_toggle", "u_x_fifo.break_toggle", "u_x_fifo.overflow_toggle"]
+reason = "break and overflow events cross as toggles, each through a dual-flop synchronizer and an edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ka_reset_sync.second_stage", "u_x_reset_sync.second_stage"]
+reason = "the lane side's release from the core reset reaches the FIFO's read side as a level through a dual-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ka_fifo.storage", "u_x_fifo.storage"]
+to = ["u_ka_fifo.read_data", "u_x_fifo.read_data"]
+reason = "FIFO words are read only at entries that the synchronized write pointer shows as written"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "the core reset pin is asserted asynchronously and released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ka_lane_rst_n", "x_lane_rst_n"]
+reason = "each lane reset pin enters its lane domain only through a two-flop synchronizer clocked by the lane clock"
