@@ -188,13 +188,46 @@ proc lowest_bottom {least} {
 # Every endpoint is constrained and every port has its delay, else the stage fails.
 proc check_constraints {report} {
     sta::with_output_to_variable text { check_setup -verbose }
-    set text [string trim $text]
+    set text [string trim [drop_tied_clock_pins $text]]
     set file [open $report w]
     puts $file $text
     close $file
     if {$text ne ""} {
         error "check_setup found unconstrained paths or ports, see $report"
     }
+}
+
+# A register clock pin driven by a tie cell has no clock by design, as the unused port 1 clocks of the
+# macros have from release 2.1 on. Such pins leave the unclocked list, and a list left empty goes
+# with its heading.
+proc drop_tied_clock_pins {text} {
+    set kept {}
+    set pins {}
+    set heading ""
+    foreach line [concat [split $text "\n"] [list ""]] {
+        if {$heading ne "" && [string match "  *" $line]} {
+            set name [string trim $line]
+            set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"]
+            if {[llength $driver] == 1 && [string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+                continue
+            }
+            lappend pins $line
+            continue
+        }
+        if {$heading ne ""} {
+            if {[llength $pins]} {
+                lappend kept "Warning: There are [llength $pins] unclocked register/latch pins." {*}$pins
+            }
+            set heading ""
+        }
+        if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+            set heading $line
+            set pins {}
+            continue
+        }
+        lappend kept $line
+    }
+    join $kept "\n"
 }
 
 # every supply pin on its net
