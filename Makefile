@@ -219,7 +219,7 @@ $(BUILD)/place/routability.rpt: $(BUILD)/place/3_detail.odb FORCE
 	$(call stage,$< tools/routability.tcl $(FLOW_COMMON),$(call run_layout,tools/routability.tcl,$(BUILD)/place/routability.log))
 
 $(BUILD)/cts/4_cts.odb: $(BUILD)/place/3_detail.odb FORCE
-	$(call stage,$< flow/clock_tree.tcl $(FLOW_COMMON),$(call run_layout,flow/clock_tree.tcl,$(BUILD)/cts/4_cts.log))
+	$(call stage,$< flow/clock_tree.tcl flow/core_clock_tree.tcl $(FLOW_COMMON),$(call run_layout,flow/clock_tree.tcl,$(BUILD)/cts/4_cts.log))
 
 # the lane scan clock delay cells and the hold of the scan paths, which the functional constraints
 # leave untimed

@@ -200,15 +200,29 @@ proc check_constraints {report} {
 # A register clock pin driven by a tie cell has no clock by design, as the unused port 1 clocks of the
 # macros have from release 2.1 on. Such pins leave the unclocked list, and a list left empty goes
 # with its heading.
+proc tied_pin {pin} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    expr {[llength $driver] == 1 && [string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]]}
+}
+
+# register clock pins of a clock, less those held by a tie cell
+proc clock_sinks {clock} {
+    lmap pin [all_registers -clock $clock -clock_pins] {
+        if {[tied_pin $pin]} {
+            continue
+        }
+        set pin
+    }
+}
+
 proc drop_tied_clock_pins {text} {
     set kept {}
     set pins {}
     set heading ""
     foreach line [concat [split $text "\n"] [list ""]] {
         if {$heading ne "" && [string match "  *" $line]} {
-            set name [string trim $line]
-            set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"]
-            if {[llength $driver] == 1 && [string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            set pin [get_pins -quiet [string trim $line]]
+            if {[llength $pin] == 1 && [tied_pin $pin]} {
                 continue
             }
             lappend pins $line

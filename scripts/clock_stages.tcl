@@ -75,7 +75,7 @@ proc clock_stages {sink corner} {
 proc core_extremes {corner} {
     set earliest ""
     set latest ""
-    foreach pin [all_registers -clock core_clk -clock_pins] {
+    foreach pin [clock_sinks core_clk] {
         lassign [edge_arrival $pin $corner core_clk rise] early late
         if {$earliest eq "" || $early < $earliest} {
             set earliest $early

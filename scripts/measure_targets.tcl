@@ -38,7 +38,7 @@ puts $file ""
 set row {%-12s %-6s %-5s %6s %9s %9s %7s %7s  %s  %s}
 puts $file [format $row clock corner edge sinks earliest latest skew spread earliest_pin latest_pin]
 foreach {clock edges} {core_clk rise ka_lane_clk {rise fall} x_lane_clk {rise fall}} {
-    set sinks [all_registers -clock $clock -clock_pins]
+    set sinks [clock_sinks $clock]
     if {[llength $sinks] == 0} {
         error "$clock reaches no register"
     }
