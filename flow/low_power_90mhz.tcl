@@ -1,9 +1,12 @@
 # functional clocks of the 90 MHz grade
 set func_sdc $repository/constraints/cittern_nav_90mhz_func.sdc
 
-# slew bounds of the grade's tree, for the reasons given in grade_90mhz.tcl
+# slew bounds of the grade's delay matching, for the reasons given in grade_90mhz.tcl
 set core_match_own_slew 0.4
 set core_match_slew 0.20
+
+# taps grouped by place as well as by load
+set core_tap_place_rounds 3
 
 # gates of release 2.1, each a path class of its enable
 set added_gate_classes {
