@@ -19,3 +19,10 @@ proc route_in_detail {report layers time_limit} {
 proc check_routing {report} {
     detailed_route -check_only -output_drc $report
 }
+
+# The router's timer by default takes inputs of a gate that carry one signal as switching together,
+# which sign-off does not. The hand-off sessions and the routed path classes time each input on its
+# own, as sign-off does, while the layout stages keep the default as a margin.
+proc time_as_signoff {} {
+    set_joint_inputs 0
+}

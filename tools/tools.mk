@@ -17,6 +17,13 @@ run_layout = { $(ROUTER) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /
 	|| { grep -E 'ERROR|Error' $(2) | tail -5; false; }; } && \
 	{ ! grep -E '$(ROUTER_REFUSED)' $(2) || { echo "a constraint matches nothing"; false; }; }
 
+# The hand-off parasitics come from the open extractor that sign-off runs, on the routed DEF,
+# because the router's extraction reads more capacitance on every pin than sign-off does.
+# run_extraction(script, log)
+EXTRACTOR := openroad
+run_extraction = { $(EXTRACTOR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	&& ! grep -E '^\[ERROR|^Error' $(2) || { tail -5 $(2); false; }; }
+
 # pictures come from the open tools, which read the DEF
 run_picture = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
