@@ -364,6 +364,9 @@ handoff: handoff-views lane-report
 handoff-views: $(LAYOUT_GOAL)
 	@mkdir -p $(HANDOFF)
 	$(call run_layout,flow/abstract.tcl,$(HANDOFF)/abstract.log)
+	rm -f $(HANDOFF)/cittern_nav_slow.spef $(HANDOFF)/cittern_nav_fast.spef
+	export CORNER=slow DEF=$(LAYOUT)/cittern_nav.def; $(call run_extraction,flow/handoff_parasitics.tcl,$(HANDOFF)/parasitics_slow.log)
+	export CORNER=fast DEF=$(LAYOUT)/cittern_nav.def; $(call run_extraction,flow/handoff_parasitics.tcl,$(HANDOFF)/parasitics_fast.log)
 	export CORNER=slow MODE=func; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_slow.log)
 	export CORNER=fast MODE=func; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_fast.log)
 	export CORNER=slow MODE=shift; $(call run_layout,flow/timing_view.tcl,$(HANDOFF)/timing_shift_slow.log)

@@ -259,7 +259,11 @@ estimates follow the kit's max extraction rules (``rules.openrcx.sky130A.max.cal
 corners. After detailed routing the design is extracted with the max rules for the slow corner
 and the min rules for the fast corner, and each stage reads the two SPEF files by corner.
 Extraction drops the router's patches from the database in memory, so it always comes after the
-checkpoint is written.
+checkpoint is written. The hand-off SPEF is the exception: it is extracted from the final DEF as
+sign-off extracts it (``flow/handoff_parasitics.tcl``), because the router's extraction reads
+about 0.3 fF more on each pin of a net. The hand-off sessions and the routed path classes also
+time each input of a gate on its own, as sign-off does, where the router's timer takes inputs that
+carry one signal as switching together (``runs/handoff_parasitics.rst``).
 
 Before the trees are built, each tie cell gets copies beside its loads, every input port that
 reaches logic directly gets a buffer, kept by ``dont_touch`` from the repairs that would remove

@@ -50,20 +50,22 @@ exciter             ``exc_ka_*``, ``exc_x_*``                           out     
 The budgets count from the mean arrival of the core clock at the block's registers, as in release 1.2, and what is
 left in the block is the 11.111 ns period less the budget and the 0.4 ns uncertainty.
 
+The lane windows and the Gray bus figures come from the hand-off of run h2, on the same layout.
+
 ==== ====== ============ =========== ================
 Lane Corner Setup window Hold window Spread of d - L
 ==== ====== ============ =========== ================
-Ka   ss     1.323 ns     0.151 ns    0.273 ns
-Ka   ff     1.298 ns     0.977 ns    0.056 ns
-X    ss     1.347 ns     0.100 ns    0.284 ns
-X    ff     1.301 ns     0.967 ns    0.058 ns
+Ka   ss     1.321 ns     0.153 ns    0.280 ns
+Ka   ff     1.297 ns     0.977 ns    0.059 ns
+X    ss     1.369 ns     0.103 ns    0.269 ns
+X    ff     1.311 ns     0.967 ns    0.051 ns
 ==== ====== ============ =========== ================
 
 With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 3.088 and 1.211 ns for the core clock and
 1.301 and 0.492 ns (Ka) and 1.338 and 0.502 ns (X) at ss and ff for the lane clocks. The workload at tt takes 164.9 mW, and the static IR drop is 0.202% at
 worst, each SRAM taken at 4 mW (estimates, as for release 1.2).
 
-The Gray pointer buses reach their first synchronizer stage within 2.692 ns at ss, with 0.493 ns of skew at most,
+The Gray pointer buses reach their first synchronizer stage within 2.653 ns at ss, with 0.507 ns of skew at most,
 against the limits of 10 ns and 3 ns. ``make handoff`` builds the grade's views in ``build/grade_90mhz/handoff/``,
 with the same files as below, and ``make handoff RELEASE=1.2`` those of release 1.2 in ``build/lane_format/handoff/``.
 
@@ -85,8 +87,8 @@ timing          ``cittern_nav_slow.lib``,        functional mode at ss_100C_1v60
                 ``cittern_nav_fast.lib``         session
 shift timing    ``cittern_nav_shift_slow.lib``,  shift mode at ss_100C_1v60 and ff_n40C_1v95, one corner a session
                 ``cittern_nav_shift_fast.lib``
-parasitics      ``cittern_nav_slow.spef``,       the kit's max and min extraction rules
-                ``cittern_nav_fast.spef``
+parasitics      ``cittern_nav_slow.spef``,       sign-off's extraction of the final DEF, with the kit's max
+                ``cittern_nav_fast.spef``        and min rules
 netlist         ``cittern_nav.v``                routed and scan stitched, without taps and fill
 netlist for LVS ``cittern_nav_physical.v``       with taps, fill, diodes and supply pins
 constraints     ``cittern_nav_func.sdc``,        both modes and their common part
@@ -94,6 +96,12 @@ constraints     ``cittern_nav_func.sdc``,        both modes and their common par
                 ``cittern_nav_common.sdc``
 lane report     ``lane_report.rpt``              capture flops and Gray pointer buses at ss and ff
 =============== ================================ =======================================================================
+
+The SPEF of each corner is extracted as sign-off extracts the layout, with the same extractor, rules and model
+index. On the grade it equals sign-off's own file net for net at both corners, and timed with the kit's Liberty and
+the block's constraints it gives sign-off's slack (+0.691 ns of setup at ss). Hand-offs built before run h2 carried
+the router's own extraction, which reads about 0.3 fF more on each pin of a net. Timed with sign-off's timer, their
+SPEF gave the grade's worst setup 0.162 ns lower (+0.529 ns).
 
 The timing views are written from the hand-off SPEF of their corner. Their checks already carry the 5% derates of the
 constraints but not the clock uncertainty, and their output arcs are nominal. The top level therefore adds its clock

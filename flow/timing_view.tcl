@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set lib [dict get [list slow $slow_lib fast $fast_lib] $corner]
-set rules [dict get [list slow $slow_rules fast $fast_rules] $corner]
 set sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set ::timing_view 1
 set ::clock_tree_built 1
@@ -14,16 +13,14 @@ foreach macro_lib $macro_libs {
 }
 read_db $::env(LAYOUT_DATABASE)
 read_sdc $sdc
+time_as_signoff
 file mkdir $::env(HANDOFF)
 
-# The timer sees the extracted wires only once the SPEF is read back, so the model is written after
-# that, from the same parasitics that the hand-off carries. The functional session extracts the
-# corner, and the shift session reads its SPEF, which must be newer than the routed database.
+# The timer sees the extracted wires only once the SPEF is read, so the model is written after
+# that, from the same parasitics that the hand-off carries. Both modes read the SPEF of the corner,
+# which must be newer than the routed database.
 set spef $::env(HANDOFF)/${design}_$corner.spef
-if {$mode eq "func"} {
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
-} elseif {![file exists $spef] || [file mtime $spef] < [file mtime $::env(LAYOUT_DATABASE)]} {
+if {![file exists $spef] || [file mtime $spef] < [file mtime $::env(LAYOUT_DATABASE)]} {
     error "no hand-off SPEF of the routed database at $spef"
 }
 read_spef $spef

@@ -140,3 +140,8 @@ the core clock tree (``grade_layout.rst``). Their area is the final database's, 
 the router's, except v1's, which is the kit's deck on the GDS. Run r16 was ``make signoff`` on
 commit ``96180c7`` and stopped in the grade's sign-off when the disk filled; run r17, on commit
 ``6b30702``, is the release run of 2.0. Rows r16 and r17 give the grade's figures.
+
+Run h2 took the grade's layout from a build of a clean clone of commit ``cabedf3``, equal to r17's
+in its path classes and its sign-off slack, and traced the hand-off SPEF against sign-off's own extraction
+(``handoff_parasitics.rst``). Its hand-off views are built by the changed flow, and its figures in
+the README replace r17's where they come from the hand-off.

@@ -150,5 +150,8 @@ The frequency step and phase accumulation still close in one core cycle, with 0.
 a period 2.222 ns shorter. The shared classes: SRAM read data +1.860 ns, register port outputs
 +1.105 ns, exciter outputs +1.099 ns, record stream outputs +1.748 ns, port inputs +1.053 ns, lane
 capture +1.323 ns. The worst path on this SPEF is a Ka correlator sum at +0.466 ns, while
-sign-off's own extraction gives +0.691 ns as the worst setup of the whole layout. The difference
-lies in the parasitics and was not traced further.
+sign-off gives +0.691 ns as the worst setup of the whole layout. The difference came from the
+router's extraction and from the router's timing of gate inputs that carry one signal. Since run h2
+the hand-off follows sign-off in both, and the same layout reads +0.691 ns on its worst path class,
++0.693 ns on the Ka sums and +1.154 ns and +1.060 ns on the NCO frequency steps
+(``handoff_parasitics.rst``).

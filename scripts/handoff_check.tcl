@@ -93,6 +93,7 @@ if {$source eq "view"} {
         link_design $design
         read_sdc $handoff/${design}_$mode.sdc
     }
+    time_as_signoff
     read_spef $handoff/${design}_$corner.spef
 
     # cells of each netlist, by kind

@@ -11,6 +11,7 @@ foreach macro_lib $macro_libs {
 }
 read_db $::env(LAYOUT_DATABASE)
 read_sdc $func_sdc
+time_as_signoff
 read_spef $::env(HANDOFF)/${design}_$corner.spef
 
 set report $::env(HANDOFF)/lane_$corner.rpt

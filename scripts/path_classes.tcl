@@ -6,6 +6,7 @@ set source $::env(PATH_SOURCE)
 if {[info exists ::env(PATH_SPEF)]} {
     set ::clock_tree_built 1
     open_stage $source
+    time_as_signoff
     read_spef $::env(PATH_SPEF)
 } elseif {$source eq "synth"} {
     read_lef $tech_lef

@@ -41,9 +41,9 @@ typical-only timing model, so their slack, the power and the IR drop are estimat
 | core clock insertion at ss | 3.5 ns | 3.190 ns at nominal delays | 3.253 ns at nominal delays |
 | core clock skew at ss | 0.6 ns | 0.360 ns nominal, 0.661 ns with the derates | 0.462 ns nominal, 0.764 ns with the derates |
 | lane clock insertion at ss | 3.0 ns | 1.609 ns at worst (X) | 1.634 ns at worst (X) |
-| lane data-minus-clock spread | 0.6 ns | 0.280 ns at worst (ss) | 0.284 ns at worst (ss); per-flop report in `build/grade_90mhz/handoff/lane_report.rpt` |
-| Gray pointer buses, delay and skew | 10 ns, 3 ns | 2.692 ns and 0.206 ns at worst (ss) | 2.692 ns and 0.493 ns at worst (ss) |
-| NCO frequency step and phase in one core cycle, ss, hand-off parasitics | slack not negative | Ka +1.526 and +2.056 ns, X +1.556 and +3.027 ns | Ka +0.904 and +1.479 ns, X +0.898 and +1.937 ns |
+| lane data-minus-clock spread | 0.6 ns | 0.280 ns at worst (ss) | 0.280 ns at worst (ss, hand-off of h2); per-flop report in `build/grade_90mhz/handoff/lane_report.rpt` |
+| Gray pointer buses, delay and skew | 10 ns, 3 ns | 2.692 ns and 0.206 ns at worst (ss) | 2.653 ns and 0.507 ns at worst (ss, hand-off of h2) |
+| NCO frequency step and phase in one core cycle, ss, hand-off parasitics | slack not negative | Ka +1.526 and +2.056 ns, X +1.556 and +3.027 ns | Ka +1.154 and +1.668 ns, X +1.060 and +2.112 ns (hand-off of h2) |
 | carrier loop update after a prompt dump | at most 22 core cycles | 5 cycles, RTL assertion | 5 cycles, same RTL and assertion |
 | static IR drop, fed at the met5 strap ends, each SRAM at 4 mW | 3% per rail | 0.177% at worst, power 141.4 mW | 0.202% at worst, power 164.9 mW |
 | antennas, slew, capacitance, fanout | within limits | no net or pin over | no net or pin over |
@@ -103,9 +103,11 @@ Open, and listed as weaknesses:
 - The grade's two tree bounds (0.20 ns on the leaves' outputs and 0.4 ns on each resized cell's own output) were set
   from two misses of the first layout and three trials, not from a margin study. The skew moved between 0.390 and
   0.572 ns over the four trials with little change in the rules.
-- The grade's path class figures on the hand-off parasitics read about 0.2 ns lower than sign-off's own extraction
-  (+0.466 against +0.691 ns on the worst path); the difference was not traced. The NCO's `advance` enable did not
-  get a branch of its own, since the NCO paths met by 0.9 ns without one.
+- The hand-off SPEF is extracted as sign-off extracts it, and the hand-off sessions time gate inputs as sign-off
+  does, since run h2 (`runs/handoff_parasitics.rst`). Before, the router's own extraction and timing put the grade's
+  worst path 0.225 ns below sign-off (+0.466 against +0.691 ns). The hand-off figures of release 1.2 in the table
+  (r15) still come from the router's extraction, and its hand-off was not rebuilt. The NCO's `advance` enable did
+  not get a branch of its own, since the NCO paths met by 0.9 ns without one.
 - The grade has 69,974 cells, 1.84 times the planned 38,000, and its power rises to 164.9 mW.
 - Release 1.2 costs setup: the new read-back of `CONTROL` bits 5:4 is built by the ECO as a chain of ten gates whose
   inputs lie across the channel, and the worst functional setup at ss is on it (+0.352 ns, against +0.975 ns in
