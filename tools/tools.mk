@@ -55,3 +55,13 @@ run_macro_shift = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREAD
 	-v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
 	tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(1) tb/probes/macro_shift_tb.sv --top macro_shift_tb $(3) > $(2) 2>&1; \
 	grep -q '^MACRO SHIFT PASS' $(2)
+
+# Release 2.0's RTL against release 2.1's synthesized netlist, since the golden must be word level
+# and the other side a netlist. The reference keeps the scan outputs, which the netlist before
+# stitching also has: run_release_reference(reference, log, sources)
+run_release_reference = $(SYNTHESIS) ref --top cittern_nav $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib)) --threads $(THREADS) \
+	$(if $(RANGE_CORRELATORS),-G RANGE_CORRELATORS=$(RANGE_CORRELATORS)) -o $(1) $(3) > $(2) 2>&1
+
+# A macro pin that is left unconnected in both designs is no compare point: set_pins_aside(pins, design, copy)
+close_paren := )
+set_pins_aside = sed -E -e '' $(foreach pin,$(1),-e 's/\.$(pin)\([^$(close_paren)]*\)/.$(pin)()/') $(2) > $(3)
