@@ -130,7 +130,7 @@ endef
 .PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except design-file path-classes path-classes-routed eco-source handoff handoff-views lane-report lane-report-fails \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift \
-	macro-shift-fails clean FORCE
+	macro-shift-fails equivalence-releases equivalence-releases-fails power-breakdown power-breakdown-fails clean FORCE
 
 all: place
 
@@ -458,6 +458,52 @@ equivalence: $(BUILD)/place/3_detail.odb $(MACRO_LIBS)
 	sed -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(BUILD)/equivalence/job.yaml
 	$(call run_equivalence,$(BUILD)/equivalence)
 
+# Release 2.0's RTL against release 2.1, in the functional mode with the reset held inactive. The
+# port 1 clock pins of the macros are set aside because release 2.1 ties them low. The netlist of
+# release 2.1 is first proved equal to its own RTL under the same settings.
+RELEASE_20_RTL := $(BUILD_ROOT)/$(FOLDER_2.0)/lane_format/source/rtl
+RELEASE_21_RTL := $(BUILD_ROOT)/$(FOLDER_2.1)/source/rtl
+RELEASES_ASIDE ?= clk1
+RELEASES := $(BUILD)/equivalence_releases
+
+# compare_releases(golden sources, synthesis folder, check folder, pins set aside)
+compare_releases = rm -rf $(3) && mkdir -p $(3)/in && \
+	cp $(SLOW_LIB) $(MACRO_LIBS) $(3)/in/ && cp -r $(2)/stages $(3)/in/stages && \
+	$(call run_release_reference,$(3)/reference.v,$(3)/reference.log,$(1)) && \
+	$(call set_pins_aside,$(4),$(3)/reference.v,$(3)/in/reference.v) && cp $(3)/reference.v.boxes $(3)/in/ && \
+	$(call set_pins_aside,$(4),$(2)/cittern_nav.v,$(3)/in/cittern_nav.v) && \
+	sed -e 's|@THREADS@|$(THREADS)|' tools/equivalence_releases.yaml > $(3)/job.yaml && \
+	$(call run_equivalence,$(3))
+
+equivalence-releases: $(MACRO_LIBS)
+	$(MAKE) RELEASE=2.0 eco-source
+	$(MAKE) RELEASE=2.1 eco-source
+	rm -rf $(RELEASES)/synth && mkdir -p $(RELEASES)/synth/rtl
+	cp $(RELEASE_21_RTL)/*.sv $(RELEASES)/synth/rtl/
+	$(call run_synthesis,$(RELEASES)/synth,flat)
+	$(call compare_releases,$(RELEASES)/synth/rtl/*.sv,$(RELEASES)/synth,$(RELEASES)/synthesis,) \
+	    || { grep Verdict $(RELEASES)/synthesis/equivalence.log; false; }
+	$(call compare_releases,$(RELEASE_20_RTL)/*.sv,$(RELEASES)/synth,$(RELEASES)/releases,$(RELEASES_ASIDE)) \
+	    || { grep -E 'Verdict|points that differ' $(RELEASES)/releases/equivalence.log; false; }
+	grep Verdict $(RELEASES)/releases/equivalence.log
+
+# The same comparison must refuse a release 2.1 whose prediction gate leaves out the prediction switch.
+equivalence-releases-fails: $(MACRO_LIBS)
+	$(MAKE) RELEASE=2.0 eco-source
+	$(MAKE) RELEASE=2.1 eco-source
+	rm -rf $(RELEASES)/faulty_synth && mkdir -p $(RELEASES)/faulty_synth/rtl
+	cp $(RELEASE_21_RTL)/*.sv $(RELEASES)/faulty_synth/rtl/
+	sed -i 's/(dump || load_prediction || prediction_switch || !rst_n)/(dump || load_prediction || !rst_n)/' \
+	    $(RELEASES)/faulty_synth/rtl/observables.sv
+	! cmp -s $(RELEASE_21_RTL)/observables.sv $(RELEASES)/faulty_synth/rtl/observables.sv
+	$(call run_synthesis,$(RELEASES)/faulty_synth,flat)
+	@if $(call compare_releases,$(RELEASE_20_RTL)/*.sv,$(RELEASES)/faulty_synth,$(RELEASES)/faulty,$(RELEASES_ASIDE)); then \
+	    echo "the release comparison passed a gate that drops a load condition"; false; \
+	else \
+	    grep -E 'Verdict|points that differ|prediction_gate' $(RELEASES)/faulty/equivalence.log; \
+	    echo "the release comparison refused a gate that drops a load condition, as it must"; \
+	fi
+
 early: $(BUILD)/place/3_detail.odb $(if $(GRADE),$(BUILD)/design.json)
 	signoff run $(CONFIG) -D build=$(BUILD_ROOT) --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early
 
@@ -541,6 +587,25 @@ scan-shift-fails: $(LAYOUT_CHECKED)
 	else \
 	    echo "the scan simulation refused a wrong chain length, as it must"; \
 	fi
+
+# Power by class, by unit and by clock gate, from a sign-off run's power figures, its per-instance
+# file and the final netlist. POWER_RUN names the sign-off folder, by default that of the release.
+POWER_RUN ?= $(BUILD_ROOT)/signoff/$(notdir $(CONFIG:.toml=))
+power_breakdown = python3 scripts/power_breakdown.py $(1) $(2) --limits $(CONFIG:.toml=.limits.toml)
+
+power-breakdown:
+	$(call power_breakdown,$(POWER_RUN),$(POWER_RUN)/layout/final.v) > $(BUILD)/power_breakdown.rst
+	@echo "power by class, unit and clock gate of $(POWER_RUN) in $(BUILD)/power_breakdown.rst"
+
+# The breakdown must refuse a per-instance file with a broken line (exit status 2).
+power-breakdown-fails:
+	@mkdir -p $(BUILD)/power_breakdown_fails
+	@$(call power_breakdown,tests/cases/power_breakdown_bad,$(BUILD)/power_breakdown_fails/unread.v) \
+	    > $(BUILD)/power_breakdown_fails/bad.log 2>&1; status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q "instances.tsv:13: unparsed line" $(BUILD)/power_breakdown_fails/bad.log; then \
+	    cat $(BUILD)/power_breakdown_fails/bad.log; echo "the power breakdown gave $$status on power_breakdown_bad, not 2"; exit 1; \
+	fi; \
+	echo "power_breakdown_bad: exit $$status, as it must: $$(cat $(BUILD)/power_breakdown_fails/bad.log)"
 
 # No shift cycle may select a macro: every macro preloaded, every chain shifted with scan_en high,
 # and every word read back.

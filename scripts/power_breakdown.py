@@ -586,6 +586,11 @@ def gate_table(design, rates, tracer):
             if pin not in instance.pins:
                 continue
             root, gate, path = tracer.trace(instance.pins[pin][0])
+            if path and path[-1].cell.startswith("sky130_fd_sc_hd__conb_"):
+                # a clock pin held by a tie cell, such as an unused macro port, has no clock at all
+                entry = sinks[("tie cell", None)]
+                entry["macro_pins" if not register else "registers"] += 1
+                continue
             entry = sinks[(root, gate_name(gate) if gate else None)]
             if register:
                 entry["registers"] += 1
@@ -600,7 +605,8 @@ def gate_table(design, rates, tracer):
     rows = []
     for (root, gate), entry in sorted(sinks.items(), key=lambda item: (item[0][1] is not None, item[0][0], item[0][1] or "")):
         pulses = entry["pulses"]
-        rows.append([gate or f"ungated {root}", root, entry["registers"], entry["macro_pins"], mw(entry["watts"]),
+        label = "tied, no clock" if root == "tie cell" else gate or f"ungated {root}"
+        rows.append([label, root, entry["registers"], entry["macro_pins"], mw(entry["watts"]),
                      len(entry["drivers"]), mw(sum(design.watts(driver) for driver in entry["drivers"])),
                      fraction(sum(pulses) / len(pulses) if pulses else None)])
     table("Power by clock gate", ["Gate or clock", "Root", "Registers", "Macro clock pins", "Register power, mW",
