@@ -33,7 +33,13 @@ set column_bottom [lowest_bottom $core_bottom]
 set big_height [[[ord::get_db] findMaster $big_sram] getHeight]
 set step [dbu $sram_grid]
 set best {}
-for {set gap [expr {[data_channel] + $step * int(ceil(double([dbu $back_gap_least] - [data_channel]) / $step))}]} {$gap < 1000000} {incr gap $step} {
+set first_gap [expr {[data_channel] + $step * int(ceil(double([dbu $back_gap_least] - [data_channel]) / $step))}]
+set last_gap 1000000
+if {$outline_back_gap > 0} {
+    set first_gap [dbu $outline_back_gap]
+    set last_gap [expr {$first_gap + 1}]
+}
+for {set gap $first_gap} {$gap < $last_gap} {incr gap $step} {
     set column_top [expr {[lindex [record_column $column_bottom $gap] end] + $big_height}]
     set rows [expr {int(ceil(double($column_top - $core_bottom) / $row_dbu))}]
     set core_top [expr {$core_bottom + $rows * $row_dbu}]

@@ -1,6 +1,10 @@
 # functional clocks of the 90 MHz grade
 set func_sdc $repository/constraints/cittern_nav_90mhz_func.sdc
 
+# The outline of release 2.0, which this release keeps. With 0.3% more cell area the search by
+# utilization would take the next gap step and a die of 2074.14 x 3111.21 um.
+set outline_back_gap 135.46
+
 # slew bounds of the grade's delay matching, for the reasons given in grade_90mhz.tcl
 set core_match_own_slew 0.4
 set core_match_slew 0.20

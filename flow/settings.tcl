@@ -47,6 +47,11 @@ set sram_top_offset 0.8
 set macro_halo 10.0
 set data_channel_least 100.0
 set back_gap_least 38.0
+
+# A release that keeps an earlier outline gives its back gap here, and the search by utilization
+# is left out. Zero searches, as releases 1.1 to 2.0 do.
+set outline_back_gap 0.0
+
 set end_gap_least 24.0
 set filter_setback 250.0
 set record_macros {
