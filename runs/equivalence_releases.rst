@@ -72,18 +72,81 @@ equal. That a macro leaves its contents and read data unchanged on a deselected 
 property of the macro model, which this comparison does not check. With ``clk0`` also set aside,
 every other point is proved equal.
 
-Faulty input
-------------
+Faulty inputs
+-------------
 
 A copy of release 2.1 with ``prediction_switch`` left out of the enable of
 ``observables.prediction_gate`` was synthesized and compared with ``clk1`` and ``clk0`` set aside.
 The check did not pass. It found 516 points that differ when the registers are paired by name,
 the running prediction of the Ka channel (``u_ka.u_observables.range_rate``) among them, and named
 both channels' prediction gates as suspects. Its result was no answer (exit 2) at the end of the
-budget, with none of the 546 points decided, not a difference (exit 1): with the reset held inactive every register starts free, and
-the check could not build a trace from power-up to an output that no start state of release 2.0
-matches. With the review's pins alone the faulty copy also fails, on the ``clk0`` pins, so only
-the comparison with ``clk0`` set aside tells this fault from the intended gates.
+budget, not a difference (exit 1). Two more gates that each drop one load condition ended the same
+way, so the faulty input of ``make equivalence-releases-fails`` is now a copy whose 512x32 wrappers
+tie ``csb1`` low, which the check must report as a difference (exit 1).
+
+================================================= ===================== ================== =======
+Copy of release 2.1                               Result                Points that differ Time
+================================================= ===================== ================== =======
+unchanged                                         equivalent (exit 0)   none               15 s
+``prediction_gate`` without ``prediction_switch`` no answer (exit 2)    516 by name        265 s
+``channel.config_gate`` without the write to      no answer (exit 2)    26 by name         278 s
+offset 0x05 (``carrier_gain``)
+``observables.result_gate`` without               no answer (exit 2)    96 by name         264 s
+``dump_delay[2]``, the load of the record
+``csb1`` tied low in ``sram_512x32``              different (exit 1)    7                  17 s
+================================================= ===================== ================== =======
+
+All of these runs set aside ``clk1`` and ``clk0``. With the review's pins alone every copy fails on
+the ``clk0`` pins, the unchanged one too. The seven points of the last copy are the ``csb1`` pins
+of the seven 512x32 macros, and the check named those pins as suspects.
+
+No reset is named, so every register of release 2.0 powers up free, and a difference counts only
+where no start state of release 2.0 gives the value that the copy shows. A gate that drops a load
+condition leaves a register holding where release 2.0 loads it from other registers, and a free
+start state of release 2.0 can match that for as many cycles as the check searches. The check then
+names the faulty gate and its registers as suspects (``u_ka.config_gate`` and
+``u_ka.carrier_gain``, ``u_ka.u_observables.result_gate``) and ends with no answer. A tied pin of a
+macro differs in the first cycle from every start state. Such a gate fault is therefore refused by
+the comparison (any exit other than 0 fails it) but not shown as a difference.
+
+Macro models in place of boxes
+------------------------------
+
+The comparison with only port 1 set aside was also tried with the behavioural models of both macro
+types inside both designs, so that ``clk0`` is no compare point and the memory arrays (122,880 bits
+over the eight macros) are compared through the outputs. The reference was release 2.0's RTL with
+the models unchanged. Each model was synthesized on its own, its array built from flip-flops, and
+read beside release 2.1's netlist in place of the macro library. ``clk1``, ``csb1`` and ``addr1``
+were disconnected in both designs (``dout1`` is open in both), for the reason given under
+Settings. The other settings were those of the table. The compare points are then the 83 outputs.
+
+================================================== ===================== =========
+Case                                               Result                Time
+================================================== ===================== =========
+whole design, budget 1,200 s                       no answer (exit 2)    1,172 s
+one ``sram_512x32`` wrapper, budget 600 s          no answer (exit 2)    516 s
+the same wrapper, with a copy of the model cut to  no answer (exit 2)    164 s
+4 words on both sides
+release 2.1's wrapper and 4-word model against     equivalent (exit 0)   0.4 s
+its own netlist
+================================================== ===================== =========
+
+The whole-design run used 4 threads and at most 1.8 GB. The 4-word copy is only a diagnosis and
+is not the model, and it fails in the same way, so the size of the arrays is not the cause.
+
+The model registers every port 0 input (``csb0``, ``web0``, ``wmask0``, ``addr0``, ``din0``) on the
+rising edge of ``clk0`` and reads or writes the array on the falling edge. In release 2.0 a
+deselected edge loads ``csb0_reg`` with 1 and the other input registers with the values at the
+pins. Release 2.1 removes that edge, so its input registers keep the values of the last access. The
+array and ``dout0`` stay equal, and the kept values are never used, because the next rising edge
+that passes the gate loads them before the falling edge reads them. The two states still differ
+after every deselected cycle. The check takes a gate for an enable only where the registers behind
+it hold their value in release 2.0 as well, so it listed the macro gate as a register without
+partner, found the model's registers different with no output showing it, and found no relation
+between the states. A copy of the model in which a deselected edge changes nothing would need other
+input registers, not only a smaller array, and proving it equal to the model raises the same
+question, so it was not made. The comparison therefore stays as recorded above, and what a macro
+does on a deselected edge rests on the model and the bench.
 
 Not checked
 -----------
