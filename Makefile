@@ -487,22 +487,22 @@ equivalence-releases: $(MACRO_LIBS)
 	    || { grep -E 'Verdict|points that differ' $(RELEASES)/releases/equivalence.log; false; }
 	grep Verdict $(RELEASES)/releases/equivalence.log
 
-# The same comparison must refuse a release 2.1 whose prediction gate leaves out the prediction switch.
+# The same comparison, with the port 0 clock pins also set aside, must find a difference in a
+# release 2.1 whose wrappers select port 1, which no start state of release 2.0 shows.
+RELEASES_FAULT_ASIDE := clk1 clk0
+
 equivalence-releases-fails: $(MACRO_LIBS)
 	$(MAKE) RELEASE=2.0 eco-source
 	$(MAKE) RELEASE=2.1 eco-source
 	rm -rf $(RELEASES)/faulty_synth && mkdir -p $(RELEASES)/faulty_synth/rtl
 	cp $(RELEASE_21_RTL)/*.sv $(RELEASES)/faulty_synth/rtl/
-	sed -i 's/(dump || load_prediction || prediction_switch || !rst_n)/(dump || load_prediction || !rst_n)/' \
-	    $(RELEASES)/faulty_synth/rtl/observables.sv
-	! cmp -s $(RELEASE_21_RTL)/observables.sv $(RELEASES)/faulty_synth/rtl/observables.sv
+	sed -i "s/\.csb1   (1'b1),/.csb1   (1'b0),/" $(RELEASES)/faulty_synth/rtl/sram_512x32.sv
+	! cmp -s $(RELEASE_21_RTL)/sram_512x32.sv $(RELEASES)/faulty_synth/rtl/sram_512x32.sv
 	$(call run_synthesis,$(RELEASES)/faulty_synth,flat)
-	@if $(call compare_releases,$(RELEASE_20_RTL)/*.sv,$(RELEASES)/faulty_synth,$(RELEASES)/faulty,$(RELEASES_ASIDE)); then \
-	    echo "the release comparison passed a gate that drops a load condition"; false; \
-	else \
-	    grep -E 'Verdict|points that differ|prediction_gate' $(RELEASES)/faulty/equivalence.log; \
-	    echo "the release comparison refused a gate that drops a load condition, as it must"; \
-	fi
+	@$(call compare_releases,$(RELEASE_20_RTL)/*.sv,$(RELEASES)/faulty_synth,$(RELEASES)/faulty,$(RELEASES_FAULT_ASIDE)); status=$$?; \
+	grep -E 'Verdict|points that differ' $(RELEASES)/faulty/equivalence.log; \
+	if [ $$status -ne 1 ]; then echo "the release comparison ended with exit $$status, not a difference, on a copy that selects port 1"; false; fi
+	@echo "the release comparison found the copy that selects port 1 different, as it must"
 
 early: $(BUILD)/place/3_detail.odb $(if $(GRADE),$(BUILD)/design.json)
 	signoff run $(CONFIG) -D build=$(BUILD_ROOT) --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early

@@ -116,7 +116,9 @@ Release 2.1 differs from release 2.0 in two ways that the equivalence of the two
   it does not depend on that.
 
 In shift, release 2.1 also deselects the macros, which release 2.0 does not. The comparison is made in the functional
-mode, with ``scan_en`` low.
+mode, with ``scan_en`` low. The macro gates also take away the ``clk0`` edges of every cycle in which a macro is
+deselected. Release 2.0 holds ``csb0`` high in those cycles, and the macro does nothing on a deselected edge, but
+compared at the pins of the macros as black boxes the eight ``clk0`` pins differ.
 
 Lane timing budget
 ~~~~~~~~~~~~~~~~~~

@@ -36,6 +36,10 @@ a budget of 300 s for each step.
 Results
 -------
 
+Run q1 is ``make equivalence-releases`` (the first two steps), run q2 the same with
+``RELEASES_ASIDE="clk1 clk0"``, and run q3 the faulty copies and the macro models below, all at
+4 threads on commit ``aebb258``'s sources.
+
 ========================================= ================ ===================== =========== =======
 Step                                      Pins set aside   Result                Points      Time
 ========================================= ================ ===================== =========== =======
