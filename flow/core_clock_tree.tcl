@@ -266,74 +266,6 @@ proc build_node {node input_net name} {
     }
 }
 
-# One round of grouping by place: the taps stand at the centres of their groups, and each leaf,
-# the farthest from its tap first, moves to the nearest tap that is nearer than its own. The
-# estimated load of pins and wire of both taps must stay within a factor of core_tap_load_most of
-# the mean either way, because a tap left with one light leaf is too early for the matching to
-# delay.
-proc regroup_by_place {groups} {
-    global core_tap_load_most
-    set count [llength $groups]
-    set places {}
-    set total 0.0
-    set order {}
-    for {set index 0} {$index < $count} {incr index} {
-        set members($index) [lindex $groups $index]
-        lassign [clear_place {*}[centre $members($index)]] tx ty
-        lappend places [list $tx $ty]
-        set total [expr {$total + [tap_load $members($index) [list $tx $ty]]}]
-        foreach leaf $members($index) {
-            lappend order [list [expr {abs([lindex $leaf 0] - $tx) + abs([lindex $leaf 1] - $ty)}] $index $leaf]
-        }
-    }
-    set most [expr {$core_tap_load_most * $total / $count}]
-    set least [expr {$total / $count / $core_tap_load_most}]
-
-    foreach entry [lsort -real -decreasing -index 0 $order] {
-        lassign $entry distance own leaf
-        lassign $leaf x y
-        set best ""
-        for {set index 0} {$index < $count} {incr index} {
-            lassign [lindex $places $index] tx ty
-            set other [expr {abs($tx - $x) + abs($ty - $y)}]
-            if {$index != $own && $other < $distance && ($best eq "" || $other < $best)} {
-                set best $other
-                set nearest $index
-            }
-        }
-        if {$best eq "" || [tap_load [concat $members($nearest) [list $leaf]] [lindex $places $nearest]] > $most} {
-            continue
-        }
-        set position [lsearch -exact $members($own) $leaf]
-        set rest [lreplace $members($own) $position $position]
-        if {[llength $rest] == 0 || [tap_load $rest [clear_place {*}[centre $rest]]] < $least} {
-            continue
-        }
-        set members($own) $rest
-        lappend members($nearest) $leaf
-    }
-    set regrouped {}
-    for {set index 0} {$index < $count} {incr index} {
-        lappend regrouped $members($index)
-    }
-    return $regrouped
-}
-
-# estimated load of a tap at a place: the leaves' inputs and the wire that joins them to it
-proc tap_load {group place} {
-    global core_leaf_cell core_gate_cell
-    set points [list [concat $place 0.0]]
-    foreach leaf $group {
-        lassign $leaf x y weight index name
-        if {$name eq "free"} {
-            lappend points [list $x $y [pin_capacitance $core_leaf_cell A]]
-        } else {
-            lappend points [list $x $y [pin_capacitance $core_gate_cell CLK]]
-        }
-    }
-    cluster_load $points
-}
-
 # keep-outs and core
 set keep_outs {}
 foreach inst [$block getInsts] {
@@ -423,10 +355,6 @@ for {set level 0} {$level < $core_trunk_levels} {incr level} {
         lappend next {*}[bisect $group 0.5]
     }
     set tap_groups $next
-}
-# regrouping by place
-for {set round 0} {$round < $core_tap_place_rounds} {incr round} {
-    set tap_groups [regroup_by_place $tap_groups]
 }
 set taps {}
 set index 0

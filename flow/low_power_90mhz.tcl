@@ -9,13 +9,11 @@ set outline_back_gap 135.46
 set core_match_own_slew 0.4
 set core_match_slew 0.20
 
-# taps grouped by place as well as by load
-set core_tap_place_rounds 3
-
 # Gate copies cannot be larger than sdlclkp_4, and with clusters of 0.035 pF (up to 0.05 pF once
 # small ones joined) 177 of them drove their registers at more than 0.20 ns at ss. The matching's
 # 0.20 ns bound then kept 77 of the 128 taps at their largest size, so early taps were never
-# slowed. Gated clusters are therefore held to 0.025 pF.
+# slowed. Gated clusters are therefore held to 0.025 pF. Taps regrouped by place, tried with it,
+# gave 0.804 ns of routed skew against 0.546 ns without.
 set core_gated_leaf_load 0.025
 
 # gates of release 2.1, each a path class of its enable

@@ -153,14 +153,6 @@ set core_gate_sizes {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky13
 set core_match_tolerance 0.03
 set core_match_guard 0.01
 
-# The taps' groups come from the bisection by load alone, and a group that spans a sparse part
-# of the core leaves its tap a long net. Rounds of regrouping by place move such leaves to nearer
-# taps, with each tap's estimated load held within a ratio of the mean either way. No round is
-# run by default, so that the trees of releases 1.1, 1.2 and 2.0 are built as they were signed
-# off.
-set core_tap_place_rounds 0
-set core_tap_load_most 1.5
-
 # Release 1.1 holds only the slew at the leaves' outputs to the tree's limit while it makes taps
 # and leaves smaller. A grade may hold them to a tighter one, and each resized cell's own output
 # to a limit in ns.
