@@ -25,7 +25,13 @@ foreach term [$block getBTerms] {
         continue
     }
     set name [regsub -all {[][]} [$term getName] _]
-    set_dont_touch [insert_buffer -buffer_cell $port_buffer -net [$term getName] -buffer_name ${name}_input -net_name ${name}_buffered]
+    set cell $port_buffer
+    foreach {lane lane_cell} $lane_port_buffers {
+        if {[string match ${lane}_lane_data* [$term getName]]} {
+            set cell $lane_cell
+        }
+    }
+    set_dont_touch [insert_buffer -buffer_cell $cell -net [$term getName] -buffer_name ${name}_input -net_name ${name}_buffered]
 }
 
 # The lane data keep their buffer alone on the way to the capture flops, so that the twelve paths

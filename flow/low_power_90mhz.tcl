@@ -16,6 +16,12 @@ set core_match_slew 0.20
 # gave 0.804 ns of routed skew against 0.546 ns without.
 set core_gated_leaf_load 0.025
 
+# The X lane's tree came out 0.13 ns later than in release 2.0, and its falling-edge capture flops
+# missed hold by 0.019 ns at ss. Its data pins, whose nets to the capture flops are
+# short, get a buf_1 each, which adds about 0.22 ns to all six alike; the Ka lane's longer nets keep
+# their buf_4, since a buf_1 spread them by 0.64 ns.
+set lane_port_buffers {x sky130_fd_sc_hd__buf_1}
+
 # gates of release 2.1, each a path class of its enable
 set added_gate_classes {
     config *.config_gate.u_gate*

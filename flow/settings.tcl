@@ -168,6 +168,10 @@ set padded_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # timing repair
 set port_buffer sky130_fd_sc_hd__buf_4
+
+# A release may give the six data pins of a lane a buffer of another size, which delays them alike.
+# None does by default.
+set lane_port_buffers {}
 set setup_margin 0.2
 set hold_margin 0.15
 
