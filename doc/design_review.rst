@@ -213,3 +213,35 @@ G4 cell ceiling  low       ``cells = 76000`` passes up to 114,000 synthesized   
 misread                    cells, and the patched RTL starts at 66,931 cells,   reported by unit against 66,931 and 38,000           count by unit (``runs/grade_synthesis.rst``)
                            not 66,709
 ================ ========= ==================================================== ==================================================== ====================================================
+
+Review of the release 2.1 plan
+------------------------------
+
+Release 2.1 is the 90 MHz grade with its power cut for the same function, clocks, outline, pins
+and macro places. The plan was reviewed against the requirements, release 2.1's limits and the
+kit's SRAM and standard cell Liberty files, by working a record write, a stream read, a filter
+update and a register access through the gated wrappers cycle by cycle and recomputing the SRAM
+share, the clock pin power of the ungated registers, the time left for a gate enable and the
+insertion of a gated leaf at the far corner. Findings P1 to P4:
+
+================ ========= ==================================================== ==================================================== ====================================================
+Finding          Severity  Failing case                                         Fix, or reason for none                              Covered by
+================ ========= ==================================================== ==================================================== ====================================================
+P1 macro gate    medium    every gate's test enable is ``scan_en``, so in shift every gate keeps ``scan_en`` on its test enable, and    run k1, the macro shift probe (``make macro-shift``)
+open in shift              all eight macros are clocked while ``csb0`` and      each SRAM wrapper holds ``csb0`` high while          on release 2.1's placed netlist, which must also
+                           ``web0`` come from shifting registers, and a shift   ``scan_en`` is high; the specification states that   fail on release 1.1's (``make macro-shift-fails``);
+                           cycle that selects a write puts a random word into   no shift cycle reads or writes a macro               the scan shift simulation on release 2.1's netlist
+                           a macro
+P2 tree change   medium    the tree's tap grouping by place and the macro sinks the tree's settings of release 2.1 sit behind        the release run, with releases 1.1 and 1.2 byte for
+alters frozen              would change the trees of releases 1.1, 1.2 and 2.0, values that only it sets (``core_gated_leaf_load``,  byte as in r17; run w0, ``RELEASE=2.0`` from a clean
+releases                   which ``make signoff`` rebuilds, and ``RELEASE=2.0`` ``outline_back_gap``); the grouping by place was     clone with r17's figures
+                           would no longer reproduce r17                        tried so and taken out again; the macro clock pins
+                                                                                become gated sinks through the RTL alone
+P3 comparison    low       ``clk1`` of every macro is tied low where release    both are named in the specification; the comparison  runs q1 to q3 (``runs/equivalence_releases.rst``)
+with release               2.0 clocks it, so the black boxes' ``clk1`` pins     holds the reset inactive and ``scan_en`` low and
+2.0 has built-in           fail, and a register that a gate loads in reset      sets the ``clk1`` pins aside, with the reasons
+differences                differs                                              written
+P4 power goal    low       up to 38.25 mW of the 39.9 mW asked for is clock pin ``power_mw`` and the SRAM figures are marked as       the power record (``runs/power.rst``) and the
+rests on the               energy of a typical-only macro model, so the goal    estimates, and the standard cell power has a goal    release sign-off's ``power`` and ``goals`` items
+SRAM model                 can be met on the model alone                        of its own, at most 85 mW
+================ ========= ==================================================== ==================================================== ====================================================

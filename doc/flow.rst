@@ -12,10 +12,10 @@ Running
 
 ``make place`` runs every stage up to the placed design, and ``make final`` every stage up to the
 GDS. Each stage reads the checkpoint of the stage before it and writes its own, so a stage can be
-rerun alone by its target. The stages build the release that ``RELEASE`` names: by default the
-90 MHz grade, release 2.0, in ``build/grade_90mhz/``, and with ``RELEASE=1.1`` release 1.1 in
-``build/``. The paths below are those of release 1.1, and the grade's lie under
-``build/grade_90mhz/`` in the same way.
+rerun alone by its target. The stages build the release that ``RELEASE`` names: by default
+release 2.1 in ``build/grade_low_power/``, with ``RELEASE=2.0`` the 90 MHz grade in
+``build/grade_90mhz/``, and with ``RELEASE=1.1`` release 1.1 in ``build/``. The paths below are
+those of release 1.1, and the grades' lie under their folders in the same way.
 
 ================================ ======================================================================
 Target                           Result
@@ -47,7 +47,8 @@ Five variables change a run:
 Variable               Use
 ====================== =================================================================================
 ``BUILD``              folder for every product, ``build`` by default
-``RELEASE``            the release that the stages, hand-off and checks work on: 2.0 (default), 1.2 or 1.1
+``RELEASE``            the release that the stages, hand-off and checks work on: 2.1 (default), 2.0, 1.2 or 1.1
+``LOW_POWER_PATCHES``  the parts of release 2.1's patch that its copy of the sources takes, all three by default
 ``THREADS``            threads of every tool, 8 by default (results repeat only at the same count)
 ``RANGE_CORRELATORS``  overrides the RTL default of the top-level parameter, for the sizing runs
 ``NETLIST``            the netlist that the floorplan reads, the synthesized one by default
@@ -193,6 +194,34 @@ setup by path class on the synthesized netlist and at placement, and ``make path
 the same on the routed layout with the hand-off parasitics of the slow corner. The trials behind
 the two tree settings are in ``runs/grade_layout.rst``.
 
+Release 2.1, the low-power grade
+--------------------------------
+
+Release 2.1 is the 90 MHz grade with clock gates added. ``make final`` (``RELEASE=2.1``) copies
+the sources into ``build/grade_low_power/source/``, applies release 1.2's patches and then the
+three parts of ``eco/low_power_*.patch``, and runs the grade's flow in ``build/grade_low_power/``
+with ``flow/low_power_90mhz.tcl`` read over ``flow/settings.tcl``. The parts are the tied port 1
+clocks of the macros (``low_power_macro_port1``), the gate on each macro's port 0 clock
+(``low_power_macro_gate``) and the gates on the register groups (``low_power_registers``).
+``LOW_POWER_PATCHES`` can name the first parts alone, which is how the power of each measure was
+measured (``runs/power.rst``).
+
+============================ =========================================================================
+Setting                      Release 2.1
+============================ =========================================================================
+``func_sdc``, slew bounds    as in the 90 MHz grade
+``outline_back_gap``         135.46 um, the back gap of release 2.0's outline, in place of the search
+                             by utilization (the earlier releases search)
+``core_gated_leaf_load``     0.025 pF for a cluster of gated registers (0.035 pF in the earlier
+                             releases)
+``added_gate_classes``       the new gates, each a path class of its enable in ``make path-classes``
+============================ =========================================================================
+
+``make power-breakdown`` groups the sign-off power of a run by class, unit and clock gate,
+``make macro-shift`` shifts every chain of the placed netlist with the macros preloaded and reads
+them back, and ``make equivalence-releases`` compares the RTL of releases 2.0 and 2.1
+(``runs/equivalence_releases.rst``). The tree settings are derived in ``runs/low_power_layout.rst``.
+
 Checks
 ------
 
@@ -200,7 +229,9 @@ The flow stops at the first of these faults:
 
 * a constraint that matches no object, in synthesis or in any layout stage
 * a port without a delay or an endpoint without a constraint (``check_setup``), before global
-  placement, after stitching, after detailed placement and in shift mode
+  placement, after stitching, after detailed placement and in shift mode; a register clock pin
+  held by a tie cell, as the macros' unused port 1 clocks are in release 2.1, is the one unclocked
+  pin allowed
 * a path between two clocks without a bound of its own
 * a macro that its name pattern does not find exactly once, or that does not fit the core
 * a supply pin left off its net, or a supply net whose shapes are not all joined

@@ -658,6 +658,46 @@ The four-state reset check and the scan shift simulation keep their fixed clocks
 and the second shifts on the scan clock alone, so neither outcome depends on the functional
 period. Both run on the grade's netlists.
 
+Runs of release 2.1
+-------------------
+
+Release 2.1 runs the locked bench of release 1.2 on its own patched sources with the grade's run
+lists, unchanged, so the workload whose power is measured is the grade's. Its design file is
+written by the same script from the sources with both patches (``make RELEASE=2.1 design-file``).
+On the patched RTL the bench passed with 72.004 and 86.397 Msps, as in release 2.0, and the sign-off
+coverage and mutant checks gave these figures against release 2.0's (run w0):
+
+=============================== ================ ================
+Figure                          Release 2.0 (w0) Release 2.1
+=============================== ================ ================
+lines covered                   99.78%           99.79%
+branches covered                99.43%           99.11%
+mutants caught, all             96.7% (29 of 30) 90.0% (27 of 30)
+mutants caught, control         95.0% (19 of 20) 100% (20 of 20)
+=============================== ================ ================
+
+The three survivors of release 2.1 are listed as misses, since the bench is locked. None of them
+only holds a gate open, so none is covered by the comparison with release 2.0:
+
+* ``history_step < 3'd6`` stuck at 1 in the filter's history copy, which also selects the state
+  macro for reads in the last two steps of the copy and opens its gate there;
+* bit 27 of ``tag_at_dump`` stuck at 0 in the Ka observables, the survivor of release 2.0 as well;
+* ``write`` stuck at 0 in the read flag of ``sram_256x32``, which loads the read register after a
+  write.
+
+No run of the bench tells them from the design, and whether any of them can change an output was
+not examined.
+
+Three more checks cover the clock gates. ``make macro-shift`` preloads all eight macros of the
+placed netlist, shifts pseudo-random data through every chain for 4,000 cycles with ``scan_en``
+high, counts at each macro's pins the clock edges at which ``csb0`` is low or unknown, and reads
+every word back; it must pass on release 2.1 and fail on release 1.1, whose wrappers select the
+macros in shift (``make macro-shift-fails``: 3,534 of 3,840 words changed). Run k1 tried the probe
+first on release 2.0's placed netlist, where 3,590 words changed and 23,658 clock edges found csb0 low or unknown,
+and on a copy of it with each ``csb0`` held high by ``scan_en``, where none did. ``make
+equivalence-releases`` compares the RTL of releases 2.0 and 2.1 (``runs/equivalence_releases.rst``).
+``make power-breakdown`` gives the power by class, unit and clock gate from a sign-off run.
+
 Probe runs
 ----------
 

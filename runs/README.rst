@@ -79,6 +79,20 @@ v3  42          sign-off items     +0.673   0.000    +0.108    1 track     0    
 v4  42          sign-off items     +0.691   0.000    +0.103    1 track     0       3,267,814  ``grade_layout.rst``
 r16 42          whole sign-off     see text n/a      n/a       1 track     n/a     3,267,814  ``whole_signoff.rst``
 r17 42          whole sign-off     +0.691   0.000    +0.103    1 track     0       3,267,814  ``whole_signoff.rst``
+w0  42          whole sign-off     +0.691   0.000    +0.103    1 track     0       3,267,814  ``power.rst``
+w1  42          sign-off power     n/a      n/a      n/a       n/a         not run n/a        ``power.rst``
+w2  42          sign-off power     n/a      n/a      n/a       n/a         not run n/a        ``power.rst``
+w3  42          sign-off power     n/a      n/a      n/a       n/a         not run n/a        ``power.rst``, ``low_power_layout.rst``
+w4  42          sign-off items     +0.635   0.000    +0.090    n/a         not run 3,311,151  ``power.rst``, ``low_power_layout.rst``
+w5  42          GDS                n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
+w6  42          GDS                n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
+w7  42          GDS                n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
+w8  42          GDS, hand-off      n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
+k1  42          probe              n/a      n/a      n/a       n/a         n/a     n/a        ``doc/verification.rst``
+q1  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
+q2  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
+q3  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
+r18 42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -145,3 +159,15 @@ Run h2 took the grade's layout from a build of a clean clone of commit ``cabedf3
 in its path classes and its sign-off slack, and traced the hand-off SPEF against sign-off's own extraction
 (``handoff_parasitics.rst``). Its hand-off views are built by the changed flow, and its figures in
 the README replace r17's where they come from the hand-off.
+
+Runs w0 to w8 are release 2.1, the 90 MHz grade with its clock power cut, and w0 is release 2.0
+built again from a clean clone of commit ``cabedf3`` with r17's figures, the baseline of the power
+goal. Runs w1 to w3 take the three parts of the clock gating patch one after the other and were
+judged by the sign-off power check alone. Runs w4 to w8 change the core clock tree and the outline
+(``low_power_layout.rst``): w4 was judged by the sign-off slack, clocks, electrical and power
+checks, and w5 to w8 by ``make targets`` on their routed layouts, w8 also by its hand-off views and
+lane report. Run k1 is the macro shift probe on release 2.0's placed netlist, which it must refuse,
+and on a copy whose ``csb0`` pins are held by ``scan_en`` (``doc/verification.rst``). Runs q1 to q3
+compare the RTL of releases 2.0 and 2.1. Run r18 was ``make signoff`` on a clean clone of commit
+``bdae1e5``, stopped by hand at release 2.1's tree stage once the X lane's hold was seen to miss.
+
