@@ -11,8 +11,9 @@ reaches 20 sinks more. Paths through an SRAM rest on the macros' typical-only ti
 so their figures are estimates.
 
 Two grades are delivered. Release 1.2 runs the core at 75 MHz and the lanes at 60 MHz, and release 2.0, the 90 MHz
-grade, runs the core at 90 MHz and the lanes at 72 MHz with the same function, pins and outline. The sections after
-the grade's own describe release 1.2, and hold for the grade except where its section gives other figures.
+grade, runs the core at 90 MHz and the lanes at 72 MHz with the same function, pins and outline. Release 2.1, the grade
+with its clock power cut, is not signed off (see its section). The sections after the grades' own describe release
+1.2, and hold for the grades except where their sections give other figures.
 
 The 90 MHz grade
 ----------------
@@ -68,6 +69,28 @@ worst, each SRAM taken at 4 mW (estimates, as for release 1.2).
 The Gray pointer buses reach their first synchronizer stage within 2.653 ns at ss, with 0.507 ns of skew at most,
 against the limits of 10 ns and 3 ns. ``make handoff`` builds the grade's views in ``build/grade_90mhz/handoff/``,
 with the same files as below, and ``make handoff RELEASE=1.2`` those of release 1.2 in ``build/lane_format/handoff/``.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 90 MHz grade with clock gates, laid out again from synthesis on the grade's outline, pins and macro
+places, with the same clocks, budgets, registers and test ports. Its figures are from run r19, which failed two
+sign-off checks on one net (setup -0.159 ns at ss on two endpoints, and a slew of 1.606 ns), so its views are not
+signed off. ``make handoff`` builds them into ``build/grade_low_power/handoff/``. For the top level it differs from
+release 2.0 in three ways:
+
+* The port 1 clock ``clk1`` of every SRAM is tied low, and each macro's port 0 clock passes a gate that opens only in a
+  cycle that reads or writes it. ``csb0`` is held high while ``scan_en`` is high, so a scan shift leaves the macro
+  contents unchanged.
+* Nine more gates take the channel configuration, the observables' prediction and results, the record windows and
+  the filter's update results off the free clock. The registers and every port's behaviour are unchanged.
+* The X lane's data pins are buffered by a ``buf_1`` each, the Ka lane's by a ``buf_4`` as before.
+
+The core clock arrives from 2.825 to 3.342 ns at ss at nominal delays (0.516 ns of skew), and its mean arrival is
+3.065 ns at ss and 1.200 ns at ff. The lane windows at ss are 1.210 ns of setup and 0.144 ns of hold for Ka and 1.277 ns
+and 0.209 ns for X, with a spread of 0.374 ns at most. The Gray buses reach their first synchronizer stage within
+2.883 ns with 0.374 ns of skew. The workload at tt takes 109.9 mW (estimate), of which 76.4 mW in the standard cells and
+33.5 mW in the SRAMs, and the static IR drop is 0.135% at worst.
 
 Views
 -----

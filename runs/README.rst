@@ -93,6 +93,7 @@ q1  42          equivalence        n/a      n/a      n/a       n/a         n/a  
 q2  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
 q3  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
 r18 42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
+r19 42          whole sign-off     -0.159   -0.243   +0.144    n/a         0       n/a        ``whole_signoff.rst``, ``low_power_layout.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -169,5 +170,6 @@ checks, and w5 to w8 by ``make targets`` on their routed layouts, w8 also by its
 lane report. Run k1 is the macro shift probe on release 2.0's placed netlist, which it must refuse,
 and on a copy whose ``csb0`` pins are held by ``scan_en`` (``doc/verification.rst``). Runs q1 to q3
 compare the RTL of releases 2.0 and 2.1. Run r18 was ``make signoff`` on a clean clone of commit
-``bdae1e5``, stopped by hand at release 2.1's tree stage once the X lane's hold was seen to miss.
-
+``bdae1e5``, stopped by hand at release 2.1's tree stage once the X lane's hold was seen to miss. Run r19, on commit ``c6645dd``, is the
+release run of 2.1: releases 1.1 and 1.2 passed, and release 2.1 missed the slack and electrical
+checks on one net. Row r19 gives release 2.1's figures.

@@ -132,3 +132,46 @@ its pins, so its data nets are short and a ``buf_1`` delays all six alike. The K
 longer, and a ``buf_1`` there spreads them past the 0.6 ns limit. Release 2.1 therefore gives the X
 data pins a ``buf_1`` each (``lane_port_buffers`` in ``flow/low_power_90mhz.tcl``) and keeps the
 ``buf_4`` on the Ka pins. The earlier releases keep the ``buf_4`` on every pin.
+
+Release run
+-----------
+
+The release run r19 built release 2.1 with these settings to GDS. Its own checks passed: all eight
+targets (core skew 0.516 ns and insertion 3.342 ns at ss at nominal delays, lane insertion 1.658 ns,
+spread 0.374 ns, Gray buses 2.883 ns and 0.374 ns), the per-lane report with no miss, the scan
+shift and macro shift simulations, the four-state reset check and the hand-off views read back with
+0 faults. The sign-off command failed two checks:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 19 items passed
+   fail slew/func/ss_100C_1v60: 14 pins over; worst load_slew61611/A 1.606 ns (at most 0.5)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst load_slew61610/X 207.4 fF (at most 198.7)
+   FAIL  slack        41 of 42 items passed
+   fail setup/func/ss_100C_1v60: -0.15934 ns (at least 0), u_ka.u_carrier_nco.captured_phase[23]$_DFFE_PP0P_/Q
+        to u_ka.u_observables.doppler_difference[42]$_DFFE_PP0P_/D; 2 of 29126 endpoints miss
+
+Both come from one net. Before the flow's last slew repair (``flow/eco_slew.tcl``) the routed
+layout had one slew miss, 0.894 ns at ``load_slew61381/A``, behind an antenna diode. The repair put
+a chain of ``buf_1`` and ``buf_2`` cells on that net, and its route took them round a crowded
+corner, so that ``load_slew61610`` drives 207 fF and its load sees 1.606 ns. The flow's own report
+after the stage shows the misses (``eco/limits.rpt``) and setup at -0.321 ns, and the stage does
+not stop on them. The failing setup path runs through the same chain (``load_slew61612``, 0.763 ns).
+The other 26 checks passed, hold among them (+0.144 ns at ss, +0.167 ns at ff). The next step is a
+repair of that net on the routed database by an ECO stage with buffers sized for its routed length,
+which was not run.
+
+Routed path classes on the hand-off SPEF at ss (``make path-classes-routed``), which now equal
+sign-off's worst setup:
+
+=================== ============ ============
+Class               Ka           X
+=================== ============ ============
+NCO frequency       +1.625       +1.573
+NCO cycle count     +1.135       +1.637
+NCO phase           +2.028       +1.903
+=================== ============ ============
+
+Every gate enable keeps more than 1.1 ns: ``gate_result`` +1.119, ``gate_prediction`` +2.238,
+``gate_config`` +2.350, ``gate_datapath`` +2.409, ``gate_bank`` +3.020, ``gate_update`` +4.030,
+``gate_window`` +4.174 and ``gate_macro`` +4.311 ns.

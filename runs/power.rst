@@ -21,8 +21,10 @@ w1    release 2.1 sources with the first part of the patch (port 1 clocks  ``pow
 w2    w1 and the second part (a gate on each macro's port 0 clock)         ``power``
 w3    w2 and the third part (gates on the register groups), the grade's    ``power``
       tree
-w4    w3 with the core tree's taps grouped by place (release 2.1)          ``slack``, ``clocks``,
+w4    w3 with the core tree's taps grouped by place                        ``slack``, ``clocks``,
                                                                            ``electrical``, ``power``
+r19   release 2.1 as released: gated clusters of 0.025 pF, no regrouping,  whole
+      release 2.0's outline, ``buf_1`` on the X lane data pins
 ===== ==================================================================== ========================
 
 Runs w1 to w3 were built at THREADS=4 from commit ``67ddd0b`` with ``LOW_POWER_PATCHES`` naming
@@ -36,19 +38,20 @@ setup +0.69118 ns and hold +0.10295 ns, as in r17.
 By class
 --------
 
-============================= ======= ======= ======= ======= =======
-Figure, mW                    w0      w1      w2      w3      w4
-============================= ======= ======= ======= ======= =======
-``clock_power_mw``            33.558  32.80   32.95   29.76   30.319
-``sequential_power_mw``       47.705  47.65   47.74   31.51   31.517
-``combinational_power_mw``    13.257  12.79   13.35   13.73   13.882
-standard cells                94.520  93.24   94.04   74.99   75.718
-``macro_power_mw`` (estimate) 70.385  51.26   33.49   33.48   33.485
-``power_mw`` (estimate)       164.905 144.50  127.52  108.48  109.202
-============================= ======= ======= ======= ======= =======
+============================= ======= ======= ======= ======= ======= =======
+Figure, mW                    w0      w1      w2      w3      w4      r19
+============================= ======= ======= ======= ======= ======= =======
+``clock_power_mw``            33.558  32.80   32.95   29.76   30.319  30.894
+``sequential_power_mw``       47.705  47.65   47.74   31.51   31.517  31.495
+``combinational_power_mw``    13.257  12.79   13.35   13.73   13.882  14.003
+standard cells                94.520  93.24   94.04   74.99   75.718  76.391
+``macro_power_mw`` (estimate) 70.385  51.26   33.49   33.48   33.485  33.485
+``power_mw`` (estimate)       164.905 144.50  127.52  108.48  109.202  109.877
+============================= ======= ======= ======= ======= ======= =======
 
 The goals of release 2.1 are at most 125 mW on ``power_mw`` and at most 85 mW on the standard
-cells. Run w3 meets both, and w4 keeps them.
+cells. Run w3 meets both, and the release run r19 keeps them on release 2.0's outline, with 109.877 mW
+and 76.391 mW, 33.4% and 19.2% below run w0.
 
 By unit
 -------
@@ -56,22 +59,22 @@ By unit
 The rows that change, from the by-unit table of each run (total power in mW; macro power without
 the fixed 4 mW):
 
-========================================== ======= ======= ======= ======= =======
-Unit or row                                w0      w1      w2      w3      w4
-========================================== ======= ======= ======= ======= =======
-``u_ka_records`` (three macros)            16.184  8.727   1.308   0.901   0.901
-``u_x_records`` (three macros)             16.184  8.727   1.308   0.901   0.901
-``u_filter.history_memory``                5.110   2.625   0.151   0.157   0.156
-``u_filter.state_memory``                  3.625   1.905   1.447   1.460   1.461
-``u_ka.u_observables``                     7.224   7.225   7.236   2.315   2.314
-``u_x.u_observables``                      5.163   5.162   5.164   1.237   1.237
-``u_ka`` own logic                         3.403   3.403   3.396   0.360   0.361
-``u_x`` own logic                          3.400   3.402   3.403   0.363   0.363
-``u_filter`` own logic                     2.337   2.338   2.338   1.923   1.923
-core tree, leaves                          18.089  18.383  18.553  11.230  11.233
-core tree, taps                            5.186   5.195   5.169   6.270   6.163
-core tree, trunk                           5.673   4.401   4.426   5.655   6.310
-========================================== ======= ======= ======= ======= =======
+========================================== ======= ======= ======= ======= ======= =======
+Unit or row                                w0      w1      w2      w3      w4      r19
+========================================== ======= ======= ======= ======= ======= =======
+``u_ka_records`` (three macros)            16.184  8.727   1.308   0.901   0.901   0.901
+``u_x_records`` (three macros)             16.184  8.727   1.308   0.901   0.901   0.901
+``u_filter.history_memory``                5.110   2.625   0.151   0.157   0.156   0.152
+``u_filter.state_memory``                  3.625   1.905   1.447   1.460   1.461   1.453
+``u_ka.u_observables``                     7.224   7.225   7.236   2.315   2.314   2.313
+``u_x.u_observables``                      5.163   5.162   5.164   1.237   1.237   1.238
+``u_ka`` own logic                         3.403   3.403   3.396   0.360   0.361   0.361
+``u_x`` own logic                          3.400   3.402   3.403   0.363   0.363   0.364
+``u_filter`` own logic                     2.337   2.338   2.338   1.923   1.923   1.923
+core tree, leaves                          18.089  18.383  18.553  11.230  11.233  10.678
+core tree, taps                            5.186   5.195   5.169   6.270   6.163   7.314
+core tree, trunk                           5.673   4.401   4.426   5.655   6.310   5.154
+========================================== ======= ======= ======= ======= ======= =======
 
 The other units stay within 0.1 mW of w0. The range correlators (4.9 mW each), the FMA (2.3 mW),
 the carrier correlators (2.0 mW each) and the timing repair buffers (5.6 mW) are the largest of
@@ -123,3 +126,16 @@ Clock tree wire (w4). Grouping the taps by place brought the core skew at placem
 (w3) to 0.492 ns nominal, with the insertion at 3.203 ns, but took 0.73 mW more: the trunk rose by
 0.655 mW where fewer leaves sit under some taps. The wire of the tap nets was not cut enough to
 show in the power.
+
+Release run
+-----------
+
+In r19 the core tree is the grade's with gated clusters of 0.025 pF. Against w3 the leaves take
+0.55 mW less and the taps 1.04 mW more, with 1,675 gate copies in place of 1,159, and the trunk
+0.50 mW less on release 2.0's smaller outline. The standard cells take 76.391 mW, 18.13 mW below
+w0, of which the register groups give 16.2 mW in the registers and 7.4 mW in the leaves, less the
+gate copies and the heavier taps. 5,290 registers stay on the free core clock (23.303 mW, with 352
+leaves at 10.678 mW). Registers of the per-sample pipeline, which a sample reaches in about 80% of
+the cycles, and groups that load in every cycle, such as the carrier loops' stages, were left on
+it.
+

@@ -336,3 +336,53 @@ cells (synthesized netlist)              66,931         69,974
 
 Not checked in this run: LVS of the netlist with physical cells against the GDS, and a gate-level
 run of the release 1.1 bench on the grade's netlist.
+
+
+Runs r18 and r19, the release runs of 2.1
+-----------------------------------------
+
+Run r18 was ``make signoff`` on a clean clone of commit ``bdae1e5``. It was stopped by hand at
+release 2.1's tree stage, where the X lane's capture flops showed -0.019 ns of hold at ss, and the
+X lane data pins got their own buffer (``low_power_layout.rst``).
+
+Run r19 is ``make signoff`` on a clean clone of commit ``c6645dd``. It took 2 hours 29 minutes at
+``THREADS=8``, with 18.2 GB in use at most, and ended with exit status 2, because release 2.1's
+configuration failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS cittern_nav: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cittern_nav_lane_format: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF FAIL cittern_nav_90mhz_low_power (not signed off): 26 passed; failed: slack, electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The lock does not apply in a clone outside the project's folder, and ``signoff lock`` passes in
+the project. Releases 1.1 and 1.2 gave the figures of r15 and r17 to the last digit (setup
++0.975 and +0.352 ns, hold +0.125 and +0.126 ns, power 141.09 and 141.43 mW); their layouts were
+not compared byte for byte. Release 2.1's two misses come from one net after the last slew repair
+(``low_power_layout.rst``) and stand in ``tb/pending``. Every project check passed on the three
+layouts, the macro shift probe passed on release 2.1 and refused release 1.1, and release 2.1's
+hand-off views were read back with 0 faults.
+
+======================================== ============== ==============
+Figure                                   r17 (2.0)      r19 (2.1)
+======================================== ============== ==============
+setup slack, functional, ss              +0.691 ns      -0.159 ns
+setup slack, functional, tt and ff       +1.317, +1.297 +1.255, +1.258 ns
+hold slack, functional, ss and ff        +0.103, +0.172 +0.144, +0.167 ns
+setup and hold, shift, ss                +5.863, +0.669 +5.803, +0.553 ns
+clock pin slew at tt                     137.0 ps       127.9 ps
+IR drop, worst rail                      0.202%         0.135%
+power (estimate)                         164.9 mW       109.9 mW
+standard cell power                      94.5 mW        76.4 mW
+DRC markers, LVS                         0, pass        0, pass
+core clock insertion, ss (own)           3.253 ns       3.342 ns
+core clock skew, ss (own, nominal)       0.462 ns       0.516 ns
+lane spread, ss (own)                    0.284 ns       0.374 ns
+cells (synthesized netlist)              69,974         72,860
+mutants, all and control                 96.7%, 95.0%   90.0%, 100%
+======================================== ============== ==============
+
+Not checked in this run: the comparison of the RTL of releases 2.0 and 2.1 (runs q1 to q3, apart
+from it), LVS of the netlist with physical cells, and a byte comparison of releases 1.1 and 1.2
+with r17's layouts.

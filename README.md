@@ -6,7 +6,7 @@ double-data-rate lane, track the carrier and the CCSDS pseudo-noise ranging code
 exciter and write time-tagged observation records. A shared six-state navigation filter runs on one pipelined FP32 fused
 multiply-add and aids both carrier loops. The block has eight SRAM macros, a core clock of 75 MHz, two lane clocks of
 60 MHz, and a functional and a scan-shift mode. Release 2.0 is a faster grade of the same block, with the core at
-90 MHz and the lanes at 72 MHz.
+90 MHz and the lanes at 72 MHz, and release 2.1 is that grade with its clock power cut.
 
 <img src="doc/layout_routed.png" width="240" alt="routed layout">
 
@@ -19,58 +19,81 @@ Release 2.0, the 90 MHz grade, builds release 1.2's function again from synthesi
 times faster, against its own constraints and limits (`signoff/cittern_nav_90mhz.toml`), on the same outline, pins
 and macro places. The RTL is unchanged: synthesis at 11.111 ns builds the correlator sums and the NCO adders fast
 enough, and every path class met the period at placement (`runs/grade_synthesis.rst`, `runs/grade_layout.rst`).
-`make` builds the grade by default in `build/grade_90mhz/`; `RELEASE=1.2` and `RELEASE=1.1` select the earlier
-releases.
+`RELEASE=2.0` builds the grade in `build/grade_90mhz/`.
+
+Release 2.1 is the 90 MHz grade with the same function, clocks, outline, pins and macro places and its power cut by
+clock gates, against its own limits (`signoff/cittern_nav_90mhz_low_power.toml`: at most 125 mW, and at most 85 mW in
+the standard cells). A second patch in three parts (`eco/low_power_*.patch`), applied after release 1.2's, ties the
+unused port 1 clock of every SRAM low, puts a gate on each SRAM's port 0 clock with `csb0` held high in shift, and gates
+nine register groups whose load conditions are low in most workload cycles. Its core tree holds the gated clusters
+smaller, its X lane data pins get a smaller buffer, and it keeps release 2.0's outline, each behind a setting that only
+it sets (`flow/low_power_90mhz.tcl`, `runs/low_power_layout.rst`, `runs/power.rst`). `make` builds release 2.1 by
+default in `build/grade_low_power/`; `RELEASE=2.0`, `1.2` and `1.1` select the earlier releases.
+
+Release 2.1 is **not signed off**. Run r19, `make signoff` on a clean clone of commit `c6645dd`, built releases 1.1,
+1.2 and 2.1 and passed releases 1.1 and 1.2 again with r17's figures, but release 2.1's configuration failed two checks
+on one net that the flow's last slew repair left on a long detour: setup at ss is -0.159 ns on two endpoints, and one
+net has 1.606 ns of slew and 207 fF of load (`runs/low_power_layout.rst`). Its other 26 checks passed, both power goals
+among them (109.9 mW and 76.4 mW), and so did every one of the project's own checks on the three layouts. The
+comparison of the RTL of releases 2.0 and 2.1 with the review's settings also finds the eight macro `clk0` pins
+different (runs q1 to q3). The three misses stand in `tb/pending`, and release 2.1 is not signed off until one `make
+signoff` passes all three configurations and every project check.
 
 Releases 1.1, 1.2 and 2.0 are routed to merged GDS. Run r17, `make signoff` on a clean clone of commit `6b30702`,
 built release 1.1, the ECO of release 1.2 on it and the grade from synthesis, and gave SIGNOFF PASS for all three sign-off configurations in both modes at ss, tt and ff, and every one of the project's own checks passed on the three layouts. Release 1.1's
 and release 1.2's layouts came out byte for byte as in run r15. (Run r16, on commit `96180c7` with the same build
 inputs, passed releases 1.1 and 1.2 and stopped in the grade's sign-off when the disk filled.) Releases 1.2 and 2.0 are **signed off**. The figures below come from r15 for release
-1.2 and from r17 for the grade; the runs are listed in `runs/README.rst`. Paths through an SRAM rest on its
+1.2, from r17 for the grade and from r19 for release 2.1 (build inputs of commit `c6645dd`; the later commits change
+only documents, run records and `runs/signoff.csv`); the runs are listed in `runs/README.rst`. Paths through an SRAM rest on its
 typical-only timing model, so their slack, the power and the IR drop are estimates.
 
-| Target | Limit | Release 1.2 (r15) | Release 2.0, 90 MHz grade (r17) |
-|---|---|---|---|
-| sign-off command, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 29 checks |
-| core clock, lane clocks | 75 MHz, 60 MHz; grade 90 MHz, 72 MHz | 13.333 ns, 16.666 ns | 11.111 ns, 13.888 ns |
-| setup, functional, ss_100C_1v60, extracted with 5% OCV | slack not negative | +0.352 ns (tt +1.319, ff +1.295 ns) | +0.691 ns (tt +1.317, ff +1.297 ns) |
-| hold, functional, extracted with 5% OCV | slack not negative | ss +0.126 ns, ff +0.164 ns, tt +0.298 ns | ss +0.103 ns, ff +0.172 ns, tt +0.313 ns |
-| shift mode, setup and hold | slack not negative | ss +5.661 and +0.683 ns, ff +8.137 and +0.164 ns | ss +5.863 and +0.669 ns, ff +8.230 and +0.172 ns |
-| port budgets: record stream 5.3 ns, register port 6.7 ns, exciter 6.0 ns | met at the mean clock arrival | all port paths within the sign-off slack items | all port paths within the sign-off slack items |
-| port registers and clock pin slew | within the sign-off limits | all 16 clock items pass, clock pin slew 144.6 ps at tt | all 16 clock items pass, clock pin slew 137.0 ps at tt |
-| core clock insertion at ss | 3.5 ns | 3.190 ns at nominal delays | 3.253 ns at nominal delays |
-| core clock skew at ss | 0.6 ns | 0.360 ns nominal, 0.661 ns with the derates | 0.462 ns nominal, 0.764 ns with the derates |
-| lane clock insertion at ss | 3.0 ns | 1.609 ns at worst (X) | 1.634 ns at worst (X) |
-| lane data-minus-clock spread | 0.6 ns | 0.280 ns at worst (ss) | 0.280 ns at worst (ss, hand-off of h2); per-flop report in `build/grade_90mhz/handoff/lane_report.rpt` |
-| Gray pointer buses, delay and skew | 10 ns, 3 ns | 2.692 ns and 0.206 ns at worst (ss) | 2.653 ns and 0.507 ns at worst (ss, hand-off of h2) |
-| NCO frequency step and phase in one core cycle, ss, hand-off parasitics | slack not negative | Ka +1.526 and +2.056 ns, X +1.556 and +3.027 ns | Ka +1.154 and +1.668 ns, X +1.060 and +2.112 ns (hand-off of h2) |
-| carrier loop update after a prompt dump | at most 22 core cycles | 5 cycles, RTL assertion | 5 cycles, same RTL and assertion |
-| static IR drop, fed at the met5 strap ends, each SRAM at 4 mW | 3% per rail | 0.177% at worst, power 141.4 mW | 0.202% at worst, power 164.9 mW |
-| antennas, slew, capacitance, fanout | within limits | no net or pin over | no net or pin over |
-| DRC, LVS | no marker | 0 markers, LVS passes with the SRAMs as black boxes | 0 markers, LVS passes with the SRAMs as black boxes |
-| sustained channel rate | 59.97 Msps; grade 71.96 | 60.002 Msps (`format_workload`) | 72.004 Msps (`format_workload`) |
-| capacity, no sample lost | 71.9 Msps; grade 86.28 | 72.005 Msps (`format_capacity`) | 86.397 Msps (`format_capacity`) |
-| synthesized cells (sign-off bar 1.5 times 76,000) | plan 38,000 | 66,931 | 69,974 |
-| scan chains | core chains within two flops | 1632 to 1634 flops, every chain shifts | 1632 to 1633 flops, every chain shifts |
-| outline and starting utilization | 3:2, long edge west, 46% | 2064.94 um by 3097.41 um, 45.90% | 2064.94 um by 3097.41 um, 46.08% (derived again) |
-| coverage, mutants | 90% lines and branches | 99.78% and 99.43%; mutants 96.7% and 95.0% | 99.78% and 99.43%; mutants 96.7% and 95.0% |
+| Target | Limit | Release 1.2 (r15) | Release 2.0, 90 MHz grade (r17) | Release 2.1, low power (r19) |
+|---|---|---|---|---|
+| sign-off command, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 26 of 28 checks; slack and electrical missed on one net |
+| core clock, lane clocks | 75 MHz, 60 MHz; grade 90 MHz, 72 MHz | 13.333 ns, 16.666 ns | 11.111 ns, 13.888 ns | 11.111 ns, 13.888 ns |
+| setup, functional, ss_100C_1v60, extracted with 5% OCV | slack not negative | +0.352 ns (tt +1.319, ff +1.295 ns) | +0.691 ns (tt +1.317, ff +1.297 ns) | **-0.159 ns**, 2 endpoints (tt +1.255, ff +1.258 ns) |
+| hold, functional, extracted with 5% OCV | slack not negative | ss +0.126 ns, ff +0.164 ns, tt +0.298 ns | ss +0.103 ns, ff +0.172 ns, tt +0.313 ns | ss +0.144 ns, ff +0.167 ns, tt +0.307 ns |
+| shift mode, setup and hold | slack not negative | ss +5.661 and +0.683 ns, ff +8.137 and +0.164 ns | ss +5.863 and +0.669 ns, ff +8.230 and +0.172 ns | ss +5.803 and +0.553 ns, ff +8.201 and +0.167 ns |
+| port budgets: record stream 5.3 ns, register port 6.7 ns, exciter 6.0 ns | met at the mean clock arrival | all port paths within the sign-off slack items | all port paths within the sign-off slack items | all port paths within the sign-off slack items |
+| port registers and clock pin slew | within the sign-off limits | all 16 clock items pass, clock pin slew 144.6 ps at tt | all 16 clock items pass, clock pin slew 137.0 ps at tt | all 16 clock items pass, clock pin slew 127.9 ps at tt |
+| core clock insertion at ss | 3.5 ns | 3.190 ns at nominal delays | 3.253 ns at nominal delays | 3.342 ns at nominal delays |
+| core clock skew at ss | 0.6 ns | 0.360 ns nominal, 0.661 ns with the derates | 0.462 ns nominal, 0.764 ns with the derates | 0.516 ns nominal (aim 0.40 ns missed) |
+| lane clock insertion at ss | 3.0 ns | 1.609 ns at worst (X) | 1.634 ns at worst (X) | 1.658 ns at worst (X) |
+| lane data-minus-clock spread | 0.6 ns | 0.280 ns at worst (ss) | 0.280 ns at worst (ss, hand-off of h2); per-flop report in `build/grade_90mhz/handoff/lane_report.rpt` | 0.374 ns at worst (ss); hold window X 0.209 ns, Ka 0.144 ns |
+| Gray pointer buses, delay and skew | 10 ns, 3 ns | 2.692 ns and 0.206 ns at worst (ss) | 2.653 ns and 0.507 ns at worst (ss, hand-off of h2) | 2.883 ns and 0.374 ns at worst (ss) |
+| NCO frequency step and phase in one core cycle, ss, hand-off parasitics | slack not negative | Ka +1.526 and +2.056 ns, X +1.556 and +3.027 ns | Ka +1.154 and +1.668 ns, X +1.060 and +2.112 ns (hand-off of h2) | Ka +1.625 and +2.028 ns, X +1.573 and +1.903 ns |
+| carrier loop update after a prompt dump | at most 22 core cycles | 5 cycles, RTL assertion | 5 cycles, same RTL and assertion | 5 cycles, same RTL and assertion |
+| static IR drop, fed at the met5 strap ends, each SRAM at 4 mW | 3% per rail | 0.177% at worst, power 141.4 mW | 0.202% at worst, power 164.9 mW | 0.135% at worst |
+| antennas, slew, capacitance, fanout | within limits | no net or pin over | no net or pin over | **one net over**: slew 1.606 ns, 207.4 fF |
+| DRC, LVS | no marker | 0 markers, LVS passes with the SRAMs as black boxes | 0 markers, LVS passes with the SRAMs as black boxes | 0 markers, LVS passes with the SRAMs as black boxes |
+| sustained channel rate | 59.97 Msps; grade 71.96 | 60.002 Msps (`format_workload`) | 72.004 Msps (`format_workload`) | 72.004 Msps |
+| capacity, no sample lost | 71.9 Msps; grade 86.28 | 72.005 Msps (`format_capacity`) | 86.397 Msps (`format_capacity`) | 86.397 Msps |
+| synthesized cells (sign-off bar 1.5 times 76,000) | plan 38,000 | 66,931 | 69,974 | 72,860 |
+| scan chains | core chains within two flops | 1632 to 1634 flops, every chain shifts | 1632 to 1633 flops, every chain shifts | 1633 to 1634 flops, every chain shifts; no macro written in shift |
+| outline and starting utilization | 3:2, long edge west, 46% | 2064.94 um by 3097.41 um, 45.90% | 2064.94 um by 3097.41 um, 46.08% (derived again) | 2064.94 um by 3097.41 um, 46.22% (release 2.0's outline kept) |
+| coverage, mutants | 90% lines and branches | 99.78% and 99.43%; mutants 96.7% and 95.0% | 99.78% and 99.43%; mutants 96.7% and 95.0% | 99.79% and 99.11%; mutants 90.0% and 100% |
+| power, workload at tt (SRAM energies an estimate) | 2.1: at most 125 mW | 141.4 mW | 164.9 mW | 109.9 mW |
+| standard cell power (clock, sequential, combinational) | 2.1: at most 85 mW | 77.4 mW | 94.5 mW | 76.4 mW |
 
 ## Releases
 
 | Release | Commit | Run | Result |
-|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | `ec1d77f` | r12 | sign-off command passed; core clock insertion 4.000 ns at ss, missed, so not signed off |
 | 1.1 | `00f5d6b` | r13 | sign-off command and every project check passed; signed off |
 | 1.2 | `1dd41a6` | r15 | both sign-off configurations and every project check passed; signed off |
 | 2.0 | `6b30702` | r17 | all three sign-off configurations and every project check passed; signed off |
+| 2.1 | `c6645dd` | r19 | releases 1.1 and 1.2 passed again; release 2.1 missed sign-off slack and electrical on one net and the RTL comparison with release 2.0 on the macro `clk0` pins; not signed off |
 
 Release 1.1 differs from 1.0 in the core clock tree, which the flow builds by its own script, in the scan clock delay
 cells of the lane muxes, and in timing views of the shift mode among the hand-off views. Release 1.2 adds the sample
 format by the ECO; the layout of release 1.1 keeps every cell in place, and the patch adds 514 cells and sweeps 110.
 Release 2.0 is the 90 MHz grade of release 1.2's function, laid out again from synthesis; its clock tree holds two
 slew bounds of its own (`runs/grade_layout.rst`). The commits after `6b30702` change only documents, run records and
-`runs/signoff.csv`. On a clean clone `make signoff` took 2 hours 23 minutes (31.9 GB at most) at `THREADS=8` on this
-machine, a figure of one machine. `make handoff` builds the grade's views (GDS, LEF abstract, Liberty of both modes
+`runs/signoff.csv`. Release 2.1 is the grade with clock gates, from a second patch on the same sources; it keeps
+release 2.0's outline, pins and macro places. On a clean clone `make signoff` took 2 hours 29 minutes (18.2 GB at
+most) at `THREADS=8` in r19, a figure of one machine. `make handoff` builds release 2.1's views into
+`build/grade_low_power/handoff/`, and `RELEASE=2.0` builds the grade's views (GDS, LEF abstract, Liberty of both modes
 and SPEF at ss and ff, netlists with and without physical cells, the constraints of both modes and the per-lane
 report) into `build/grade_90mhz/handoff/`, and `make handoff-check` reads them back; `RELEASE=1.2` builds those of
 release 1.2 in `build/lane_format/handoff/` and `RELEASE=1.1` those of release 1.1 in `build/handoff/`. The integration
@@ -83,7 +106,9 @@ cell and macro area (704,681 um2 of standard cells and 2,182,482 um2 of SRAM). A
 needs a core of 6,276,440 um2. The 3:2 outline with the core on the placement grid is 2064.94 um wide and 3097.41 um
 high, 6,395,966 um2 of die and 6,290,152 um2 of core, which gives 45.90%. The change of release 1.2 is the patch
 `eco/lane_format_rtl.patch`, which the build applies to a copy. The grade synthesizes that copy at 11.111 ns into
-69,974 cells (2,898,402 um2 with the SRAMs), and the same rule gives it the same outline at 46.08%.
+69,974 cells (2,898,402 um2 with the SRAMs), and the same rule gives it the same outline at 46.08%. Release 2.1 adds
+the clock gating patch (`eco/low_power_*.patch`) and synthesizes into 72,860 cells (2,907,186 um2); it keeps the
+grade's outline by its settings, at 46.22%.
 
 ## Closed and open
 
@@ -91,10 +116,35 @@ Closed: the specification and interface, the reference model and its replay case
 size, the top-level testbench with coverage and mutants, the constraints of both modes, synthesis, the flow from
 floorplan through the designed core clock tree, routing, the antenna and slew repairs and GDS, the ECO of release
 1.2 with its own sign-off configuration, patched model and testbench, and the 90 MHz grade with its own
-constraints, settings, design file and sign-off configuration. The release run r17 passed the three sign-off configurations and every project check: the floorplan and scan check, the scan shift simulation through every chain and the four-state reset check on the three layouts, the targets of `make targets` and the per-lane report on all three, the path classes of the grade on its hand-off parasitics, the probe runs and the proof, and the grade's hand-off views read back (0 faults). CI (`.ci/run` on a clean clone with an
-empty HOME) passed in 15 minutes 6 seconds on commit `96180c7`. `tb/pending` is empty.
+constraints, settings, design file and sign-off configuration, and release 2.1 with its clock gating patch, its
+specification, power record and layout record, built to GDS in r19 with every project check passing. The release run r17 passed the three sign-off configurations and every project check: the floorplan and scan check, the scan shift simulation through every chain and the four-state reset check on the three layouts, the targets of `make targets` and the per-lane report on all three, the path classes of the grade on its hand-off parasitics, the probe runs and the proof, and the grade's hand-off views read back (0 faults). CI (`.ci/run` on a clean clone with an
+empty HOME) passed in 18 minutes 9 seconds on commit `bdae1e5`.
 
-Open, and listed as weaknesses:
+Open for release 2.1, listed in `tb/pending`:
+
+- Setup at ss is -0.159 ns on two endpoints, and one net has 1.606 ns of slew (limit 0.5 ns) and 207.4 fF of load
+  (limit 198.7 fF), in run r19. The flow's last slew repair put `buf_1` and `buf_2` cells on a net that had one slew
+  miss of 0.894 ns, and its route took them round a crowded corner; the flow's report after that stage shows the
+  misses and does not stop on them. An ECO of that net on the routed database was not run.
+- The comparison of the RTL of releases 2.0 and 2.1 with the review's settings (only the port 1 clocks set aside)
+  finds the eight macro `clk0` pins different, since release 2.1 gates them and the macros are compared as black
+  boxes. With `clk0` also set aside every other point is equal; the macro models could not stand in for the boxes
+  (`runs/equivalence_releases.rst`).
+
+Weaknesses of release 2.1:
+
+- The core skew is 0.516 ns at nominal delays against the plan's aim of 0.40 ns. The regrouping of taps by place
+  that the plan proposed made the routed skew worse (0.804 ns against 0.546 ns) and was taken out; release 2.1 only
+  holds its gated clusters smaller (`runs/low_power_layout.rst`).
+- Three mutants survive the locked bench on release 2.1 (90.0% caught, against 96.7% on release 2.0); none only holds
+  a gate open, and whether they can change an output was not examined (`doc/verification.rst`).
+- The X lane's data pins have a `buf_1` each, because release 2.1's X lane tree came out 0.13 ns later and missed
+  hold by 0.019 ns; the cause in the tree builder's root placement was not changed.
+- The power figures of the measures w1 to w4 come from layouts partly on another outline, and the power and every
+  SRAM figure rest on the typical-only SRAM model (estimates). Releases 1.1 and 1.2 in r19 gave r17's sign-off figures
+  to the last digit but were not compared byte for byte.
+
+Open, and listed as weaknesses from earlier releases:
 
 - The grade's core clock skew is 0.462 ns at ss at nominal delays and 0.764 ns with the 5% derates, against 0.360
   and 0.661 ns in release 1.2. Its latest registers hang on a tap whose routed net to its four leaves is 1,276 um
@@ -138,20 +188,23 @@ with their versions in `tools/README.rst`, together with the sky130A kit in `$PD
 
 | Command | Result |
 |---|---|
-| `make test` | the test command of CI: lock, design and bench checks of the three configurations, coverage and mutants of releases 1.1 and 1.2, then the grade's synthesis through placement with every flow check, the early sign-off and the equivalence proof |
-| `make place` | the grade's placed design in `build/grade_90mhz/place/` (`RELEASE=1.1` for release 1.1 in `build/place/`) |
-| `make path-classes` | the grade's worst setup by path class, both channels, on the synthesized netlist and at placement |
+| `make test` | the test command of CI: lock, design and bench checks of the four configurations, coverage and mutants of releases 1.1 and 1.2, then release 2.1's synthesis through placement with every flow check, the early sign-off, the equivalence proof and the macro shift probe |
+| `make place` | release 2.1's placed design in `build/grade_low_power/place/` (`RELEASE=2.0` for the grade in `build/grade_90mhz/`, `RELEASE=1.1` for release 1.1 in `build/place/`) |
+| `make path-classes` | the worst setup by path class, the clock gate enables among them, both channels, on the synthesized netlist and at placement |
 | `make cts` | the clock trees and the stage tables of the core tree from placement estimates (`cts/clock_stages.rpt`) |
-| `make final` | the grade: the routed design, its DEF, netlist and GDS in `build/grade_90mhz/final/`; `RELEASE=1.1` builds release 1.1 in `build/final/` |
+| `make final` | release 2.1: the routed design, its DEF, netlist and GDS in `build/grade_low_power/final/`; `RELEASE=2.0` builds the grade and `RELEASE=1.1` release 1.1 in `build/final/` |
 | `make lane-format` | release 1.2: the patched sources, the ECO on release 1.1's layout and its GDS in `build/lane_format/` |
-| `make targets` | the clock, lane, Gray bus and outline targets of the grade's layout, judged (`build/grade_90mhz/targets/`; `RELEASE=1.2` or `1.1` for the others) |
-| `make handoff` | GDS, LEF abstract, Liberty of both modes and SPEF at ss and ff, netlist with and without physical cells, constraints of both modes and the per-lane report of the grade in `build/grade_90mhz/handoff/` |
+| `make targets` | the clock, lane, Gray bus and outline targets of release 2.1's layout, judged (`build/grade_low_power/targets/`; `RELEASE=2.0`, `1.2` or `1.1` for the others) |
+| `make handoff` | GDS, LEF abstract, Liberty of both modes and SPEF at ss and ff, netlist with and without physical cells, constraints of both modes and the per-lane report of release 2.1 in `build/grade_low_power/handoff/` |
 | `make handoff-check` | reads every view back and compares the timing views with the block |
 | `make path-classes-routed` | path classes, the NCO paths among them, on the routed layout with the hand-off parasitics at ss |
 | `make pin-map` | regenerates the pin map of the integration notes |
-| `make signoff` | a clean build of the three releases to GDS, the three sign-off configurations one after the other with `--record`, the project's own checks on the three layouts and the grade's hand-off views |
-| `make function` | lock, design, bench, coverage and mutants of `signoff/cittern_nav.toml`, lock, design, bench and mutants of `signoff/cittern_nav_lane_format.toml`, and lock, design and bench of `signoff/cittern_nav_90mhz.toml` |
-| `make design-file` | the grade's design file, release 1.2's runs at the grade's clocks |
+| `make signoff` | a clean build of releases 1.1, 1.2 and 2.1 to GDS, their three sign-off configurations one after the other with `--record`, the project's own checks on the three layouts and release 2.1's hand-off views |
+| `make power-breakdown` | the power of a sign-off run by class, unit and clock gate (`POWER_RUN` names the run) |
+| `make equivalence-releases` | the RTL of release 2.0 against release 2.1 in the functional mode |
+| `make macro-shift` | every chain shifted with the macros preloaded, every word read back |
+| `make function` | lock, design, bench, coverage and mutants of `signoff/cittern_nav.toml`, lock, design, bench and mutants of `signoff/cittern_nav_lane_format.toml`, and lock, design and bench of `signoff/cittern_nav_90mhz.toml` and `signoff/cittern_nav_90mhz_low_power.toml` |
+| `make design-file` | the design file of release 2.1 (or `RELEASE=2.0`), release 1.2's runs at the grade's clocks |
 | `make frozen-except` | writes the cells that the patch sweeps into the release 1.2 configuration |
 | `make probes` | the bench runs that reach inside the design: the time tag carry and the acceleration step check |
 | `make proofs` | the proof that the filter reads the Ka acceleration step only where its load condition does not matter |
