@@ -130,7 +130,7 @@ endef
 .PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except design-file path-classes path-classes-routed eco-source handoff handoff-views lane-report lane-report-fails \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift \
-	macro-shift-fails equivalence-releases equivalence-releases-fails power-breakdown power-breakdown-fails clean FORCE
+	macro-shift-fails equivalence-releases equivalence-releases-fails macro-gate-proof macro-gate-proof-fails power-breakdown power-breakdown-fails clean FORCE
 
 all: place
 
@@ -503,6 +503,66 @@ equivalence-releases-fails: $(MACRO_LIBS)
 	grep -E 'Verdict|points that differ' $(RELEASES)/faulty/equivalence.log; \
 	if [ $$status -ne 1 ]; then echo "the release comparison ended with exit $$status, not a difference, on a copy that selects port 1"; false; fi
 	@echo "the release comparison found the copy that selects port 1 different, as it must"
+
+# At every rising edge of the core clock at which csb0 is low, the gate must pass the edge to the
+# macro's clk0. The proof takes each wrapper of release 2.1's sources with a latch model of the gate
+# cell, and the listing holds all eight macros of the design to those two wrappers and their gates.
+MACRO_GATES := $(BUILD)/macro_gates
+MACRO_WRAPPERS := sram_512x32 sram_256x32
+
+# macro_gate_listing(sources, output name)
+macro_gate_listing = yosys -q -l $(2).log -p "read_liberty -lib $(SLOW_LIB) $(MACRO_LIBS); \
+	read_slang --ignore-assertions --keep-hierarchy --top cittern_nav $(1)/*.sv; hierarchy -top cittern_nav; \
+	write_json $(2).json" > /dev/null && python3 scripts/macro_gates.py $(2).json > $(2).rpt
+
+# macro_gate_proof(sources, proof folder, wrapper)
+macro_gate_proof = (cd tb/formal && MACRO_GATE_RTL=$(abspath $(1)) sby -f -d $(abspath $(2)) macro_gate.sby $(3) > $(abspath $(2)).log 2>&1)
+
+macro-gate-proof: $(MACRO_LIBS)
+	$(MAKE) RELEASE=2.1 eco-source
+	@rm -rf $(MACRO_GATES)/proof && mkdir -p $(MACRO_GATES)/proof
+	@$(call macro_gate_listing,$(RELEASE_21_RTL),$(MACRO_GATES)/proof/instances) \
+	    || { cat $(MACRO_GATES)/proof/instances.rpt; tail -5 $(MACRO_GATES)/proof/instances.log; false; }
+	@cat $(MACRO_GATES)/proof/instances.rpt
+	@for wrapper in $(MACRO_WRAPPERS); do \
+	    $(call macro_gate_proof,$(RELEASE_21_RTL),$(MACRO_GATES)/proof/$$wrapper,$$wrapper) \
+	        || { tail -5 $(MACRO_GATES)/proof/$$wrapper.log; echo "the macro gate proof of $$wrapper failed"; exit 1; }; \
+	    echo "the macro gate proof of $$wrapper passed"; \
+	done
+
+# The proof must fail on a copy whose gates open for writes alone, so that their enable drops the
+# read cycles, and the listing on a copy whose sram_256x32 clocks its macro from clk. Each must fail
+# on the fault and not for any other reason.
+MACRO_GATE_FAULTS := $(MACRO_GATES)/faulty
+
+macro-gate-proof-fails: $(MACRO_LIBS)
+	$(MAKE) RELEASE=2.1 eco-source
+	@rm -rf $(MACRO_GATE_FAULTS) && mkdir -p $(MACRO_GATE_FAULTS)/writes_only $(MACRO_GATE_FAULTS)/free_clock
+	@cp $(RELEASE_21_RTL)/*.sv $(MACRO_GATE_FAULTS)/writes_only/
+	@cp $(RELEASE_21_RTL)/*.sv $(MACRO_GATE_FAULTS)/free_clock/
+	@for wrapper in $(MACRO_WRAPPERS); do \
+	    sed -i 's/\.enable      (enable),/.enable      (enable \&\& write),/' $(MACRO_GATE_FAULTS)/writes_only/$$wrapper.sv; \
+	    ! cmp -s $(RELEASE_21_RTL)/$$wrapper.sv $(MACRO_GATE_FAULTS)/writes_only/$$wrapper.sv || { echo "$$wrapper was not changed"; exit 1; }; \
+	done
+	@sed -i 's/\.clk0   (macro_clock),/.clk0   (clk),/' $(MACRO_GATE_FAULTS)/free_clock/sram_256x32.sv
+	@! cmp -s $(RELEASE_21_RTL)/sram_256x32.sv $(MACRO_GATE_FAULTS)/free_clock/sram_256x32.sv || { echo "sram_256x32 was not changed"; false; }
+	@for wrapper in $(MACRO_WRAPPERS); do \
+	    log=$(MACRO_GATE_FAULTS)/$$wrapper.log; \
+	    if $(call macro_gate_proof,$(MACRO_GATE_FAULTS)/writes_only,$(MACRO_GATE_FAULTS)/$$wrapper,$$wrapper); then \
+	        echo "the macro gate proof passed $$wrapper with its gate open for writes alone"; exit 1; \
+	    elif grep -q 'DONE (FAIL, rc=2)' $$log && grep -q 'failed assertion macro_gate_proof' $$log; then \
+	        echo "the macro gate proof refused $$wrapper with its gate open for writes alone, as it must: $$(grep -o 'failed assertion.*' $$log)"; \
+	    else \
+	        tail -5 $$log; echo "the macro gate proof of $$wrapper did not run"; exit 1; \
+	    fi; \
+	done
+	@if $(call macro_gate_listing,$(MACRO_GATE_FAULTS)/free_clock,$(MACRO_GATE_FAULTS)/instances); then \
+	    echo "the macro listing passed a sram_256x32 that clocks its macro from clk"; false; \
+	elif grep -q '^error: u_filter.state_memory: clk0 of the macro is not the output of macro_gate$$' $(MACRO_GATE_FAULTS)/instances.rpt; then \
+	    echo "the macro listing refused the copy, as it must: $$(grep '^error' $(MACRO_GATE_FAULTS)/instances.rpt)"; \
+	else \
+	    cat $(MACRO_GATE_FAULTS)/instances.rpt; tail -5 $(MACRO_GATE_FAULTS)/instances.log; echo "the macro listing did not run"; false; \
+	fi
 
 early: $(BUILD)/place/3_detail.odb $(if $(GRADE),$(BUILD)/design.json)
 	signoff run $(CONFIG) -D build=$(BUILD_ROOT) --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early
