@@ -459,11 +459,14 @@ equivalence: $(BUILD)/place/3_detail.odb $(MACRO_LIBS)
 	$(call run_equivalence,$(BUILD)/equivalence)
 
 # Release 2.0's RTL against release 2.1, in the functional mode with the reset held inactive. The
-# port 1 clock pins of the macros are set aside because release 2.1 ties them low. The netlist of
-# release 2.1 is first proved equal to its own RTL under the same settings.
+# netlist of release 2.1 is first proved equal to its own RTL under the same settings.
 RELEASE_20_RTL := $(BUILD_ROOT)/$(FOLDER_2.0)/lane_format/source/rtl
 RELEASE_21_RTL := $(BUILD_ROOT)/$(FOLDER_2.1)/source/rtl
-RELEASES_ASIDE ?= clk1
+
+# Both clock pins of every macro are set aside. Release 2.1 ties clk1 low, and its macro gates take
+# the clk0 edges of deselected cycles away, so both differ at the black boxes by design. The gate's
+# enable is then held to every selected edge by make macro-gate-proof.
+RELEASES_ASIDE ?= clk1 clk0
 RELEASES := $(BUILD)/equivalence_releases
 
 # compare_releases(golden sources, synthesis folder, check folder, pins set aside)
@@ -487,9 +490,9 @@ equivalence-releases: $(MACRO_LIBS)
 	    || { grep -E 'Verdict|points that differ' $(RELEASES)/releases/equivalence.log; false; }
 	grep Verdict $(RELEASES)/releases/equivalence.log
 
-# The same comparison, with the port 0 clock pins also set aside, must find a difference in a
-# release 2.1 whose wrappers select port 1, which no start state of release 2.0 shows.
-RELEASES_FAULT_ASIDE := clk1 clk0
+# The same comparison must find a difference in a release 2.1 whose wrappers select port 1, which
+# no start state of release 2.0 shows.
+RELEASES_FAULT_ASIDE := $(RELEASES_ASIDE)
 
 equivalence-releases-fails: $(MACRO_LIBS)
 	$(MAKE) RELEASE=2.0 eco-source
