@@ -222,7 +222,9 @@ and macro places. The plan was reviewed against the requirements, release 2.1's 
 kit's SRAM and standard cell Liberty files, by working a record write, a stream read, a filter
 update and a register access through the gated wrappers cycle by cycle and recomputing the SRAM
 share, the clock pin power of the ungated registers, the time left for a gate enable and the
-insertion of a gated leaf at the far corner. Findings P1 to P4:
+insertion of a gated leaf at the far corner. Findings P1 to P4 come from that review. Finding P5
+is a fault of the plan that the first comparison of the RTL of releases 2.0 and 2.1 showed, and
+is kept in the same form.
 
 ================ ========= ==================================================== ==================================================== ====================================================
 Finding          Severity  Failing case                                         Fix, or reason for none                              Covered by
@@ -244,4 +246,10 @@ differences                differs                                              
 P4 power goal    low       up to 38.25 mW of the 39.9 mW asked for is clock pin ``power_mw`` and the SRAM figures are marked as       the power record (``runs/power.rst``) and the
 rests on the               energy of a typical-only macro model, so the goal    estimates, and the standard cell power has a goal    release sign-off's ``power`` and ``goals`` items
 SRAM model                 can be met on the model alone                        of its own, at most 85 mW
+P5 comparison    low       the plan gates ``clk0`` of every macro but names     ``clk0`` is named in the specification as the third  run q4 (``make equivalence-releases``, both clock
+misses the port            only ``clk1`` and the reset loads as differences;    difference and set aside with ``clk1``; ``csb0``,    pins aside, 546 points equal); runs q6 and q7, the
+0 clock                    with the macros as black boxes the eight ``clk0``    ``web0``, ``wmask0``, ``addr0`` and ``din0`` stay    gate proof of both wrappers with the listing of the
+                           pins are compare points that differ in every gated   compare points; a proof holds the gate's enable to   eight macros (``make macro-gate-proof``), which
+                           cycle, so the comparison fails on a design that      every edge at which ``csb0`` is low                  fails on a copy whose gates open for writes alone
+                           behaves as specified (run q1, 8 of 554 points)                                                            (``make macro-gate-proof-fails``)
 ================ ========= ==================================================== ==================================================== ====================================================
