@@ -108,17 +108,18 @@ Macros in shift. No shift cycle reads or writes a macro. The macro gate is open 
 SRAM wrapper holds ``csb0`` high while ``scan_en`` is high, and the macro contents after a shift are those before it.
 Port 1 of every macro is unused (``csb1`` high, ``addr1`` zero), and from release 2.1 its clock ``clk1`` is tied low.
 
-Release 2.1 differs from release 2.0 in two ways that the equivalence of the two RTL versions must leave out:
+Release 2.1 differs from release 2.0 in three ways that the equivalence of the two RTL versions must leave out:
 
 * the ``clk1`` pins of the eight macros are tied low, where release 2.0 clocks them with the core clock;
+* the ``clk0`` pins of the eight macros see the core clock edge only in a cycle in which the wrapper's ``enable`` is
+  high, so every edge at which ``csb0`` is low reaches the macro. Release 2.0 also clocks the deselected cycles, in
+  which ``csb0`` is high and the macro does nothing;
 * a register that a gate loads in reset where release 2.0 held it. Release 2.1 has none, because every register behind
   a new gate has an asynchronous reset and keeps its load condition, but the comparison holds the reset inactive so that
   it does not depend on that.
 
 In shift, release 2.1 also deselects the macros, which release 2.0 does not. The comparison is made in the functional
-mode, with ``scan_en`` low. The macro gates also take away the ``clk0`` edges of every cycle in which a macro is
-deselected. Release 2.0 holds ``csb0`` high in those cycles, and the macro does nothing on a deselected edge, but
-compared at the pins of the macros as black boxes the eight ``clk0`` pins differ.
+mode, with ``scan_en`` low.
 
 Lane timing budget
 ~~~~~~~~~~~~~~~~~~
