@@ -92,6 +92,10 @@ k1  42          probe              n/a      n/a      n/a       n/a         n/a  
 q1  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
 q2  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
 q3  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
+q4  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
+q5  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
+q6  42          proof              n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
+q7  42          proof              n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
 r18 42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
 r19 42          whole sign-off     -0.159   -0.243   +0.144    n/a         0       n/a        ``whole_signoff.rst``, ``low_power_layout.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
@@ -169,7 +173,9 @@ judged by the sign-off power check alone. Runs w4 to w8 change the core clock tr
 checks, and w5 to w8 by ``make targets`` on their routed layouts, w8 also by its hand-off views and
 lane report. Run k1 is the macro shift probe on release 2.0's placed netlist, which it must refuse,
 and on a copy whose ``csb0`` pins are held by ``scan_en`` (``doc/verification.rst``). Runs q1 to q3
-compare the RTL of releases 2.0 and 2.1. Run r18 was ``make signoff`` on a clean clone of commit
+compare the RTL of releases 2.0 and 2.1, runs q4 and q5 repeat the comparison and its faulty input
+with both clock pins of every macro set aside, and runs q6 and q7 are the proof of the macro gates'
+enable and its failing copies. Run r18 was ``make signoff`` on a clean clone of commit
 ``bdae1e5``, stopped by hand at release 2.1's tree stage once the X lane's hold was seen to miss. Run r19, on commit ``c6645dd``, is the
 release run of 2.1: releases 1.1 and 1.2 passed, and release 2.1 missed the slack and electrical
 checks on one net. Row r19 gives release 2.1's figures.

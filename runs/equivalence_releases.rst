@@ -25,13 +25,17 @@ clock gates                      taken as enables        each register behind a 
 ``scan_mode``                    free                    unchanged by the patch
 ``clk1`` of the eight macros     set aside               tied low in release 2.1 and clocked in
                                                          release 2.0, and a macro pin is a compare point
+``clk0`` of the eight macros     set aside (from q4)     gated in release 2.1, so it loses the edges of
+                                                         deselected cycles; the gate's enable is proved
+                                                         apart (``make macro-gate-proof``)
 clocks                           all four, pulse rule    glitches and crossings are not judged
                                  off
 open values of the RTL           any value               case defaults that the RTL leaves open
 ================================ ======================= ==============================================
 
-A pin is set aside by leaving it unconnected in copies of both designs. The run used 4 threads and
-a budget of 300 s for each step.
+A pin is set aside by leaving it unconnected in copies of both designs. ``csb0``, ``web0``,
+``wmask0``, ``addr0`` and ``din0`` of every macro stay compare points. Runs q1 to q3 used 4 threads
+and runs q4 and q5 used 3, each with a budget of 300 s for each step.
 
 Results
 -------
@@ -65,9 +69,10 @@ The check takes a clock gate for an enable only in front of flip-flops. A macro 
 and its clock pin is compared by its value in every cycle, so a gated ``clk0`` differs from an
 ungated one wherever the gate is closed. A case of one macro behind one gate gives the same
 result with the macro's clock pins also named as box controls, and with the pulse rule on. The
-difference is intended (the port 0 clock gate of every SRAM wrapper), but the specification does
-not name it among the differences of the comparison, so it stays open as a fault of the comparison
-until the review decides.
+difference is intended (the port 0 clock gate of every SRAM wrapper), but the specification did
+not name it among the differences of the comparison. The review records this as finding P5, the
+specification now names the ``clk0`` pins as the third difference, and ``RELEASES_ASIDE`` sets
+both clock pins aside by default.
 
 In release 2.1 the gate's enable is the wrapper's ``enable``, and ``csb0`` is high unless
 ``enable`` is high and ``scan_en`` low. With ``scan_en`` low, every edge that the gate removes is
@@ -75,6 +80,80 @@ one in which release 2.0 also holds ``csb0`` high, and the ``csb0`` pins were co
 equal. That a macro leaves its contents and read data unchanged on a deselected edge is a
 property of the macro model, which this comparison does not check. With ``clk0`` also set aside,
 every other point is proved equal.
+
+Both clock pins aside
+---------------------
+
+Run q4 is ``make THREADS=3 equivalence-releases`` with the new default on commit ``fe303ea``, and
+run q5 is ``make THREADS=3 equivalence-releases-fails`` on the same commit. Both steps of q4 pass,
+and the second ends with these lines:
+
+.. code-block:: text
+
+   No difference was found.
+   Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 8
+
+========================================= ============== ================= ======== ========
+Comparison of release 2.0 with 2.1        Pins aside     Result            Points   Time
+========================================= ============== ================= ======== ========
+q1, the review's settings                 ``clk1``       8 points differ   554      70 s
+q4, the new default                       ``clk1``,      equivalent        546      16 s
+                                          ``clk0``
+========================================= ============== ================= ======== ========
+
+In q4 the comparison of release 2.1's netlist with its own RTL again proves 613 points equal in
+18 s, and the target takes 55 s with synthesis. The 546 points are the 83 outputs, 454 macro pins
+and 9 register inputs. The check used at most 1.7 GB. In q5 the copy with ``csb1`` tied low gives a
+difference (exit 1) on the seven ``csb1`` pins of the 512x32 macros in 18 s, as in q3, and the
+target takes 33 s. ``tb/pending`` no longer lists the comparison.
+
+Proof of the gate enable
+------------------------
+
+With ``clk0`` set aside the comparison no longer sees the macro gate's enable. ``make
+macro-gate-proof`` holds it apart, on release 2.1's patched sources. For each of the two wrappers
+(``sram_512x32`` and ``sram_256x32``), SymbiYosys proves with PDR that at every rising edge of the
+wrapper's clock at which the macro's ``csb0`` pin is low, the macro's ``clk0`` pin is low before the
+edge and high until the clock falls. The gate is the latch model of ``tb/formal/formal_models.sv``,
+and the wrapper's inputs, ``scan_en`` among them, are free in every step. The target also
+elaborates the whole patched RTL with its hierarchy and lists every macro of ``cittern_nav``. Each
+must be the instance ``macro`` of one of the two wrappers, with its ``clk0`` on the output of the
+wrapper's own ``macro_gate``, whose only cell is the kit's gate cell. The listing finds seven
+``sram_512x32`` and one ``sram_256x32``:
+
+.. code-block:: text
+
+   u_filter.history_memory              sram_512x32  sky130_sram_2kbyte_1rw1r_32x512_8
+   u_filter.state_memory                sram_256x32  sky130_sram_1kbyte_1rw1r_32x256_8
+   u_ka_records.u_word0                 sram_512x32  sky130_sram_2kbyte_1rw1r_32x512_8
+   ...
+   u_x_records.u_word2                  sram_512x32  sky130_sram_2kbyte_1rw1r_32x512_8
+   8 macros, each clocked through the macro_gate of its own wrapper
+
+Run q6 is ``make THREADS=3 macro-gate-proof`` and run q7 ``make THREADS=3 macro-gate-proof-fails``,
+both on commit ``a2a0efa``. In q7 the proof runs on a copy whose gates take ``enable && write``,
+so that their enable drops the read cycles, and the listing on a copy whose ``sram_256x32`` wires
+``clk0`` to ``clk``.
+
+=================================== ============================ ===================================
+Run                                 Input                        Result
+=================================== ============================ ===================================
+q6, listing                         release 2.1's sources        8 macros, each behind its gate
+q6, proof of ``sram_512x32``        release 2.1's sources        passes
+q6, proof of ``sram_256x32``        release 2.1's sources        passes
+q7, proof of ``sram_512x32``        gates open for writes alone  fails at step 1, a read edge
+q7, proof of ``sram_256x32``        gates open for writes alone  fails at step 1, a read edge
+q7, listing                         ``clk0`` on ``clk`` in       refused at
+                                    ``sram_256x32``              ``u_filter.state_memory``
+=================================== ============================ ===================================
+
+Each proof takes under a second, and q6 takes 11 s with the patched copy of the sources, q7 4 s.
+The proof's clock was first an undriven wire marked as the global clock, as in the acceleration
+step proof. The tools then gave each register on it a free clock of its own, and the check failed
+on a trace in which its registers did not sample together. The clock is now a port of the proof,
+so every register of the check takes the same edges. In the acceleration step proof the core clock
+and the start flag are the two registers on that wire, and their separate clocks only widen the
+behaviour that the proof covers.
 
 Faulty inputs
 -------------
@@ -157,4 +236,7 @@ Not checked
 
 Shift mode, the behaviour in and out of reset, glitches and crossings, and what a macro does on a
 deselected edge are outside this comparison. Release 2.1's netlist is the one of synthesis, not
-the placed scan netlist.
+the placed scan netlist. The proof of the gate enable covers the two wrappers of the RTL with the
+latch model of the gate cell, not the kit's cell or the netlist, and whether the enable settles
+before the clock edge is a matter of the gate enable path classes in timing. A macro's behaviour
+on a deselected edge still rests on its model and the bench.
