@@ -219,7 +219,8 @@ Setting                      Release 2.1
 
 ``make power-breakdown`` groups the sign-off power of a run by class, unit and clock gate,
 ``make macro-shift`` shifts every chain of the placed netlist with the macros preloaded and reads
-them back, and ``make equivalence-releases`` compares the RTL of releases 2.0 and 2.1
+them back, ``make equivalence-releases`` compares the RTL of releases 2.0 and 2.1, and ``make
+macro-gate-proof`` proves the macro gates' enable, which that comparison sets aside
 (``runs/equivalence_releases.rst``). The tree settings are derived in ``runs/low_power_layout.rst``.
 
 Checks

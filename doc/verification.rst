@@ -688,15 +688,65 @@ only holds a gate open, so none is covered by the comparison with release 2.0:
 No run of the bench tells them from the design, and whether any of them can change an output was
 not examined.
 
-Three more checks cover the clock gates. ``make macro-shift`` preloads all eight macros of the
+Four more checks cover the clock gates. ``make macro-shift`` preloads all eight macros of the
 placed netlist, shifts pseudo-random data through every chain for 4,000 cycles with ``scan_en``
 high, counts at each macro's pins the clock edges at which ``csb0`` is low or unknown, and reads
 every word back; it must pass on release 2.1 and fail on release 1.1, whose wrappers select the
 macros in shift (``make macro-shift-fails``: 3,534 of 3,840 words changed). Run k1 tried the probe
 first on release 2.0's placed netlist, where 3,590 words changed and 23,658 clock edges found csb0 low or unknown,
 and on a copy of it with each ``csb0`` held high by ``scan_en``, where none did. ``make
-equivalence-releases`` compares the RTL of releases 2.0 and 2.1 (``runs/equivalence_releases.rst``).
-``make power-breakdown`` gives the power by class, unit and clock gate from a sign-off run.
+equivalence-releases`` and ``make macro-gate-proof`` compare release 2.1 with release 2.0, as
+described below. ``make power-breakdown`` gives the power by class, unit and clock gate from a
+sign-off run.
+
+Comparison with release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make equivalence-releases`` compares release 2.0's RTL with release 2.1's synthesized netlist,
+once that netlist is proved equal to its own RTL under the same settings. The comparison is made
+in the functional mode with ``scan_en`` held low and ``core_rst_n`` held high, so every register
+starts free, and each clock gate is taken as the enable of the registers behind it. Every macro is
+a black box compared at its pins. Both of its clock pins are set aside, ``clk1`` because release
+2.1 ties it low and ``clk0`` because the macro gate removes the edges of deselected cycles, the
+differences named in the specification. ``csb0``, ``web0``, ``wmask0``, ``addr0`` and ``din0`` of
+every macro and all outputs stay compare points, and any mismatch among them is a fault. ``make
+equivalence-releases-fails`` must report a difference on a copy whose 512x32 wrappers tie ``csb1``
+low.
+
+With ``clk0`` set aside the comparison does not see the gate's enable, so ``make
+macro-gate-proof`` proves it on release 2.1's patched sources (``tb/formal/macro_gate.sby``). For
+``sram_512x32`` and ``sram_256x32``, at every rising edge of the core clock at which ``csb0`` is
+low, ``clk0`` must be low before the edge and high until the clock falls, with the wrapper's
+inputs, ``scan_en`` among them, free in every step. The target also elaborates the patched RTL
+with its hierarchy and requires every macro of ``cittern_nav`` to be the ``macro`` of one of these
+wrappers with its ``clk0`` on the wrapper's own ``macro_gate``, seven ``sram_512x32`` and one
+``sram_256x32`` in all (``scripts/macro_gates.py``). ``make macro-gate-proof-fails`` requires the
+proof to fail on a copy whose gates open for writes alone and the listing to fail on a copy whose
+``sram_256x32`` takes ``clk0`` from ``clk``.
+
+Together they show that every edge at which release 2.0 reads or writes a macro also reaches it in
+release 2.1, with the same port 0 inputs. Both rest on the following, which neither of them
+checks:
+
+* the latch model of the gate cell in ``tb/formal/formal_models.sv``, which stands for the kit's
+  cell;
+* the timing of each gate enable, a path class of the timing report, since the proof takes the
+  enable as settled before the edge;
+* a macro's behaviour on a deselected edge, which rests on its model and the bench. Release 2.0
+  clocks the macro in those cycles with ``csb0`` high and release 2.1 does not, and both are taken
+  to leave its contents and read data unchanged.
+
+=============================== ============================================================= ======
+Target (run)                    Result                                                        Time
+=============================== ============================================================= ======
+equivalence-releases (q4)       613 points of release 2.1 equal to its RTL, 546 points equal  55 s
+                                to release 2.0
+equivalence-releases-fails (q5) a difference (exit 1) on the seven ``csb1`` pins              33 s
+macro-gate-proof (q6)           eight macros listed behind their gates, both proofs pass      11 s
+macro-gate-proof-fails (q7)     both proofs fail at the first edge, the listing is refused    4 s
+=============================== ============================================================= ======
+
+The runs used 3 threads and are described in ``runs/equivalence_releases.rst``.
 
 Probe runs
 ----------
