@@ -139,7 +139,7 @@ floorplan: $(BUILD)/floorplan/5_scan_swap.odb
 place: $(BUILD)/place/3_detail.odb $(BUILD)/place/shift_slack.rpt $(BUILD)/place/routability.rpt
 cts: $(BUILD)/cts/4_shift.odb $(BUILD)/cts/clock_stages.rpt
 route: $(BUILD)/route/6_detail.odb
-eco: $(BUILD)/eco/7_slew.odb
+eco: $(LAST_REPAIR)
 final: $(BUILD)/final/cittern_nav.gds
 
 # run-time views of the macros: no 0.04 ns slew limit, and the gate area of each input pin from the
@@ -246,7 +246,16 @@ $(BUILD)/eco/7_eco.odb: $(BUILD)/eco/7_shift.odb FORCE
 $(BUILD)/eco/7_slew.odb: $(BUILD)/eco/7_eco.odb FORCE
 	$(call stage,$< flow/eco_slew.tcl $(FLOW_COMMON),$(call run_layout,flow/eco_slew.tcl,$(BUILD)/eco/7_slew.log))
 
-$(BUILD)/final/8_final.odb: $(BUILD)/eco/7_slew.odb FORCE
+# Release 2.1 repairs what the last slew repair leaves on the extraction of its routes, in a stage
+# of its own, and the final stage reads that.
+ROUTED_REPAIR_2.1 := yes
+LAST_REPAIR := $(if $(ROUTED_REPAIR_$(RELEASE)),$(BUILD)/eco/7_limits.odb,$(BUILD)/eco/7_slew.odb)
+export LAST_REPAIR
+
+$(BUILD)/eco/7_limits.odb: $(BUILD)/eco/7_slew.odb FORCE
+	$(call stage,$< flow/eco_limits.tcl tools/routed_repair.tcl $(FLOW_COMMON),$(call run_layout,flow/eco_limits.tcl,$(BUILD)/eco/7_limits.log))
+
+$(BUILD)/final/8_final.odb: $(LAST_REPAIR) FORCE
 	$(call stage,$< flow/final.tcl $(FLOW_COMMON),$(call run_layout,flow/final.tcl,$(BUILD)/final/8_final.log))
 
 # the layout with the kit's cell and macro layouts merged in

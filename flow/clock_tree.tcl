@@ -68,6 +68,31 @@ foreach lane {ka x} {
 }
 build_clock_trees $lane_roots $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew $clock_buffer_distance
 
+# The tree builder places a lane tree's root buffer among its first branches, up to 267 um from
+# the lane clock mux, so that the mux, the weakest stage of the tree, drives that wire. Where a
+# release asks for it, the root goes to the row of its mux, just east of it.
+if {$lane_roots_beside_mux} {
+    foreach lane {ka x} {
+        set mux [$block findInst u_${lane}_lane_clock_mux.u_mux]
+        set roots {}
+        foreach term [[[$mux findITerm X] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                lappend roots [$term getInst]
+            }
+        }
+        if {[llength $roots] != 1} {
+            error "the $lane lane clock mux drives [llength $roots] cells, not one tree root"
+        }
+        set root [lindex $roots 0]
+        set mux_box [$mux getBBox]
+        $root setOrient [$mux getOrient]
+        $root setLocation [$mux_box xMax] [$mux_box yMin]
+        $root setPlacementStatus PLACED
+        puts [format "%s lane tree root %s beside its clock mux at (%.2f, %.2f) um" $lane [$root getName] \
+            [microns [$mux_box xMax]] [microns [$mux_box yMin]]]
+    }
+}
+
 join_lane_regions
 set_placement_padding -masters $padded_masters -left 1 -right 1
 detailed_placement

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_tree_stage $build/eco/7_slew.odb
+open_tree_stage $::env(LAST_REPAIR)
 file mkdir $build/final
 
 # fillers and metal fill

@@ -131,6 +131,9 @@ set clock_max_skew 0.3
 set clock_max_slew 0.22
 set clock_buffer_distance 500
 
+# A release may move each lane tree's root buffer beside its lane clock mux once the tree is built.
+set lane_roots_beside_mux 0
+
 # Core clock tree. The trunk has 128 taps, and a trunk inverter drives at most 1,100 um of wire,
 # or two arms of 300 um each. Leaf loads are in pF, and the wire estimate of the clusters takes
 # 0.2 fF/um. The leaves and taps are made smaller only in the order of these lists.
