@@ -24,6 +24,14 @@ EXTRACTOR := openroad
 run_extraction = { $(EXTRACTOR) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
 	&& ! grep -E '^\[ERROR|^Error' $(2) || { tail -5 $(2); false; }; }
 
+# The repair check times in the open timer that sign-off runs, because the router's timer leaves
+# pins that case analysis holds constant out of its slew check (3 of the 14 pins over the limit in
+# shift mode on the last repair of release 2.1) and its delays differ from sign-off's by a few
+# picoseconds. run_open_timing(script, log)
+TIMER := openroad
+run_open_timing = { $(TIMER) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+	&& ! grep -E '^\[ERROR|^Error' $(2) || { tail -5 $(2); false; }; }
+
 # pictures come from the open tools, which read the DEF
 run_picture = QT_QPA_PLATFORM=offscreen $(PICTURE) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 
