@@ -128,6 +128,7 @@ define stage
 endef
 
 .PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except design-file path-classes path-classes-routed eco-source handoff handoff-views lane-report lane-report-fails \
+	repair-check \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift \
 	macro-shift-fails equivalence-releases equivalence-releases-fails power-breakdown power-breakdown-fails clean FORCE
@@ -317,6 +318,37 @@ $(ECO)/final/cittern_nav.gds: $(ECO)/final/5_final.odb FORCE
 	    klayout -zz -rd platform_tech=$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt -rd tech_copy=$(ECO)/final/cittern_nav.lyt \
 	    -rd lefs="$(STREAM_LEFS)" -rd gds="$(STREAM_GDS)" -rd def_file=$(ECO)/final/cittern_nav.def -rd out=$@ \
 	    -r flow/stream.py > $(ECO)/final/stream.log 2>&1 || { tail -5 $(ECO)/final/stream.log; false; })
+
+# The database of the last repair stage judged as sign-off judges it, from a DEF of its own and
+# parasitics extracted as the hand-off extracts them: slew, load and fanout against the limits that
+# sign-off applies, and setup and hold in both modes at both corners, one mode and corner in each
+# session. The database is only read, so that a stage can call this from its recipe once its
+# checkpoint is written. REPAIR_DATABASE names another database to judge.
+ifneq ($(RELEASE),1.2)
+REPAIR_DATABASE ?= $(BUILD)/eco/7_slew.odb
+REPAIR_CHECK ?= $(BUILD)/repair_check
+else
+REPAIR_DATABASE ?= $(ECO)/layout/4_slew.odb
+REPAIR_CHECK ?= $(ECO)/repair_check
+endif
+repair_check = python3 scripts/repair_check.py --reports $(1) --config $(CONFIG) --out $(2)
+
+repair-check: $(MACRO_LEFS) $(CELL_LEF)
+	@test -f $(REPAIR_DATABASE) || { echo "no database at $(REPAIR_DATABASE)"; false; }
+	rm -rf $(REPAIR_CHECK) && mkdir -p $(REPAIR_CHECK)
+	export DATABASE=$(REPAIR_DATABASE) DEF=$(REPAIR_CHECK)/cittern_nav.def; \
+	    $(call run_layout,flow/write_def.tcl,$(REPAIR_CHECK)/write_def.log)
+	for corner in slow fast; do \
+	    export CORNER=$$corner DEF=$(REPAIR_CHECK)/cittern_nav.def HANDOFF=$(REPAIR_CHECK); \
+	    $(call run_extraction,flow/handoff_parasitics.tcl,$(REPAIR_CHECK)/parasitics_$$corner.log) || exit 1; \
+	done
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        export MODE=$$mode CORNER=$$corner DATABASE=$(REPAIR_DATABASE) REPAIR_CHECK=$(REPAIR_CHECK); \
+	        $(call run_open_timing,flow/repair_check.tcl,$(REPAIR_CHECK)/timing_$${mode}_$$corner.log) || exit 1; \
+	    done; \
+	done
+	$(call repair_check,$(REPAIR_CHECK),$(REPAIR_CHECK)/repair_check.rpt)
 
 # A grade's design file is that of its patched sources, with every run of its bench at the grade's
 # clocks.
