@@ -128,7 +128,7 @@ define stage
 endef
 
 .PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except design-file path-classes path-classes-routed eco-source handoff handoff-views lane-report lane-report-fails \
-	repair-check \
+	repair-check repair-check-fails \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift \
 	macro-shift-fails equivalence-releases equivalence-releases-fails power-breakdown power-breakdown-fails clean FORCE
@@ -349,6 +349,26 @@ repair-check: $(MACRO_LEFS) $(CELL_LEF)
 	    done; \
 	done
 	$(call repair_check,$(REPAIR_CHECK),$(REPAIR_CHECK)/repair_check.rpt)
+
+# The judge must pass the common reports and a fanout over the limit only by an antenna diode,
+# miss the slew alone on slew_over and the hold alone on hold_negative, and refuse a missing
+# session and a cut row as unreadable (exit status 2).
+REPAIR_CASES := tests/cases/repair_check_bad
+
+repair-check-fails:
+	@mkdir -p $(BUILD)/repair_check_fails
+	@for case in common:0: diode_fanout:0: slew_over:1:slew hold_negative:1:hold missing_session:2: unparsed_line:2:; do \
+	    name=$${case%%:*}; rest=$${case#*:}; expected=$${rest%%:*}; item=$${rest#*:}; \
+	    log=$(BUILD)/repair_check_fails/$$name.log; \
+	    $(call repair_check,$(REPAIR_CASES)/$$name,$(BUILD)/repair_check_fails/$$name.rpt) > $$log 2>&1; status=$$?; \
+	    if [ $$status -ne $$expected ]; then \
+	        cat $$log; echo "the repair check gave $$status on $$name, not $$expected"; exit 1; \
+	    fi; \
+	    if [ -n "$$item" ] && [ "$$(grep -c '  MISS  ' $$log)" != 1 -o -z "$$(grep "^$$item .*  MISS  " $$log)" ]; then \
+	        cat $$log; echo "the repair check did not miss the $$item alone on $$name"; exit 1; \
+	    fi; \
+	    echo "$$name: exit $$status, as it must: $$(grep -E '^error|  MISS  |^result' $$log | head -1)"; \
+	done
 
 # A grade's design file is that of its patched sources, with every run of its bench at the grade's
 # clocks.
@@ -682,14 +702,15 @@ signoff:
 	$(MAKE) RELEASE=1.1 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=2.1 $(LAYOUT_CHECKS) macro-shift macro-shift-fails path-classes path-classes-routed handoff-check || status=1; \
-	$(MAKE) RELEASE=2.1 xcheck-fails probes proofs targets-fails lane-report-fails check-floorplan-fails || status=1; \
+	$(MAKE) RELEASE=2.1 xcheck-fails probes proofs targets-fails lane-report-fails repair-check-fails check-floorplan-fails \
+	    || status=1; \
 	exit $$status
 
 # Release 2.1 is placed in CI, with its checks, the early sign-off and the equivalence proof.
 # Releases 1.1 and 2.0 left CI for time, and make signoff still builds release 1.1.
 ci:
-	$(MAKE) RELEASE=2.1 place check-floorplan check-floorplan-fails targets-fails lane-report-fails equivalence early \
-	    xcheck xcheck-fails scan-shift scan-shift-fails macro-shift probes proofs
+	$(MAKE) RELEASE=2.1 place check-floorplan check-floorplan-fails targets-fails lane-report-fails repair-check-fails \
+	    equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift probes proofs
 
 test: function ci
 
