@@ -347,6 +347,13 @@ the new nets in place and runs the antenna rounds again. It then extracts the de
 the same list (``eco/limits.rpt``), the extracted timing, the clock reports and the lane capture
 report of the final design.
 
+``make repair-check`` judges the database of the last repair stage (``eco/7_slew.odb``, for
+release 1.2 ``lane_format/layout/4_slew.odb``, or the one that ``REPAIR_DATABASE`` names) as
+sign-off does, on a DEF of its own with parasitics extracted as for the hand-off, and fails on
+any pin over the slew, load or fanout limit and on negative setup or hold in either mode at ss or
+ff. It only reads the database and writes ``repair_check/repair_check.rpt``
+(``runs/repair_check.rst``).
+
 Every legalization after a repair first lets the buffers and inverters at the edge of a lane
 region join it when all their loads lie inside (``join_lane_regions`` in ``flow/common.tcl``).
 The regions are fences, and without this the repair buffers of the lane registers lined up along

@@ -94,6 +94,12 @@ q2  42          equivalence        n/a      n/a      n/a       n/a         n/a  
 q3  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
 r18 42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
 r19 42          whole sign-off     -0.159   -0.243   +0.144    n/a         0       n/a        ``whole_signoff.rst``, ``low_power_layout.rst``
+x1  42          repair check       -0.159   -0.243   +0.144    n/a         n/a     n/a        ``repair_check.rst``
+x2  42          repair check       +0.975   0.000    +0.125    n/a         n/a     n/a        ``repair_check.rst``
+x3  42          repair check       n/a      n/a      n/a       n/a         n/a     n/a        ``repair_check.rst``
+x4  42          repair check       +0.691   0.000    +0.103    n/a         n/a     n/a        ``repair_check.rst``
+x5  42          repair check cases n/a      n/a      n/a       n/a         n/a     n/a        ``repair_check.rst``
+x6  42          repair check       +0.352   0.000    +0.126    n/a         n/a     n/a        ``repair_check.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -173,3 +179,10 @@ compare the RTL of releases 2.0 and 2.1. Run r18 was ``make signoff`` on a clean
 ``bdae1e5``, stopped by hand at release 2.1's tree stage once the X lane's hold was seen to miss. Run r19, on commit ``c6645dd``, is the
 release run of 2.1: releases 1.1 and 1.2 passed, and release 2.1 missed the slack and electrical
 checks on one net. Row r19 gives release 2.1's figures.
+
+Runs x1 to x6 judge the databases of the last repair stage by ``make repair-check``
+(``repair_check.rst``): x1 on release 2.1 of r19, which fails on the net that r19's sign-off
+failed, x2 on release 1.1 and x6 on release 1.2 of r19, and x4 on release 2.0 of r17, which pass.
+Run x3, on release 1.2, stopped in its first timing session, and x6 repeated it. Run x5 ran
+``make repair-check-fails``. Their WNS, TNS and hold equal the sign-off figures of the same
+layouts.
