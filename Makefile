@@ -351,13 +351,13 @@ repair-check: $(MACRO_LEFS) $(CELL_LEF)
 	$(call repair_check,$(REPAIR_CHECK),$(REPAIR_CHECK)/repair_check.rpt)
 
 # The judge must pass the common reports and a fanout over the limit only by an antenna diode,
-# miss the slew alone on slew_over and the hold alone on hold_negative, and refuse a missing
-# session and a cut row as unreadable (exit status 2).
+# miss the slew alone on slew_over, the hold alone on hold_negative and the parasitics alone on
+# unannotated, and refuse a missing session and a cut row as unreadable (exit status 2).
 REPAIR_CASES := tests/cases/repair_check_bad
 
 repair-check-fails:
 	@mkdir -p $(BUILD)/repair_check_fails
-	@for case in common:0: diode_fanout:0: slew_over:1:slew hold_negative:1:hold missing_session:2: unparsed_line:2:; do \
+	@for case in common:0: diode_fanout:0: slew_over:1:slew hold_negative:1:hold unannotated:1:parasitics missing_session:2: unparsed_line:2:; do \
 	    name=$${case%%:*}; rest=$${case#*:}; expected=$${rest%%:*}; item=$${rest#*:}; \
 	    log=$(BUILD)/repair_check_fails/$$name.log; \
 	    $(call repair_check,$(REPAIR_CASES)/$$name,$(BUILD)/repair_check_fails/$$name.rpt) > $$log 2>&1; status=$$?; \

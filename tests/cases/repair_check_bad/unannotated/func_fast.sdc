@@ -1,0 +1,1 @@
+../common/func_fast.sdc

@@ -1,0 +1,1 @@
+../common/func_slow.sdc

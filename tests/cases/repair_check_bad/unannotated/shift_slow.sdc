@@ -1,0 +1,1 @@
+../common/shift_slow.sdc
