@@ -45,5 +45,8 @@ for index in layout.layer_indexes():
         drawing = layout.layer(info.layer, 20)
         top.shapes(drawing).insert(top.shapes(index))
 
-layout.write(out)
+# The GDS carries no dates, so that a layout built again is the same file to the byte.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"streamed {top.name}: {len(found)} cells from the kit's layouts")
