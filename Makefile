@@ -245,16 +245,20 @@ $(BUILD)/eco/7_eco.odb: $(BUILD)/eco/7_shift.odb FORCE
 	$(call stage,$< flow/eco.tcl $(FLOW_COMMON),$(call run_layout,flow/eco.tcl,$(BUILD)/eco/7_eco.log))
 
 $(BUILD)/eco/7_slew.odb: $(BUILD)/eco/7_eco.odb FORCE
-	$(call stage,$< flow/eco_slew.tcl $(FLOW_COMMON),$(call run_layout,flow/eco_slew.tcl,$(BUILD)/eco/7_slew.log))
+	$(call stage,$< flow/eco_slew.tcl $(FLOW_COMMON),$(call run_layout,flow/eco_slew.tcl,$(BUILD)/eco/7_slew.log) \
+	    $(if $(ROUTED_REPAIR_$(RELEASE)),,&& $(call check_repair,$@)))
 
 # Release 2.1 repairs what the last slew repair leaves on the extraction of its routes, in a stage
-# of its own, and the final stage reads that.
+# of its own, and the final stage reads that. The last repair stage of every release stops the
+# build when make repair-check finds a miss on its database, which is then not marked as built.
 ROUTED_REPAIR_2.1 := yes
+check_repair = $(MAKE) --no-print-directory repair-check REPAIR_DATABASE=$(1)
 LAST_REPAIR := $(if $(ROUTED_REPAIR_$(RELEASE)),$(BUILD)/eco/7_limits.odb,$(BUILD)/eco/7_slew.odb)
 export LAST_REPAIR
 
 $(BUILD)/eco/7_limits.odb: $(BUILD)/eco/7_slew.odb FORCE
-	$(call stage,$< flow/eco_limits.tcl tools/routed_repair.tcl $(FLOW_COMMON),$(call run_layout,flow/eco_limits.tcl,$(BUILD)/eco/7_limits.log))
+	$(call stage,$< flow/eco_limits.tcl tools/routed_repair.tcl $(FLOW_COMMON),$(call run_layout,flow/eco_limits.tcl,$(BUILD)/eco/7_limits.log) \
+	    && $(call check_repair,$@))
 
 $(BUILD)/final/8_final.odb: $(LAST_REPAIR) FORCE
 	$(call stage,$< flow/final.tcl $(FLOW_COMMON),$(call run_layout,flow/final.tcl,$(BUILD)/final/8_final.log))
@@ -317,7 +321,8 @@ $(ECO)/layout/3_repair.odb: $(ECO)/layout/2_shift.odb FORCE
 	$(call stage,$<.inputs flow/lane_format/repair.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/repair.tcl,$(ECO)/layout/3_repair.log))
 
 $(ECO)/layout/4_slew.odb: $(ECO)/layout/3_repair.odb FORCE
-	$(call stage,$<.inputs flow/lane_format/slew.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/slew.tcl,$(ECO)/layout/4_slew.log))
+	$(call stage,$<.inputs flow/lane_format/slew.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/slew.tcl,$(ECO)/layout/4_slew.log) \
+	    && $(call check_repair,$@))
 
 $(ECO)/final/5_final.odb: $(ECO)/layout/4_slew.odb FORCE
 	$(call stage,$<.inputs flow/lane_format/final.tcl $(ECO_FLOW),$(call run_layout,flow/lane_format/final.tcl,$(ECO)/final/5_final.log))
@@ -334,7 +339,7 @@ $(ECO)/final/cittern_nav.gds: $(ECO)/final/5_final.odb FORCE
 # session. The database is only read, so that a stage can call this from its recipe once its
 # checkpoint is written. REPAIR_DATABASE names another database to judge.
 ifneq ($(RELEASE),1.2)
-REPAIR_DATABASE ?= $(BUILD)/eco/7_slew.odb
+REPAIR_DATABASE ?= $(LAST_REPAIR)
 REPAIR_CHECK ?= $(BUILD)/repair_check
 else
 REPAIR_DATABASE ?= $(ECO)/layout/4_slew.odb
@@ -775,14 +780,16 @@ signoff:
 	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=2.1 $(LAYOUT_CHECKS) macro-shift macro-shift-fails path-classes path-classes-routed handoff-check || status=1; \
 	$(MAKE) RELEASE=2.1 xcheck-fails probes proofs targets-fails lane-report-fails repair-check-fails check-floorplan-fails \
-	    || status=1; \
+	    equivalence-releases equivalence-releases-fails macro-gate-proof macro-gate-proof-fails || status=1; \
 	exit $$status
 
-# Release 2.1 is placed in CI, with its checks, the early sign-off and the equivalence proof.
+# Release 2.1 is placed in CI, with its checks, the early sign-off, the equivalence proof, the comparison
+# with release 2.0 and the proof of the macro gates.
 # Releases 1.1 and 2.0 left CI for time, and make signoff still builds release 1.1.
 ci:
 	$(MAKE) RELEASE=2.1 place check-floorplan check-floorplan-fails targets-fails lane-report-fails repair-check-fails \
-	    equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift probes proofs
+	    equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift probes proofs macro-gate-proof \
+	    macro-gate-proof-fails equivalence-releases equivalence-releases-fails
 
 test: function ci
 

@@ -215,7 +215,18 @@ Setting                      Release 2.1
 ``core_gated_leaf_load``     0.025 pF for a cluster of gated registers (0.035 pF in the earlier
                              releases)
 ``added_gate_classes``       the new gates, each a path class of its enable in ``make path-classes``
+``place_density``            0.34 in place of 0.40, for the 17% more wire of the gates and their copies
+``lane_roots_beside_mux``    each lane tree's root buffer is moved into its clock mux's row, just east
+                             of the mux, once the tree is built
+``lane_port_buffers``        ``buf_2`` on the data pins of both lanes, in place of the ``buf_4``
 ============================ =========================================================================
+
+Release 2.1 has one stage more, ``flow/eco_limits.tcl``. It takes the database of the last slew
+repair with its extraction and repairs slew, load and setup once more on the routed wires, in
+rounds that place new repeaters along the routes, route the changed nets and extract them again,
+and take a round back when it makes things worse. The final stage of release 2.1 reads its
+database (``eco/7_limits.odb``). The settings and the stage are derived in
+``runs/low_power_layout.rst``.
 
 ``make power-breakdown`` groups the sign-off power of a run by class, unit and clock gate,
 ``make macro-shift`` shifts every chain of the placed netlist with the macros preloaded and reads
@@ -239,6 +250,10 @@ The flow stops at the first of these faults:
 * a flop without a scan twin, a scan flop without a functional clock, or a chain that would end on
   the first stage of a synchronizer
 * a fault of the detailed placement that ``check_placement`` reports
+* a slew, load or fanout miss, or negative setup or hold at ss or ff in either mode, on the
+  database of the last repair stage (``eco/7_slew.odb``, ``eco/7_limits.odb`` in release 2.1 and
+  ``lane_format/layout/4_slew.odb`` in release 1.2), judged by ``make repair-check`` as sign-off
+  judges it; the stage then stays unbuilt
 
 ``scripts/check_floorplan.py`` then holds the DEF, the scan chain report and the settings to the
 rules of the floorplan: the 3:2 outline, the starting utilization, the placed utilization, the
@@ -349,8 +364,8 @@ the same list (``eco/limits.rpt``), the extracted timing, the clock reports and 
 report of the final design.
 
 ``make repair-check`` judges the database of the last repair stage (``eco/7_slew.odb``, for
-release 1.2 ``lane_format/layout/4_slew.odb``, or the one that ``REPAIR_DATABASE`` names) as
-sign-off does, on a DEF of its own with parasitics extracted as for the hand-off, and fails on
+release 2.1 ``eco/7_limits.odb``, for release 1.2 ``lane_format/layout/4_slew.odb``, or the one
+that ``REPAIR_DATABASE`` names) as sign-off does, and that stage's recipe runs it, on a DEF of its own with parasitics extracted as for the hand-off, and fails on
 any pin over the slew, load or fanout limit and on negative setup or hold in either mode at ss or
 ff. It only reads the database and writes ``repair_check/repair_check.rpt``
 (``runs/repair_check.rst``).
