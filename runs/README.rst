@@ -104,6 +104,18 @@ x3  42          repair check       n/a      n/a      n/a       n/a         n/a  
 x4  42          repair check       +0.691   0.000    +0.103    n/a         n/a     n/a        ``repair_check.rst``
 x5  42          repair check cases n/a      n/a      n/a       n/a         n/a     n/a        ``repair_check.rst``
 x6  42          repair check       +0.352   0.000    +0.126    n/a         n/a     n/a        ``repair_check.rst``
+n0  42          database read      n/a      n/a      n/a       2,047       n/a     n/a        ``low_power_layout.rst``
+n1  42          GDS, hand-off      -0.704   -15.534  +0.174    1,611       0       3,318,745  ``low_power_layout.rst``
+n2  42          routed repair      +0.171   0.000    +0.157    n/a         n/a     n/a        ``low_power_layout.rst``
+n3  42          global route       n/a      n/a      n/a       11,423      not run n/a        ``low_power_layout.rst``
+v1  42          placement          +0.095   0.000    n/a       280         not run n/a        ``low_power_layout.rst``
+v2  42          placement          n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
+l1  42          lane buffers       n/a      n/a      n/a       n/a         n/a     n/a        ``low_power_layout.rst``
+n4  42          GDS, hand-off      +0.623   0.000    +0.064    0           0       3,285,876  ``low_power_layout.rst``
+l2  42          lane buffers       n/a      n/a      n/a       n/a         n/a     n/a        ``low_power_layout.rst``
+n5  42          GDS, hand-off      +1.047   0.000    +0.159    0           0       3,289,142  ``low_power_layout.rst``
+x7  42          repair check       +0.623   0.000    +0.064    n/a         n/a     n/a        ``low_power_layout.rst``
+x8  42          repair check       +1.047   0.000    +0.159    n/a         n/a     n/a        ``low_power_layout.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -192,3 +204,15 @@ failed, x2 on release 1.1 and x6 on release 1.2 of r19, and x4 on release 2.0 of
 Run x3, on release 1.2, stopped in its first timing session, and x6 repeated it. Run x5 ran
 ``make repair-check-fails``. Their WNS, TNS and hold equal the sign-off figures of the same
 layouts.
+
+Runs n0 to n5, v1, v2, l1 and l2 close release 2.1's last misses (``low_power_layout.rst``). Run n0
+read r19's routed databases. Runs n1, n4 and n5 built release 2.1 from r19's synthesized netlist to
+its hand-off views, and their WNS, TNS and hold are the repair check's at ss where one was run (n4,
+n5) and else the router's after the routed repair stage (n1); their overflow is that of the first
+global route, in tracks. Run n2 was the routed repair stage on a copy of r19's last database, with
+the router's figures. Run n3 was stopped after its first global route. Runs v1 and v2 were
+placements judged by a trial global route, whose count of tracks above 115% is in the overflow
+column (r19's placement: 2,788); v2 tried the placer's uniform density and was stopped before it
+was judged, once v1's derived density had passed. Runs l1 and l2 put each lane buffer on the
+routed layouts of n1 and n4 and timed them with the hand-off parasitics. Runs x7 and x8 are the
+repair check on n4's and n5's last repair.

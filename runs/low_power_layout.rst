@@ -133,8 +133,161 @@ longer, and a ``buf_1`` there spreads them past the 0.6 ns limit. Release 2.1 th
 data pins a ``buf_1`` each (``lane_port_buffers`` in ``flow/low_power_90mhz.tcl``) and keeps the
 ``buf_4`` on the Ka pins. The earlier releases keep the ``buf_4`` on every pin.
 
-Release run
------------
+The net of the last slew repair
+-------------------------------
+
+Run n0 read r19's routed databases before and after ``flow/eco_slew.tcl`` (``eco/7_eco.odb`` and
+``eco/7_slew.odb``). Before the stage the net from ``load_slew61380`` (``buf_6``) to
+``load_slew61381`` (``buf_4``) and the antenna diode ``ANTENNA_69`` had its pins 242 um apart and
+1,136 um of wire, and the router's extraction read 0.894 ns of slew at its load::
+
+    load_slew61381/A                        0.500    0.894   -0.394 (VIOLATED)
+    ANTENNA_69/DIODE                        0.500    0.894   -0.394 (VIOLATED)
+
+The slew repair cut it into three nets with ``load_slew61609`` (``buf_2``), ``load_slew61610``
+(``buf_2``) and ``load_slew61611`` (``buf_1``), and sized them for the placement estimate of the new
+nets, about 80 um each. The route that followed took the net from ``load_slew61610`` to
+``load_slew61611``, whose pins are 81 um apart, over 948 um of wire with 216 turns on met1 and 166
+on met2, across the whole width of the channel between the history macro and the Ka record column
+(x 1,143 to 1,366 um). Its long met1 and met2 wire also drew a new antenna diode (``ANTENNA_111``,
+0.98 fF, which adds nothing to speak of). The stage's own report then read::
+
+    load_slew61611/A                        0.500    1.680   -1.180 (VIOLATED)
+    ANTENNA_111/DIODE                       0.500    1.680   -1.180 (VIOLATED)
+    load_slew61610/X                        0.500    1.653   -1.153 (VIOLATED)
+    load_slew61610/X                        0.199    0.218   -0.019 (VIOLATED)
+
+and sign-off 1.606 ns and 207.4 fF. Three more nets of the same repair went the same way (147 um
+apart and 1,315 um of wire, 185 um and 1,481 um, 177 um and 1,107 um), and the last of them carries
+the failing setup path through ``load_slew61612``.
+
+The channel is where the router had to go round. Release 2.1's global route ended with 2,047
+tracks of overflow, 1,852 of them in that channel (x 1,121 to 1,372 um, y 1,599 to 2,016 um), all
+on the vertical layers, where release 2.0 had none::
+
+    [INFO GRT-9011] Tightest area (1104.0, 1600.8) (1131.6, 1628.4) um: 134% of what detailed
+    routing can fill; 2.9% of the die is above 100%.
+
+Release 2.0 read 117% there. The channel's vertical wire of nets with a pin in it doubled (from
+151,000 um to 301,000 um), most of it on chains of repair inverters and buffers. The placement
+picture shows why: at the target density of 0.40, the placer packed the Ka channel into a block
+whose south side lies on this channel and left the north-west of the core empty, so that nearly
+all the traffic between the Ka channel and the rest of the core took this channel, where release
+2.0 had spread the cells round the filter macros on both sides. Release 2.1's gates and their
+copies add 17% of global route wire (7.43 M um against 6.36 M um) for 6% more nets.
+
+Fixes tried, each judged at placement or at global route:
+
+* The placer's routability mode (run n1, which also moved the lane tree roots): the placement came
+  out the same to the last micron of wire, since the placer's own check of its trial routes already
+  runs without it. Its routes overflowed by 1,611 tracks, and the routed repair stage left its
+  setup at -0.704 ns, on paths of the Ka observables through the channel.
+* A quarter of the vertical tracks kept back in the channel at global route (run n3): the global
+  router did not take the nets elsewhere, and its first routes had 11,423 tracks of overflow in
+  place of 1,611. The run was stopped there.
+* The target density lowered to keep release 2.0's wire for each unit of placed area, 0.40 x 6.36 /
+  7.43 = 0.34 (run v1): the trial route of the placement had 280 tracks above 115% in place of
+  2,788, 1% of the die above 100% in place of 3%, and the tightest area at 128%, at the mouth of the
+  filter macros' channel; the placement's wire fell from 4.74 M um to 4.25 M um and its worst setup
+  rose from -2.519 ns to +0.095 ns. Release 2.1 takes this (``place_density`` in
+  ``flow/low_power_90mhz.tcl``).
+
+Lane tree roots and data buffers
+--------------------------------
+
+The tree builder places a lane tree's root buffer among the tree's first branches, and the lane
+clock mux, the weakest stage of the tree, then drives the wire to it. In r19 that wire was 86 um
+for the X lane and 42 um for Ka (267 um for X on w8). Release 2.1 now moves each root, found as
+the one cell on its mux's output net, into the mux's row just east of it once the tree is built,
+and the legalization that follows keeps it there. On run n4 the mux nets are 7.5 um (X) and
+10.5 um (Ka), and the X lane's falling-edge capture flops see the clock at 1.522 ns at ss, against
+1.594 ns in r19.
+
+The data pins are then given their buffers by one rule for both lanes. Each lane takes the cell,
+of ``buf_1``, ``buf_2``, ``buf_4`` and ``buf_6``, that leaves the widest window, taken as the
+smaller of its setup and hold windows over its twelve capture flops at ss and ff, among the cells
+that keep every capture flop's D pin 10% inside the 0.5 ns slew limit, as the flow's repairs aim,
+and the spread within 0.6 ns. The data is centred on the clock at the pins, so the widest of the
+smaller windows is the capture point nearest the middle of the eye, and the slew bound keeps the
+lane away from the limit that r19's ``buf_1`` on ``x_lane_data[0]`` broke at sign-off (0.511 ns).
+Run l2 put each cell on the six pins of both lanes of the routed layout of n4 and timed them with
+its hand-off parasitics, one corner a session:
+
+========= =========== =========== ========== =========== =========== ==========
+Cell      Ka hold, ss Ka setup,ss Ka slew    X hold, ss  X setup, ss X slew
+========= =========== =========== ========== =========== =========== ==========
+``buf_1``  0.254 ns   1.175 ns    0.559 ns   0.341 ns    1.160 ns    0.573 ns
+``buf_2``  0.104 ns   1.301 ns    0.237 ns   0.162 ns    1.292 ns    0.244 ns
+``buf_4``  0.064 ns   1.354 ns    0.230 ns   0.115 ns    1.348 ns    0.149 ns
+``buf_6``  0.026 ns   1.414 ns    0.230 ns   0.074 ns    1.410 ns    0.120 ns
+========= =========== =========== ========== =========== =========== ==========
+
+Hold at ss is the smaller window in every case, since setup stays above 1.1 ns at both corners and
+hold at ff above 0.93 ns, and every spread stays under 0.41 ns. ``buf_1`` breaks the slew bound on both
+lanes, so the rule gives ``buf_2`` to both (``lane_port_buffers`` in ``flow/low_power_90mhz.tcl``).
+The same measurement on run n1, whose placement was r19's (run l1), had given ``buf_4`` for Ka, where
+``buf_2`` reached 0.497 ns of slew on its longer nets, and ``buf_2`` for X.
+
+Routed repair
+-------------
+
+Whatever a route still leaves is repaired by a stage of its own on the routed database,
+``flow/eco_limits.tcl`` (``eco/7_limits.odb``), which only release 2.1 runs. It reads the last
+slew repair's database with its extraction and repairs slew, load and setup in up to three rounds
+on the routed wires. Each round places new repeaters along the routes that went round, sizes cells
+for the extracted load, routes the changed nets, extracts them again and is taken back if it makes
+things worse. Hold is left to the earlier stages. Run n2 ran the stage on a copy of r19's
+``eco/7_slew.odb``:
+
+======================================= ============== ==============
+Figure (router's extraction, ss)        r19 before     n2 after
+======================================= ============== ==============
+worst setup                             -0.321 ns      +0.171 ns
+worst slew                              1.680 ns       0.510 ns
+pins over a limit                       15             3
+``load_slew61610`` to its next load     948 um, 218 fF 3.9 um
+======================================= ============== ==============
+
+The round put two repeaters (``load_slew61706`` and ``load_slew61708``) on the detour and routed it
+again in 114 um. The three pins left over were the X lane's ``buf_1`` at ``x_lane_data[0]``, which
+the stage may not touch (0.510 ns, 0.511 ns at sign-off), and which the new lane buffers remove.
+On the layouts of n4 and n5 the last slew repair left nothing over a limit, and the stage kept its
+first round. That round also gave a buffer to about 50 macro pins whose nets a neighbour's
+switching could upset (``RCX-0932``), which cost no slack.
+
+The last repair stage now runs ``make repair-check`` on its database and stays unbuilt when that
+finds a miss (``repair_check.rst``). On r19's last repair it fails with sign-off's figures (run x1)
+and on releases 1.1, 1.2 and 2.0 it passes (runs x2, x6 and x4).
+
+Trial runs
+----------
+
+Runs n4 and n5 built release 2.1 from r19's synthesized netlist to its hand-off views with all the
+changes above, n4 with ``buf_4`` on the Ka pins and n5 with the final settings. Runs x7 and x8 are
+``make repair-check`` on their ``eco/7_limits.odb``, x8 from within n5's stage:
+
+=============================== ============ ============ ============
+Figure                          r19          n4           n5
+=============================== ============ ============ ============
+global route overflow           2,047        0            0
+tightest area                   134%         112%         109%
+global route wire               7.43 M um    n/a          6.77 M um
+pins over a limit, last repair  15           0            0
+setup ss, repair check          -0.1593 ns   +0.6233 ns   +1.0468 ns
+hold ss, repair check           +0.1441 ns   +0.0640 ns   +0.1590 ns
+hold ff, repair check           +0.1670 ns   +0.1548 ns   +0.1706 ns
+Ka window, ss (setup / hold)    1.210/0.144  1.354/0.064  1.320/0.170
+X window, ss (setup / hold)     1.277/0.209  1.292/0.162  1.301/0.159
+Ka / X spread, ss               0.371/0.358  0.333/0.306  0.276/0.309
+=============================== ============ ============ ============
+
+The worst hold of n4 was the Ka lane's falling-edge capture at 0.064 ns with ``buf_4``, which the
+lane rule had priced at 0.064 ns on the same layout. n5's worst setup path no longer runs through
+the channel beside the history macro: in both it lies inside the X range correlators
+(``quadrature_negated[0]`` to ``carries[7]`` on n5).
+
+Release run r19
+---------------
 
 The release run r19 built release 2.1 with these settings to GDS. Its own checks passed: all eight
 targets (core skew 0.516 ns and insertion 3.342 ns at ss at nominal delays, lane insertion 1.658 ns,
