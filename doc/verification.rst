@@ -933,7 +933,12 @@ These answers have limits. At a release both mutants count as survivors, since t
 probes nor the proof. The probes and the proof name internal signals (``time_tag`` of ``u_registers``,
 ``switch_late``, ``step_converted`` and ``doppler_accel_step`` of the Ka ``observables``, and ``active``, ``slot`` and
 ``frame_b_source`` of ``u_filter``), so a change of these names stops them with an error until they follow it. The
-proof covers the Ka observables and the filter alone and rests on the latch model of the gate cell. The carry run
+proof covers the Ka observables and the filter alone and rests on the latch model of the gate cell. Its clock
+comes from an undriven wire marked as the global clock, and with the proof tools of this machine
+each register on such a wire takes a free clock of its own, as was seen while the macro gate proof
+was written. The toggle that makes the core clock then changes at free times, which widens the
+behaviours that the proof covers, but the proof was not rerun with the clock as a port, as
+``tb/formal/macro_gate_proof.sv`` has it. The carry run
 holds each tag to the spacing of the records and to the present cycle, not to the dump cycle, which the pins do not
 show.
 
