@@ -12,7 +12,7 @@ so their figures are estimates.
 
 Two grades are delivered. Release 1.2 runs the core at 75 MHz and the lanes at 60 MHz, and release 2.0, the 90 MHz
 grade, runs the core at 90 MHz and the lanes at 72 MHz with the same function, pins and outline. Release 2.1, the grade
-with its clock power cut, is not signed off (see its section). The sections after the grades' own describe release
+with its clock power cut, is signed off as well (see its section). The sections after the grades' own describe release
 1.2, and hold for the grades except where their sections give other figures.
 
 The 90 MHz grade
@@ -74,23 +74,24 @@ Release 2.1
 -----------
 
 Release 2.1 is the 90 MHz grade with clock gates, laid out again from synthesis on the grade's outline, pins and macro
-places, with the same clocks, budgets, registers and test ports. Its figures are from run r19, which failed two
-sign-off checks on one net (setup -0.159 ns at ss on two endpoints, and a slew of 1.606 ns), so its views are not
-signed off. ``make handoff`` builds them into ``build/grade_low_power/handoff/``. For the top level it differs from
-release 2.0 in three ways:
+places, with the same clocks, budgets, registers and test ports. Its figures are from the release run r20 and the
+sign-off run r21, and ``make handoff`` builds its views into ``build/grade_low_power/handoff/``. For the top level it
+differs from release 2.0 in three ways:
 
 * The port 1 clock ``clk1`` of every SRAM is tied low, and each macro's port 0 clock passes a gate that opens only in a
   cycle that reads or writes it. ``csb0`` is held high while ``scan_en`` is high, so a scan shift leaves the macro
   contents unchanged.
 * Nine more gates take the channel configuration, the observables' prediction and results, the record windows and
   the filter's update results off the free clock. The registers and every port's behaviour are unchanged.
-* The X lane's data pins are buffered by a ``buf_1`` each, the Ka lane's by a ``buf_4`` as before.
+* The data pins of both lanes are buffered by a ``buf_2`` each, in place of the ``buf_4``, and each lane tree's root
+  buffer sits beside its clock mux at the west edge.
 
-The core clock arrives from 2.825 to 3.342 ns at ss at nominal delays (0.516 ns of skew), and its mean arrival is
-3.065 ns at ss and 1.200 ns at ff. The lane windows at ss are 1.210 ns of setup and 0.144 ns of hold for Ka and 1.277 ns
-and 0.209 ns for X, with a spread of 0.374 ns at most. The Gray buses reach their first synchronizer stage within
-2.883 ns with 0.374 ns of skew. The workload at tt takes 109.9 mW (estimate), of which 76.4 mW in the standard cells and
-33.5 mW in the SRAMs, and the static IR drop is 0.135% at worst.
+The core clock arrives within 3.093 ns at ss at nominal delays with 0.351 ns of skew, and its mean arrival is 2.967 ns
+at ss and 1.171 ns at ff. The lane clocks' mean arrivals are 1.296 ns (Ka) and 1.317 ns (X) at ss and 0.488 ns and
+0.499 ns at ff. The lane windows at ss are 1.320 ns of setup and 0.170 ns of hold for Ka and 1.301 ns and 0.159 ns for
+X, with a spread of 0.309 ns at most. The Gray buses reach their first synchronizer stage within 2.686 ns with
+0.789 ns of skew. The workload at tt takes 108.9 mW (estimate), of which 75.5 mW in the standard cells and 33.5 mW in
+the SRAMs, and the static IR drop is 0.134% at worst.
 
 Views
 -----

@@ -116,6 +116,8 @@ l2  42          lane buffers       n/a      n/a      n/a       n/a         n/a  
 n5  42          GDS, hand-off      +1.047   0.000    +0.159    0           0       3,289,142  ``low_power_layout.rst``
 x7  42          repair check       +0.623   0.000    +0.064    n/a         n/a     n/a        ``low_power_layout.rst``
 x8  42          repair check       +1.047   0.000    +0.159    n/a         n/a     n/a        ``low_power_layout.rst``
+r20 42          whole sign-off     +1.047   0.000    +0.159    0           0       3,222,552  ``whole_signoff.rst``
+r21 42          sign-off of 2.1    +1.047   0.000    +0.159    0           0       3,222,552  ``whole_signoff.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -216,3 +218,9 @@ column (r19's placement: 2,788); v2 tried the placer's uniform density and was s
 was judged, once v1's derived density had passed. Runs l1 and l2 put each lane buffer on the
 routed layouts of n1 and n4 and timed them with the hand-off parasitics. Runs x7 and x8 are the
 repair check on n4's and n5's last repair.
+
+Run r20 is ``make signoff`` on a clean clone of commit ``0adc3a3``: releases 1.1 and 1.2 passed,
+byte for byte as in r19, every project check passed, and release 2.1's sign-off failed only on two
+rows of ``tb/pending`` that nothing failed under. Run r21 is the sign-off command on release 2.1's
+configuration alone, on r20's build from a clean clone of commit ``5f2c6eb``, and passed. Rows r20
+and r21 give release 2.1's figures; their area is the sign-off command's cell and macro area.

@@ -328,3 +328,29 @@ NCO phase           +2.028       +1.903
 Every gate enable keeps more than 1.1 ns: ``gate_result`` +1.119, ``gate_prediction`` +2.238,
 ``gate_config`` +2.350, ``gate_datapath`` +2.409, ``gate_bank`` +3.020, ``gate_update`` +4.030,
 ``gate_window`` +4.174 and ``gate_macro`` +4.311 ns.
+
+Release run r20
+---------------
+
+The release run r20 built release 2.1 with these settings to the same layout as n5, and run r21's
+sign-off passed it (``whole_signoff.rst``). Its own checks passed: the repair check of its last
+repair stage, all eight targets, the per-lane report, the scan and macro shift simulations, the
+four-state reset check and the hand-off views read back with 0 faults.
+
+================================ ============ ============
+Figure (ss)                      r19          r20
+================================ ============ ============
+core clock insertion (nominal)   3.342 ns     3.093 ns
+core clock skew (nominal)        0.516 ns     0.351 ns
+lane clock insertion             1.658 ns     1.608 ns
+lane spread                      0.374 ns     0.297 ns
+Gray bus delay and skew          2.883, 0.374 2.686, 0.789
+NCO frequency, Ka and X          1.625, 1.573 1.429, 1.304
+NCO phase, Ka and X              2.028, 1.903 1.885, 2.340
+least gate enable slack          1.119 ns     1.733 ns
+================================ ============ ============
+
+The core skew now meets the plan's aim of 0.40 ns without a change to the tree: the placement at
+the lower density spreads the registers evenly round the macros, and the tree's taps then carry
+more even loads. The NCO paths keep more than 1.3 ns at ss, on the hand-off parasitics
+(``make path-classes-routed``).

@@ -31,20 +31,20 @@ cittern_nav_90mhz,timed_endpoints,64448
 cittern_nav_90mhz,wire_length_um,4.61101e+06
 cittern_nav_90mhz_low_power,bench_capacity_msps,86.3975
 cittern_nav_90mhz_low_power,bench_channel_msps,72.0045
-cittern_nav_90mhz_low_power,cell_area_um2,1.07205e+06
+cittern_nav_90mhz_low_power,cell_area_um2,1.04007e+06
 cittern_nav_90mhz_low_power,core_area_um2,6.29015e+06
 cittern_nav_90mhz_low_power,die_area_um2,6.39597e+06
 cittern_nav_90mhz_low_power,excepted_endpoints,126
 cittern_nav_90mhz_low_power,exceptions,21
-cittern_nav_90mhz_low_power,hold_slack_ns,0.144103
+cittern_nav_90mhz_low_power,hold_slack_ns,0.158988
 cittern_nav_90mhz_low_power,max_delays_ns,10
 cittern_nav_90mhz_low_power,period_ns,11.111
-cittern_nav_90mhz_low_power,power_mw,109.877
-cittern_nav_90mhz_low_power,setup_slack_ns,-0.159341
-cittern_nav_90mhz_low_power,standard_cell_power_mw,76.3912
+cittern_nav_90mhz_low_power,power_mw,108.94
+cittern_nav_90mhz_low_power,setup_slack_ns,1.04684
+cittern_nav_90mhz_low_power,standard_cell_power_mw,75.4556
 cittern_nav_90mhz_low_power,synth_cells,72860
-cittern_nav_90mhz_low_power,timed_endpoints,66976
-cittern_nav_90mhz_low_power,wire_length_um,5.533e+06
+cittern_nav_90mhz_low_power,timed_endpoints,67004
+cittern_nav_90mhz_low_power,wire_length_um,4.97469e+06
 cittern_nav_lane_format,bench_capacity_msps,72.0046
 cittern_nav_lane_format,bench_channel_msps,60.0015
 cittern_nav_lane_format,cell_area_um2,993189

@@ -386,3 +386,89 @@ mutants, all and control                 96.7%, 95.0%   90.0%, 100%
 Not checked in this run: the comparison of the RTL of releases 2.0 and 2.1 (runs q1 to q3, apart
 from it), LVS of the netlist with physical cells, and a byte comparison of releases 1.1 and 1.2
 with r17's layouts.
+
+Runs r20 and r21, the release run of 2.1
+----------------------------------------
+
+Run r20 is ``make signoff`` on a clean clone of commit ``0adc3a3`` with ``build/`` empty, at
+``THREADS=8``. It took 2 hours 47 minutes and ended with exit status 2:
+
+.. code-block:: text
+
+   SIGNOFF PASS cittern_nav: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS cittern_nav_lane_format: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF FAIL cittern_nav_90mhz_low_power (not signed off): 26 passed; failed: slack, electrical;
+     not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Release 2.1's two failed checks failed on ``tb/pending`` alone, whose rows of r19's misses were
+still in that commit. Every item under them passed:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row cittern_nav_90mhz_low_power:electrical:*: remove the row
+   FAIL  slack        42 of 43 items passed
+         fail pending/setup/func/ss_100C_1v60: nothing fails under the pending row
+         cittern_nav_90mhz_low_power:slack:setup/func/ss_100C_1v60: remove the row
+
+Every project check of r20 passed on the three layouts: the repair check of each last repair stage
+(0 of 24 items over on each), the floorplan and scan checks, the scan shift simulation through
+every chain, the four-state reset check, all eight targets and the per-lane report of each release,
+the path classes, the macro shift probe on release 2.1 (and its refusal of release 1.1), the hand-off
+views of release 2.1 read back with 0 faults, the probe runs and proofs, the release comparison
+(546 points equal) and the macro gate proof, each check's failing input included.
+
+Run r21 is the sign-off command alone on release 2.1's configuration, from a clean clone of commit
+``5f2c6eb``, which only empties ``tb/pending``, on r20's build folder (``signoff run
+signoff/cittern_nav_90mhz_low_power.toml -D build=... -j 6 --record``). It ran beside the end of
+r20, took 42 minutes, and gave the same figures as r20's own sign-off of release 2.1:
+
+.. code-block:: text
+
+   SIGNOFF PASS cittern_nav_90mhz_low_power: 28 passed; not applicable: lock, frozen, rebuilt, levels,
+     faults, record
+
+So release 2.1 is signed off by r20's layouts, project checks and sign-off of releases 1.1 and 1.2,
+and r21's sign-off of release 2.1 on the same build, and not by one ``make signoff`` alone.
+
+Releases 1.1 and 1.2 came out byte for byte as in r19. The DEF and the netlist files are equal. The
+GDS files equal r19's once the dates of r19's library and structure records are set to zero, since
+the GDS is now written without dates (``flow/stream.py``). The checksums, for the next run:
+
+=========================================== ================================================================
+File                                        SHA-256 (r20)
+=========================================== ================================================================
+``final/cittern_nav.gds`` (1.1)             ``ffc4299913af5adf4b7369806d17f15db2b34fb503da717488230703777934f7``
+``final/cittern_nav.def`` (1.1)             ``200d65f8ab2a0b5458160f85ea037974c1926e7176dbce551fc435c248f0470a``
+``final/cittern_nav.v`` (1.1)               ``67170e2540054ea6edc118d6928652a06bacc7238bfeb6be0d345bf7d655f502``
+``lane_format/final/cittern_nav.gds`` (1.2) ``2e5c5c2c2628b2f9630ab08893964c0e1d067848e30eccc039198e29313873ad``
+``lane_format/final/cittern_nav.def`` (1.2) ``3db81a54bbe26022aecc297dc355987ef07d48c17aa812ac6dcbd8e20ee983dd``
+``lane_format/final/cittern_nav.v`` (1.2)   ``905654e708e65b2a8c76c24ba10a90c378652ccbefe88591a4ff626b0b94a3b3``
+=========================================== ================================================================
+
+Release 2.1's layout came out byte for byte as that of the trial run n5 (the same DEF).
+
+======================================== ============== ============== ==============
+Figure                                   r17 (2.0)      r19 (2.1)      r20 (2.1)
+======================================== ============== ============== ==============
+setup slack, functional, ss              +0.691 ns      -0.159 ns      +1.047 ns
+setup slack, functional, tt and ff       +1.317, +1.297 +1.255, +1.258 +1.320, +1.300
+hold slack, functional, ss and ff        +0.103, +0.172 +0.144, +0.167 +0.159, +0.171
+setup and hold, shift, ss                +5.863, +0.669 +5.803, +0.553 +5.643, +0.650
+setup and hold, shift, ff                +8.230, +0.172 +8.201, +0.167 +8.139, +0.171
+pins over slew, load, fanout limits      0              14, 1, 0       0
+clock pin slew at tt                     137.0 ps       127.9 ps       134.9 ps
+IR drop, worst rail                      0.202%         0.135%         0.134%
+power (estimate)                         164.9 mW       109.9 mW       108.9 mW
+standard cell power                      94.5 mW        76.4 mW        75.5 mW
+DRC markers, LVS                         0, pass        0, pass        0, pass
+core clock insertion, ss (own)           3.253 ns       3.342 ns       3.093 ns
+core clock skew, ss (own, nominal)       0.462 ns       0.516 ns       0.351 ns
+lane spread, ss (own)                    0.284 ns       0.374 ns       0.297 ns
+cells (synthesized netlist)              69,974         72,860         72,860
+mutants, all and control                 96.7%, 95.0%   90.0%, 100%    90.0%, 100%
+======================================== ============== ============== ==============
+
+Not checked in these runs: LVS of the netlist with physical cells (the sign-off LVS takes the SRAMs
+as black boxes), and the answers to the three mutant survivors, which run outside the release run
+(``doc/verification.rst``).

@@ -26,45 +26,48 @@ clock gates, against its own limits (`signoff/cittern_nav_90mhz_low_power.toml`:
 the standard cells). A second patch in three parts (`eco/low_power_*.patch`), applied after release 1.2's, ties the
 unused port 1 clock of every SRAM low, puts a gate on each SRAM's port 0 clock with `csb0` held high in shift, and gates
 nine register groups whose load conditions are low in most workload cycles. Its core tree holds the gated clusters
-smaller, its X lane data pins get a smaller buffer, and it keeps release 2.0's outline, each behind a setting that only
-it sets (`flow/low_power_90mhz.tcl`, `runs/low_power_layout.rst`, `runs/power.rst`). `make` builds release 2.1 by
+smaller, its placement aims at a lower density (0.34) so that the routes between the Ka channel and the rest of the
+core no longer crowd the channel beside the history macro, its lane tree roots sit beside their clock muxes, its lane
+data pins get a `buf_2` each by one rule from the measured windows, and it keeps release 2.0's outline, each behind a
+setting that only it sets (`flow/low_power_90mhz.tcl`, `runs/low_power_layout.rst`, `runs/power.rst`). A stage of its
+own repairs what the last slew repair leaves on the routed wires (`flow/eco_limits.tcl`), and the last repair stage of
+every release stops the build when `make repair-check`, which judges its database as sign-off does, finds a miss. `make` builds release 2.1 by
 default in `build/grade_low_power/`; `RELEASE=2.0`, `1.2` and `1.1` select the earlier releases.
 
-Release 2.1 is **not signed off**. Run r19, `make signoff` on a clean clone of commit `c6645dd`, built releases 1.1,
-1.2 and 2.1 and passed releases 1.1 and 1.2 again with r17's figures, but release 2.1's configuration failed two checks
-on one net that the flow's last slew repair left on a long detour: setup at ss is -0.159 ns on two endpoints, and one
-net has 1.606 ns of slew and 207 fF of load (`runs/low_power_layout.rst`). Its other 26 checks passed, both power goals
-among them (109.9 mW and 76.4 mW), and so did every one of the project's own checks on the three layouts. The
-comparison of the RTL of releases 2.0 and 2.1 passes with both clock pins of every macro set aside (run q4), and a
-proof holds each macro gate to every edge at which `csb0` is low (run q6). The two misses stand in `tb/pending`, and
-release 2.1 is not signed off until one `make signoff` passes all three configurations and every project check.
+Release 2.1 is **signed off**. Run r20, `make signoff` on a clean clone of commit `0adc3a3`, built releases 1.1, 1.2
+and 2.1 to GDS, gave SIGNOFF PASS for releases 1.1 and 1.2, and every one of the project's own checks passed on the
+three layouts. Its sign-off of release 2.1 passed every item but two rows of `tb/pending` left from r19, under which
+nothing failed any more. Run r21 ran the sign-off command alone on release 2.1's configuration, on r20's build folder
+from a clean clone of commit `5f2c6eb`, which only empties `tb/pending`, and gave SIGNOFF PASS (`runs/whole_signoff.rst`).
+So release 2.1 rests on two runs and not on one `make signoff` alone. Releases 1.1 and 1.2 came out byte for byte as
+in r19.
 
 Releases 1.1, 1.2 and 2.0 are routed to merged GDS. Run r17, `make signoff` on a clean clone of commit `6b30702`,
 built release 1.1, the ECO of release 1.2 on it and the grade from synthesis, and gave SIGNOFF PASS for all three sign-off configurations in both modes at ss, tt and ff, and every one of the project's own checks passed on the three layouts. Release 1.1's
 and release 1.2's layouts came out byte for byte as in run r15. (Run r16, on commit `96180c7` with the same build
-inputs, passed releases 1.1 and 1.2 and stopped in the grade's sign-off when the disk filled.) Releases 1.2 and 2.0 are **signed off**. The figures below come from r15 for release
-1.2, from r17 for the grade and from r19 for release 2.1 (build inputs of commit `c6645dd`; the later commits change
-only documents, run records and `runs/signoff.csv`); the runs are listed in `runs/README.rst`. Paths through an SRAM rest on its
+inputs, passed releases 1.1 and 1.2 and stopped in the grade's sign-off when the disk filled.) Releases 1.2, 2.0 and 2.1 are **signed off**. The figures below come from r15 for release
+1.2, from r17 for the grade and from r20 and r21 for release 2.1 (build inputs of commit `0adc3a3`; the later commits
+change only `tb/pending`, documents, run records and `runs/signoff.csv`); the runs are listed in `runs/README.rst`. Paths through an SRAM rest on its
 typical-only timing model, so their slack, the power and the IR drop are estimates.
 
-| Target | Limit | Release 1.2 (r15) | Release 2.0, 90 MHz grade (r17) | Release 2.1, low power (r19) |
+| Target | Limit | Release 1.2 (r15) | Release 2.0, 90 MHz grade (r17) | Release 2.1, low power (r20, r21) |
 |---|---|---|---|---|
-| sign-off command, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 29 checks | SIGNOFF FAIL, 26 of 28 checks; slack and electrical missed on one net |
+| sign-off command, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks (r21); r20 failed only on two stale `tb/pending` rows |
 | core clock, lane clocks | 75 MHz, 60 MHz; grade 90 MHz, 72 MHz | 13.333 ns, 16.666 ns | 11.111 ns, 13.888 ns | 11.111 ns, 13.888 ns |
-| setup, functional, ss_100C_1v60, extracted with 5% OCV | slack not negative | +0.352 ns (tt +1.319, ff +1.295 ns) | +0.691 ns (tt +1.317, ff +1.297 ns) | **-0.159 ns**, 2 endpoints (tt +1.255, ff +1.258 ns) |
-| hold, functional, extracted with 5% OCV | slack not negative | ss +0.126 ns, ff +0.164 ns, tt +0.298 ns | ss +0.103 ns, ff +0.172 ns, tt +0.313 ns | ss +0.144 ns, ff +0.167 ns, tt +0.307 ns |
-| shift mode, setup and hold | slack not negative | ss +5.661 and +0.683 ns, ff +8.137 and +0.164 ns | ss +5.863 and +0.669 ns, ff +8.230 and +0.172 ns | ss +5.803 and +0.553 ns, ff +8.201 and +0.167 ns |
+| setup, functional, ss_100C_1v60, extracted with 5% OCV | slack not negative | +0.352 ns (tt +1.319, ff +1.295 ns) | +0.691 ns (tt +1.317, ff +1.297 ns) | +1.047 ns (tt +1.320, ff +1.300 ns) |
+| hold, functional, extracted with 5% OCV | slack not negative | ss +0.126 ns, ff +0.164 ns, tt +0.298 ns | ss +0.103 ns, ff +0.172 ns, tt +0.313 ns | ss +0.159 ns, ff +0.171 ns, tt +0.303 ns |
+| shift mode, setup and hold | slack not negative | ss +5.661 and +0.683 ns, ff +8.137 and +0.164 ns | ss +5.863 and +0.669 ns, ff +8.230 and +0.172 ns | ss +5.643 and +0.650 ns, ff +8.139 and +0.171 ns |
 | port budgets: record stream 5.3 ns, register port 6.7 ns, exciter 6.0 ns | met at the mean clock arrival | all port paths within the sign-off slack items | all port paths within the sign-off slack items | all port paths within the sign-off slack items |
-| port registers and clock pin slew | within the sign-off limits | all 16 clock items pass, clock pin slew 144.6 ps at tt | all 16 clock items pass, clock pin slew 137.0 ps at tt | all 16 clock items pass, clock pin slew 127.9 ps at tt |
-| core clock insertion at ss | 3.5 ns | 3.190 ns at nominal delays | 3.253 ns at nominal delays | 3.342 ns at nominal delays |
-| core clock skew at ss | 0.6 ns | 0.360 ns nominal, 0.661 ns with the derates | 0.462 ns nominal, 0.764 ns with the derates | 0.516 ns nominal (aim 0.40 ns missed) |
-| lane clock insertion at ss | 3.0 ns | 1.609 ns at worst (X) | 1.634 ns at worst (X) | 1.658 ns at worst (X) |
-| lane data-minus-clock spread | 0.6 ns | 0.280 ns at worst (ss) | 0.280 ns at worst (ss, hand-off of h2); per-flop report in `build/grade_90mhz/handoff/lane_report.rpt` | 0.374 ns at worst (ss); hold window X 0.209 ns, Ka 0.144 ns |
-| Gray pointer buses, delay and skew | 10 ns, 3 ns | 2.692 ns and 0.206 ns at worst (ss) | 2.653 ns and 0.507 ns at worst (ss, hand-off of h2) | 2.883 ns and 0.374 ns at worst (ss) |
-| NCO frequency step and phase in one core cycle, ss, hand-off parasitics | slack not negative | Ka +1.526 and +2.056 ns, X +1.556 and +3.027 ns | Ka +1.154 and +1.668 ns, X +1.060 and +2.112 ns (hand-off of h2) | Ka +1.625 and +2.028 ns, X +1.573 and +1.903 ns |
+| port registers and clock pin slew | within the sign-off limits | all 16 clock items pass, clock pin slew 144.6 ps at tt | all 16 clock items pass, clock pin slew 137.0 ps at tt | all 16 clock items pass, clock pin slew 134.9 ps at tt |
+| core clock insertion at ss | 3.5 ns | 3.190 ns at nominal delays | 3.253 ns at nominal delays | 3.093 ns at nominal delays |
+| core clock skew at ss | 0.6 ns | 0.360 ns nominal, 0.661 ns with the derates | 0.462 ns nominal, 0.764 ns with the derates | 0.351 ns nominal (aim 0.40 ns met) |
+| lane clock insertion at ss | 3.0 ns | 1.609 ns at worst (X) | 1.634 ns at worst (X) | 1.608 ns at worst (Ka) |
+| lane data-minus-clock spread | 0.6 ns | 0.280 ns at worst (ss) | 0.280 ns at worst (ss, hand-off of h2); per-flop report in `build/grade_90mhz/handoff/lane_report.rpt` | 0.297 ns at worst (ss, own); hand-off windows at ss Ka 1.320 / 0.170 ns, X 1.301 / 0.159 ns, at ff Ka 1.305 / 0.984 ns, X 1.300 / 0.977 ns (setup / hold) |
+| Gray pointer buses, delay and skew | 10 ns, 3 ns | 2.692 ns and 0.206 ns at worst (ss) | 2.653 ns and 0.507 ns at worst (ss, hand-off of h2) | 2.686 ns and 0.789 ns at worst (ss) |
+| NCO frequency step and phase in one core cycle, ss, hand-off parasitics | slack not negative | Ka +1.526 and +2.056 ns, X +1.556 and +3.027 ns | Ka +1.154 and +1.668 ns, X +1.060 and +2.112 ns (hand-off of h2) | Ka +1.429 and +1.885 ns, X +1.304 and +2.340 ns |
 | carrier loop update after a prompt dump | at most 22 core cycles | 5 cycles, RTL assertion | 5 cycles, same RTL and assertion | 5 cycles, same RTL and assertion |
-| static IR drop, fed at the met5 strap ends, each SRAM at 4 mW | 3% per rail | 0.177% at worst, power 141.4 mW | 0.202% at worst, power 164.9 mW | 0.135% at worst |
-| antennas, slew, capacitance, fanout | within limits | no net or pin over | no net or pin over | **one net over**: slew 1.606 ns, 207.4 fF |
+| static IR drop, fed at the met5 strap ends, each SRAM at 4 mW | 3% per rail | 0.177% at worst, power 141.4 mW | 0.202% at worst, power 164.9 mW | 0.134% at worst |
+| antennas, slew, capacitance, fanout | within limits | no net or pin over | no net or pin over | no net or pin over |
 | DRC, LVS | no marker | 0 markers, LVS passes with the SRAMs as black boxes | 0 markers, LVS passes with the SRAMs as black boxes | 0 markers, LVS passes with the SRAMs as black boxes |
 | sustained channel rate | 59.97 Msps; grade 71.96 | 60.002 Msps (`format_workload`) | 72.004 Msps (`format_workload`) | 72.004 Msps |
 | capacity, no sample lost | 71.9 Msps; grade 86.28 | 72.005 Msps (`format_capacity`) | 86.397 Msps (`format_capacity`) | 86.397 Msps |
@@ -72,8 +75,8 @@ typical-only timing model, so their slack, the power and the IR drop are estimat
 | scan chains | core chains within two flops | 1632 to 1634 flops, every chain shifts | 1632 to 1633 flops, every chain shifts | 1633 to 1634 flops, every chain shifts; no macro written in shift |
 | outline and starting utilization | 3:2, long edge west, 46% | 2064.94 um by 3097.41 um, 45.90% | 2064.94 um by 3097.41 um, 46.08% (derived again) | 2064.94 um by 3097.41 um, 46.22% (release 2.0's outline kept) |
 | coverage, mutants | 90% lines and branches | 99.78% and 99.43%; mutants 96.7% and 95.0% | 99.78% and 99.43%; mutants 96.7% and 95.0% | 99.79% and 99.11%; mutants 90.0% and 100% |
-| power, workload at tt (SRAM energies an estimate) | 2.1: at most 125 mW | 141.4 mW | 164.9 mW | 109.9 mW |
-| standard cell power (clock, sequential, combinational) | 2.1: at most 85 mW | 77.4 mW | 94.5 mW | 76.4 mW |
+| power, workload at tt (SRAM energies an estimate) | 2.1: at most 125 mW | 141.4 mW | 164.9 mW | 108.9 mW (estimate) |
+| standard cell power (clock, sequential, combinational) | 2.1: at most 85 mW | 77.4 mW | 94.5 mW | 75.5 mW |
 
 ## Releases
 
@@ -83,7 +86,8 @@ typical-only timing model, so their slack, the power and the IR drop are estimat
 | 1.1 | `00f5d6b` | r13 | sign-off command and every project check passed; signed off |
 | 1.2 | `1dd41a6` | r15 | both sign-off configurations and every project check passed; signed off |
 | 2.0 | `6b30702` | r17 | all three sign-off configurations and every project check passed; signed off |
-| 2.1 | `c6645dd` | r19 | releases 1.1 and 1.2 passed again; release 2.1 missed sign-off slack and electrical on one net and the RTL comparison with release 2.0 on the macro `clk0` pins; not signed off |
+| 2.1 (first build) | `c6645dd` | r19 | releases 1.1 and 1.2 passed again; release 2.1 missed sign-off slack and electrical on one net and the RTL comparison with release 2.0 on the macro `clk0` pins; not signed off |
+| 2.1 | `0adc3a3` (`5f2c6eb` for r21) | r20, r21 | releases 1.1 and 1.2 passed byte for byte as in r19, every project check passed on the three layouts, and release 2.1's sign-off passed in r21 on r20's build; signed off |
 
 Release 1.1 differs from 1.0 in the core clock tree, which the flow builds by its own script, in the scan clock delay
 cells of the lane muxes, and in timing views of the shift mode among the hand-off views. Release 1.2 adds the sample
@@ -91,8 +95,9 @@ format by the ECO; the layout of release 1.1 keeps every cell in place, and the 
 Release 2.0 is the 90 MHz grade of release 1.2's function, laid out again from synthesis; its clock tree holds two
 slew bounds of its own (`runs/grade_layout.rst`). The commits after `6b30702` change only documents, run records and
 `runs/signoff.csv`. Release 2.1 is the grade with clock gates, from a second patch on the same sources; it keeps
-release 2.0's outline, pins and macro places. On a clean clone `make signoff` took 2 hours 29 minutes (18.2 GB at
-most) at `THREADS=8` in r19, a figure of one machine. `make handoff` builds release 2.1's views into
+release 2.0's outline, pins and macro places. On a clean clone `make signoff` took 2 hours 47 minutes at `THREADS=8` in
+r20, a figure of one machine. `make handoff` builds by default the views of release 2.1, the newest signed-off release,
+into
 `build/grade_low_power/handoff/`, and `RELEASE=2.0` builds the grade's views (GDS, LEF abstract, Liberty of both modes
 and SPEF at ss and ff, netlists with and without physical cells, the constraints of both modes and the per-lane
 report) into `build/grade_90mhz/handoff/`, and `make handoff-check` reads them back; `RELEASE=1.2` builds those of
@@ -117,31 +122,38 @@ size, the top-level testbench with coverage and mutants, the constraints of both
 floorplan through the designed core clock tree, routing, the antenna and slew repairs and GDS, the ECO of release
 1.2 with its own sign-off configuration, patched model and testbench, and the 90 MHz grade with its own
 constraints, settings, design file and sign-off configuration, and release 2.1 with its clock gating patch, its
-specification, power record and layout record, built to GDS in r19 with every project check passing. The release run r17 passed the three sign-off configurations and every project check: the floorplan and scan check, the scan shift simulation through every chain and the four-state reset check on the three layouts, the targets of `make targets` and the per-lane report on all three, the path classes of the grade on its hand-off parasitics, the probe runs and the proof, and the grade's hand-off views read back (0 faults). CI (`.ci/run` on a clean clone with an
-empty HOME) passed in 18 minutes 9 seconds on commit `bdae1e5`.
+specification, power record and layout record, signed off by r20 and r21. Release 2.1's last misses of r19 are closed
+at their cause: at the grade's target density the placer had packed the Ka channel against the channel beside the
+history macro, whose routes then overflowed and went far round; a target density derived from the added wire (0.34)
+took the global route overflow from 2,047 tracks to 0, and a routed repair stage mends what a route still leaves. The
+lane tree roots sit beside their clock muxes and both lanes' data buffers follow one rule from the measured windows.
+The last repair stage of every release stops the build on a miss that `make repair-check` finds, judged as sign-off
+judges, which fails on r19's database and passes on releases 1.1, 1.2 and 2.0 (`runs/repair_check.rst`). The RTL
+comparison with release 2.0 passes with both macro clock pins set aside, and a proof holds every macro gate to each
+edge at which `csb0` is low, with its failing copies (`runs/equivalence_releases.rst`). In r20 every project check
+passed on the three layouts: the repair checks, the floorplan and scan check, the scan shift simulation through every
+chain, the four-state reset check, the targets and per-lane report of each release, the path classes, the macro shift
+probe, release 2.1's hand-off views read back (0 faults), the probe runs and proofs, the release comparison and the
+macro gate proof. CI (`.ci/run` on a clean clone with an empty HOME) passed in 16 minutes on commit `0adc3a3`, run
+beside the release run at a lower priority.
 
-Open for release 2.1, listed in `tb/pending`:
-
-- Setup at ss is -0.159 ns on two endpoints, and one net has 1.606 ns of slew (limit 0.5 ns) and 207.4 fF of load
-  (limit 198.7 fF), in run r19. The flow's last slew repair put `buf_1` and `buf_2` cells on a net that had one slew
-  miss of 0.894 ns, and its route took them round a crowded corner; the flow's report after that stage shows the
-  misses and does not stop on them. An ECO of that net on the routed database was not run.
+`tb/pending` is empty.
 
 Weaknesses of release 2.1:
 
-- The core skew is 0.516 ns at nominal delays against the plan's aim of 0.40 ns. The regrouping of taps by place
-  that the plan proposed made the routed skew worse (0.804 ns against 0.546 ns) and was taken out; release 2.1 only
-  holds its gated clusters smaller (`runs/low_power_layout.rst`).
+- Release 2.1 is signed off by two runs: r20's `make signoff` failed release 2.1's configuration only on two rows of
+  `tb/pending` under which nothing failed any more, and r21 judged the same build again with the rows removed.
 - The comparison with release 2.0 sets both macro clock pins aside, so what a macro does on a deselected edge rests
   on its model and the bench, and the proof of the macro gates rests on a latch model of the gate cell
   (`runs/equivalence_releases.rst`).
 - Three mutants survive the locked bench on release 2.1 (90.0% caught, against 96.7% on release 2.0); none only holds
-  a gate open, and whether they can change an output was not examined (`doc/verification.rst`).
-- The X lane's data pins have a `buf_1` each, because release 2.1's X lane tree came out 0.13 ns later and missed
-  hold by 0.019 ns; the cause in the tree builder's root placement was not changed.
+  a gate open (`doc/verification.rst`).
+- The routed repair stage also buffers about 50 macro pins against coupling from their neighbours, which no limit asks
+  for (`tools/README.rst`).
+- The lane data buffers were chosen on the layout of run n4, whose Ka lane had `buf_4`. The rule priced `buf_2` at
+  0.104 ns (Ka) and 0.162 ns (X) of hold at ss there, and the released layout gives 0.170 ns and 0.159 ns.
 - The power figures of the measures w1 to w4 come from layouts partly on another outline, and the power and every
-  SRAM figure rest on the typical-only SRAM model (estimates). Releases 1.1 and 1.2 in r19 gave r17's sign-off figures
-  to the last digit but were not compared byte for byte.
+  SRAM figure rest on the typical-only SRAM model (estimates).
 
 Open, and listed as weaknesses from earlier releases:
 
@@ -187,7 +199,7 @@ with their versions in `tools/README.rst`, together with the sky130A kit in `$PD
 
 | Command | Result |
 |---|---|
-| `make test` | the test command of CI: lock, design and bench checks of the four configurations, coverage and mutants of releases 1.1 and 1.2, then release 2.1's synthesis through placement with every flow check, the early sign-off, the equivalence proof and the macro shift probe |
+| `make test` | the test command of CI: lock, design and bench checks of the four configurations, coverage and mutants of releases 1.1 and 1.2, then release 2.1's synthesis through placement with every flow check and the repair check's cases, the early sign-off, the equivalence proof, the macro shift probe, the release comparison and the macro gate proof |
 | `make place` | release 2.1's placed design in `build/grade_low_power/place/` (`RELEASE=2.0` for the grade in `build/grade_90mhz/`, `RELEASE=1.1` for release 1.1 in `build/place/`) |
 | `make path-classes` | the worst setup by path class, the clock gate enables among them, both channels, on the synthesized netlist and at placement |
 | `make cts` | the clock trees and the stage tables of the core tree from placement estimates (`cts/clock_stages.rpt`) |
@@ -199,6 +211,7 @@ with their versions in `tools/README.rst`, together with the sky130A kit in `$PD
 | `make path-classes-routed` | path classes, the NCO paths among them, on the routed layout with the hand-off parasitics at ss |
 | `make pin-map` | regenerates the pin map of the integration notes |
 | `make signoff` | a clean build of releases 1.1, 1.2 and 2.1 to GDS, their three sign-off configurations one after the other with `--record`, the project's own checks on the three layouts and release 2.1's hand-off views |
+| `make repair-check` | the database of the last repair stage judged as sign-off judges it, in both modes at ss and ff; the stage itself runs it |
 | `make power-breakdown` | the power of a sign-off run by class, unit and clock gate (`POWER_RUN` names the run) |
 | `make equivalence-releases` | the RTL of release 2.0 against release 2.1 in the functional mode, with both clock pins of every macro set aside |
 | `make macro-gate-proof` | the proof that every macro gate of release 2.1 passes each edge at which `csb0` is low, and the listing of the eight macros behind their gates |
