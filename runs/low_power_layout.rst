@@ -350,7 +350,6 @@ NCO phase, Ka and X              2.028, 1.903 1.885, 2.340
 least gate enable slack          1.119 ns     1.733 ns
 ================================ ============ ============
 
-The core skew now meets the plan's aim of 0.40 ns without a change to the tree: the placement at
-the lower density spreads the registers evenly round the macros, and the tree's taps then carry
-more even loads. The NCO paths keep more than 1.3 ns at ss, on the hand-off parasitics
+The core skew now meets the plan's aim of 0.40 ns with the tree script and settings of r19, so the
+change comes with the placement at the lower density; which taps gained was not examined. The NCO paths keep more than 1.3 ns at ss, on the hand-off parasitics
 (``make path-classes-routed``).
