@@ -62,7 +62,7 @@ typical-only timing model, so their slack, the power and the IR drop are estimat
 | core clock insertion at ss | 3.5 ns | 3.190 ns at nominal delays | 3.253 ns at nominal delays | 3.093 ns at nominal delays |
 | core clock skew at ss | 0.6 ns | 0.360 ns nominal, 0.661 ns with the derates | 0.462 ns nominal, 0.764 ns with the derates | 0.351 ns nominal (aim 0.40 ns met) |
 | lane clock insertion at ss | 3.0 ns | 1.609 ns at worst (X) | 1.634 ns at worst (X) | 1.608 ns at worst (Ka) |
-| lane data-minus-clock spread | 0.6 ns | 0.280 ns at worst (ss) | 0.280 ns at worst (ss, hand-off of h2); per-flop report in `build/grade_90mhz/handoff/lane_report.rpt` | 0.297 ns at worst (ss, own); hand-off windows at ss Ka 1.320 / 0.170 ns, X 1.301 / 0.159 ns, at ff Ka 1.305 / 0.984 ns, X 1.300 / 0.977 ns (setup / hold) |
+| lane data-minus-clock spread | 0.6 ns | 0.280 ns at worst (ss) | 0.280 ns at worst (ss, hand-off of h2); per-flop report in `build/grade_90mhz/handoff/lane_report.rpt` | 0.297 ns at worst (ss, own); hand-off: spread at ss Ka 0.276, X 0.309 ns, at ff Ka 0.058, X 0.068 ns; windows at ss Ka 1.320 / 0.170 ns, X 1.301 / 0.159 ns, at ff Ka 1.305 / 0.984 ns, X 1.300 / 0.977 ns (setup / hold) |
 | Gray pointer buses, delay and skew | 10 ns, 3 ns | 2.692 ns and 0.206 ns at worst (ss) | 2.653 ns and 0.507 ns at worst (ss, hand-off of h2) | 2.686 ns and 0.789 ns at worst (ss) |
 | NCO frequency step and phase in one core cycle, ss, hand-off parasitics | slack not negative | Ka +1.526 and +2.056 ns, X +1.556 and +3.027 ns | Ka +1.154 and +1.668 ns, X +1.060 and +2.112 ns (hand-off of h2) | Ka +1.429 and +1.885 ns, X +1.304 and +2.340 ns |
 | carrier loop update after a prompt dump | at most 22 core cycles | 5 cycles, RTL assertion | 5 cycles, same RTL and assertion | 5 cycles, same RTL and assertion |
