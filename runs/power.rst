@@ -25,6 +25,9 @@ w4    w3 with the core tree's taps grouped by place                        ``sla
                                                                            ``electrical``, ``power``
 r19   release 2.1 as released: gated clusters of 0.025 pF, no regrouping,  whole
       release 2.0's outline, ``buf_1`` on the X lane data pins
+r21   release 2.1 as signed off: r19's settings with the target density    whole
+      of 0.34, the lane roots beside their muxes, ``buf_2`` on both lanes'
+      data pins and the routed repair stage (on r20's build)
 ===== ==================================================================== ========================
 
 Runs w1 to w3 were built at THREADS=4 from commit ``67ddd0b`` with ``LOW_POWER_PATCHES`` naming
@@ -38,20 +41,21 @@ setup +0.69118 ns and hold +0.10295 ns, as in r17.
 By class
 --------
 
-============================= ======= ======= ======= ======= ======= =======
-Figure, mW                    w0      w1      w2      w3      w4      r19
-============================= ======= ======= ======= ======= ======= =======
-``clock_power_mw``            33.558  32.80   32.95   29.76   30.319  30.894
-``sequential_power_mw``       47.705  47.65   47.74   31.51   31.517  31.495
-``combinational_power_mw``    13.257  12.79   13.35   13.73   13.882  14.003
-standard cells                94.520  93.24   94.04   74.99   75.718  76.391
-``macro_power_mw`` (estimate) 70.385  51.26   33.49   33.48   33.485  33.485
-``power_mw`` (estimate)       164.905 144.50  127.52  108.48  109.202  109.877
-============================= ======= ======= ======= ======= ======= =======
+============================= ======= ======= ======= ======= ======= ======= =======
+Figure, mW                    w0      w1      w2      w3      w4      r19     r21
+============================= ======= ======= ======= ======= ======= ======= =======
+``clock_power_mw``            33.558  32.80   32.95   29.76   30.319  30.894  30.381
+``sequential_power_mw``       47.705  47.65   47.74   31.51   31.517  31.495  31.491
+``combinational_power_mw``    13.257  12.79   13.35   13.73   13.882  14.003  13.583
+standard cells                94.520  93.24   94.04   74.99   75.718  76.391  75.456
+``macro_power_mw`` (estimate) 70.385  51.26   33.49   33.48   33.485  33.485  33.485
+``power_mw`` (estimate)       164.905 144.50  127.52  108.48  109.202 109.877 108.940
+============================= ======= ======= ======= ======= ======= ======= =======
 
 The goals of release 2.1 are at most 125 mW on ``power_mw`` and at most 85 mW on the standard
 cells. Run w3 meets both, and the release run r19 keeps them on release 2.0's outline, with 109.877 mW
-and 76.391 mW, 33.4% and 19.2% below run w0.
+and 76.391 mW, 33.4% and 19.2% below run w0. The signed-off layout of r20 and r21 takes 108.940 mW and
+75.456 mW, 33.9% and 20.2% below w0.
 
 By unit
 -------
