@@ -130,7 +130,8 @@ endef
 .PHONY: all synth synth-units floorplan place cts route eco final lane-format frozen-except design-file path-classes path-classes-routed eco-source handoff handoff-views lane-report lane-report-fails \
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift \
-	macro-shift-fails equivalence-releases equivalence-releases-fails power-breakdown power-breakdown-fails clean FORCE
+	macro-shift-fails equivalence-releases equivalence-releases-fails power-breakdown power-breakdown-fails \
+	survivors survivor-tag survivor-proofs clean FORCE
 
 all: place
 
@@ -570,6 +571,63 @@ proofs:
 	else \
 	    echo "the check in every cycle failed, as it must: $$(grep -o 'failed assertion.*' $(BUILD)/formal/every_cycle.log)"; \
 	fi
+
+# The three mutants that survive the sign-off check of release 2.1, each answered on release 2.1's
+# patched sources whatever RELEASE names.
+RELEASE_21_SOURCE := $(BUILD_ROOT)/$(FOLDER_2.1)/source
+SURVIVORS := $(BUILD_ROOT)/survivors
+survivor_files = $(foreach file,$(RTL_FILES),$(1)/$(notdir $(file)))
+SURVIVOR_BENCH = $(foreach file,$(BENCH_FILES),$(RELEASE_21_SOURCE)/tb/$(notdir $(file)))
+SURVIVOR_CLOCKS := +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888
+
+survivors: survivor-tag survivor-proofs
+
+# Bit 27 of the Ka tag_at_dump cleared at a tick of the prediction gate without a dump. The carry run
+# with loads after Ka dumps must pass on release 2.1 with at least one load in the cycle after a dump,
+# and fail on a copy with the mutant.
+TAG_MUTANT := s/^      tag_at_dump <= time_tag;/&\n    end else if (BAND == 0) begin\n      tag_at_dump[27] <= 1'b0;/
+
+survivor-tag:
+	$(MAKE) RELEASE=2.1 eco-source
+	rm -rf $(SURVIVORS)/tag && mkdir -p $(SURVIVORS)/tag/rtl
+	cp $(RELEASE_21_SOURCE)/rtl/*.sv $(SURVIVORS)/tag/rtl/
+	sed -i "$(TAG_MUTANT)" $(SURVIVORS)/tag/rtl/observables.sv
+	! cmp -s $(RELEASE_21_SOURCE)/rtl/observables.sv $(SURVIVORS)/tag/rtl/observables.sv
+	@log=$(SURVIVORS)/tag/release.log; \
+	$(call run_tag_probe,$(call survivor_files,$(RELEASE_21_SOURCE)/rtl),$(SURVIVOR_BENCH),$$log,$(SURVIVOR_CLOCKS)); \
+	if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && grep -q '^TAG HOLD .* dump [1-9]' $$log; then \
+	    echo "the tag probe passed release 2.1: $$(grep '^TAG HOLD' $$log)"; \
+	else \
+	    grep -E 'error|FAIL|TAG HOLD' $$log | head -10; echo "the tag probe failed release 2.1 or placed no load after a dump"; exit 1; \
+	fi
+	@log=$(SURVIVORS)/tag/mutant.log; \
+	$(call run_tag_probe,$(call survivor_files,$(SURVIVORS)/tag/rtl),$(SURVIVOR_BENCH),$$log,$(SURVIVOR_CLOCKS)); \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'error: Ka record [0-9]*: time_tag' $$log; then \
+	    echo "the tag probe refused the mutant, as it must: $$(grep -m1 'error: Ka record' $$log)"; \
+	else \
+	    tail -5 $$log; echo "the tag probe did not refuse the mutant by its Ka time tags"; exit 1; \
+	fi
+
+# The history copy's reads and the read flag of sram_256x32, each proved to leave every word that the
+# filter takes from its read register unchanged (tb/formal/read_register.sby). Each proof also runs on
+# a fault that drops a read, and must fail there.
+PROOF_FILES := fp32_fma fp32_to_int nav_filter_sequencer sram_256x32 sram_512x32 nav_filter
+
+survivor-proofs:
+	$(MAKE) RELEASE=2.1 eco-source
+	rm -rf $(SURVIVORS)/proofs && mkdir -p $(SURVIVORS)/proofs/rtl
+	cp tb/formal/read_register.sby tb/formal/read_register_proof.sv tb/formal/formal_models.sv $(SURVIVORS)/proofs/
+	cp $(foreach name,$(PROOF_FILES),$(RELEASE_21_SOURCE)/rtl/$(name).sv) $(SURVIVORS)/proofs/rtl/
+	@cd $(SURVIVORS)/proofs && for task in history read_flag; do \
+	    start=$$(date +%s); sby -f read_register.sby $$task > $$task.log 2>&1; status=$$?; \
+	    if [ $$status -ne 0 ]; then tail -5 $$task.log; echo "the $$task proof did not pass (exit $$status)"; exit 1; fi; \
+	    echo "the $$task mutant leaves every read word unchanged, proved in $$(( $$(date +%s) - start )) s"; \
+	done
+	@cd $(SURVIVORS)/proofs && for task in history_fails read_flag_fails; do \
+	    sby -f read_register.sby $$task > $$task.log 2>&1; status=$$?; \
+	    if [ $$status -ne 2 ]; then tail -5 $$task.log; echo "the $$task proof ended with exit $$status, not a failure"; exit 1; fi; \
+	    echo "the $$task proof failed, as it must: $$(grep -o 'failed assertion.*' $$task.log | head -1)"; \
+	done
 
 # a pattern shifted through each chain of the placed netlist, or of release 1.2's layout, with the
 # lengths of the chain report
