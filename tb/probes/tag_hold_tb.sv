@@ -24,6 +24,7 @@ module tag_hold_tb;
     longint last_dump;
     longint spacing;
     longint planned;
+    longint last_call;
     int attempts;
 
     if ($value$plusargs("test=%s", test) && test == "carry") begin
@@ -38,11 +39,13 @@ module tag_hold_tb;
       // first load: its latency from the call
       @(negedge probe.bench.core_clk);
       call_cycle = cycle;
+      last_call = cycle;
       fork
         probe.bench.write(KA + COMMAND, LOAD_PREDICTION);
       join_none
 
-      while (attempts < ATTEMPTS || planned >= 0) begin
+      // the last load is watched to its pulse
+      while (attempts < ATTEMPTS || planned >= 0 || cycle < last_call + 2 * latency) begin
         @(negedge probe.bench.core_clk);
         cycle++;
         if (probe.bench.dut.u_ka.load_command === 1'b1) begin
@@ -69,6 +72,7 @@ module tag_hold_tb;
 
         if (cycle == planned) begin
           planned = -1;
+          last_call = cycle;
           fork
             probe.bench.write(KA + COMMAND, LOAD_PREDICTION);
           join_none
