@@ -676,17 +676,82 @@ mutants caught, all             96.7% (29 of 30) 90.0% (27 of 30)
 mutants caught, control         95.0% (19 of 20) 100% (20 of 20)
 =============================== ================ ================
 
-The three survivors of release 2.1 are listed as misses, since the bench is locked. None of them
-only holds a gate open, so none is covered by the comparison with release 2.0:
+The bench is locked, so each of the three survivors of release 2.1 (numbers 1, 5 and 24 of the
+mutant check, run m1) is answered outside it. ``make survivors`` reruns the three answers on the patched
+sources of release 2.1, whatever ``RELEASE`` names, each with its failing case.
 
-* ``history_step < 3'd6`` stuck at 1 in the filter's history copy, which also selects the state
-  macro for reads in the last two steps of the copy and opens its gate there;
-* bit 27 of ``tag_at_dump`` stuck at 0 in the Ka observables, the survivor of release 2.0 as well;
-* ``write`` stuck at 0 in the read flag of ``sram_256x32``, which loads the read register after a
-  write.
+============================================== ====================== ===========================================
+Mutant (as the sign-off check changes it)      Answer                 Rests on
+============================================== ====================== ===========================================
+``history_step < 3'd6`` stuck at 1 in the      changes no output,     ``make survivor-proofs`` (task
+filter's history copy (``nav_filter.sv``       proved                 ``history``), the readers of the read
+line 354, the ``$lt`` output that feeds                               register listed below, and the FMA
+``state_enable``)                                                     pipeline taking each operation whole
+bit 27 of Ka ``tag_at_dump`` stuck at 0        caught by the tag      ``make survivor-tag``: the carry run with
+(``observables.sv`` line 341, input A of the   probe run, and listed  a ``LOAD_PREDICTION`` aimed at the cycle
+register's load ``$mux``, so the bit is        as a miss below        after each Ka dump
+cleared at a tick without a dump)
+``write`` stuck at 0 in ``!write`` of the read changes no output,     ``make survivor-proofs`` (task
+flag of ``sram_256x32`` (line 44), so the      proved                 ``read_flag``), on the same grounds as the
+read register loads after a write                                     first
+============================================== ====================== ===========================================
 
-No run of the bench tells them from the design, and whether any of them can change an output was
-not examined.
+The first and third mutants touch only the state macro's read register. The first adds two reads (words
+6 and 7, which hold no state) at the end of the history copy, and the third loads the register in the
+cycle after each write. The register's word is taken in exactly three places, the FMA operands ``a``,
+``b`` and ``c``, the history write data in steps 2 to 7 and the ``STATE_DATA`` window read, and in each
+place it was loaded from a read made two cycles before. ``tb/formal/read_register_proof.sv`` holds the
+filter of release 2.1 with its free macro words, its real FMA and every input free, from a reset, with
+``scan_en`` at 0. Beside it runs a copy of the read register as the mutant makes it, loading the macro's
+word wherever the mutant would, and operand registers fed from that copy. The proof (SymbiYosys, PDR)
+shows the copy equal to the filter's word at every FMA start (``fma_in_valid``), at every history write
+from step 2 on and at every window read capture. Operands of a cycle without a start can differ, but
+the FMA takes each stage from the one before, so a result depends only on the operands of its own
+start, and the filter writes a result only where ``write_valid`` is set, which the design's own check
+ties to the FMA's valid. The same proof also proves that check. The mutant is stated in the proof as the same one-line change, not read from a copy of
+the RTL.
+
+Each proof also runs on a fault that drops a read, and must fail there: the history mutant with the
+window read of the state macro dropped (``history_fails``), and a read flag that never loads
+(``read_flag_fails``). Both fail at the first window read capture, in steps 8 and 7 of the proof's
+clock. A fault inside the history copy itself is not used, because the copy follows an update of about
+1,900 cycles, far deeper than the prover reaches.
+
+The tag mutant changes an output. Release 2.1 clocks ``tag_at_dump`` from the prediction gate, which
+opens for a dump, a ``LOAD_PREDICTION`` or a bank switch, so the mutant clears bit 27 only when one of
+the last two falls in the cycle after a Ka dump, before the record is written two cycles after the
+dump. The record then carries the time tag less 2^27. In releases 1.1 and 2.0 the register ran on the
+core clock, and the carry run alone caught the mutant. On release 2.1 the carry run passes with the
+mutant in place (run m2), so ``tb/probes/tag_hold_tb.sv`` adds to it a ``LOAD_PREDICTION`` write aimed
+at the cycle after each of ten Ka dumps past the carry into bit 27. On release 2.1 it passes with four
+loads in that cycle, and on a copy with the mutant applied by ``sed`` it fails at Ka records 19, 22, 25
+and 28, the first with the tag 0x000003EB after 0x08000274 (run m3).
+
+========================= ====================== ========== ===============================================
+Target                    Run                    Time       Result
+========================= ====================== ========== ===============================================
+``survivor-tag``          tag probe, release 2.1 8 s (both) pass, 11 loads, 4 in the cycle after a dump
+\                         tag probe, mutant                 fails, Ka records 19, 22, 25 and 28
+``survivor-proofs``       ``history``            76 s       pass
+\                         ``read_flag``          75 s       pass
+\                         ``history_fails``      4 s        fails, step 8
+\                         ``read_flag_fails``    4 s        fails, step 7
+========================= ====================== ========== ===============================================
+
+These answers have limits. The sign-off command counts all three as survivors, since it runs neither the
+probe nor the proofs. The proofs cover the filter alone, with free macro words and the latch model of
+the gate cell, and name its internal signals. The probe places its loads from inside the design and
+checks the tags only through the stream receiver and the carry run's spacing. A comparison of two whole
+copies of the filter was tried first and gave no answer (run m4, ``runs/survivors.rst``).
+
+Misses for the next testbench release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A ``LOAD_PREDICTION`` or a bank switch in the cycle after a Ka or X dump, with the time tag at 2^27 or
+  more, and the record of that dump checked. The locked bench never places either request in that cycle,
+  and its runs never reach bit 27 of the time tag from the pins (2^27 cycles are 1.49 s at 90 MHz), so
+  the tag mutant of release 2.1 survives it. A bench that may not preload the tag can at least place the
+  requests after dumps, so that a fault on the lower bits of the held tag shows.
 
 Three more checks cover the clock gates. ``make macro-shift`` preloads all eight macros of the
 placed netlist, shifts pseudo-random data through every chain for 4,000 cycles with ``scan_en``
@@ -707,6 +772,9 @@ Probe runs
 Ka step register whose load condition ``switch_late[6]`` is inverted must hold the register's value. The check prints
 the reads and the cycles in which the two differ. ``make probes`` runs carry, banks and model under ``probe_tb`` in
 the simulator. Each must pass, and banks must read the step at least once.
+
+``tb/probes/tag_hold_tb.sv`` holds ``probe_tb`` and places a ``LOAD_PREDICTION`` in the cycle after Ka dumps
+during its carry run, for the tag mutant of release 2.1 (``make survivor-tag``).
 
 The sign-off command runs none of these. Its bench may not reach inside the design, and its mutant runs use a
 flattened copy of the design in which the internal names are lost.
