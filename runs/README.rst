@@ -94,6 +94,11 @@ q2  42          equivalence        n/a      n/a      n/a       n/a         n/a  
 q3  42          equivalence        n/a      n/a      n/a       n/a         n/a     n/a        ``equivalence_releases.rst``
 r18 42          clock tree         n/a      n/a      n/a       n/a         not run n/a        ``low_power_layout.rst``
 r19 42          whole sign-off     -0.159   -0.243   +0.144    n/a         0       n/a        ``whole_signoff.rst``, ``low_power_layout.rst``
+m1  42          mutants            n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
+m2  42          probe              n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
+m3  42          probe              n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
+m4  42          proof, no answer   n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
+m5  42          proof              n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -173,3 +178,9 @@ compare the RTL of releases 2.0 and 2.1. Run r18 was ``make signoff`` on a clean
 ``bdae1e5``, stopped by hand at release 2.1's tree stage once the X lane's hold was seen to miss. Run r19, on commit ``c6645dd``, is the
 release run of 2.1: releases 1.1 and 1.2 passed, and release 2.1 missed the slack and electrical
 checks on one net. Row r19 gives release 2.1's figures.
+
+Runs m1 to m5 answer the three mutants that survive the locked bench on release 2.1
+(``survivors.rst``). Run m1 was the sign-off command's mutant check, which names them. Runs m2 and m3
+were the carry run on release 2.1 and on a copy with the tag mutant, alone and with loads placed after
+Ka dumps (``make survivor-tag``). Run m4 compared two whole copies of the filter and gave no answer, and
+run m5 proved the narrower statement on the filter's read register (``make survivor-proofs``).
