@@ -136,8 +136,11 @@ Weaknesses of release 2.1:
 - The core skew is 0.516 ns at nominal delays against the plan's aim of 0.40 ns. The regrouping of taps by place
   that the plan proposed made the routed skew worse (0.804 ns against 0.546 ns) and was taken out; release 2.1 only
   holds its gated clusters smaller (`runs/low_power_layout.rst`).
-- Three mutants survive the locked bench on release 2.1 (90.0% caught, against 96.7% on release 2.0); none only holds
-  a gate open, and whether they can change an output was not examined (`doc/verification.rst`).
+- Three mutants survive the locked bench on release 2.1 (90.0% caught, against 96.7% on release 2.0). Two of them,
+  on the filter's state macro read register, are proved to change no output of the filter, and the third, bit 27 of
+  the Ka dump tag cleared at a gate tick without a dump, changes the record's time tag and is caught by a probe run
+  that places a `LOAD_PREDICTION` in the cycle after each Ka dump (`make survivors`). The sign-off command runs
+  neither, and the case stands as a miss for the next testbench release (`doc/verification.rst`).
 - The X lane's data pins have a `buf_1` each, because release 2.1's X lane tree came out 0.13 ns later and missed
   hold by 0.019 ns; the cause in the tree builder's root placement was not changed.
 - The power figures of the measures w1 to w4 come from layouts partly on another outline, and the power and every
@@ -208,6 +211,7 @@ with their versions in `tools/README.rst`, together with the sky130A kit in `$PD
 | `make frozen-except` | writes the cells that the patch sweeps into the release 1.2 configuration |
 | `make probes` | the bench runs that reach inside the design: the time tag carry and the acceleration step check |
 | `make proofs` | the proof that the filter reads the Ka acceleration step only where its load condition does not matter |
+| `make survivors` | the answers to the three surviving mutants of release 2.1 with their failing cases: `survivor-tag` (the tag probe on release 2.1 and on a copy with the mutant) and `survivor-proofs` (the two read register proofs and their faults) |
 | `python3 -m model.cases` | rebuilds the replay cases in `tests/cases/` from the reference model |
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface and registers
