@@ -118,6 +118,11 @@ x7  42          repair check       +0.623   0.000    +0.064    n/a         n/a  
 x8  42          repair check       +1.047   0.000    +0.159    n/a         n/a     n/a        ``low_power_layout.rst``
 r20 42          whole sign-off     +1.047   0.000    +0.159    0           0       3,222,552  ``whole_signoff.rst``
 r21 42          sign-off of 2.1    +1.047   0.000    +0.159    0           0       3,222,552  ``whole_signoff.rst``
+m1  42          mutants            n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
+m2  42          probe              n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
+m3  42          probe              n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
+m4  42          proof, no answer   n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
+m5  42          proof              n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -224,3 +229,9 @@ byte for byte as in r19, every project check passed, and release 2.1's sign-off 
 rows of ``tb/pending`` that nothing failed under. Run r21 is the sign-off command on release 2.1's
 configuration alone, on r20's build from a clean clone of commit ``5f2c6eb``, and passed. Rows r20
 and r21 give release 2.1's figures; their area is the sign-off command's cell and macro area.
+
+Runs m1 to m5 answer the three mutants that survive the locked bench on release 2.1
+(``survivors.rst``). Run m1 was the sign-off command's mutant check, which names them. Runs m2 and m3
+were the carry run on release 2.1 and on a copy with the tag mutant, alone and with loads placed after
+Ka dumps (``make survivor-tag``). Run m4 compared two whole copies of the filter and gave no answer, and
+run m5 proved the narrower statement on the filter's read register (``make survivor-proofs``).

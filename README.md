@@ -146,8 +146,11 @@ Weaknesses of release 2.1:
 - The comparison with release 2.0 sets both macro clock pins aside, so what a macro does on a deselected edge rests
   on its model and the bench, and the proof of the macro gates rests on a latch model of the gate cell
   (`runs/equivalence_releases.rst`).
-- Three mutants survive the locked bench on release 2.1 (90.0% caught, against 96.7% on release 2.0); none only holds
-  a gate open (`doc/verification.rst`).
+- Three mutants survive the locked bench on release 2.1 (90.0% caught, against 96.7% on release 2.0). Two of them,
+  on the filter's state macro read register, are proved to change no output of the filter, and the third, bit 27 of
+  the Ka dump tag cleared at a gate tick without a dump, changes the record's time tag and is caught by a probe run
+  that places a `LOAD_PREDICTION` in the cycle after each Ka dump (`make survivors`). The sign-off command runs
+  neither, and the case stands as a miss for the next testbench release (`doc/verification.rst`).
 - The routed repair stage also buffers about 50 macro pins against coupling from their neighbours, which no limit asks
   for (`tools/README.rst`).
 - The lane data buffers were chosen on the layout of run n4, whose Ka lane had `buf_4`. The rule priced `buf_2` at
@@ -221,6 +224,7 @@ with their versions in `tools/README.rst`, together with the sky130A kit in `$PD
 | `make frozen-except` | writes the cells that the patch sweeps into the release 1.2 configuration |
 | `make probes` | the bench runs that reach inside the design: the time tag carry and the acceleration step check |
 | `make proofs` | the proof that the filter reads the Ka acceleration step only where its load condition does not matter |
+| `make survivors` | the answers to the three surviving mutants of release 2.1 with their failing cases: `survivor-tag` (the tag probe on release 2.1 and on a copy with the mutant) and `survivor-proofs` (the two read register proofs and their faults) |
 | `python3 -m model.cases` | rebuilds the replay cases in `tests/cases/` from the reference model |
 
 The documents are in `doc/`: the specification (`doc/specification.rst`), the interface and registers
