@@ -838,7 +838,7 @@ signoff:
 	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=2.1 $(LAYOUT_CHECKS) macro-shift macro-shift-fails path-classes path-classes-routed handoff-check || status=1; \
 	$(MAKE) RELEASE=2.1 xcheck-fails probes proofs targets-fails lane-report-fails repair-check-fails check-floorplan-fails \
-	    equivalence-releases equivalence-releases-fails macro-gate-proof macro-gate-proof-fails || status=1; \
+	    equivalence-releases equivalence-releases-fails macro-gate-proof macro-gate-proof-fails survivors || status=1; \
 	exit $$status
 
 # Release 2.1 is placed in CI, with its checks, the early sign-off, the equivalence proof, the comparison
