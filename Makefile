@@ -132,7 +132,7 @@ endef
 	handoff-check pin-map signoff picture picture-routed picture-congestion function ci test probes proofs \
 	check-floorplan check-floorplan-fails equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift \
 	macro-shift-fails equivalence-releases equivalence-releases-fails macro-gate-proof macro-gate-proof-fails power-breakdown \
-	power-breakdown-fails survivors survivor-tag survivor-proofs clean FORCE
+	power-breakdown-fails survivors survivor-tag survivor-proofs held-half-fails clean FORCE
 
 all: place
 
@@ -757,6 +757,35 @@ survivor-proofs:
 	    if [ $$status -ne 2 ]; then tail -5 $$task.log; echo "the $$task proof ended with exit $$status, not a failure"; exit 1; fi; \
 	    echo "the $$task proof failed, as it must: $$(grep -o 'failed assertion.*' $$task.log | head -1)"; \
 	done
+
+# The held half of release 1.2 cleared in the lane_break cycle itself, one cycle early. The held half
+# run must pass on release 1.2's patched sources and fail on a copy with that fault by its NCO word.
+RELEASE_12_SOURCE := $(BUILD_ROOT)/lane_format/source
+HELD_HALF := $(BUILD_ROOT)/held_half
+HELD_HALF_FAULT := s/|| break_delayed) begin/|| lane_break) begin/
+held_half_bench = $(foreach file,$(BENCH_FILES),$(1)/tb/$(notdir $(file)))
+HELD_HALF_RUN := +test=held_half +period_ns=13.333
+
+held-half-fails:
+	$(MAKE) RELEASE=1.2 eco-source
+	rm -rf $(HELD_HALF) && mkdir -p $(HELD_HALF)/fault
+	cp -r $(RELEASE_12_SOURCE)/rtl $(RELEASE_12_SOURCE)/tb $(HELD_HALF)/fault/
+	sed -i "$(HELD_HALF_FAULT)" $(HELD_HALF)/fault/rtl/channel.sv
+	! cmp -s $(RELEASE_12_SOURCE)/rtl/channel.sv $(HELD_HALF)/fault/rtl/channel.sv
+	@log=$(HELD_HALF)/release.log; \
+	$(call run_bench,$(call survivor_files,$(RELEASE_12_SOURCE)/rtl),$(call held_half_bench,$(RELEASE_12_SOURCE)),$$log,$(HELD_HALF_RUN)); \
+	if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL| error:' $$log; then \
+	    echo "the held half run passed release 1.2"; \
+	else \
+	    grep -E ' error:|BENCH' $$log | head -5; echo "the held half run failed release 1.2"; exit 1; \
+	fi
+	@log=$(HELD_HALF)/fault.log; \
+	$(call run_bench,$(call survivor_files,$(HELD_HALF)/fault/rtl),$(call held_half_bench,$(HELD_HALF)/fault),$$log,$(HELD_HALF_RUN)); \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'error: [A-Za-z]* NCO word after a short lane cycle' $$log; then \
+	    echo "the held half run refused the early clear, as it must: $$(grep -c 'NCO word after a short' $$log) steps, first $$(grep -m1 -o 'NCO word after.*' $$log)"; \
+	else \
+	    tail -5 $$log; echo "the held half run did not refuse the early clear by its NCO word"; exit 1; \
+	fi
 
 # a pattern shifted through each chain of the placed netlist, or of release 1.2's layout, with the
 # lengths of the chain report
