@@ -81,6 +81,6 @@ run_tag_probe = $(SIMULATOR) sim --threads 1 --build-threads 1 -nospecify +defin
 	$(1) $(2) tb/probes/probe_tb.sv tb/probes/tag_hold_tb.sv --top tag_hold_tb +test=carry $(4) > $(3) 2>&1
 
 # one run of the testbench on given design and bench files: run_bench(design files, bench files, log, plusargs)
-run_bench = $(SIMULATOR) sim --threads 1 --build-threads 1 -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= -v $(CELL_MODELS)/primitives.v \
+run_bench = $(SIMULATOR) sim --threads 1 --build-threads 1 --timescale 1ns/1ps -nospecify +define+FUNCTIONAL +define+UNIT_DELAY= -v $(CELL_MODELS)/primitives.v \
 	-v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v \
 	$(1) $(2) --top cittern_nav_tb $(4) > $(3) 2>&1
