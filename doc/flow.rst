@@ -38,6 +38,52 @@ Target                           Result
 ``make ci``                      synthesis through detailed placement, then every check above
 ================================ ======================================================================
 
+The targets below build the other releases, the hand-off views and the checks that sign-off and CI run. They work on
+release 2.1 unless ``RELEASE`` names another.
+
+============================== ==========================================================================================
+Target                         Result
+============================== ==========================================================================================
+``make lane-format``           release 1.2: the patched sources, the ECO on the layout of release 1.1 and its GDS in
+                               ``build/lane_format/``
+``make path-classes``          the worst setup by path class, the clock gate enables among them, both channels, on the
+                               synthesized netlist and at placement
+``make path-classes-routed``   path classes, the NCO paths among them, on the routed layout with the hand-off parasitics
+                               at ss
+``make targets``               the clock, lane, Gray bus and outline targets of the layout, judged, in ``targets/`` of the
+                               release folder
+``make repair-check``          the database of the last repair stage judged as sign-off judges it, in both modes at ss
+                               and ff (the stage itself runs it)
+``make handoff``               GDS, LEF abstract, Liberty of both modes, SPEF at ss and ff, netlists with and without
+                               physical cells, constraints of both modes and the per-lane report in ``handoff/``
+``make handoff-check``         every hand-off view read back, and the timing views compared with the block
+``make pin-map``               the pin map of the integration notes, written again
+``make design-file``           the design file of release 2.1 or 2.0, with the runs of release 1.2 at the clocks of the
+                               grade
+``make frozen-except``         the cells that the patch sweeps, written into the configuration of release 1.2
+``make function``              lock, design, bench, coverage and mutants of ``signoff/cittern_nav.toml``, lock, design,
+                               bench and mutants of ``signoff/cittern_nav_lane_format.toml``, and lock, design and bench
+                               of ``signoff/cittern_nav_90mhz.toml`` and ``signoff/cittern_nav_90mhz_low_power.toml``
+``make test``                  the test command of CI, ``make function`` and then ``make ci``
+``make signoff``               a clean build of releases 1.1, 1.2 and 2.1 to GDS, their three sign-off configurations one
+                               after the other with ``--record``, the project's own checks on the three layouts and the
+                               hand-off views of release 2.1
+``make power-breakdown``       the power of a sign-off run by class, unit and clock gate (``POWER_RUN`` names the run)
+``make equivalence-releases``  the RTL of release 2.0 against release 2.1 in the functional mode, with both clock pins of
+                               every macro set aside
+``make macro-gate-proof``      the proof that every macro gate of release 2.1 passes each edge at which ``csb0`` is low,
+                               and the listing of the eight macros behind their gates
+``make macro-shift``           every chain shifted with the macros preloaded, and every word read back
+``make probes``                the bench runs that reach inside the design, the time tag carry and the acceleration step
+                               check
+``make proofs``                the proof that the filter reads the Ka acceleration step only where its load condition
+                               does not matter
+``make survivors``             the answers to the three surviving mutants of release 2.1 with their failing cases,
+                               ``survivor-tag`` (the tag probe on release 2.1 and on a copy with the mutant) and
+                               ``survivor-proofs`` (the two read register proofs and their faults)
+``python3 -m model.cases``     the replay cases in ``tests/cases/``, rebuilt from the reference model
+============================== ==========================================================================================
+
 ``make picture-congestion`` draws the global route of this build unless ``CONGESTION_FROM`` names
 the route folder of another, and ``CONGESTION_IMAGE`` sets the file it writes.
 

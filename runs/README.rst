@@ -188,7 +188,8 @@ commit ``96180c7`` and stopped in the grade's sign-off when the disk filled; run
 Run h2 took the grade's layout from a build of a clean clone of commit ``cabedf3``, equal to r17's
 in its path classes and its sign-off slack, and traced the hand-off SPEF against sign-off's own extraction
 (``handoff_parasitics.rst``). Its hand-off views are built by the changed flow, and its figures in
-the README replace r17's where they come from the hand-off.
+the release notes (*Releases*, section *Figures of release 2.0*) replace r17's where they come from
+the hand-off.
 
 Runs w0 to w8 are release 2.1, the 90 MHz grade with its clock power cut, and w0 is release 2.0
 built again from a clean clone of commit ``cabedf3`` with r17's figures, the baseline of the power
