@@ -92,7 +92,7 @@
       "+test=review",
       "+test=banks",
       "+test=breaks",
-      "+test=registers",
+      "+test=registers,dump_requests",
       "+test=stream",
       "+test=arithmetic"
     ]

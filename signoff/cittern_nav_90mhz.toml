@@ -14,26 +14,6 @@ synth = "$build/grade_90mhz/synth/cittern_nav.v"
 def = "$build/grade_90mhz/final/cittern_nav.def"
 gds = "$build/grade_90mhz/final/cittern_nav.gds"
 
-# the testbench of release 1.1, unchanged, at the grade's clocks, on the patched design at the
-# reset value of the format
-[[extra_bench]]
-top = "cittern_nav_tb"
-files = ["tb/bench_pkg.sv", "tb/lane_driver.sv", "tb/register_driver.sv", "tb/stream_monitor.sv", "tb/cittern_nav_tb.sv"]
-plusargs = [
-    "+test=workload +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-    "+test=capacity +period_ns=11.111 +ka_ns=11.574 +x_ns=11.574",
-    "+test=model +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-    "+test=resets +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-    "+test=resets +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888 +verilator+rand+reset+2 +verilator+seed+12",
-    "+test=phases +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-    "+test=review +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-    "+test=banks +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-    "+test=breaks +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-    "+test=registers +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-    "+test=stream +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-    "+test=arithmetic +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888",
-]
-
 # outline derived again at 46% starting utilization of the grade's 2,898,402 um2 of cell and macro
 # area: 3:2, long edge west, die 2064.94 x 3097.41 um
 [[goal]]

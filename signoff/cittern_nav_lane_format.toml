@@ -14,25 +14,6 @@ synth = "$build/lane_format/synth/cittern_nav.v"
 def = "$build/lane_format/final/cittern_nav.def"
 gds = "$build/lane_format/final/cittern_nav.gds"
 
-# the testbench of release 1.1, unchanged, on the patched design at the reset value of the format
-[[extra_bench]]
-top = "cittern_nav_tb"
-files = ["tb/bench_pkg.sv", "tb/lane_driver.sv", "tb/register_driver.sv", "tb/stream_monitor.sv", "tb/cittern_nav_tb.sv"]
-plusargs = [
-    "+test=workload",
-    "+test=capacity +ka_ns=13.888 +x_ns=13.888",
-    "+test=model",
-    "+test=resets",
-    "+test=resets +verilator+rand+reset+2 +verilator+seed+12",
-    "+test=phases",
-    "+test=review",
-    "+test=banks",
-    "+test=breaks",
-    "+test=registers",
-    "+test=stream",
-    "+test=arithmetic",
-]
-
 # Release 1.1's layout holds its ports, pins, outline, placement and clock tree. The patch sweeps
 # the read-back gates of CONTROL bits 5:4 that the new cones leave without a load, and adds the
 # flops of the format to free leaves of the core clock tree.
