@@ -867,7 +867,7 @@ signoff:
 	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=2.1 $(LAYOUT_CHECKS) macro-shift macro-shift-fails path-classes path-classes-routed handoff-check || status=1; \
 	$(MAKE) RELEASE=2.1 xcheck-fails probes proofs targets-fails lane-report-fails repair-check-fails check-floorplan-fails \
-	    equivalence-releases equivalence-releases-fails macro-gate-proof macro-gate-proof-fails survivors || status=1; \
+	    equivalence-releases equivalence-releases-fails macro-gate-proof macro-gate-proof-fails survivors held-half-fails || status=1; \
 	exit $$status
 
 # Release 2.1 is placed in CI, with its checks, the early sign-off, the equivalence proof, the comparison
@@ -876,7 +876,7 @@ signoff:
 ci:
 	$(MAKE) RELEASE=2.1 place check-floorplan check-floorplan-fails targets-fails lane-report-fails repair-check-fails \
 	    equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift probes proofs macro-gate-proof \
-	    macro-gate-proof-fails equivalence-releases equivalence-releases-fails
+	    macro-gate-proof-fails equivalence-releases equivalence-releases-fails held-half-fails
 
 test: function ci
 
