@@ -851,7 +851,8 @@ macro-shift-fails:
 # checks on all three, and the views for the top level from release 2.1. The sign-off runs go one
 # after the other, since two side by side took more memory than this machine's 47 GB. Release 2.0
 # keeps its configuration and its build (RELEASE=2.0), and its sign-off is that of run r17. The
-# misses are the next work.
+# sign-off runs apply the release bars, which count each configuration's own bench alone and leave
+# nothing open. The misses are the next work.
 LAYOUT_CHECKS := check-floorplan xcheck scan-shift scan-shift-fails targets lane-report
 
 signoff:
@@ -860,9 +861,9 @@ signoff:
 	$(MAKE) RELEASE=1.1 final
 	$(MAKE) RELEASE=1.2 lane-format
 	$(MAKE) RELEASE=2.1 final design-file
-	signoff run $(CONFIG_1.1) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav; status=$$?; \
-	signoff run $(CONFIG_1.2) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav_lane_format || status=1; \
-	signoff run $(CONFIG_2.1) -D build=$(BUILD_ROOT) -j $(THREADS) --record --out $(BUILD_ROOT)/signoff/cittern_nav_90mhz_low_power || status=1; \
+	signoff run $(CONFIG_1.1) -D build=$(BUILD_ROOT) -j $(THREADS) --release --record --out $(BUILD_ROOT)/signoff/cittern_nav; status=$$?; \
+	signoff run $(CONFIG_1.2) -D build=$(BUILD_ROOT) -j $(THREADS) --release --record --out $(BUILD_ROOT)/signoff/cittern_nav_lane_format || status=1; \
+	signoff run $(CONFIG_2.1) -D build=$(BUILD_ROOT) -j $(THREADS) --release --record --out $(BUILD_ROOT)/signoff/cittern_nav_90mhz_low_power || status=1; \
 	$(MAKE) RELEASE=1.1 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=2.1 $(LAYOUT_CHECKS) macro-shift macro-shift-fails path-classes path-classes-routed handoff-check || status=1; \
