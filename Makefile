@@ -861,9 +861,9 @@ signoff:
 	$(MAKE) RELEASE=1.1 final
 	$(MAKE) RELEASE=1.2 lane-format
 	$(MAKE) RELEASE=2.1 final design-file
-	signoff run $(CONFIG_1.1) -D build=$(BUILD_ROOT) -j $(THREADS) --release --record --out $(BUILD_ROOT)/signoff/cittern_nav; status=$$?; \
-	signoff run $(CONFIG_1.2) -D build=$(BUILD_ROOT) -j $(THREADS) --release --record --out $(BUILD_ROOT)/signoff/cittern_nav_lane_format || status=1; \
-	signoff run $(CONFIG_2.1) -D build=$(BUILD_ROOT) -j $(THREADS) --release --record --out $(BUILD_ROOT)/signoff/cittern_nav_90mhz_low_power || status=1; \
+	signoff run $(CONFIG_1.1) -D build=$(BUILD_ROOT) -j $(THREADS) --release --out $(BUILD_ROOT)/signoff/cittern_nav; status=$$?; \
+	signoff run $(CONFIG_1.2) -D build=$(BUILD_ROOT) -j $(THREADS) --release --out $(BUILD_ROOT)/signoff/cittern_nav_lane_format || status=1; \
+	signoff run $(CONFIG_2.1) -D build=$(BUILD_ROOT) -j $(THREADS) --release --out $(BUILD_ROOT)/signoff/cittern_nav_90mhz_low_power || status=1; \
 	$(MAKE) RELEASE=1.1 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) || status=1; \
 	$(MAKE) RELEASE=2.1 $(LAYOUT_CHECKS) macro-shift macro-shift-fails path-classes path-classes-routed handoff-check || status=1; \
