@@ -159,6 +159,10 @@ placement                  placement fails on any removed start cell
 E3 lane reset    medium    in a falling-start format the held half of the last  the held half is dropped in the cycle after the      bench run ``lane_phases`` at 60 and 72 MHz (a lane
 joins two                  word before a lane reset is joined to the first      ``lane_break`` pulse, and the specification shows    reset alone in each falling-start format at each
 samples                    rising half after it                                 that this keeps order with the data at every phase   phase, records checked against the model)
+                                                                                                                                     and test ``held_half`` since release 2.2 (the last
+                                                                                                                                     word presented in the cycle after the pulse; it
+                                                                                                                                     fails on a one-cycle early clear in
+                                                                                                                                     ``make held-half-fails``)
 E4 chain         medium    six new flops placed together join one chain, which  new flops join the core chains only, each a chain    floorplan and scan check and scan shift simulation
 balance and                grows to a spread of 7, and the held half beside     shorter than the shortest plus two; chain report     on the ECO layout, ECO sign-off ``slack`` in shift
 domains                    the FIFO could join a lane chain                     written again; shift and functional hold repaired    mode
@@ -169,10 +173,10 @@ gated leaves               bank's gated leaf stops loading when the gate closes 
 L1 presenting    medium    "the cycle in which a word is read" named the FIFO's defined as the cycle in which ``read_valid``         bench run ``formats`` (``CONTROL`` writes around a
 cycle ambiguous            read in one place and ``read_valid`` in another, so  presents the word, in the channel and in the table   presented word)
                            a ``CONTROL`` write beside a word had two outcomes   of requests that meet
-L2 lane clock    medium    a lane clock that stops and restarts without a lane  stated: the halves form one sequence across a stop,  no bench run, listed as open
-stop                       reset joins the filler halves of the extra cycle     with one joined sample at the restart in a
-                           into one or two samples, and nothing said so         rising-start format, and one or two in a
-                                                                                falling-start one; a lane reset across the stop
+L2 lane clock    medium    a lane clock that stops and restarts without a lane  stated: the halves form one sequence across a stop,  bench test ``lane_stops`` since release 2.2 (each
+stop                       reset joins the filler halves of the extra cycle     with one joined sample at the restart in a           format, the clock stopped high and low, a lane
+                           into one or two samples, and nothing said so         rising-start format, and one or two in a             reset across a stop), in runs ``breaks`` of
+                                                                                falling-start one; a lane reset across the stop      releases 1.2, 2.0 and 2.1, also at gate level
                                                                                 starts afresh
 L3 time tags     low       "time tags count formed samples" contradicted the    corrected: only the integration counter and the      bench runs ``format_workload`` and
                            time tag, which counts core cycles                   empty-cycle count follow formed samples              ``format_capacity``

@@ -74,9 +74,25 @@ missed the sign-off slack and electrical checks on one net and the RTL compariso
 Release 2.2
 -----------
 
-Release 2.2 is a testbench release on the layout of release 2.1. Each configuration runs its own bench at the release
-bars, and the bench adds runs of the lane clock stop of finding L2, a test of the held half, and requests placed beside
-a dump. It is in progress.
+Release 2.2 changes the testbench, its patch for release 1.2 and the documents, and nothing that builds a layout. The
+RTL, the design patches, the constraints and the flow of releases 1.1, 1.2 and 2.1 are those of release 2.1, so release
+2.2 ships release 2.1's layout, and the three GDS files rebuild byte for byte as in run r20.
+
+A run of the bench may now hold several tests, each from its own power-up reset, so that the twelve runs that the
+sign-off command allows take every test. Each configuration's own bench then reaches the coverage and mutant bars
+alone, and runs whole at gate level on its synthesized and final netlists, the ECO netlist of release 1.2 among them.
+The configurations of releases 1.2, 2.0 and 2.1 no longer carry the bench of release 1.1 as an extra bench, and
+``make signoff`` applies the release bars. Three tests were added:
+
+* ``lane_stops``, a lane clock that stops and restarts without a lane reset in each sample format, with a lane reset
+  across a stop in one case (finding L2),
+* ``held_half``, a lane reset whose last word is presented in the cycle after the ``lane_break`` pulse, which fails on
+  a held half flag cleared one cycle early (``make held-half-fails``),
+* ``dump_requests``, ``LOAD_PREDICTION`` writes and bank switches in the cycle after Ka and X dumps with each record's
+  time tag checked.
+
+The verification document (*Verification*, sections *Runs*, *Sample format runs* and *Runs of release 2.2*) gives the
+run lists, and the run record *Release 2.2: the testbench release* the figures before and after.
 
 RTL freeze and sizes
 --------------------
@@ -94,7 +110,13 @@ settings keep the outline of the grade, at 46.22%.
 Sign-off runs
 -------------
 
-Release 2.1 rests on two runs and not on one ``make signoff`` alone. Run r20, ``make signoff`` on a clean clone of
+Run r23, ``make signoff`` on a clean clone of commit ``4426a57`` at ``THREADS=8``, built releases 1.1, 1.2 and 2.1 to
+GDS, byte for byte as in r20, and gave SIGNOFF PASS with the release bars for all three (29, 30 and 29 checks), and
+every project check passed. It took 2 hours 43 minutes. Release 2.2 rests on it, and so does the layout of release 2.1
+since then. Release 2.0 passed the release bars on its own layout in run d7 (the run record *Release 2.2: the testbench
+release*).
+
+Until release 2.2, release 2.1 rested on two runs and not on one ``make signoff`` alone. Run r20, ``make signoff`` on a clean clone of
 commit ``0adc3a3``, built releases 1.1, 1.2 and 2.1 to GDS and gave SIGNOFF PASS for releases 1.1 and 1.2, and every
 project check passed on the three layouts. Its sign-off of release 2.1 passed every item but two rows of
 ``tb/pending`` left from r19, under which nothing failed any more. Run r21 ran the sign-off command alone on the
@@ -214,9 +236,9 @@ proofs, the release comparison and the macro gate proof. ``tb/pending`` is empty
 Weaknesses of release 2.1
 -------------------------
 
-* Release 2.1 is signed off by two runs. The ``make signoff`` of r20 failed the configuration of release 2.1 only on
+* Release 2.1 was signed off by two runs. The ``make signoff`` of r20 failed the configuration of release 2.1 only on
   two rows of ``tb/pending`` under which nothing failed any more, and r21 judged the same build again with the rows
-  removed.
+  removed. Release 2.2's single ``make signoff`` (run r23) signs off the same layout.
 * The comparison with release 2.0 sets both macro clock pins aside, so what a macro does on a deselected edge rests on
   its model and the bench. The proof of the macro gates rests on a latch model of the gate cell (the run record
   *Release comparison*, section *Both clock pins aside*).
@@ -224,8 +246,10 @@ Weaknesses of release 2.1
   the read register of the state macro of the filter, are proved to change no output of the filter. The third, bit 27
   of the Ka dump tag cleared at a gate tick without a dump, changes the time tag of the record and is caught by a probe
   run that places a ``LOAD_PREDICTION`` in the cycle after each Ka dump (``make survivors``). The sign-off command
-  runs neither, and the case stands as a miss for the next testbench release (the verification plan, section *Misses
-  for the next testbench release*, and the run record *Surviving mutants of release 2.1*).
+  runs neither. Release 2.2's ``dump_requests`` test places such requests from the pins and catches the same fault on
+  the low bits of the tag, but bit 27 is out of reach of a short run, so that mutant still survives the sign-off count
+  (the verification plan, section *Misses for the next testbench release*, and the run record *Surviving mutants of
+  release 2.1*).
 * The routed repair stage also buffers about 50 macro pins against coupling from their neighbours, which no limit asks
   for (the run record *Release 2.1: layout*, section *Routed repair*).
 * The lane data buffers were chosen on the layout of run n4, whose Ka lane had ``buf_4``. The rule priced ``buf_2``
@@ -254,17 +278,17 @@ Weaknesses of earlier releases
   inputs lie across the channel, and the worst functional setup at ss is on it (+0.352 ns, against +0.975 ns in
   release 1.1). The ECO adds 514 cells against an estimate of 450, most of them buffers on the long new nets (the run
   record *Release 1.2 ECO: the lane sample format*). The grade, built from synthesis, has no such chain.
-* A stop of the lane clock in a falling-start format, with one or two joined samples at the restart, has no bench run
-  (finding L2 of the design review, section *Review of the release 1.2 plan*). Changes of format and lane resets are
-  checked against the reading of the specification in the testbench, not against the model, which takes one format
-  per case.
-* The rule that drops the held half in the cycle after a lane break, and not in the cycle of the break, is shown by
-  the timing argument of the specification and the sweep of the review. The zero-delay bench cannot tell the two
-  apart, so a fault that clears the flag one cycle early survives it.
-* The unchanged release 1.1 testbench runs on the patched RTL as an extra bench, in the coverage and mutant checks of
-  the release 1.2 and grade configurations. Their gate-level runs take only the nine new runs. The new runs alone
-  reach 88.9% of the branches and catch 63.3% of the drawn mutants (50.0% in control logic), so the passing coverage
-  and mutant figures rest on both benches, which a run with ``--release`` would not count.
+* Until release 2.2, a stop of the lane clock in a falling-start format, with one or two joined samples at the
+  restart, had no bench run (finding L2 of the design review, section *Review of the release 1.2 plan*). Release 2.2
+  adds the ``lane_stops`` test. Changes of format and lane resets are checked against the reading of the
+  specification in the testbench, not against the model, which takes one format per case.
+* Until release 2.2, the zero-delay bench could not tell the rule that drops the held half in the cycle after a lane
+  break from a flag cleared one cycle early. Release 2.2's ``held_half`` test tells them apart with a short lane
+  cycle, but a synchronizer in transition is still never simulated.
+* Until release 2.2, the unchanged release 1.1 testbench ran on the patched RTL as an extra bench, in the coverage and
+  mutant checks of the release 1.2 and grade configurations, and their gate-level runs took only the nine new runs.
+  The new runs alone reached 88.9% of the branches and caught 63.3% of the drawn mutants (50.0% in control logic).
+  Since release 2.2 each configuration's own bench of twelve runs holds every test.
 * The delay matching of the core tree is done on the global routes and not checked again on the extracted routes
   (findings T9 and T10 of the design review, section *Review of the designed core clock tree*). The sign-off clocks
   and electrical checks judge both.

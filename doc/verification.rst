@@ -4,8 +4,9 @@ Verification
 The testbench ``cittern_nav_tb`` drives the block at its pins alone and checks what it sees there and in the register
 map. It holds one instance of ``cittern_nav``, named ``dut``, with its default parameters. It is written from the
 interface description and the specification, and every expected value below is derived from them. A run is chosen by
-``+test`` and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its last line. A watchdog in simulated time ends a run that
-hangs with ``BENCH FAIL``. The bench writes no file, makes no call outside SystemVerilog and reads no signal inside the
+``+test``, which names one test or several separated by commas, and ends with ``BENCH PASS`` or ``BENCH FAIL`` as its
+last line. A watchdog in simulated time, restarted at the start of each test, ends a run that hangs with
+``BENCH FAIL``. The bench writes no file, makes no call outside SystemVerilog and reads no signal inside the
 design.
 
 Bench files
@@ -174,9 +175,10 @@ breaks     ``+test=breaks``                                               short 
                                                                           while locked, lane resets close to clock
                                                                           edges, order of the DDR halves, loop term
                                                                           saturation
-registers  ``+test=registers``                                            every address read and written, acknowledge
+registers  ``+test=registers,dump_requests``                              every address read and written, acknowledge
                                                                           delays, window pointers, a new integration
-                                                                          length, overflow
+                                                                          length, overflow; then requests in the cycle
+                                                                          after dumps
 stream     ``+test=stream``                                               back-pressure until more than 512 records
                                                                           per band are lost, then the drain and the
                                                                           window
@@ -188,7 +190,13 @@ carry      ``+test=carry``, only under ``probe_tb``                       both l
 ========== ============================================================== ============================================
 
 Plusargs on two lines belong to one run, in that order. The sign-off command appends ``+period_ns`` to every run but
-carry, which it does not run.
+carry, which it does not run. Release 2.2 added ``dump_requests`` to the registers run, as ``+test=registers,dump_requests``.
+
+Each test of a run starts with its own power-up reset. Between two tests the bench stops both lane clocks, returns the
+lane drivers, the record stream receiver and its own settings (lane periods, sample formats, checking flags, kept
+records) to their values at time 0, and keeps its error counts. The next test's reset is then a core reset in
+mid-run, which the specification allows from any state. Only the first test of a run starts from the random or all-ones
+state of the gate-level and random-start runs.
 
 workload
 ~~~~~~~~
@@ -366,6 +374,27 @@ the filter idle takes 33 cycles and leaves it idle. With both channels running, 
 0.8 core periods for 300 cycles, after which ``OVERFLOW_COUNT`` must be above 0 and ``OVERFLOW`` set, clearing when 1 is
 written while the count stays, and X must show no overflow.
 
+dump_requests
+~~~~~~~~~~~~~
+
+This test checks the time tag that a record holds between its dump and its write. Both lanes run at exactly 1.25 core
+periods and start on a core clock edge, so that every lane edge stays at least a sixteenth of a core period from a core
+edge, the processed samples repeat every five core cycles, and dumps of a 100-sample interval come exactly 125 cycles
+apart. One ``TIME_TAG`` read, which returns the tag of cycle 1 of its request, relates the bench's cycle count to the
+time tag. From each record's tag the bench then places one request to act in the cycle after the next dump of that
+band: a ``LOAD_PREDICTION`` write, which acts in cycle 2 of its request, or a ``PRED_SELECT`` write, whose
+``prediction_switch`` pulse comes in cycle 3 while the filter is idle. Ka and X start half an interval apart. Each band
+gives 20 records, and dumps 4 to 20 are aimed at, with 8 loads and 9 bank switches per band. Every record is checked
+exactly in its count fields, and its time tag must equal the first tag plus 125 cycles per record. The ``COMMAND``
+writes must be acknowledged after 3 cycles and the ``PRED_SELECT`` writes after 33.
+
+In release 2.1 the held tag is clocked from the prediction gate, which opens for a dump, a ``LOAD_PREDICTION`` or a
+bank switch, so a fault on its hold path shows only at such a request in the cycle after a dump. Copies of release
+2.1's RTL with bit 1 or bit 3 of the Ka or X tag cleared at a tick without a dump fail the test (first errors at Ka
+record 4 or 5 and X record 5), while releases 1.1, 1.2 and 2.1 pass at both grades' clocks. Every aimed request was
+seen, by a probe kept out of the bench, to land in the cycle after its dump (17 of 17 per band, run d3). Bit 27 of the tag is
+never set in a run this short, so a fault on it still passes.
+
 stream
 ~~~~~~
 
@@ -421,11 +450,13 @@ Sample format runs
 
 Release 1.2 adds the lane sample format, set by ``FALLING_START`` and ``UPPER_SECOND`` in each channel's ``CONTROL``.
 The release is built from a copy of the checkout with the patches of ``eco/`` applied, and its bench comes from
-``eco/lane_format_bench.patch``. That patch keeps every run above and adds the runs below, and the ``bench`` entry of
-the patched ``design.json`` lists only the new ones. The checkout's bench, unchanged, runs on the patched design as a
-bench of its own with the twelve runs above, because the reset value of both bits is the format of release 1.1. The
-model cases that the new runs replay are written into the copy when it is built, so the model run takes their folder
-from ``+case_folder``, which the build points at the copy.
+``eco/lane_format_bench.patch``. That patch keeps every test above and adds the tests below. Since release 2.2 the
+``bench`` entry of the patched ``design.json`` holds every test of both kinds in twelve runs, so the patched bench
+reaches the coverage and mutant bars on its own and runs whole at gate level. Before release 2.2 it listed only the
+nine runs of the new tests, and the configurations of releases 1.2, 2.0 and 2.1 ran the checkout's twelve runs as an
+extra bench, which the release bars do not count and the gate-level runs do not take. The model cases that the runs
+replay are written into the copy when it is built, so the model run takes their folder from ``+case_folder``, which
+the build points at the copy.
 
 The lane driver carries its samples in any of the four formats. In a falling-start format the rising half of the first
 word and the falling half of the last word of a burst carry a filler half, and a burst ends with one more lane cycle
@@ -433,7 +464,9 @@ so that its last sample is written. When the driver leaves a falling-start forma
 that sample with one word whose falling half is the filler. Every sample on the lane thus keeps its place in the
 count, whichever of the neighbouring words a change of format in the channel meets. The driver can also stretch one
 low phase of its clock, to place its next rising edge at a given phase of the core clock, and put the filler in the
-rising half of the word on a given edge.
+rising half of the word on a given edge. Since release 2.2 it can also shorten the one lane cycle that ends at a given
+rising edge, stop its clock after a given word, high after the word's rising half or low after its falling half, and
+restart it, with or without a lane reset release a quarter period before the first rising edge.
 
 Several runs read the formed samples themselves through the carrier loop, as the breaks run does: a carrier base of
 2^29, a proportional shift of 0 with the integral path off, so that the first NCO word after a dump is the base plus 256
@@ -441,8 +474,38 @@ times the Q sum of the interval, and a chip rate of 1, so that ``CHIP_PHASE`` co
 forms the expected samples from the words sent by the rules of the sample format, word by word with the ``CONTROL``
 bits that apply to each.
 
+The runs of release 1.2 since release 2.2:
+
+=============== ========================================================================= ===============================
+Run             Plusargs                                                                  Tests
+=============== ========================================================================= ===============================
+format workload ``+test=format_workload``                                                 the workload once in each
+                                                                                          format on each channel
+format capacity ``+test=format_capacity +ka_ns=13.888 +x_ns=13.888``                      both lanes at 72 MHz in the two
+                                                                                          falling-start formats
+model           ``+test=model +case_folder=@SOURCE@/tests/cases``                         replay of the four cases of
+                ``+cases=model_channels,model_range,model_r1,model_filter,``              release 1.1 and the three
+                ``model_format_a,model_format_b,model_format_c``                          format cases
+formats         ``+test=formats,registers,dump_requests``                                 formats, registers,
+                                                                                          dump_requests
+format locked   ``+test=format_locked,review``                                            format_locked, review
+format resets   ``+test=format_resets,resets``                                            format_resets, resets
+resets          ``+test=resets,format_resets``                                            resets, format_resets, from a
+                ``+verilator+rand+reset+2 +verilator+seed+12``                            random start state
+lane phases     ``+test=lane_phases,phases,held_half``                                    lane_phases, phases, held_half
+lane phases     ``+test=lane_phases,held_half +ka_ns=13.888 +x_ns=13.888``                lane_phases, held_half, lanes
+                                                                                          at 72 MHz
+banks           ``+test=banks``                                                           banks
+breaks          ``+test=breaks,lane_stops``                                               breaks, lane_stops
+stream          ``+test=stream,arithmetic``                                               stream, arithmetic
+=============== ========================================================================= ===============================
+
+The model cases are written on three lines here and stand as one plusarg in ``design.json``. The workload and capacity
+tests of release 1.1 are left out, because ``format_workload`` and ``format_capacity`` run the same task in every
+format, the first of them in release 1.1's format on Ka. The tests of release 1.2 before release 2.2:
+
 ============== ================================================================ ==========================================
-Run            Plusargs                                                         Contents
+Test           Plusargs until release 2.2                                       Contents
 ============== ================================================================ ==========================================
 format         ``+test=format_workload``                                        the workload once in each format on each
 workload                                                                        channel
@@ -553,6 +616,37 @@ and move the NCO word. After 150 more words the lane stops and:
 The second run does the same with both lanes at 72 MHz, where the first word after the reset comes closest to the
 break.
 
+lane_stops
+~~~~~~~~~~
+
+Added in release 2.2 for finding L2. In each of the four formats, one lane clock stops for 100 core cycles and restarts
+without a lane reset while its channel stays enabled, once high after the rising half of a word, which splits the word
+across the stop, and once low after a whole word. Fixed halves (0x15, 0x2A, 0x33) are sent around the stop and random
+words elsewhere. The first NCO word after a dump of ``N = 256`` must give the Q sum of the samples formed as if the
+clock had run on, so that a half joined across the stop in the wrong place moves it. ``CHIP_PHASE`` must equal the
+words sent, less one in a falling-start format, and ``BREAK_COUNT`` must advance by exactly one, because the stop is a
+break by empty cycles, which must not drop the held half. A last case holds a lane reset across a stop, in the
+falling-start format with bits 11:6 second: the held half must be dropped, so that no sample joins halves from both
+sides, the NCO word, the processed samples and ``BREAK_COUNT`` are checked, and the first record must be marked.
+
+held_half
+~~~~~~~~~
+
+Added in release 2.2. For each lane and each falling-start format, the lane reset of ``lane_phases`` is given with
+``N = 256``, and the lane cycle that ends at the edge that toggles the break is cut to half a core period. The edge
+that writes the last word before the reset is swept over eight phases of the core period, at ``(k + 0.5) / 8`` of it.
+In the four steps where both edges of the short cycle fall in one core period, the last word is presented in the cycle
+after the ``lane_break`` pulse. By the specification it still forms its sample from the held half, and its own falling
+half is not kept. A flag cleared one cycle early would instead form no sample from it and join its falling half with
+the filler rising half of the first word after the reset (0x095 or 0x540), which moves the NCO word. The processed
+samples, the NCO word after the one dump (on its base), ``BREAK_COUNT`` and the one marked record are checked at every
+step.
+
+``make held-half-fails`` runs ``+test=held_half`` on release 1.2's patched sources, where it must pass, and on a copy
+in the build folder whose clear condition takes ``lane_break`` in place of ``break_delayed`` by ``sed``, where it must
+fail by the NCO word. It fails there in 16 of the 32 steps, the four of each sweep in which both edges fall in one core
+period, with the NCO word at 0x20000E00 (Q sum 14, sample 0x095) or 0x20035700 (0x540) instead of 0x20000000 (run d4).
+
 Results of the sample format runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -587,7 +681,7 @@ failed:
 Fault in ``channel``                                            Runs that fail
 =============================================================== =========================================================
 ``half_held`` not cleared after a ``lane_break`` pulse          format resets (both), lane phases (both)
-``half_held`` cleared in the ``lane_break`` cycle itself        none, see below
+``half_held`` cleared in the ``lane_break`` cycle itself        none until release 2.2, see below; held half since
 ``UPPER_SECOND`` taken inverted in a falling-start format       all nine
 ``CONTROL`` bits 5:4 not read back                              format model, formats, format locked, format resets
                                                                 (both)
@@ -597,7 +691,9 @@ Fault in ``channel``                                            Runs that fail
 
 A zero-delay simulation never catches a synchronizer in transition, so the last word before a lane reset is presented
 at the latest in the cycle of the ``lane_break`` pulse, never in the cycle after it. A flag cleared one cycle early
-therefore gives the same samples at every phase of the sweep, and no run can tell it from the specified one.
+therefore gives the same samples at every phase of the sweep, and no run of release 1.2 could tell it from the
+specified one. Release 2.2's ``held_half`` test presents the last word in the cycle after the pulse by a lane cycle
+shorter than a core period, and fails on that fault.
 
 Requirements of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -622,9 +718,11 @@ Not tested in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The samples formed across a stop of the lane clock in a falling-start format, one or two according to the level at
-  which the clock stops. Every run stops a lane only with its channel disabled or before a reset.
+  which the clock stops. Every run stops a lane only with its channel disabled or before a reset. Release 2.2's
+  ``lane_stops`` test covers them.
 * The last word before a lane reset presented in the cycle after the ``lane_break`` pulse, which needs a synchronizer
-  in transition (see the fault table above).
+  in transition (see the fault table above). Release 2.2's ``held_half`` test produces it with a short lane cycle
+  instead, as a synchronizer in transition would, but the transition itself is still never simulated.
 * A ``CONTROL`` write that keeps the format is made only in the format locked run, where a dropped half would show as
   a lost carrier lock and a wrong sample count, not as a wrong sample.
 * The model forms samples in one format per case, so changes of format, ``ENABLE`` toggles and lane resets are held
@@ -646,9 +744,12 @@ sources (``make RELEASE=2.0 design-file``), and keeps every run of release 1.2's
 gets ``+period_ns=11.111`` and both lanes at 13.888 ns, ahead of its own plusargs, since the bench
 takes the first lane period that it finds. The two runs that drove the lanes at 96% of the core
 rate in release 1.2 (``format_capacity`` and the second ``lane_phases``, 13.888 ns against
-13.333 ns) keep that ratio with lanes at 11.574 ns, the capacity of 86.4 Msps. The release 1.1 bench
-is an extra bench of the grade's configuration with its twelve runs given the same way, its
-capacity run at 11.574 ns. The two lists are side by side in ``runs/grade_layout.rst``.
+13.333 ns) keep that ratio with lanes at 11.574 ns, the capacity of 86.4 Msps. Until release 2.2 the
+release 1.1 bench was an extra bench of the grade's configuration with its twelve runs given the
+same way, its capacity run at 11.574 ns, and the two lists are side by side in the run record
+*90 MHz grade: layout*. Since release 2.2 the grade's list is release 1.2's twelve runs alone, written
+by the same script, and ``make RELEASE=2.0 design-file`` writes both lists side by side into
+``run_lists.rst`` of the grade's build folder.
 
 The limits hold ``bench_channel_msps`` at 71.96 or more and ``bench_capacity_msps`` at 86.28 or
 more. On the grade's RTL the runs passed with 72.0045 and 86.3975 (run b1, the sign-off command with ``--only lock,design,bench``).
@@ -748,10 +849,12 @@ Misses for the next testbench release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A ``LOAD_PREDICTION`` or a bank switch in the cycle after a Ka or X dump, with the time tag at 2^27 or
-  more, and the record of that dump checked. The locked bench never places either request in that cycle,
+  more, and the record of that dump checked. The locked bench never placed either request in that cycle,
   and its runs never reach bit 27 of the time tag from the pins (2^27 cycles are 1.49 s at 90 MHz), so
-  the tag mutant of release 2.1 survives it. A bench that may not preload the tag can at least place the
-  requests after dumps, so that a fault on the lower bits of the held tag shows.
+  the tag mutant of release 2.1 survives it. Release 2.2's ``dump_requests`` test places both requests
+  after dumps of both bands and checks each record's tag, so a fault on the lower bits of the held tag
+  fails it. Bit 27 is still out of reach of a run of this length, so the mutant on bit 27 stays a
+  survivor of the sign-off count, answered by ``make survivor-tag``.
 
 Four more checks cover the clock gates. ``make macro-shift`` preloads all eight macros of the
 placed netlist, shifts pseudo-random data through every chain for 4,000 cycles with ``scan_en``
@@ -812,6 +915,72 @@ macro-gate-proof-fails (q7)     both proofs fail at the first edge, the listing 
 =============================== ============================================================= ======
 
 The runs used 3 threads and are described in ``runs/equivalence_releases.rst``.
+
+Runs of release 2.2
+-------------------
+
+Until release 2.2 the configurations of releases 1.2, 2.0 and 2.1 ran release 1.2's nine runs as their own bench and
+the twelve runs of release 1.1 as an extra bench. Coverage and mutants counted both, but the release bars count the
+own bench alone, and the gate-level runs took only the nine. On their own, the nine runs reached 88.9% of the branches
+(88.3% on release 2.1) and caught 63.3% of the mutants, 50.0% in control logic. Release 2.2 puts every test into the
+own bench of each configuration, in twelve runs, by running several tests in one run (see Runs above). The lists are
+release 1.1's twelve runs with ``dump_requests`` added to the registers run, and release 1.2's twelve runs given in
+Sample format runs, which ``scripts/grade_design.py`` gives the clocks of the 90 MHz grade for releases 2.0 and 2.1.
+The sign-off configurations of releases 1.2, 2.0 and 2.1 carry no extra bench, and ``make signoff`` runs the sign-off
+command with the release bars (``--release``).
+
+=================================== ============================== ============================== ==============================
+Figure                              Release 1.1                    Release 1.2 and 2.0            Release 2.1
+=================================== ============================== ============================== ==============================
+runs of the own bench               12 of 12                       9, now 12                      9, now 12
+lines, own bench                    99.78% to 99.78%               91.9% to 99.78%                92.1% to 99.79%
+branches, own bench                 99.42% to 99.42%               88.9% to 99.43%                88.3% to 99.11%
+mutants caught, own bench           96.7% to 96.7% (29 of 30)      63.3% to 96.7% (29 of 30)      63.3% to 90.0% (27 of 30)
+control mutants caught, own bench   95.0% to 95.0% (19 of 20)      50.0% to 95.0% (19 of 20)      50.0% to 100% (20 of 20)
+RTL simulation of all runs          4.4 s to 6.3 s                 4.4 s to 10.4 s                6.0 s to 12.9 s
+=================================== ============================== ============================== ==============================
+
+Each cell gives the figure before release 2.2 (the sign-off reports of r20, own bench alone) and after it (run r23,
+with the release bars). Release 2.0 has the RTL of release 1.2 and the same mutant draw, and gave the same coverage and
+mutant figures as release 1.2 before (run w0) and after (run d7, with the release bars); its runs took 3.4 s of RTL
+simulation before and 10.8 s after. The gate-level check of every configuration now takes all twelve runs on both
+netlists from four starts each, and passed in r23 and d7. The run record *Release 2.2: the testbench release* lists
+these runs.
+
+Release 2.2 added these tests, each to a run of release 1.2's list:
+
+================================================ ================== ==================================================
+Item                                             Test (run)         Check
+================================================ ================== ==================================================
+L2 lane clock stop without a lane reset, each    lane_stops         NCO word from the Q sum of the samples formed
+format, stopped high and low                     (breaks)           across the stop, processed samples, one break
+L2 lane reset held across a stop                 lane_stops         held half dropped, first record marked
+                                                 (breaks)
+held half dropped in the cycle after the break,  held_half (lane    NCO word on its base, processed samples, one
+not in the break cycle                           phases, both)      marked record; ``make held-half-fails``
+requests in the cycle after a dump, held tag     dump_requests      exact records with their time tags on the dump
+                                                 (formats, and      spacing
+                                                 release 1.1's
+                                                 registers run)
+================================================ ================== ==================================================
+
+The first gate-level runs of the merged lists (run d2) failed one run, ``resets,format_resets`` from a random start, on
+releases 1.2 and 2.0 from random starts 1 and 3, and the same failure showed at RTL with seeds 1, 3, 4 and 5. When a
+test ended while a record was on the stream, the receiver kept the cut-off frame, and the next test's power-up reset
+then made it discard that test's first record as the rest of the cut-off one. The receiver now drops such a frame
+between tests, and every run of releases 1.2, 2.0 and 2.1 passes at RTL from random starts with seeds 1 to 6 (run d5).
+
+These limits remain:
+
+* Only the first test of a run starts from a random or all-ones state. The later tests start from the state that the
+  earlier ones leave, through a core reset.
+* ``held_half`` gives the last word before a lane reset its late cycle with a lane cycle of half a core period. The
+  specification's ordering argument assumes lane periods longer than the core period, so the test holds the channel to
+  its rule list outside that range, and a synchronizer in transition, which would give the same cycle, is still never
+  simulated.
+* The mutant on bit 27 of the Ka held tag survives every configuration's count, since no run reaches bit 27 of the
+  time tag; ``make survivor-tag`` answers it on release 2.1. The mutant on ``switch_late[6]`` survives the count of
+  releases 1.1, 1.2 and 2.0 and is proved equivalent by ``make proofs``.
 
 Probe runs
 ----------
@@ -903,8 +1072,9 @@ Questions on the specification
 Sign-off of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The sign-off configuration of release 1.2 (``signoff/cittern_nav_lane_format.toml``) takes the patched ``design.json``,
-whose bench holds the nine runs above, and the checkout's bench with its twelve runs as an extra bench. In run r15 its
+Until release 2.2, the sign-off configuration of release 1.2 (``signoff/cittern_nav_lane_format.toml``) took the patched
+``design.json``, whose bench held the nine runs above, and the checkout's bench with its twelve runs as an extra bench.
+Since release 2.2 it takes the patched bench of twelve runs alone, as described in Runs of release 2.2. In run r15 its
 bench check passed the nine runs, and its coverage and mutant checks, which count both benches, gave 99.78% of the
 lines, 99.43% of the branches and 96.7% and 95.0% of the mutants caught; the nine runs alone reach 88.9% of the
 branches and catch 63.3% and 50.0% of the mutants. Its gate-level runs take the nine runs on the patched netlist and on

@@ -123,6 +123,16 @@ m2  42          probe              n/a      n/a      n/a       n/a         n/a  
 m3  42          probe              n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
 m4  42          proof, no answer   n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
 m5  42          proof              n/a      n/a      n/a       n/a         n/a     n/a        ``survivors.rst``
+d0  42          figures read       n/a      n/a      n/a       n/a         n/a     n/a        ``testbench_release.rst``
+d1  42          bench              n/a      n/a      n/a       n/a         n/a     n/a        ``testbench_release.rst``
+d2  42          function checks    n/a      n/a      n/a       n/a         n/a     n/a        ``testbench_release.rst``
+d3  42          bench, faults      n/a      n/a      n/a       n/a         n/a     n/a        ``testbench_release.rst``
+d4  42          bench, faults      n/a      n/a      n/a       n/a         n/a     n/a        ``testbench_release.rst``
+d5  42          bench, seeds       n/a      n/a      n/a       n/a         n/a     n/a        ``testbench_release.rst``
+d6  42          release sign-off   +0.975   0.000    +0.125    1 track     0       3,172,186  ``testbench_release.rst``
+d7  42          release sign-off   +0.691   0.000    +0.103    1 track     0       3,201,224  ``testbench_release.rst``
+r22 42          layouts, stopped   n/a      n/a      n/a       n/a         n/a     n/a        ``testbench_release.rst``
+r23 42          whole sign-off     +1.047   0.000    +0.159    0           0       3,222,552  ``testbench_release.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -236,3 +246,12 @@ Runs m1 to m5 answer the three mutants that survive the locked bench on release 
 were the carry run on release 2.1 and on a copy with the tag mutant, alone and with loads placed after
 Ka dumps (``make survivor-tag``). Run m4 compared two whole copies of the filter and gave no answer, and
 run m5 proved the narrower statement on the filter's read register (``make survivor-proofs``).
+
+Runs d0 to d7, r22 and r23 belong to release 2.2, the testbench release (``testbench_release.rst``).
+Run d0 read the own-bench figures from the reports of r20 and w0, d1 and d2 judged the merged run
+lists with the sign-off command's function checks, d3 to d5 ran single tests, their fault copies and
+random starts, and d6 and d7 applied the release bars to release 1.1 on r20's build and to release
+2.0 on w0's. Rows d6 and d7 give the sign-off figures of those layouts, with the sign-off command's
+cell and macro area. Run r22, ``make signoff`` on commit ``289b6e0``, built its three layouts byte
+for byte as in r20 and was stopped when its sign-off runs refused ``--record`` with ``--release``.
+Run r23 is ``make signoff`` on a clean clone of commit ``4426a57``.

@@ -472,3 +472,10 @@ mutants, all and control                 96.7%, 95.0%   90.0%, 100%    90.0%, 10
 Not checked in these runs: LVS of the netlist with physical cells (the sign-off LVS takes the SRAMs
 as black boxes), and the answers to the three mutant survivors, which run outside the release run
 (``doc/verification.rst``).
+
+Run r23, release 2.2
+--------------------
+
+Run r23 is ``make signoff`` on a clean clone of commit ``4426a57``, with the release bars. Releases 1.1, 1.2 and 2.1
+passed with 29, 30 and 29 checks, every project check passed, and the three GDS files have the SHA-256 sums of r20
+above. The run record *Release 2.2: the testbench release* gives its report lines.

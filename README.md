@@ -6,20 +6,21 @@ double-data-rate lane, track the carrier and the CCSDS pseudo-noise ranging code
 exciter and write time-tagged observation records. A shared six-state navigation filter runs on one pipelined FP32 fused
 multiply-add and aids both carrier loops. The block has eight SRAM macros, a core clock of 75 MHz, two lane clocks of
 60 MHz, and a functional and a scan-shift mode. Release 1.2 adds a choice of lane sample format. Release 2.1 is the
-90 MHz grade of the same function (core at 90 MHz, lanes at 72 MHz) with its clock power cut.
+90 MHz grade of the same function (core at 90 MHz, lanes at 72 MHz) with its clock power cut, and release 2.2 ships
+its layout with the reworked testbench.
 
 <img src="doc/layout_routed.png" width="240" alt="routed layout">
 
-Release 1.2 (75 MHz) and release 2.1 (90 MHz) are **signed off**. Release 2.1 rests on two runs, r20 (`make signoff`
-on a clean clone of commit `0adc3a3`) and r21 (the sign-off command alone on release 2.1, on r20's build, from commit
-`5f2c6eb`), which gave the same sign-off figures. The figures below come from r15 for release 1.2 and from r20 and r21
-for release 2.1 (build inputs of commit `0adc3a3`; the later commits change only `tb/pending`, documents, run records
-and `runs/signoff.csv`). Paths through an SRAM rest on its typical-only timing model, so their slack, the power and the
-IR drop are estimates.
+Release 1.2 (75 MHz) and release 2.1/2.2 (90 MHz) are **signed off**. Run r23, `make signoff` on a clean clone of
+commit `4426a57`, gave SIGNOFF PASS with the release bars for releases 1.1, 1.2 and 2.1/2.2 and passed every project
+check, and its three GDS files are byte for byte those of r20. Each configuration's own bench now reaches the coverage
+and mutant bars alone. The figures below come from r23, whose layouts, sign-off figures and check reports equal those
+of r15 (release 1.2) and r20 (release 2.1); the commits after `4426a57` change only documents and run records. Paths
+through an SRAM rest on its typical-only timing model, so their slack, the power and the IR drop are estimates.
 
-| Target | Limit | Release 1.2, 75 MHz (r15) | Release 2.1, 90 MHz (r20, r21) |
-|--------|-------|---------------------------|--------------------------------|
-| sign-off command, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 28 checks (r21), where r20 failed only on two stale `tb/pending` rows |
+| Target | Limit | Release 1.2, 75 MHz (r23) | Release 2.1/2.2, 90 MHz (r23) |
+|--------|-------|---------------------------|-------------------------------|
+| sign-off command with the release bars, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks (release 1.1: 29) | SIGNOFF PASS, 29 checks |
 | core clock, lane clocks | 75 MHz, 60 MHz (2.1: 90 MHz, 72 MHz) | 13.333 ns, 16.666 ns | 11.111 ns, 13.888 ns |
 | setup, functional, ss_100C_1v60, extracted with 5% OCV | slack not negative | +0.352 ns (tt +1.319, ff +1.295 ns) | +1.047 ns (tt +1.320, ff +1.300 ns) |
 | hold, functional, extracted with 5% OCV | slack not negative | ss +0.126 ns, ff +0.164 ns, tt +0.298 ns | ss +0.159 ns, ff +0.171 ns, tt +0.303 ns |
@@ -41,7 +42,7 @@ IR drop are estimates.
 | synthesized cells (sign-off bar 1.5 times 76,000) | plan 38,000 | 66,931 | 72,860 |
 | scan chains | core chains within two flops | 1632 to 1634 flops, every chain shifts | 1633 to 1634 flops, every chain shifts, no macro written in shift |
 | outline and starting utilization | 3:2, long edge west, 46% | 2064.94 um by 3097.41 um, 45.90% | 2064.94 um by 3097.41 um, 46.22% |
-| coverage, mutants | 90% lines and branches | 99.78% and 99.43%, mutants 96.7% and 95.0% | 99.79% and 99.11%, mutants 90.0% and 100% |
+| coverage and mutants, own bench alone | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 99.78% and 99.43%, mutants 29 of 30 and 19 of 20 | 99.79% and 99.11%, mutants 27 of 30 and 20 of 20 |
 | power, workload at tt | 2.1: at most 125 mW | 141.4 mW (estimate) | 108.9 mW (estimate) |
 | standard cell power (clock, sequential, combinational) | 2.1: at most 85 mW | 77.4 mW | 75.5 mW |
 
@@ -59,24 +60,24 @@ of every release run.
 | 2.0 | 90 MHz grade of 1.2, laid out from synthesis | `6b30702` | r17 | signed off |
 | 2.1 (first build) | 2.0 with clock gates | `c6645dd` | r19 | not signed off, one net missed slack and electrical, and the RTL comparison with 2.0 missed on the macro `clk0` pins |
 | 2.1 | 2.0 with clock gates | `0adc3a3` (`5f2c6eb` for r21) | r20, r21 | signed off, releases 1.1 and 1.2 byte for byte as in r19 |
-| 2.2 | testbench release: each configuration's own bench at the release bars, the L2 lane stop runs, the held half test, requests beside a dump; layout of release 2.1 | | | in progress |
+| 2.2 | testbench release: each configuration's own bench at the release bars, the L2 lane stop runs, the held half test, requests beside a dump; layout of release 2.1 | `4426a57` | r23 | signed off, the three GDS files byte for byte as in r20; release 2.0 passed the release bars in d7 |
 
 ## Closed and open
 
 Closed are the specification, interface, reference model, full-size RTL, top-level testbench, constraints of both
-modes, the flow to GDS and releases 1.2, 2.0 and 2.1 with their own sign-off configurations. The last misses of release
-2.1 in r19 are closed at their cause (*Releases*, section *Closed work*). CI (`.ci/run` on a clean clone) passed in
-16 minutes on commit `0adc3a3`, and `tb/pending` is empty.
+modes, the flow to GDS and releases 1.2, 2.0, 2.1 and 2.2 with their own sign-off configurations. Release 2.2 gives
+each configuration its own bench at the release bars, adds bench runs for finding L2, the held half flag and requests
+beside a dump, and rests on one `make signoff` (r23; the run record *Release 2.2: the testbench release*). CI
+(`.ci/run` on a clean clone) passed in 16 minutes on commit `0adc3a3`, and `tb/pending` is empty.
 
 Open (*Releases*, sections *Weaknesses of release 2.1* and *Weaknesses of earlier releases*):
 
-- Release 2.1 is signed off by two runs, its comparison with release 2.0 sets both macro clock pins aside, and its
-  macro gate proof rests on a latch model.
-- Three mutants survive on release 2.1 and two on release 1.1, answered outside the sign-off command. The tag case of
-  release 2.1 is a miss for the next testbench release. The coverage and mutant figures of releases 1.2 and 2.0 rest
-  on both benches.
-- A lane clock stop in a falling-start format (finding L2) has no bench run, and the bench cannot tell in which cycle
-  the held half is dropped after a lane break.
+- Release 2.1's comparison with release 2.0 sets both macro clock pins aside, and its macro gate proof rests on a latch
+  model.
+- Three mutants survive on release 2.1 and two on releases 1.1, 1.2 and 2.0, answered outside the sign-off command.
+  Bit 27 of the held time tag is out of reach of a short run, so its mutant survives every count.
+- The `held_half` test makes its late word with a lane cycle shorter than a core period, and a synchronizer in
+  transition is never simulated. Only the first test of a run starts from a random state.
 - The routed repair stage of release 2.1 buffers about 50 macro pins that no limit asks for, and its lane buffers
   were chosen on run n4's layout. The power of the measures w1 to w4 comes from layouts partly on another outline.
 - The grade's core clock skew is 0.764 ns with the 5% derates, its two tree bounds come from trials, and it has 1.84
