@@ -104,11 +104,10 @@ A core reset ends the stream at once. A record that was partly sent is not compl
 the next ``rec_last`` it has not yet seen, and realigns on the beat after it. After a reset, the first beat sent is word 0 of
 a record.
 
-Records of the two channels are sent in the order in which they were written, and when both are waiting the channel that
-did not send the previous record goes first. The stream sends every record in the order of its channel's record buffer.
-If the receiver holds ``rec_ready`` low for so long that a channel writes 512 records past the oldest unsent one, the oldest
-unsent records of that channel are overwritten and counted in that channel's ``records_lost`` register, and the stream goes
-on with the oldest record still held.
+Each channel's records are sent in the order in which they were written. When both channels have records waiting, the
+channel that did not send the previous record goes first. If the receiver holds ``rec_ready`` low for so long that a
+channel writes 512 records past the oldest unsent one, the oldest unsent records of that channel are overwritten and
+counted in that channel's ``records_lost`` register, and the stream goes on with the oldest record still held.
 
 Record format
 -------------

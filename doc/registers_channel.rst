@@ -17,9 +17,10 @@ Offset Name                         Access Reset      Fields
                                                       format in the specification.
 0x01   ``STATUS``                   RO/W1C 0x00000000 bits 3:0 read only: bit 0 ``CARRIER_LOCK``, bit 1 ``RANGE_LOCK``,
                                                       bit 2 ``ACQUIRING`` (enabled and not range locked), bit 3
-                                                      ``STARVED`` (no sample for 64 cycles or more). Bits 11:8 sticky,
-                                                      cleared by writing 1: bit 8 ``BREAK``, bit 9 ``OVERFLOW``, bit 10
-                                                      ``DOPPLER_SATURATED``, bit 11 ``ACQUISITION_FAILED``.
+                                                      ``STARVED`` (no sample for 64 cycles or more while ``ENABLE``
+                                                      is 1). Bits 11:8 sticky, cleared by writing 1: bit 8 ``BREAK``,
+                                                      bit 9 ``OVERFLOW``, bit 10 ``DOPPLER_SATURATED``, bit 11
+                                                      ``ACQUISITION_FAILED``.
 0x02   ``COMMAND``                  WO     0x00000000 bit 0 ``ACQUIRE``, restart range acquisition. Bit 1
                                                       ``LOAD_PREDICTION``, copy ``LOAD_RANGE`` and ``LOAD_DOPPLER``
                                                       into the running prediction. Reads 0.

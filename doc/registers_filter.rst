@@ -12,9 +12,9 @@ Offset Name               Access Reset      Fields
                                             0 holds. It reads 0.
 0x01   ``STATUS``         RO     0x00000002 Bit 0 ``BUSY``: an update or a bank switch runs. Bit 1 ``IDLE``: the
                                             filter is neither running nor busy. Bit 2 ``SWITCHING``: a bank switch
-                                            runs. Bit 3 ``AID_VALID``: an update has ended since the start. Bits 7:4
-                                            ``KINDS``: the measurement kinds applied by the last update, bit 4 for
-                                            kind 0.
+                                            runs. Bit 3 ``AID_VALID``: an update has ended since the start. Cleared
+                                            when the filter stops. Bits 7:4 ``KINDS``: the measurement kinds applied
+                                            by the last update, bit 4 for kind 0.
 0x02   ``UPDATE_COUNT``   RO     0x00000000 Updates ended since reset, modulo 2^32.
 0x03   ``SKIPPED_DUMPS``  RO     0x00000000 ``ka_dump`` pulses that came while the filter was running and busy,
                                             modulo 2^32.
@@ -32,7 +32,8 @@ Offset Name               Access Reset      Fields
 
 Offsets 0x0B to 0x1F have no register.
 
-Most accesses are acknowledged in the cycle after the request. A ``STATE_DATA`` or ``HISTORY_DATA`` read or a
+Most accesses are acknowledged in the cycle after the request. A read of any register but ``STATE_DATA`` and
+``HISTORY_DATA`` returns the value of its request cycle. A ``STATE_DATA`` or ``HISTORY_DATA`` read or a
 ``STATE_DATA`` write uses the macro port in the first cycle after its request in which the filter is not busy. A write
 is acknowledged in the cycle after that one and a read three cycles after it, because the macro read takes two cycles. A
 ``PRED_SELECT`` write is acknowledged at the end of its bank switch, as the specification of the switch gives.

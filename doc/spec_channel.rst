@@ -113,8 +113,10 @@ stage 3. The state of every unit that a sample reads is the state before that sa
 While ``ENABLE`` is 0 the tracking state is held at its start values. Carrier phase, cycle count, chip phase, code
 counters, carrier accumulators, loop integrators, applied aid, lock flags and record sequence are 0, the acquisition
 is armed, the carrier frequency word equals ``CARRIER_BASE`` and the integration counter is loaded from
-``INTEGRATION``. Samples in the pipeline are dropped. The prediction registers, the status bits and the counters of
-the register map are kept. A channel therefore starts from the same state each time ``ENABLE`` is set.
+``INTEGRATION``. Samples in the pipeline are dropped. A dump taken with ``ENABLE`` at 1 still delivers its residuals
+in ``d + 9``. Its record is written only if ``ENABLE`` is still 1 in cycle ``d + 2``. The prediction registers, the
+status bits and the counters of the register map are kept. A channel therefore starts from the same state each time
+``ENABLE`` is set.
 
 Carrier NCO
 ~~~~~~~~~~~
@@ -208,7 +210,7 @@ Carrier loop
 ~~~~~~~~~~~~
 
 The loop runs once per dump when ``CARRIER_LOOP`` is 1. Every input of an update is taken in cycle ``d``: the dump
-values, ``CARRIER_GAIN``, ``CARRIER_BASE``, ``AID_ENABLE``, ``aid_active`` and ``aid_word``.
+values, ``CARRIER_LOOP``, ``CARRIER_GAIN``, ``CARRIER_BASE``, ``AID_ENABLE``, ``aid_active`` and ``aid_word``.
 
 The discriminator is ``e = PQ`` (28 bits, signed). It is not normalized, so the loop gain scales with the signal
 amplitude and with ``N``, and ``CARRIER_GAIN`` is chosen for them. The loop locks with ``PQ`` near 0 and ``PI``
@@ -238,8 +240,8 @@ moves ``W`` by the same amount.
 
 ``W`` is delivered in cycle ``d + 4``, so ``F`` equals ``W`` from cycle ``d + 5``. The loop latency is 5 cycles from
 the ``dump`` pulse, the same for every update, and an assertion in ``carrier_loop`` checks that a delivery comes exactly
-then after every dump taken while ``CARRIER_LOOP`` is 1, and at no other time. While ``CARRIER_LOOP`` is 0 no word is
-delivered and ``Z``, ``A`` and ``aided`` hold, so ``F`` ramps freely by ``D``.
+then after every dump taken while ``CARRIER_LOOP`` is 1, and at no other time. A dump taken while ``CARRIER_LOOP`` is
+0 delivers no word, and ``Z``, ``A`` and ``aided`` hold, so ``F`` ramps freely by ``D``.
 
 Note that the loop writes ``F`` and does not add the ramp of ``D`` to ``W``. With the loop running, ``D`` shapes the
 frequency within an interval only.
@@ -250,7 +252,9 @@ Carrier lock
 At every dump, whether or not the loop runs, the dump passes when ``|PI| - |PQ| >= CARRIER_THRESHOLD`` (28-bit
 threshold, unsigned). ``carrier_lock`` rises after 4 passing dumps in a row and falls after 8 failing dumps in a row.
 The count restarts at each change of the flag and at each result that does not continue the run. The flag changes in
-cycle ``d + 2`` after the deciding dump. A break clears the flag and the count.
+cycle ``d + 2`` after the deciding dump. A break clears the flag and the count. The detector applies the result of a
+dump at the end of cycle ``d + 1``. A break in ``d + 1`` discards it, and after a break in ``d`` the result starts the
+new count.
 
 Chip loop
 ~~~~~~~~~
@@ -329,7 +333,8 @@ The acquisition goes through these steps, each starting at a boundary cycle:
 3. Second pass, when ``K < 77``. It starts after the eighth boundary that follows the first pass's last boundary.
 4. Result. At the eighth boundary after the last pass, the best phase ``s_j`` of every component is known. If the best
    sum of every component is at least ``RANGE_THRESHOLD`` (signed), the shift is applied and ``range_lock`` rises.
-   Otherwise the ``ACQUISITION_FAILED`` status bit is set and the acquisition is armed again from the next boundary.
+   Otherwise the ``ACQUISITION_FAILED`` status bit is set at the end of cycle ``d`` and the acquisition is armed again
+   from the next boundary.
 
 The eight-boundary wait covers the search and the offset computation (at most 77 + 22 cycles plus a few of pipeline)
 for the shortest interval of 16 samples. The combined code offset ``S`` is computed in the meantime by the Chinese
@@ -353,11 +358,13 @@ C6     175560   175560, 351120, 702240, 395010, 790020
 sample has a chip edge. ``range_lock`` is 1 from the next cycle, which is the ``dump`` cycle, and ``RANGE_OFFSET``
 shows ``S``.
 
-``range_lock`` falls, and the acquisition is armed again, when ``carrier_lock`` falls, at a break, at an ``ACQUIRE``
-command and while ``ENABLE`` is 0. An acquisition in progress is then abandoned. Every ``ACQUIRE`` command starts from
-step 1, even when the channel is locked. The search empties the bank as it reads it. A pass or search that is
-abandoned leaves sums behind, and the bank is then emptied by ``K`` cycles of shifting before the acquisition is armed
-again. The same happens for ``K`` cycles after a core reset. A boundary in that time is not taken as step 1.
+``range_lock`` falls, and the acquisition is armed again, at a break, at an ``ACQUIRE`` command, while ``ENABLE`` is 0
+and when ``carrier_lock`` falls. In the last case ``range_lock`` falls in the cycle after ``carrier_lock``, so the
+record of that dump shows ``range_lock`` still set. An acquisition in progress is then abandoned. Every ``ACQUIRE``
+command starts from step 1, even when the channel is locked. The search empties the bank as it reads it. A pass or
+search that is abandoned leaves sums behind, and the bank is then emptied by ``K`` cycles of shifting before the
+acquisition is armed again. The same happens for ``K`` cycles after a core reset. A boundary in that time is not taken
+as step 1. An abandon during the emptying starts the ``K`` cycles again.
 
 An assertion in ``range_correlators`` checks that the search and the offset computation have ended by the eighth
 boundary after every pass.
@@ -410,7 +417,8 @@ A ``prediction_switch`` pulse in cycle ``w`` copies bank ``prediction_bank`` (th
 the running ``RR``, ``RA``, ``DR`` and ``DA``. ``PR`` and ``PD`` keep their values. If a dump step falls in the same
 cycle, ``PR`` and ``PD`` step with the old rates and the rates take the bank values. The steps are
 ``old DR - new DR`` (65 bits) and ``old DA - new DA`` (33 bits), where the old value is the one that the running
-register would have taken at the end of cycle ``w`` without the switch. Both are converted to FP32 and driven on
+register would have taken at the end of cycle ``w`` without the switch. Both steps are the differences times 2^-32, in
+cycles per interval and cycles per interval squared, converted to FP32 as the residuals are. They are driven on
 ``doppler_rate_step`` and ``doppler_accel_step`` with ``prediction_step_valid`` high in cycle ``w + 7``, and held after.
 Switch pulses must be at least two cycles apart, because the two conversions of a switch use consecutive cycles of one
 converter.
@@ -424,7 +432,7 @@ The measured range is ``{cp, Phi}`` of the measurement, 20.32 chips. The range r
 
 The measured Doppler phase is ``{C, P}`` of the measurement, 32.32 cycles. The Doppler residual is
 ``{C, P} - PD`` modulo 2^64, read as signed. If it is above 2^23 cycles it is replaced by 2^23, and if it is below
--2^23 cycles by -2^23, and the ``DOPPLER_SATURATED`` status bit is set.
+-2^23 cycles by -2^23, and the ``DOPPLER_SATURATED`` status bit is set at the end of cycle ``d + 2``.
 
 Each residual is an exact fixed-point value ``x * 2^-32``, and is converted to FP32 once, rounded to nearest even. 0
 converts to +0 (0x00000000). No value of the channel is large or small enough to give an infinity or a subnormal.
@@ -442,13 +450,15 @@ Breaks
 
 A break is a ``lane_break`` pulse, or the 64th cycle in a row without ``sample_valid``, while ``ENABLE`` is 1. The
 counter of empty cycles restarts at each ``sample_valid`` and counts no further after 64, so a long gap is one break.
-At the end of a break cycle:
+While ``ENABLE`` is 0 the count of empty cycles is held at 0, so a channel enabled onto an idle lane takes a break in
+its 64th cycle without a sample. At the end of a break cycle:
 
 * ``carrier_lock`` and ``range_lock`` are cleared with the lock count, and ``chip`` is 0 from the second cycle after,
 * the acquisition is armed again, so it restarts at the first boundary with carrier lock once samples return,
 * the ``BREAK`` status bit is set and ``BREAK_COUNT`` advances,
 * the ``discontinuity`` bit is set in the first record whose dump cycle ``d`` is at least ``b - 1``, where ``b`` is
-  the break cycle. A break in cycle ``d + 2`` of a record therefore marks the next record.
+  the break cycle. A break in cycle ``d + 2`` of a record therefore marks the next record. A break that has not yet
+  marked a record when ``ENABLE`` is cleared marks the first record after ``ENABLE`` is set again.
 
 The integration interval, the NCOs and the loops go on, so a record still covers ``N`` samples. A ``lane_break`` while
 samples still arrive takes effect between two samples at a point set by the cycle timing.

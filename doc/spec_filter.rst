@@ -251,7 +251,8 @@ the cycle after the request. Setting ``START`` while the filter is not running a
 filter was started. ``x_aid_active`` follows the same rule with ``X_AID_ENABLE``. Clearing ``START`` or writing ``STOP``
 lets a running update or bank switch finish. The filter stops at its end, or at once if the filter is not busy, and
 both ``aid_active`` outputs fall in that cycle. The aid words keep their last values. A write that sets ``START`` again
-before the filter has stopped cancels the stop.
+before the filter has stopped cancels the stop, even one that takes effect in the cycle in which the pending stop would
+take effect.
 
 Prediction bank switch
 ~~~~~~~~~~~~~~~~~~~~~~

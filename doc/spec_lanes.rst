@@ -38,7 +38,8 @@ written. Both synchronizer
 flops are cleared only by the core reset synchronized into the lane domain, which leaves ``lane_reset_active`` high, so a
 lane leaves a core reset in the same state as after its own reset. ``lane_reset_active`` is forced low while
 ``scan_mode`` is high. The lane capture also gives ``lane_reset_started``, high in the first lane clock cycle in which
-``lane_reset_active`` is high, which the sample FIFO uses for its break toggle.
+``lane_reset_active`` is high after it was low, so a lane that leaves a core reset gives no ``lane_break``. The sample
+FIFO uses it for its break toggle.
 
 ``lane_reset_active`` rises on the second rising edge that samples the pin low, or on the third if the first sample is
 caught in transition, and falls in the same way after the pin rises. The edge at which it falls still clears
@@ -212,7 +213,7 @@ No port accepts a transfer while the logic behind it is in reset:
 
 - A lane writes no sample while its lane domain is in core reset or ``lane_reset_active`` is high.
 - The register port keeps ``reg_ack`` low and takes no request while the core logic is in reset. A request held through
-  the reset is taken in the first cycle out of reset. A request in progress when the reset is asserted is dropped, and
+  the reset is taken in the second cycle out of reset. A request in progress when the reset is asserted is dropped, and
   is taken again from the start if the requester still holds it.
 - The record stream keeps ``rec_valid`` low while the core logic is in reset, and its first beat after reset is word 0
   of a record.
@@ -226,8 +227,9 @@ Register port
 The register port takes ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` into flops at the pins on every core
 clock edge, and drives ``reg_ack`` and ``reg_rdata`` from flops. All its decisions use the registered inputs, one cycle
 after the pins. A request starts in a cycle in which the registered ``reg_req`` is high, no request is in progress, and
-the registered ``reg_req`` has been low since the last request started. The armed state is set by reset, so a request
-raised during reset starts in the first cycle out of reset.
+the registered ``reg_req`` has been low since the last request started. The input flops are cleared by the reset, so a
+request raised during reset starts in the second cycle out of reset. A ``TIME_TAG`` read held through the reset
+therefore returns 1, with ``reg_ack`` in the third cycle out of reset.
 
 Counting the first cycle in which ``reg_req`` is high at the pin as cycle 0, the request starts in cycle 1. A global
 register, or an address with no register, is served in cycle 1 and ``reg_ack`` is high in cycle 2. A request to any other
@@ -300,10 +302,12 @@ Record stream
 
 The record stream sends records from the two record buffers as three beats each, word 0 first, with ``rec_last`` on the
 third. It fetches one record at a time into its own registers, with word 0 in the ``rec_data`` flops and words 1 and 2
-in two holding registers. Each beat transferred moves the next word into ``rec_data``. After the third beat, ``rec_valid``
-falls and the stream fetches the next record. Records are separated by at least four cycles with ``rec_valid`` low, so
-the stream carries up to one record every seven cycles. The stream has no registers of its own on the configuration
-bus.
+in two holding registers. Each beat transferred moves the next word into ``rec_data``. After the third beat,
+``rec_valid`` falls and the stream fetches the next record. Records are separated by at least four cycles with
+``rec_valid`` low, so the stream carries up to one record every seven cycles. With the buffer's port free, ``rec_valid``
+rises in cycle ``d + 8`` of a record's dump when the stream is idle, and otherwise in the fifth cycle after the last
+beat of the record before. A record write or a window read in the cycle of the fetch delays it by one cycle each. The
+stream has no registers of its own on the configuration bus.
 
 When both buffers hold unsent records, the stream takes the band that did not send the previous record, and Ka first
 after a reset. When only one does, it takes that one. Within a band, records are sent in the order they were written.
