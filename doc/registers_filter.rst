@@ -16,8 +16,8 @@ Offset Name               Access Reset      Fields
                                             when the filter stops. Bits 7:4 ``KINDS``: the measurement kinds applied
                                             by the last update, bit 4 for kind 0.
 0x02   ``UPDATE_COUNT``   RO     0x00000000 Updates ended since reset, modulo 2^32.
-0x03   ``SKIPPED_DUMPS``  RO     0x00000000 ``ka_dump`` pulses that came while the filter was running and busy,
-                                            modulo 2^32.
+0x03   ``SKIPPED_DUMPS``  RO     0x00000000 ``ka_dump`` pulses that came while the filter was running and busy or
+                                            taking a bank switch, modulo 2^32.
 0x04   ``PRED_SELECT``    RW     0x00000000 Bit 0: the prediction bank in use. A write starts a bank switch to the
                                             written bank.
 0x05   ``STATE_ADDR``     RW     0x00000000 Bits 7:0: word address of the state window.
@@ -47,13 +47,14 @@ Requests                                       Outcome
 ``STATE_DATA`` or ``HISTORY_DATA`` access      The access waits until the update or switch ends and is made in the
 while the filter is busy                       first cycle that is not busy. A ``ka_dump`` in that same cycle
                                                starts its update after the access, without a conflict.
-``PRED_SELECT`` write while the filter is busy The switch waits until the update ends and the write is
-                                               acknowledged after the switch.
-``PRED_SELECT`` write and ``ka_dump`` in the   The update starts and the switch follows it.
-cycle in which the switch would be taken
+``PRED_SELECT`` write while the filter is busy The switch is taken in the first cycle that is not busy, after the
+                                               running update, and the write is acknowledged after the switch.
+``PRED_SELECT`` write and ``ka_dump`` in the   The switch is taken and no update starts. ``SKIPPED_DUMPS`` counts
+cycle in which the switch is taken             the dump if the filter is running.
 ``ka_dump`` while the filter is busy           Nothing starts and ``SKIPPED_DUMPS`` counts it.
-``CONTROL`` write that stops the filter while  The update or switch finishes and the filter then stops.
-it is busy
+``CONTROL`` write that stops the filter while  The update or switch finishes and the filter then stops. ``START``
+it is busy, or in the cycle in which an update reads 1 until then, and ``SKIPPED_DUMPS`` counts the Ka dumps
+starts or a switch is taken                    that come meanwhile.
 ``HISTORY_DATA`` write                         Acknowledged in the next cycle, with no effect. The address does
                                                not advance.
 ============================================== ===================================================================

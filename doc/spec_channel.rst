@@ -303,7 +303,8 @@ is an open item. C1 is the range clock.
 The unit holds a counter ``n_j`` for each component (0 to ``L_j - 1``) and the code phase ``cp`` (20 bits, 0 to
 ``L - 1``), with ``cp mod L_j = n_j`` at all times. For each sample in stage 3 that has a chip edge, every ``n_j`` and
 ``cp`` advance by one, modulo their lengths. The combined chip of the sample is
-``sign(4 c_1 + c_2 + c_3 + c_4 + c_5 + c_6)`` with ``c_j = C_j[n_j]``, which is never 0.
+``sign(4 c_1 + c_2 - c_3 - c_4 + c_5 - c_6)`` with ``c_j = C_j[n_j]``, which is never 0. This is the T4B code of the
+CCSDS recommendation on pseudo-noise ranging systems.
 
 ``chip`` is registered. After a cycle with a sample in stage 3, ``chip`` is 1 if ``range_lock`` was 1 in that cycle
 and the combined chip of the sample is +1, else 0. After a cycle without a sample in stage 3, ``chip`` keeps its value
@@ -315,7 +316,9 @@ Range acquisition
 
 The 77 component phases are numbered ``g`` from 0 to 76 in component order. C1 phases 0 and 1 are ``g`` = 0 and 1, C2
 phases 0 to 6 are ``g`` = 2 to 8, C3 is 9 to 19, C4 is 20 to 34, C5 is 35 to 53 and C6 is 54 to 76. The phase ``k`` of
-component ``j`` correlates ``Q`` with ``C_j[(n_j + k) mod L_j]``, where ``n_j`` is the counter value of the sample.
+component ``j`` correlates ``Q`` with ``C_j[(n_j + k) mod L_j]`` for C1, C2 and C5, and with its complement
+``-C_j[(n_j + k) mod L_j]`` for C3, C4 and C6, which enter the combined chip negated. ``n_j`` is the counter value of
+the sample. Every component therefore has its largest sum at the received phase.
 
 The bank has ``K = RANGE_CORRELATORS`` correlators. With ``K = 77`` one pass covers all phases. With fewer, a first pass
 covers ``g`` = 0 to ``K - 1`` and a second pass ``g = K`` to 76, correlator ``i`` taking phase ``K + i``. Each

@@ -203,12 +203,12 @@ An update with ``n`` selected kinds therefore takes 473 + 141n frames of operati
 Update timing
 ~~~~~~~~~~~~~
 
-An update starts when ``ka_dump`` is high in a cycle in which the filter is running (``START`` set) and not busy. That
-cycle is cycle 0 of the update, and ``time_tag`` is latched in it. The filter is busy from cycle 1. Frame f occupies
-cycles 4f + 1 to 4f + 4. Frame 0 is always empty and the operations start in frame 1, so the last operation is in frame
-L = 473 + 141n and its result is written in cycle 4L + 12. The history record is written in cycles 4L + 14 to 4L + 21.
-Cycle 4L + 22 = 1914 + 564n is the first in which the filter is not busy, and in it ``UPDATE_COUNT``, ``STATUS``, both
-aid words and both ``aid_active`` outputs show their new values together.
+An update starts when ``ka_dump`` is high in a cycle in which the filter is running (``START`` set), is not busy and
+takes no bank switch. That cycle is cycle 0 of the update, and ``time_tag`` is latched in it. The filter is busy from
+cycle 1. Frame f occupies cycles 4f + 1 to 4f + 4. Frame 0 is always empty and the operations start in frame 1, so the
+last operation is in frame L = 473 + 141n and its result is written in cycle 4L + 12. The history record is written in
+cycles 4L + 14 to 4L + 21. Cycle 4L + 22 = 1914 + 564n is the first in which the filter is not busy, and in it
+``UPDATE_COUNT``, ``STATUS``, both aid words and both ``aid_active`` outputs show their new values together.
 
 ======================= ===================== ===================
 Selected kinds ``n``    First cycle not busy  Cycles busy
@@ -248,18 +248,23 @@ the cycle after the request. Setting ``START`` while the filter is not running a
 ``residual_valid`` in the cycle of that request is lost.
 
 ``ka_aid_active`` is high while the filter is running, ``KA_AID_ENABLE`` is set and an update has ended since the
-filter was started. ``x_aid_active`` follows the same rule with ``X_AID_ENABLE``. Clearing ``START`` or writing ``STOP``
-lets a running update or bank switch finish. The filter stops at its end, or at once if the filter is not busy, and
-both ``aid_active`` outputs fall in that cycle. The aid words keep their last values. A write that sets ``START`` again
-before the filter has stopped cancels the stop, even one that takes effect in the cycle in which the pending stop would
-take effect.
+filter was started. ``x_aid_active`` follows the same rule with ``X_AID_ENABLE``.
+
+A write that stops the filter (``START`` 0 or ``STOP``) stops it in the cycle after its request if the filter is not
+busy in that cycle. Otherwise the stop is pending until the running update or bank switch ends, and the filter stops in
+the first cycle that is not busy. Meanwhile ``START`` reads 1 and Ka dumps are counted in ``SKIPPED_DUMPS``. The filter
+is busy from cycle 1 of an update or switch, so a stop requested in the cycle of the ``ka_dump`` that starts an update,
+or in the cycle in which a switch is taken, is pending too. Both ``aid_active`` outputs fall when the filter stops,
+and the aid words keep their last values. A write that sets ``START`` again before the filter has stopped cancels the
+stop, even one that takes effect in the cycle in which the pending stop would take effect.
 
 Prediction bank switch
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A write to ``PRED_SELECT`` is taken in the first cycle after its request in which the filter is not busy and no update
-starts, so a ``ka_dump`` in that cycle starts its update first and the switch waits for its end. Call the cycle in which
-the write is taken cycle 0 of the switch.
+A write to ``PRED_SELECT`` is taken in the first cycle after its request in which the filter is not busy. A
+``ka_dump`` in that cycle starts no update and, if the filter is running, is counted in ``SKIPPED_DUMPS``. The write
+therefore waits at most for the update that runs when it is requested, and then for its own switch. Call the cycle in
+which the write is taken cycle 0 of the switch.
 
 #. In cycle 1 ``prediction_switch`` is high for one cycle with ``prediction_bank`` set to the written bank.
    ``PRED_SELECT`` reads the new bank from cycle 1 on, and the filter is busy from cycle 1.
