@@ -123,7 +123,7 @@ Open points
 ~~~~~~~~~~~
 
 The following questions are not settled by the specification. The model takes the reading given here, and the cases
-depend on every one of them but the fifth.
+depend on every one of them.
 
 === ==================================================================== ==================================================
 No. Question                                                             Reading in the model
@@ -135,11 +135,7 @@ No. Question                                                             Reading
 3   Does a ``prediction_switch`` act on a channel whose ``ENABLE`` is    Yes. The running rates take the bank and the
     0?                                                                   steps are reported, since nothing in the
                                                                          prediction depends on ``ENABLE``.
-4   In which unit is ``doppler_accel_step`` converted?                   Cycles per interval squared, that is the 33-bit
-                                                                         difference times 2^-32, like the rate step.
-5   When ``carrier_lock`` falls at a dump, does that dump's record       The record shows both flags low.
-    already show ``range_lock`` low?
-6   What does ``predicted_doppler_rate`` show before the first dump of   +0, the value after a core reset.
+4   What does ``predicted_doppler_rate`` show before the first dump of   +0, the value after a core reset.
     its channel?
 === ==================================================================== ==================================================
 

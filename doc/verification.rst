@@ -360,7 +360,7 @@ registers
 
 Every address from 0x00 to 0xFF is read back to back after reset, with its exact acknowledge delay and its reset value,
 except ``TIME_TAG``, ``COMMAND``, ``WINDOW_ADDRESS``, the filter ``CONTROL``, ``PRED_SELECT``, ``STATE_DATA`` and
-``HISTORY_DATA``, whose values are checked elsewhere. ``STATUS`` bit 3 is left out (see the questions below).
+``HISTORY_DATA``, whose values are checked elsewhere. ``STATUS`` bit 3 (``STARVED``) is left out.
 ``STATE_ADDR`` and ``HISTORY_ADDR`` must each have advanced by one after the two data reads. Two ``TIME_TAG`` reads in
 back-to-back requests must differ by 4. Every address except those above is then written with random data and read
 back: a read-write register returns the data under its field mask, a read-only register its previous value, an
@@ -728,13 +728,6 @@ Not tested in release 1.2
 * The model forms samples in one format per case, so changes of format, ``ENABLE`` toggles and lane resets are held
   to the bench's own reading of the rules and not to the model.
 
-Questions on the sample format
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-* Whether a break that comes shortly before ``ENABLE`` is cleared marks the first record after ``ENABLE`` is set again
-  is not said. The lane phases run clears ``ENABLE`` within 30 cycles of the last sample, before the 64-cycle break, so
-  that it does not depend on the answer.
-
 Runs of the 90 MHz grade
 ------------------------
 
@@ -1055,17 +1048,6 @@ not exercised.
 Questions on the specification
 ------------------------------
 
-* ``STATUS`` bit 3 (``STARVED``) is not said to depend on ``ENABLE``. Whether it sets while a channel is disabled and
-  its lane is idle is left open, so the bench masks it in reset values.
-* The unit of ``doppler_accel_step`` is not given. The rate step is in cycles per interval, the fixed value times
-  2^-32, but the acceleration step could be the 33-bit difference itself or that times 2^-32. The banks run accepts
-  both, and the design gives the second.
-* The interface says that records are sent in the order in which they were written, and also that the band that did
-  not send the previous record goes first. Both cannot hold when one band has several records waiting, so the bench
-  checks the order within each band only.
-* ``AID_VALID`` is set when an update has ended since the start. Whether it stays set after the filter stops is not
-  said, so the arithmetic run leaves it out once the filter has stopped, and the review run checks it while the filter
-  runs.
 * The test case description does not say how the lanes start. The bench starts them from stopped clocks after the
   core reset, as the case files expect.
 

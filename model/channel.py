@@ -427,14 +427,13 @@ class Channel:
 
         # carrier lock detector
         passing = abs(prompt_i) - abs(prompt_q) >= (self.register(CARRIER_THRESHOLD) & 0xFFFFFFF)
+        carrier_lost = False
         if passing != bool(self.carrier_lock):
             self.lock_count += 1
             if self.lock_count == (4 if passing else 8):
                 self.carrier_lock = 1 if passing else 0
                 self.lock_count = 0
-                if not passing:
-                    self.range_lock = 0
-                    self.acquisition = ARMED
+                carrier_lost = not passing
         else:
             self.lock_count = 0
 
@@ -479,6 +478,11 @@ class Channel:
         word2 = (self.code_phase << 12) | ((measured_chip_phase >> 28) << 8) | (self.band << 7)
         word2 |= (self.carrier_lock << 6) | (self.range_lock << 5) | (self.sequence & 0xF)
         self.sequence += 1
+
+        # range lock falls one cycle after carrier lock, so the record above still shows it
+        if carrier_lost:
+            self.range_lock = 0
+            self.acquisition = ARMED
 
         result = Dump(
             index=len(self.dumps),
