@@ -5,20 +5,24 @@ RANGE_CORRELATORS ?=
 # Release 1.2 is an ECO on the routed layout of release 1.1. Release 2.0, the 90 MHz grade, is
 # release 1.2's function built again from synthesis, with its own functional constraints and
 # settings, in a build folder of its own. Release 2.1 is the grade with its clock power cut, from
-# a second patch on the same sources, in another folder. The layout stages, the hand-off, the
-# targets, the lane report and the checks of the layout work on the release that RELEASE names,
-# by default release 2.1.
-RELEASE ?= 2.1
-ifeq ($(filter $(RELEASE),1.1 1.2 2.0 2.1),)
-$(error RELEASE is 1.1, 1.2, 2.0 or 2.1, not $(RELEASE))
+# a second patch on the same sources, in another folder. Releases 1.3 and 2.3 are releases 1.2 and
+# 2.1 with the RTL fixes patched in, each laid out from synthesis in a folder of its own, at 75 MHz
+# and 90 MHz. The layout stages, the hand-off, the targets, the lane report and the checks of the
+# layout work on the release that RELEASE names, by default release 2.3.
+RELEASE ?= 2.3
+ifeq ($(filter $(RELEASE),1.1 1.2 1.3 2.0 2.1 2.3),)
+$(error RELEASE is 1.1, 1.2, 1.3, 2.0, 2.1 or 2.3, not $(RELEASE))
 endif
-GRADE := $(filter $(RELEASE),2.0 2.1)
+GRADE := $(filter $(RELEASE),2.0 2.1 2.3)
+PATCHED := $(filter $(RELEASE),1.3 2.0 2.1 2.3)
+FOLDER_1.3 := fixes_75mhz
 FOLDER_2.0 := grade_90mhz
 FOLDER_2.1 := grade_low_power
+FOLDER_2.3 := fixes_90mhz
 ifndef BUILD_ROOT
 BUILD_ROOT := $(BUILD)
 endif
-ifneq ($(GRADE),)
+ifneq ($(PATCHED),)
 override BUILD := $(BUILD_ROOT)/$(FOLDER_$(RELEASE))
 else
 override BUILD := $(BUILD_ROOT)
@@ -35,15 +39,25 @@ CONFIG_1.1 := signoff/cittern_nav.toml
 CONFIG_1.2 := signoff/cittern_nav_lane_format.toml
 CONFIG_2.0 := signoff/cittern_nav_90mhz.toml
 CONFIG_2.1 := signoff/cittern_nav_90mhz_low_power.toml
+CONFIG_1.3 := signoff/cittern_nav_fixes.toml
+CONFIG_2.3 := signoff/cittern_nav_90mhz_fixes.toml
 
 # The patched copy of the sources: release 1.2's patches, and for release 2.1 the clock gating patch
 # in three parts, one for each measure (the port 1 clock, the port 0 gate, the register groups), so
-# that the power of each step can be measured on a layout of its own.
+# that the power of each step can be measured on a layout of its own. Releases 1.3 and 2.3 add the
+# RTL fixes and their model and bench to the patches of releases 1.2 and 2.1.
 ECO_PATCHES := eco/lane_format_rtl.patch eco/lane_format_model.patch eco/lane_format_bench.patch
 LOW_POWER_PATCHES ?= eco/low_power_macro_port1.patch eco/low_power_macro_gate.patch eco/low_power_registers.patch
+FIX_PATCHES := eco/fixes_rtl.patch $(wildcard eco/fixes_model.patch eco/fixes_bench.patch)
 ifeq ($(RELEASE),2.1)
 SOURCE := $(BUILD)/source
 SOURCE_PATCHES := $(ECO_PATCHES) $(LOW_POWER_PATCHES)
+else ifeq ($(RELEASE),2.3)
+SOURCE := $(BUILD)/source
+SOURCE_PATCHES := $(ECO_PATCHES) $(LOW_POWER_PATCHES) $(FIX_PATCHES)
+else ifeq ($(RELEASE),1.3)
+SOURCE := $(BUILD)/source
+SOURCE_PATCHES := $(ECO_PATCHES) $(FIX_PATCHES)
 else
 SOURCE := $(ECO)/source
 SOURCE_PATCHES := $(ECO_PATCHES)
@@ -57,7 +71,7 @@ LAYOUT_DEF := $(BUILD)/place/cittern_nav.def
 LAYOUT_NETLIST := $(BUILD)/place/cittern_nav.v
 LAYOUT_CHAINS := $(BUILD)/place/scan_chains.rpt
 LAYOUT_CHECKED := $(BUILD)/place/3_detail.odb
-ifneq ($(GRADE),)
+ifneq ($(PATCHED),)
 XCHECK_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SOURCE)/design.json'))['files']))")
 else
 XCHECK_RTL = $(RTL_FILES)
@@ -90,18 +104,22 @@ RTL := $(sort $(wildcard rtl/*.sv))
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-# The grades synthesize the patched copy of the RTL, which for release 2.0 is the one that the ECO
-# of release 1.2 also reads.
+# The releases laid out from synthesis after release 1.2 synthesize the patched copy of the RTL,
+# which for release 2.0 is the one that the ECO of release 1.2 also reads.
+SETTINGS_1.3 := flow/fixes_75mhz.tcl
 SETTINGS_2.0 := flow/grade_90mhz.tcl
 SETTINGS_2.1 := flow/low_power_90mhz.tcl
+SETTINGS_2.3 := flow/low_power_90mhz.tcl
+GRADE_SETTINGS := $(SETTINGS_$(RELEASE))
 ifneq ($(GRADE),)
 FUNC_SDC := constraints/cittern_nav_90mhz_func.sdc
-GRADE_SETTINGS := $(SETTINGS_$(RELEASE))
+else
+FUNC_SDC := constraints/cittern_nav_func.sdc
+endif
+ifneq ($(PATCHED),)
 SYNTH_RTL = $(SOURCE)/rtl/*.sv
 SYNTH_SOURCE := $(SOURCE)/design.json
 else
-FUNC_SDC := constraints/cittern_nav_func.sdc
-GRADE_SETTINGS :=
 SYNTH_RTL = $(RTL)
 SYNTH_SOURCE :=
 endif
@@ -253,6 +271,7 @@ $(BUILD)/eco/7_slew.odb: $(BUILD)/eco/7_eco.odb FORCE
 # of its own, and the final stage reads that. The last repair stage of every release stops the
 # build when make repair-check finds a miss on its database, which is then not marked as built.
 ROUTED_REPAIR_2.1 := yes
+ROUTED_REPAIR_2.3 := yes
 check_repair = $(MAKE) --no-print-directory repair-check REPAIR_DATABASE=$(1)
 LAST_REPAIR := $(if $(ROUTED_REPAIR_$(RELEASE)),$(BUILD)/eco/7_limits.odb,$(BUILD)/eco/7_slew.odb)
 export LAST_REPAIR
@@ -525,12 +544,14 @@ equivalence: $(BUILD)/place/3_detail.odb $(MACRO_LIBS)
 	sed -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(BUILD)/equivalence/job.yaml
 	$(call run_equivalence,$(BUILD)/equivalence)
 
-# Release 2.0's RTL against release 2.1, in the functional mode with the reset held inactive. The
-# netlist of release 2.1 is first proved equal to its own RTL under the same settings.
-RELEASE_20_RTL := $(BUILD_ROOT)/$(FOLDER_2.0)/lane_format/source/rtl
-RELEASE_21_RTL := $(BUILD_ROOT)/$(FOLDER_2.1)/source/rtl
+# The RTL of release 1.3, which has no clock gates, against release 2.3, the same function with
+# them, in the functional mode with the reset held inactive. The netlist of release 2.3 is first
+# proved equal to its own RTL under the same settings. Up to commit f387921 the same targets
+# compared release 2.0 with release 2.1.
+UNGATED_RTL := $(BUILD_ROOT)/$(FOLDER_1.3)/source/rtl
+GATED_RTL := $(BUILD_ROOT)/$(FOLDER_2.3)/source/rtl
 
-# Both clock pins of every macro are set aside. Release 2.1 ties clk1 low, and its macro gates take
+# Both clock pins of every macro are set aside. Release 2.3 ties clk1 low, and its macro gates take
 # the clk0 edges of deselected cycles away, so both differ at the black boxes by design. The gate's
 # enable is then held to every selected edge by make macro-gate-proof.
 RELEASES_ASIDE ?= clk1 clk0
@@ -546,36 +567,36 @@ compare_releases = rm -rf $(3) && mkdir -p $(3)/in && \
 	$(call run_equivalence,$(3))
 
 equivalence-releases: $(MACRO_LIBS)
-	$(MAKE) RELEASE=2.0 eco-source
-	$(MAKE) RELEASE=2.1 eco-source
+	$(MAKE) RELEASE=1.3 eco-source
+	$(MAKE) RELEASE=2.3 eco-source
 	rm -rf $(RELEASES)/synth && mkdir -p $(RELEASES)/synth/rtl
-	cp $(RELEASE_21_RTL)/*.sv $(RELEASES)/synth/rtl/
+	cp $(GATED_RTL)/*.sv $(RELEASES)/synth/rtl/
 	$(call run_synthesis,$(RELEASES)/synth,flat)
 	$(call compare_releases,$(RELEASES)/synth/rtl/*.sv,$(RELEASES)/synth,$(RELEASES)/synthesis,) \
 	    || { grep Verdict $(RELEASES)/synthesis/equivalence.log; false; }
-	$(call compare_releases,$(RELEASE_20_RTL)/*.sv,$(RELEASES)/synth,$(RELEASES)/releases,$(RELEASES_ASIDE)) \
+	$(call compare_releases,$(UNGATED_RTL)/*.sv,$(RELEASES)/synth,$(RELEASES)/releases,$(RELEASES_ASIDE)) \
 	    || { grep -E 'Verdict|points that differ' $(RELEASES)/releases/equivalence.log; false; }
 	grep Verdict $(RELEASES)/releases/equivalence.log
 
-# The same comparison must find a difference in a release 2.1 whose wrappers select port 1, which
-# no start state of release 2.0 shows.
+# The same comparison must find a difference in a release 2.3 whose wrappers select port 1, which
+# no start state of release 1.3 shows.
 RELEASES_FAULT_ASIDE := $(RELEASES_ASIDE)
 
 equivalence-releases-fails: $(MACRO_LIBS)
-	$(MAKE) RELEASE=2.0 eco-source
-	$(MAKE) RELEASE=2.1 eco-source
+	$(MAKE) RELEASE=1.3 eco-source
+	$(MAKE) RELEASE=2.3 eco-source
 	rm -rf $(RELEASES)/faulty_synth && mkdir -p $(RELEASES)/faulty_synth/rtl
-	cp $(RELEASE_21_RTL)/*.sv $(RELEASES)/faulty_synth/rtl/
+	cp $(GATED_RTL)/*.sv $(RELEASES)/faulty_synth/rtl/
 	sed -i "s/\.csb1   (1'b1),/.csb1   (1'b0),/" $(RELEASES)/faulty_synth/rtl/sram_512x32.sv
-	! cmp -s $(RELEASE_21_RTL)/sram_512x32.sv $(RELEASES)/faulty_synth/rtl/sram_512x32.sv
+	! cmp -s $(GATED_RTL)/sram_512x32.sv $(RELEASES)/faulty_synth/rtl/sram_512x32.sv
 	$(call run_synthesis,$(RELEASES)/faulty_synth,flat)
-	@$(call compare_releases,$(RELEASE_20_RTL)/*.sv,$(RELEASES)/faulty_synth,$(RELEASES)/faulty,$(RELEASES_FAULT_ASIDE)); status=$$?; \
+	@$(call compare_releases,$(UNGATED_RTL)/*.sv,$(RELEASES)/faulty_synth,$(RELEASES)/faulty,$(RELEASES_FAULT_ASIDE)); status=$$?; \
 	grep -E 'Verdict|points that differ' $(RELEASES)/faulty/equivalence.log; \
 	if [ $$status -ne 1 ]; then echo "the release comparison ended with exit $$status, not a difference, on a copy that selects port 1"; false; fi
 	@echo "the release comparison found the copy that selects port 1 different, as it must"
 
 # At every rising edge of the core clock at which csb0 is low, the gate must pass the edge to the
-# macro's clk0. The proof takes each wrapper of release 2.1's sources with a latch model of the gate
+# macro's clk0. The proof takes each wrapper of release 2.3's sources with a latch model of the gate
 # cell, and the listing holds all eight macros of the design to those two wrappers and their gates.
 MACRO_GATES := $(BUILD)/macro_gates
 MACRO_WRAPPERS := sram_512x32 sram_256x32
@@ -589,13 +610,13 @@ macro_gate_listing = yosys -q -l $(2).log -p "read_liberty -lib $(SLOW_LIB) $(MA
 macro_gate_proof = (cd tb/formal && MACRO_GATE_RTL=$(abspath $(1)) sby -f -d $(abspath $(2)) macro_gate.sby $(3) > $(abspath $(2)).log 2>&1)
 
 macro-gate-proof: $(MACRO_LIBS)
-	$(MAKE) RELEASE=2.1 eco-source
+	$(MAKE) RELEASE=2.3 eco-source
 	@rm -rf $(MACRO_GATES)/proof && mkdir -p $(MACRO_GATES)/proof
-	@$(call macro_gate_listing,$(RELEASE_21_RTL),$(MACRO_GATES)/proof/instances) \
+	@$(call macro_gate_listing,$(GATED_RTL),$(MACRO_GATES)/proof/instances) \
 	    || { cat $(MACRO_GATES)/proof/instances.rpt; tail -5 $(MACRO_GATES)/proof/instances.log; false; }
 	@cat $(MACRO_GATES)/proof/instances.rpt
 	@for wrapper in $(MACRO_WRAPPERS); do \
-	    $(call macro_gate_proof,$(RELEASE_21_RTL),$(MACRO_GATES)/proof/$$wrapper,$$wrapper) \
+	    $(call macro_gate_proof,$(GATED_RTL),$(MACRO_GATES)/proof/$$wrapper,$$wrapper) \
 	        || { tail -5 $(MACRO_GATES)/proof/$$wrapper.log; echo "the macro gate proof of $$wrapper failed"; exit 1; }; \
 	    echo "the macro gate proof of $$wrapper passed"; \
 	done
@@ -606,16 +627,16 @@ macro-gate-proof: $(MACRO_LIBS)
 MACRO_GATE_FAULTS := $(MACRO_GATES)/faulty
 
 macro-gate-proof-fails: $(MACRO_LIBS)
-	$(MAKE) RELEASE=2.1 eco-source
+	$(MAKE) RELEASE=2.3 eco-source
 	@rm -rf $(MACRO_GATE_FAULTS) && mkdir -p $(MACRO_GATE_FAULTS)/writes_only $(MACRO_GATE_FAULTS)/free_clock
-	@cp $(RELEASE_21_RTL)/*.sv $(MACRO_GATE_FAULTS)/writes_only/
-	@cp $(RELEASE_21_RTL)/*.sv $(MACRO_GATE_FAULTS)/free_clock/
+	@cp $(GATED_RTL)/*.sv $(MACRO_GATE_FAULTS)/writes_only/
+	@cp $(GATED_RTL)/*.sv $(MACRO_GATE_FAULTS)/free_clock/
 	@for wrapper in $(MACRO_WRAPPERS); do \
 	    sed -i 's/\.enable      (enable),/.enable      (enable \&\& write),/' $(MACRO_GATE_FAULTS)/writes_only/$$wrapper.sv; \
-	    ! cmp -s $(RELEASE_21_RTL)/$$wrapper.sv $(MACRO_GATE_FAULTS)/writes_only/$$wrapper.sv || { echo "$$wrapper was not changed"; exit 1; }; \
+	    ! cmp -s $(GATED_RTL)/$$wrapper.sv $(MACRO_GATE_FAULTS)/writes_only/$$wrapper.sv || { echo "$$wrapper was not changed"; exit 1; }; \
 	done
 	@sed -i 's/\.clk0   (macro_clock),/.clk0   (clk),/' $(MACRO_GATE_FAULTS)/free_clock/sram_256x32.sv
-	@! cmp -s $(RELEASE_21_RTL)/sram_256x32.sv $(MACRO_GATE_FAULTS)/free_clock/sram_256x32.sv || { echo "sram_256x32 was not changed"; false; }
+	@! cmp -s $(GATED_RTL)/sram_256x32.sv $(MACRO_GATE_FAULTS)/free_clock/sram_256x32.sv || { echo "sram_256x32 was not changed"; false; }
 	@for wrapper in $(MACRO_WRAPPERS); do \
 	    log=$(MACRO_GATE_FAULTS)/$$wrapper.log; \
 	    if $(call macro_gate_proof,$(MACRO_GATE_FAULTS)/writes_only,$(MACRO_GATE_FAULTS)/$$wrapper,$$wrapper); then \
@@ -634,26 +655,24 @@ macro-gate-proof-fails: $(MACRO_LIBS)
 	    cat $(MACRO_GATE_FAULTS)/instances.rpt; tail -5 $(MACRO_GATE_FAULTS)/instances.log; echo "the macro listing did not run"; false; \
 	fi
 
-early: $(BUILD)/place/3_detail.odb $(if $(GRADE),$(BUILD)/design.json)
+early: $(BUILD)/place/3_detail.odb $(if $(GRADE),$(BUILD)/design.json,$(if $(PATCHED),$(SOURCE)/design.json))
 	signoff run $(CONFIG) -D build=$(BUILD_ROOT) --early $(BUILD)/place/cittern_nav.def --out $(BUILD)/signoff/early
 
-# lock, design.json and every bench run, as the sign-off command judges them, for release 1.1, for
-# the patched sources of release 1.2, whose patches must still apply, and for the runs of both grades
+# lock, design.json and every bench run, as the sign-off command judges them, for release 1.1, whose
+# RTL the patches start from, and for the patched sources of releases 1.3 and 2.3, whose patches
+# must still apply. Up to commit f387921 the same target ran releases 1.1, 1.2, 2.0 and 2.1.
 function:
-	$(MAKE) RELEASE=1.2 eco-source
-	$(MAKE) RELEASE=2.0 design-file
-	$(MAKE) RELEASE=2.1 design-file
-	signoff run signoff/cittern_nav.toml -D build=$(BUILD_ROOT) --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	$(MAKE) RELEASE=1.3 eco-source
+	$(MAKE) RELEASE=2.3 design-file
+	signoff run signoff/cittern_nav.toml -D build=$(BUILD_ROOT) --only $(BASE_FUNCTION_CHECKS) -j $(THREADS) \
 	    --out $(BUILD_ROOT)/signoff/function
-	signoff run $(ECO_CONFIG) -D build=$(BUILD_ROOT) --only $(ECO_FUNCTION_CHECKS) -j $(THREADS) \
-	    --out $(BUILD_ROOT)/signoff/function_lane_format
-	signoff run $(CONFIG_2.0) -D build=$(BUILD_ROOT) --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) \
-	    --out $(BUILD_ROOT)/signoff/function_90mhz
-	signoff run $(CONFIG_2.1) -D build=$(BUILD_ROOT) --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) \
-	    --out $(BUILD_ROOT)/signoff/function_low_power
+	signoff run $(CONFIG_1.3) -D build=$(BUILD_ROOT) --only $(FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(BUILD_ROOT)/signoff/function_fixes
+	signoff run $(CONFIG_2.3) -D build=$(BUILD_ROOT) --only $(GRADE_FUNCTION_CHECKS) -j $(THREADS) \
+	    --out $(BUILD_ROOT)/signoff/function_90mhz_fixes
 
+BASE_FUNCTION_CHECKS ?= lock,design,bench
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-ECO_FUNCTION_CHECKS ?= lock,design,bench,mutants
 GRADE_FUNCTION_CHECKS ?= lock,design,bench
 
 # no control output unknown after reset, in four states, on the RTL and the synthesized netlist
@@ -701,33 +720,33 @@ proofs:
 	    echo "the check in every cycle failed, as it must: $$(grep -o 'failed assertion.*' $(BUILD)/formal/every_cycle.log)"; \
 	fi
 
-# The three mutants that survive the sign-off check of release 2.1, each answered on release 2.1's
+# The mutants that survive the sign-off check of release 2.3, each answered on release 2.3's
 # patched sources whatever RELEASE names.
-RELEASE_21_SOURCE := $(BUILD_ROOT)/$(FOLDER_2.1)/source
+RELEASE_23_SOURCE := $(BUILD_ROOT)/$(FOLDER_2.3)/source
 SURVIVORS := $(BUILD_ROOT)/survivors
 survivor_files = $(foreach file,$(RTL_FILES),$(1)/$(notdir $(file)))
-SURVIVOR_BENCH = $(foreach file,$(BENCH_FILES),$(RELEASE_21_SOURCE)/tb/$(notdir $(file)))
+SURVIVOR_BENCH = $(foreach file,$(BENCH_FILES),$(RELEASE_23_SOURCE)/tb/$(notdir $(file)))
 SURVIVOR_CLOCKS := +period_ns=11.111 +ka_ns=13.888 +x_ns=13.888
 
 survivors: survivor-tag survivor-proofs
 
 # Bit 27 of the Ka tag_at_dump cleared at a tick of the prediction gate without a dump. The carry run
-# with loads after Ka dumps must pass on release 2.1 with at least one load in the cycle after a dump,
+# with loads after Ka dumps must pass on release 2.3 with at least one load in the cycle after a dump,
 # and fail on a copy with the mutant.
 TAG_MUTANT := s/^      tag_at_dump <= time_tag;/&\n    end else if (BAND == 0) begin\n      tag_at_dump[27] <= 1'b0;/
 
 survivor-tag:
-	$(MAKE) RELEASE=2.1 eco-source
+	$(MAKE) RELEASE=2.3 eco-source
 	rm -rf $(SURVIVORS)/tag && mkdir -p $(SURVIVORS)/tag/rtl
-	cp $(RELEASE_21_SOURCE)/rtl/*.sv $(SURVIVORS)/tag/rtl/
+	cp $(RELEASE_23_SOURCE)/rtl/*.sv $(SURVIVORS)/tag/rtl/
 	sed -i "$(TAG_MUTANT)" $(SURVIVORS)/tag/rtl/observables.sv
-	! cmp -s $(RELEASE_21_SOURCE)/rtl/observables.sv $(SURVIVORS)/tag/rtl/observables.sv
+	! cmp -s $(RELEASE_23_SOURCE)/rtl/observables.sv $(SURVIVORS)/tag/rtl/observables.sv
 	@log=$(SURVIVORS)/tag/release.log; \
-	$(call run_tag_probe,$(call survivor_files,$(RELEASE_21_SOURCE)/rtl),$(SURVIVOR_BENCH),$$log,$(SURVIVOR_CLOCKS)); \
+	$(call run_tag_probe,$(call survivor_files,$(RELEASE_23_SOURCE)/rtl),$(SURVIVOR_BENCH),$$log,$(SURVIVOR_CLOCKS)); \
 	if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && grep -q '^TAG HOLD .* dump [1-9]' $$log; then \
-	    echo "the tag probe passed release 2.1: $$(grep '^TAG HOLD' $$log)"; \
+	    echo "the tag probe passed release 2.3: $$(grep '^TAG HOLD' $$log)"; \
 	else \
-	    grep -E 'error|FAIL|TAG HOLD' $$log | head -10; echo "the tag probe failed release 2.1 or placed no load after a dump"; exit 1; \
+	    grep -E 'error|FAIL|TAG HOLD' $$log | head -10; echo "the tag probe failed release 2.3 or placed no load after a dump"; exit 1; \
 	fi
 	@log=$(SURVIVORS)/tag/mutant.log; \
 	$(call run_tag_probe,$(call survivor_files,$(SURVIVORS)/tag/rtl),$(SURVIVOR_BENCH),$$log,$(SURVIVOR_CLOCKS)); \
@@ -743,10 +762,10 @@ survivor-tag:
 PROOF_FILES := fp32_fma fp32_to_int nav_filter_sequencer sram_256x32 sram_512x32 nav_filter
 
 survivor-proofs:
-	$(MAKE) RELEASE=2.1 eco-source
+	$(MAKE) RELEASE=2.3 eco-source
 	rm -rf $(SURVIVORS)/proofs && mkdir -p $(SURVIVORS)/proofs/rtl
 	cp tb/formal/read_register.sby tb/formal/read_register_proof.sv tb/formal/formal_models.sv $(SURVIVORS)/proofs/
-	cp $(foreach name,$(PROOF_FILES),$(RELEASE_21_SOURCE)/rtl/$(name).sv) $(SURVIVORS)/proofs/rtl/
+	cp $(foreach name,$(PROOF_FILES),$(RELEASE_23_SOURCE)/rtl/$(name).sv) $(SURVIVORS)/proofs/rtl/
 	@cd $(SURVIVORS)/proofs && for task in history read_flag; do \
 	    start=$$(date +%s); sby -f read_register.sby $$task > $$task.log 2>&1; status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -5 $$task.log; echo "the $$task proof did not pass (exit $$status)"; exit 1; fi; \
@@ -758,26 +777,26 @@ survivor-proofs:
 	    echo "the $$task proof failed, as it must: $$(grep -o 'failed assertion.*' $$task.log | head -1)"; \
 	done
 
-# The held half of release 1.2 cleared in the lane_break cycle itself, one cycle early. The held half
-# run must pass on release 1.2's patched sources and fail on a copy with that fault by its NCO word.
-RELEASE_12_SOURCE := $(BUILD_ROOT)/lane_format/source
+# The held half of release 1.3 cleared in the lane_break cycle itself, one cycle early. The held half
+# run must pass on release 1.3's patched sources and fail on a copy with that fault by its NCO word.
+RELEASE_13_SOURCE := $(BUILD_ROOT)/$(FOLDER_1.3)/source
 HELD_HALF := $(BUILD_ROOT)/held_half
 HELD_HALF_FAULT := s/|| break_delayed) begin/|| lane_break) begin/
 held_half_bench = $(foreach file,$(BENCH_FILES),$(1)/tb/$(notdir $(file)))
 HELD_HALF_RUN := +test=held_half +period_ns=13.333
 
 held-half-fails:
-	$(MAKE) RELEASE=1.2 eco-source
+	$(MAKE) RELEASE=1.3 eco-source
 	rm -rf $(HELD_HALF) && mkdir -p $(HELD_HALF)/fault
-	cp -r $(RELEASE_12_SOURCE)/rtl $(RELEASE_12_SOURCE)/tb $(HELD_HALF)/fault/
+	cp -r $(RELEASE_13_SOURCE)/rtl $(RELEASE_13_SOURCE)/tb $(HELD_HALF)/fault/
 	sed -i "$(HELD_HALF_FAULT)" $(HELD_HALF)/fault/rtl/channel.sv
-	! cmp -s $(RELEASE_12_SOURCE)/rtl/channel.sv $(HELD_HALF)/fault/rtl/channel.sv
+	! cmp -s $(RELEASE_13_SOURCE)/rtl/channel.sv $(HELD_HALF)/fault/rtl/channel.sv
 	@log=$(HELD_HALF)/release.log; \
-	$(call run_bench,$(call survivor_files,$(RELEASE_12_SOURCE)/rtl),$(call held_half_bench,$(RELEASE_12_SOURCE)),$$log,$(HELD_HALF_RUN)); \
+	$(call run_bench,$(call survivor_files,$(RELEASE_13_SOURCE)/rtl),$(call held_half_bench,$(RELEASE_13_SOURCE)),$$log,$(HELD_HALF_RUN)); \
 	if grep -q '^BENCH PASS' $$log && ! grep -qE 'BENCH FAIL| error:' $$log; then \
-	    echo "the held half run passed release 1.2"; \
+	    echo "the held half run passed release 1.3"; \
 	else \
-	    grep -E ' error:|BENCH' $$log | head -5; echo "the held half run failed release 1.2"; exit 1; \
+	    grep -E ' error:|BENCH' $$log | head -5; echo "the held half run failed release 1.3"; exit 1; \
 	fi
 	@log=$(HELD_HALF)/fault.log; \
 	$(call run_bench,$(call survivor_files,$(HELD_HALF)/fault/rtl),$(call held_half_bench,$(HELD_HALF)/fault),$$log,$(HELD_HALF_RUN)); \
@@ -830,52 +849,49 @@ macro-shift: $(LAYOUT_CHECKED)
 	$(call run_macro_shift,$(LAYOUT_NETLIST),$(BUILD)/scan/macro_shift_$(RELEASE).log,) \
 	    || { grep -E '^(macro|csb0|MACRO)' $(BUILD)/scan/macro_shift_$(RELEASE).log | tail -12; false; }
 
-# Release 1.1 selects the macros in shift, as release 2.0 does, so the same run must fail on its
-# placed netlist with words changed, and not for any other reason.
-MACRO_SHIFT_BAD := $(BUILD_ROOT)/place/cittern_nav.v
+# Release 1.3 selects the macros in shift, as releases 1.1 and 2.0 do, so the same run must fail on
+# its placed netlist with words changed, and not for any other reason.
+MACRO_SHIFT_BAD := $(BUILD_ROOT)/$(FOLDER_1.3)/place/cittern_nav.v
 
 macro-shift-fails:
 	@mkdir -p $(BUILD)/scan
-	@test -f $(MACRO_SHIFT_BAD) || { echo "no placed netlist of release 1.1 at $(MACRO_SHIFT_BAD)"; false; }
-	@log=$(BUILD)/scan/macro_shift_release_1.1.log; \
+	@test -f $(MACRO_SHIFT_BAD) || { echo "no placed netlist of release 1.3 at $(MACRO_SHIFT_BAD)"; false; }
+	@log=$(BUILD)/scan/macro_shift_release_1.3.log; \
 	if $(call run_macro_shift,$(MACRO_SHIFT_BAD),$$log,); then \
-	    echo "the macro shift probe passed release 1.1, which selects the macros in shift"; false; \
+	    echo "the macro shift probe passed release 1.3, which selects the macros in shift"; false; \
 	elif grep -q '^MACRO SHIFT FAIL: [1-9][0-9]* shift cycles, [1-9]' $$log; then \
-	    echo "the macro shift probe refused release 1.1, as it must: $$(grep '^MACRO SHIFT' $$log)"; \
+	    echo "the macro shift probe refused release 1.3, as it must: $$(grep '^MACRO SHIFT' $$log)"; \
 	else \
-	    tail -5 $$log; echo "the macro shift probe did not run on release 1.1"; false; \
+	    tail -5 $$log; echo "the macro shift probe did not run on release 1.3"; false; \
 	fi
 
-# The whole sign-off from a clean build: release 1.1 to GDS and the ECO of release 1.2 on it,
-# release 2.1 from synthesis to GDS, the sign-off command on the three layouts, the project's own
-# checks on all three, and the views for the top level from release 2.1. The sign-off runs go one
-# after the other, since two side by side took more memory than this machine's 47 GB. Release 2.0
-# keeps its configuration and its build (RELEASE=2.0), and its sign-off is that of run r17. The
-# sign-off runs apply the release bars, which count each configuration's own bench alone and leave
-# nothing open. The misses are the next work.
+# The whole sign-off from a clean build: releases 1.3 and 2.3 from synthesis to GDS, the sign-off
+# command on both layouts, the project's own checks on both, and the views for the top level from
+# release 2.3. The sign-off runs go one after the other, since two side by side took more memory
+# than this machine's 47 GB. They apply the release bars, which count each configuration's own
+# bench alone and leave nothing open. The misses are the next work. The earlier releases keep their
+# configurations and builds (RELEASE=1.1, 1.2, 2.0 and 2.1), and the same target signed off
+# releases 1.1, 1.2 and 2.1 up to commit f387921.
 LAYOUT_CHECKS := check-floorplan xcheck scan-shift scan-shift-fails targets lane-report
 
 signoff:
-	$(MAKE) RELEASE=1.1 clean
-	$(MAKE) RELEASE=2.1 clean
-	$(MAKE) RELEASE=1.1 final
-	$(MAKE) RELEASE=1.2 lane-format
-	$(MAKE) RELEASE=2.1 final design-file
-	signoff run $(CONFIG_1.1) -D build=$(BUILD_ROOT) -j $(THREADS) --release --out $(BUILD_ROOT)/signoff/cittern_nav; status=$$?; \
-	signoff run $(CONFIG_1.2) -D build=$(BUILD_ROOT) -j $(THREADS) --release --out $(BUILD_ROOT)/signoff/cittern_nav_lane_format || status=1; \
-	signoff run $(CONFIG_2.1) -D build=$(BUILD_ROOT) -j $(THREADS) --release --out $(BUILD_ROOT)/signoff/cittern_nav_90mhz_low_power || status=1; \
-	$(MAKE) RELEASE=1.1 $(LAYOUT_CHECKS) || status=1; \
-	$(MAKE) RELEASE=1.2 $(LAYOUT_CHECKS) || status=1; \
-	$(MAKE) RELEASE=2.1 $(LAYOUT_CHECKS) macro-shift macro-shift-fails path-classes path-classes-routed handoff-check || status=1; \
-	$(MAKE) RELEASE=2.1 xcheck-fails probes proofs targets-fails lane-report-fails repair-check-fails check-floorplan-fails \
+	$(MAKE) RELEASE=1.3 clean
+	$(MAKE) RELEASE=2.3 clean
+	$(MAKE) RELEASE=1.3 final
+	$(MAKE) RELEASE=2.3 final design-file
+	signoff run $(CONFIG_1.3) -D build=$(BUILD_ROOT) -j $(THREADS) --release --out $(BUILD_ROOT)/signoff/cittern_nav_fixes; status=$$?; \
+	signoff run $(CONFIG_2.3) -D build=$(BUILD_ROOT) -j $(THREADS) --release --out $(BUILD_ROOT)/signoff/cittern_nav_90mhz_fixes || status=1; \
+	$(MAKE) RELEASE=1.3 $(LAYOUT_CHECKS) || status=1; \
+	$(MAKE) RELEASE=2.3 $(LAYOUT_CHECKS) macro-shift macro-shift-fails path-classes path-classes-routed handoff-check || status=1; \
+	$(MAKE) RELEASE=2.3 xcheck-fails probes proofs targets-fails lane-report-fails repair-check-fails check-floorplan-fails \
 	    equivalence-releases equivalence-releases-fails macro-gate-proof macro-gate-proof-fails survivors held-half-fails || status=1; \
 	exit $$status
 
-# Release 2.1 is placed in CI, with its checks, the early sign-off, the equivalence proof, the comparison
-# with release 2.0 and the proof of the macro gates.
-# Releases 1.1 and 2.0 left CI for time, and make signoff still builds release 1.1.
+# Release 2.3 is placed in CI, with its checks, the early sign-off, the equivalence proof, the
+# comparison with release 1.3 and the proof of the macro gates. Release 1.3 is laid out only by
+# make signoff.
 ci:
-	$(MAKE) RELEASE=2.1 place check-floorplan check-floorplan-fails targets-fails lane-report-fails repair-check-fails \
+	$(MAKE) RELEASE=2.3 place check-floorplan check-floorplan-fails targets-fails lane-report-fails repair-check-fails \
 	    equivalence early xcheck xcheck-fails scan-shift scan-shift-fails macro-shift probes proofs macro-gate-proof \
 	    macro-gate-proof-fails equivalence-releases equivalence-releases-fails held-half-fails
 

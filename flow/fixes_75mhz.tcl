@@ -1,0 +1,8 @@
+# the outline of releases 1.1 and 1.2, which this release keeps
+set outline_back_gap 135.46
+
+# This release's first layout held the X lane's falling-edge capture flops at -0.075 ns at ss, with
+# their clock 1.673 ns from the pin against 1.489 ns on the Ka lane. The lane tree roots go beside
+# their clock muxes and the data pins get buf_2, the choice of release 2.1 for its lanes.
+set lane_roots_beside_mux 1
+set lane_port_buffers {ka sky130_fd_sc_hd__buf_2 x sky130_fd_sc_hd__buf_2}
