@@ -12,10 +12,22 @@ Running
 
 ``make place`` runs every stage up to the placed design, and ``make final`` every stage up to the
 GDS. Each stage reads the checkpoint of the stage before it and writes its own, so a stage can be
-rerun alone by its target. The stages build the release that ``RELEASE`` names: by default
-release 2.1 in ``build/grade_low_power/``, with ``RELEASE=2.0`` the 90 MHz grade in
-``build/grade_90mhz/``, and with ``RELEASE=1.1`` release 1.1 in ``build/``. The paths below are
-those of release 1.1, and the grades' lie under their folders in the same way.
+rerun alone by its target. The stages build the release that ``RELEASE`` names, in its own folder:
+
+=========== ================================================================ ==========================
+``RELEASE`` Release                                                          Folder
+=========== ================================================================ ==========================
+2.3         release 2.1 with the RTL fixes, at 90 MHz (the default)          ``build/fixes_90mhz/``
+1.3         release 1.2's function with the RTL fixes, at 75 MHz             ``build/fixes_75mhz/``
+2.1         release 2.0 with clock gates                                     ``build/grade_low_power/``
+2.0         release 1.2's function at 90 MHz                                 ``build/grade_90mhz/``
+1.2         the lane sample format, an ECO on the layout of release 1.1      ``build/lane_format/``
+1.1         the frozen RTL at 75 MHz                                         ``build/``
+=========== ================================================================ ==========================
+
+With ``RELEASE=1.2`` the stages build release 1.1, and ``make lane-format`` builds the ECO on it.
+The paths below are those of release 1.1, and those of the other releases lie under their folders
+in the same way.
 
 ================================ ======================================================================
 Target                           Result
@@ -27,6 +39,7 @@ Target                           Result
 ``make cts``                     ``build/cts/4_shift.odb``, clock trees, repair at both corners, shift hold
 ``make route``                   ``build/route/6_detail.odb``, global and detailed routing
 ``make eco``                     ``build/eco/7_slew.odb``, the last repairs on the routed design in both modes
+                                 (``eco/7_limits.odb`` in releases 2.1 and 2.3)
 ``make final``                   ``build/final/cittern_nav.def``, ``cittern_nav.v`` and ``cittern_nav.gds``
 ``make picture``                 ``doc/layout_placed.png`` from the placed DEF
 ``make picture-routed``          ``doc/layout_routed.png`` from the final DEF
@@ -35,17 +48,20 @@ Target                           Result
 ``make check-floorplan-fails``   the same check on ``tests/cases/floorplan_bad``, which it must refuse
 ``make equivalence``             the netlist of the placed design proved equal to the RTL
 ``make early``                   the early sign-off checks on the placed DEF
-``make ci``                      synthesis through detailed placement, then every check above
+``make ci``                      release 2.3 from synthesis through detailed placement, then its flow
+                                 checks, the early sign-off, the equivalence proof and the release checks
+                                 of the table below
 ================================ ======================================================================
 
-The targets below build the other releases, the hand-off views and the checks that sign-off and CI run. They work on
-release 2.1 unless ``RELEASE`` names another.
+The targets below build the ECO of release 1.2, the hand-off views and the checks that sign-off and
+CI run. They work on release 2.3 unless ``RELEASE`` names another, and the release checks take the
+releases that their rows name whatever ``RELEASE`` is.
 
 ============================== ==========================================================================================
 Target                         Result
 ============================== ==========================================================================================
 ``make lane-format``           release 1.2: the patched sources, the ECO on the layout of release 1.1 and its GDS in
-                               ``build/lane_format/``
+                               ``build/lane_format/``, outside ``make signoff`` and CI
 ``make path-classes``          the worst setup by path class, the clock gate enables among them, both channels, on the
                                synthesized netlist and at placement
 ``make path-classes-routed``   path classes, the NCO paths among them, on the routed layout with the hand-off parasitics
@@ -55,46 +71,53 @@ Target                         Result
 ``make repair-check``          the database of the last repair stage judged as sign-off judges it, in both modes at ss
                                and ff (the stage itself runs it)
 ``make handoff``               GDS, LEF abstract, Liberty of both modes, SPEF at ss and ff, netlists with and without
-                               physical cells, constraints of both modes and the per-lane report in ``handoff/``
+                               physical cells, constraints of both modes and the per-lane report in ``handoff/`` of the
+                               release folder, by default ``build/fixes_90mhz/handoff/``
 ``make handoff-check``         every hand-off view read back, and the timing views compared with the block
 ``make pin-map``               the pin map of the integration notes, written again
-``make design-file``           the design file of release 2.1 or 2.0, with the runs of release 1.2 at the clocks of the
-                               grade
-``make frozen-except``         the cells that the patch sweeps, written into the configuration of release 1.2
-``make function``              lock, design, bench, coverage and mutants of ``signoff/cittern_nav.toml``, lock, design,
-                               bench and mutants of ``signoff/cittern_nav_lane_format.toml``, and lock, design and bench
-                               of ``signoff/cittern_nav_90mhz.toml`` and ``signoff/cittern_nav_90mhz_low_power.toml``
+``make design-file``           the design file of a 90 MHz release (2.3, 2.1 or 2.0), with the runs of its patched
+                               sources at the clocks of the grade
+``make frozen-except``         the cells that the patch of release 1.2 sweeps, written into its configuration
+``make function``              lock, design and bench of ``signoff/cittern_nav.toml`` (release 1.1), lock, design,
+                               bench, coverage and mutants of ``signoff/cittern_nav_fixes.toml`` (release 1.3), and
+                               lock, design and bench of ``signoff/cittern_nav_90mhz_fixes.toml`` (release 2.3)
 ``make test``                  the test command of CI, ``make function`` and then ``make ci``
-``make signoff``               a clean build of releases 1.1, 1.2 and 2.1 to GDS, their three sign-off configurations one
-                               after the other with ``--record``, the project's own checks on the three layouts and the
-                               hand-off views of release 2.1
+``make signoff``               a clean build of releases 1.3 and 2.3 to GDS, their two sign-off configurations one after
+                               the other with ``--release``, the project's own checks on both layouts, and the hand-off
+                               views of both, of which those of release 2.3 are read back
 ``make power-breakdown``       the power of a sign-off run by class, unit and clock gate (``POWER_RUN`` names the run)
-``make equivalence-releases``  the RTL of release 2.0 against release 2.1 in the functional mode, with both clock pins of
-                               every macro set aside
-``make macro-gate-proof``      the proof that every macro gate of release 2.1 passes each edge at which ``csb0`` is low,
+``make equivalence-releases``  the RTL of release 1.3, which has no clock gates, against the synthesized netlist of
+                               release 2.3 in the functional mode, with both clock pins of every macro set aside
+``make macro-gate-proof``      the proof that every macro gate of release 2.3 passes each edge at which ``csb0`` is low,
                                and the listing of the eight macros behind their gates
 ``make macro-shift``           every chain shifted with the macros preloaded, and every word read back
+``make macro-shift-fails``     the same run on the placed netlist of release 1.3, which selects the macros in shift, where
+                               it must fail
 ``make probes``                the bench runs that reach inside the design, the time tag carry and the acceleration step
                                check
 ``make proofs``                the proof that the filter reads the Ka acceleration step only where its load condition
                                does not matter
-``make survivors``             the answers to the three surviving mutants of release 2.1 with their failing cases,
-                               ``survivor-tag`` (the tag probe on release 2.1 and on a copy with the mutant) and
-                               ``survivor-proofs`` (the two read register proofs and their faults)
+``make survivors``             the answers to the surviving mutants, on release 2.3's patched sources: ``survivor-tag``
+                               (the tag probe on the release and on a copy with the tag mutant) and ``survivor-proofs``
+                               (the two read register proofs and their faults)
+``make held-half-fails``       the held half run on release 1.3's patched sources, where it must pass, and on a copy that
+                               clears the held half one cycle early, where it must fail by its NCO word
 ``python3 -m model.cases``     the replay cases in ``tests/cases/``, rebuilt from the reference model
 ============================== ==========================================================================================
 
 ``make picture-congestion`` draws the global route of this build unless ``CONGESTION_FROM`` names
 the route folder of another, and ``CONGESTION_IMAGE`` sets the file it writes.
 
-Five variables change a run:
+These variables change a run:
 
 ====================== =================================================================================
 Variable               Use
 ====================== =================================================================================
 ``BUILD``              folder for every product, ``build`` by default
-``RELEASE``            the release that the stages, hand-off and checks work on: 2.1 (default), 2.0, 1.2 or 1.1
-``LOW_POWER_PATCHES``  the parts of release 2.1's patch that its copy of the sources takes, all three by default
+``RELEASE``            the release that the stages, hand-off and checks work on: 2.3 (default), 2.1, 2.0,
+                       1.3, 1.2 or 1.1
+``LOW_POWER_PATCHES``  the parts of the clock gating patch that the sources of releases 2.1 and 2.3 take, all
+                       three by default
 ``THREADS``            threads of every tool, 8 by default (results repeat only at the same count)
 ``RANGE_CORRELATORS``  overrides the RTL default of the top-level parameter, for the sizing runs
 ``NETLIST``            the netlist that the floorplan reads, the synthesized one by default
@@ -161,9 +184,10 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 adds the lane sample format as a functional ECO on the routed layout of release 1.1,
-which ``make final`` still builds from the frozen RTL and scripts. ``make lane-format`` runs the
-stages below in ``build/lane_format/``, and ``RELEASE=1.1`` points the hand-off, the targets, the
-lane report and the layout checks at release 1.1's layout instead of release 1.2's.
+which ``make RELEASE=1.1 final`` still builds from the frozen RTL and scripts. ``make
+lane-format`` runs the stages below in ``build/lane_format/``, and ``RELEASE=1.1`` points the
+hand-off, the targets, the lane report and the layout checks at release 1.1's layout instead of
+release 1.2's.
 
 =================== ==================================== =======================================================
 Stage               Checkpoint                           Work
@@ -211,12 +235,17 @@ report again. The sign-off configuration ``signoff/cittern_nav_lane_format.toml`
 cells that the patch sweeps, and ``make lane-format`` fails until it lists exactly those of the
 patch stage's report (``make frozen-except`` writes them).
 
+Release 1.3 carries release 1.2's function on a layout of its own, so the ECO serves release 1.2
+alone. Its stages in ``flow/lane_format/``, ``scripts/eco_patch.py``, ``scripts/frozen_except.py``,
+``make lane-format`` and ``make frozen-except`` stay outside ``make signoff`` and CI, and
+``make signoff`` last ran them at commit ``4426a57`` (run r23).
+
 Release 2.0, the 90 MHz grade
 -----------------------------
 
 The grade builds release 1.2's function again from synthesis with every functional clock 1.2
-times faster. ``make RELEASE=2.0 final`` (or ``make final``) applies the patches of ``eco/`` to a
-copy of the sources in ``build/grade_90mhz/lane_format/source/``, synthesizes that copy against
+times faster. ``make RELEASE=2.0 final`` applies the patches of release 1.2 to a copy of the
+sources in ``build/grade_90mhz/lane_format/source/``, synthesizes that copy against
 ``constraints/cittern_nav_90mhz_func.sdc`` and runs every stage of release 1.1 on it in
 ``build/grade_90mhz/``. The stages read ``flow/grade_90mhz.tcl`` over ``flow/settings.tcl``, and
 release 1.1's stages leave it out, so their inputs are those that built release 1.1.
@@ -243,8 +272,8 @@ the two tree settings are in ``runs/grade_layout.rst``.
 Release 2.1, the low-power grade
 --------------------------------
 
-Release 2.1 is the 90 MHz grade with clock gates added. ``make final`` (``RELEASE=2.1``) copies
-the sources into ``build/grade_low_power/source/``, applies release 1.2's patches and then the
+Release 2.1 is the 90 MHz grade with clock gates added. ``make RELEASE=2.1 final`` copies the
+sources into ``build/grade_low_power/source/``, applies release 1.2's patches and then the
 three parts of ``eco/low_power_*.patch``, and runs the grade's flow in ``build/grade_low_power/``
 with ``flow/low_power_90mhz.tcl`` read over ``flow/settings.tcl``. The parts are the tied port 1
 clocks of the macros (``low_power_macro_port1``), the gate on each macro's port 0 clock
@@ -274,11 +303,55 @@ and take a round back when it makes things worse. The final stage of release 2.1
 database (``eco/7_limits.odb``). The settings and the stage are derived in
 ``runs/low_power_layout.rst``.
 
-``make power-breakdown`` groups the sign-off power of a run by class, unit and clock gate,
+``make power-breakdown`` groups the sign-off power of a run by class, unit and clock gate, and
 ``make macro-shift`` shifts every chain of the placed netlist with the macros preloaded and reads
-them back, ``make equivalence-releases`` compares the RTL of releases 2.0 and 2.1, and ``make
-macro-gate-proof`` proves the macro gates' enable, which that comparison sets aside
-(``runs/equivalence_releases.rst``). The tree settings are derived in ``runs/low_power_layout.rst``.
+them back. The comparison of release 2.1 with release 2.0 and the proof of its macro gates are
+recorded in ``runs/equivalence_releases.rst``. ``make equivalence-releases`` and ``make
+macro-gate-proof`` now take releases 1.3 and 2.3 (next section).
+
+Releases 1.3 and 2.3
+--------------------
+
+Releases 1.3 and 2.3 correct four defects of the RTL. The combined range chip becomes the T4B code
+of the CCSDS recommendation, a pending ``PRED_SELECT`` switch goes ahead of an update start, a stop
+requested in the cycle of an update start or switch take waits for its end, and ``CARRIER_GAIN``
+and ``CHIP_GAIN`` keep only their named fields. The fixes are ``eco/fixes_rtl.patch``, with
+``eco/fixes_model.patch`` and ``eco/fixes_bench.patch`` for the model and the testbench, applied
+after the patches of the release that each builds on. Release 1.3 is release 1.2's function with
+the fixes at 75 MHz, and release 2.3 is release 2.1 with the fixes at 90 MHz. Both are laid out
+from synthesis, and neither is an ECO.
+
+``make RELEASE=1.3 final`` copies the sources into ``build/fixes_75mhz/source/``, applies release
+1.2's patches and the fixes, synthesizes the copy against ``constraints/cittern_nav_func.sdc`` and
+runs the stages of release 1.1 in ``build/fixes_75mhz/`` with ``flow/fixes_75mhz.tcl`` read over
+``flow/settings.tcl``. ``make final`` builds release 2.3 in the same way in ``build/fixes_90mhz/``
+from release 2.1's patches and the fixes, with release 2.1's constraints, settings
+(``flow/low_power_90mhz.tcl``) and routed repair stage. The sign-off configurations are
+``signoff/cittern_nav_fixes.toml`` and ``signoff/cittern_nav_90mhz_fixes.toml``, on the limits of
+releases 1.1 and 2.1. The configuration of release 1.3 reads the design file of its patched
+sources, and ``make RELEASE=2.3 design-file`` writes that of release 2.3.
+
+============================ =========================================================================
+Setting                      Release 1.3
+============================ =========================================================================
+``outline_back_gap``         135.46 um, the back gap of release 1.1's outline, in place of the search
+                             by utilization
+``lane_roots_beside_mux``    each lane tree's root buffer beside its clock mux, as in release 2.1
+``lane_port_buffers``        ``buf_2`` on the data pins of both lanes, as in release 2.1
+============================ =========================================================================
+
+Every other setting of release 1.3 is that of release 1.1. The lane settings were taken from
+release 2.1 because the first layout of release 1.3, with the lane trees and ``buf_4`` data buffers
+of release 1.1, held the X lane's falling-edge capture flops at -0.075 ns of hold at ss. Their
+clock arrived 1.673 ns after the pin, against 1.489 ns on the Ka lane.
+
+CI places release 2.3 alone, and ``make signoff`` lays out both. The release checks take these
+two releases whatever ``RELEASE`` names. ``make equivalence-releases`` compares
+the RTL of release 1.3 with the synthesized netlist of release 2.3, ``make macro-gate-proof`` and
+``make survivors`` read release 2.3's patched sources, ``make held-half-fails`` reads release 1.3's,
+and ``make macro-shift-fails`` runs on release 1.3's placed netlist. ``make signoff`` signed off
+releases 1.1, 1.2 and 2.1 up to commit ``f387921`` (run r23). Their configurations and builds
+remain, and ``RELEASE`` selects them.
 
 Checks
 ------
@@ -288,8 +361,8 @@ The flow stops at the first of these faults:
 * a constraint that matches no object, in synthesis or in any layout stage
 * a port without a delay or an endpoint without a constraint (``check_setup``), before global
   placement, after stitching, after detailed placement and in shift mode; a register clock pin
-  held by a tie cell, as the macros' unused port 1 clocks are in release 2.1, is the one unclocked
-  pin allowed
+  held by a tie cell, as the macros' unused port 1 clocks are in releases 2.1 and 2.3, is the one
+  unclocked pin allowed
 * a path between two clocks without a bound of its own
 * a macro that its name pattern does not find exactly once, or that does not fit the core
 * a supply pin left off its net, or a supply net whose shapes are not all joined
@@ -297,9 +370,9 @@ The flow stops at the first of these faults:
   the first stage of a synchronizer
 * a fault of the detailed placement that ``check_placement`` reports
 * a slew, load or fanout miss, or negative setup or hold at ss or ff in either mode, on the
-  database of the last repair stage (``eco/7_slew.odb``, ``eco/7_limits.odb`` in release 2.1 and
-  ``lane_format/layout/4_slew.odb`` in release 1.2), judged by ``make repair-check`` as sign-off
-  judges it; the stage then stays unbuilt
+  database of the last repair stage (``eco/7_slew.odb``, ``eco/7_limits.odb`` in releases 2.1 and
+  2.3 and ``lane_format/layout/4_slew.odb`` in release 1.2), judged by ``make repair-check`` as
+  sign-off judges it; the stage then stays unbuilt
 
 ``scripts/check_floorplan.py`` then holds the DEF, the scan chain report and the settings to the
 rules of the floorplan: the 3:2 outline, the starting utilization, the placed utilization, the
@@ -410,7 +483,7 @@ the same list (``eco/limits.rpt``), the extracted timing, the clock reports and 
 report of the final design.
 
 ``make repair-check`` judges the database of the last repair stage (``eco/7_slew.odb``, for
-release 2.1 ``eco/7_limits.odb``, for release 1.2 ``lane_format/layout/4_slew.odb``, or the one
+releases 2.1 and 2.3 ``eco/7_limits.odb``, for release 1.2 ``lane_format/layout/4_slew.odb``, or the one
 that ``REPAIR_DATABASE`` names) as sign-off does, and that stage's recipe runs it, on a DEF of its own with parasitics extracted as for the hand-off, and fails on
 any pin over the slew, load or fanout limit and on negative setup or hold in either mode at ss or
 ff. It only reads the database and writes ``repair_check/repair_check.rpt``

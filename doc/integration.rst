@@ -3,25 +3,33 @@ Integration notes
 
 Cittern-NAV is delivered to the transponder's top level as one hardened block, ``cittern_nav``, on sky130hd. It
 contains no further partition, so the block is timed flat inside, and its own static IR drop is its share of the 3%
-per rail. Its views are those of release 1.2, the ECO of the lane sample format on the layout of release 1.1, from
-the release run r15, ``make signoff`` on a clean clone of commit ``1dd41a6``, and every figure below is from that run
-unless it says otherwise. The ECO holds every cell of release 1.1 in place, its ports, pins, outline and clock tree,
-and adds 20 flops on free core clock leaves, so the lane and pin figures are those of release 1.1 and the core clock
-reaches 20 sinks more. Paths through an SRAM rest on the macros' typical-only timing model,
-so their figures are estimates.
+per rail. Two grades are delivered. Release 1.3 runs the core at 75 MHz and the lanes at 60 MHz, and release 2.3 runs
+the core at 90 MHz and the lanes at 72 MHz. They are releases 1.2 and 2.1 with the RTL fixes that the specification
+describes, each laid out again from synthesis, and their pins, outline, port budgets, resets, register map and test
+ports are those of releases 1.2 and 2.1. Only release 2.3 has clock gates.
 
-Two grades are delivered. Release 1.2 runs the core at 75 MHz and the lanes at 60 MHz, and release 2.0, the 90 MHz
-grade, runs the core at 90 MHz and the lanes at 72 MHz with the same function, pins and outline. Release 2.1, the grade
-with its clock power cut, is signed off as well (see its section). The sections after the grades' own describe release
-1.2, and hold for the grades except where their sections give other figures.
+======= ======= ========================= ====================================== ======================================
+Grade   Release Core and lane periods     Views                                  Folder of the views
+======= ======= ========================= ====================================== ======================================
+75 MHz  1.3     13.333 ns, 16.666 ns      ``make handoff RELEASE=1.3``           ``build/fixes_75mhz/handoff/``
+90 MHz  2.3     11.111 ns, 13.888 ns      ``make handoff``                       ``build/fixes_90mhz/handoff/``
+======= ======= ========================= ====================================== ======================================
+
+No sign-off run of the layouts of releases 1.3 and 2.3 is recorded yet, so the figures of a layout in these notes
+come from the signed-off layouts before them. The sections on the 90 MHz grade give those of releases 2.0 and 2.1, and
+the sections from *Views* on those of release 1.2, from the release run r15 (``make signoff`` on a clean clone of
+commit ``1dd41a6``) unless they say otherwise. The ECO of release 1.2 holds every cell of release 1.1 in place, its
+ports, pins, outline and clock tree, and adds 20 flops on free core clock leaves, so its lane and pin figures are those
+of release 1.1 and the core clock reaches 20 sinks more. The lane reports of the new layouts are written with their
+views. Paths through an SRAM rest on the macros' typical-only timing model, so their figures are estimates.
 
 The 90 MHz grade
 ----------------
 
-The grade is laid out again from synthesis. Its pins, pin order, outline (2064.94 um by 3097.41 um), macro places,
-power grid, resets, registers and test ports are those of release 1.2, and so is every budget in nanoseconds. Only
-the clock periods, the lane input delay and the figures of the layout differ. The figures below are from the grade's
-layout in the release run r17.
+The 90 MHz grade runs every functional clock 1.2 times faster than the 75 MHz grade. Its pins, pin order, outline
+(2064.94 um by 3097.41 um), macro places, power grid, resets, registers and test ports are those of the 75 MHz grade,
+and so is every budget in nanoseconds. Only the clock periods, the lane input delay and the figures of the layout
+differ. The figures below are from release 2.0, the grade without clock gates, in the release run r17.
 
 ============ ========== ============== ======= ========================== ==========================
 Clock        Period     Uncertainty    Edge    Insertion at ss (skew)     Insertion at ff (skew)
@@ -35,7 +43,7 @@ x_lane_clk   13.888 ns  0.35, 0.05 ns  falling 1.589 to 1.634 ns (0.046)  0.543 
 
 With the 5% derates the core clock arrives from 2.652 to 3.416 ns at ss (0.764 ns of skew) and from 1.018 to 1.315 ns
 at ff. The lane data must be valid 1.5 ns before and after every lane clock edge at the pins, so its input delay is
-1.5 ns to 5.444 ns against the preceding opposite edge, and the capture window is the one of release 1.2.
+1.5 ns to 5.444 ns against the preceding opposite edge, and the capture window is the one of the 75 MHz grade.
 
 =================== =================================================== ========= =============== =================
 Interface           Ports                                               Direction Budget outside  Left in the block
@@ -48,8 +56,8 @@ register port       ``reg_req``, ``reg_write``, ``reg_addr[7:0]``,      both    
 exciter             ``exc_ka_*``, ``exc_x_*``                           out       6.0 ns          4.711 ns
 =================== =================================================== ========= =============== =================
 
-The budgets count from the mean arrival of the core clock at the block's registers, as in release 1.2, and what is
-left in the block is the 11.111 ns period less the budget and the 0.4 ns uncertainty.
+The budgets count from the mean arrival of the core clock at the block's registers, as in the 75 MHz grade, and what
+is left in the block is the 11.111 ns period less the budget and the 0.4 ns uncertainty.
 
 The lane windows and the Gray bus figures come from the hand-off of run h2, on the same layout.
 
@@ -67,16 +75,14 @@ With the assumed ``buf_4`` driving the pin, sign-off found mean arrivals of 3.08
 worst, each SRAM taken at 4 mW (estimates, as for release 1.2).
 
 The Gray pointer buses reach their first synchronizer stage within 2.653 ns at ss, with 0.507 ns of skew at most,
-against the limits of 10 ns and 3 ns. ``make handoff`` builds the grade's views in ``build/grade_90mhz/handoff/``,
-with the same files as below, and ``make handoff RELEASE=1.2`` those of release 1.2 in ``build/lane_format/handoff/``.
+against the limits of 10 ns and 3 ns.
 
-Release 2.1
------------
+Releases 2.1 and 2.3
+--------------------
 
-Release 2.1 is the 90 MHz grade with clock gates, laid out again from synthesis on the grade's outline, pins and macro
-places, with the same clocks, budgets, registers and test ports. Its figures are from the release run r20 and the
-sign-off run r21, and ``make handoff`` builds its views into ``build/grade_low_power/handoff/``. For the top level it
-differs from release 2.0 in three ways:
+Releases 2.1 and 2.3 are the 90 MHz grade with clock gates, laid out again from synthesis on the grade's outline, pins
+and macro places, with the same clocks, budgets, registers and test ports. For the top level they differ from release
+2.0 in three ways:
 
 * The port 1 clock ``clk1`` of every SRAM is tied low, and each macro's port 0 clock passes a gate that opens only in a
   cycle that reads or writes it. ``csb0`` is held high while ``scan_en`` is high, so a scan shift leaves the macro
@@ -85,6 +91,9 @@ differs from release 2.0 in three ways:
   the filter's update results off the free clock. The registers and every port's behaviour are unchanged.
 * The data pins of both lanes are buffered by a ``buf_2`` each, in place of the ``buf_4``, and each lane tree's root
   buffer sits beside its clock mux at the west edge.
+
+Release 1.3 has the lane buffers and roots of the third point as well. The figures below are those of release 2.1, from
+the release run r20 and the sign-off run r21.
 
 The core clock arrives within 3.093 ns at ss at nominal delays with 0.351 ns of skew, and its mean arrival is 2.967 ns
 at ss and 1.171 ns at ff. The lane clocks' mean arrivals are 1.296 ns (Ka) and 1.317 ns (X) at ss and 0.488 ns and
@@ -96,8 +105,12 @@ the SRAMs, and the static IR drop is 0.134% at worst.
 Views
 -----
 
-``make handoff`` builds the views of the grade, and ``make handoff-check`` reads each of them back, as the run record
-Hand-off views describes. The files are the same for every release.
+``make handoff`` builds the views of a grade as the table at the top gives, and ``make handoff-check``, with the same
+``RELEASE``, reads each of them back, as the run record *Hand-off views* describes. ``make signoff`` builds the views of
+both grades and reads back those of release 2.3. The files are the same for every release. The views of the earlier
+releases are built with ``RELEASE=2.1`` (``build/grade_low_power/handoff/``), ``RELEASE=2.0``
+(``build/grade_90mhz/handoff/``), ``RELEASE=1.2`` (``build/lane_format/handoff/``) or ``RELEASE=1.1``
+(``build/handoff/``).
 
 =============== ================================ =======================================================================
 View            Files                            Contents
@@ -122,10 +135,10 @@ lane report     ``lane_report.rpt``              capture flops and Gray pointer 
 =============== ================================ =======================================================================
 
 The SPEF of each corner is extracted as sign-off extracts the layout, with the same extractor, rules and model
-index. On the grade it equals sign-off's own file net for net at both corners, and timed with the kit's Liberty and
+index. On release 2.0 it equals sign-off's own file net for net at both corners, and timed with the kit's Liberty and
 the block's constraints it gives sign-off's slack (+0.691 ns of setup at ss). Hand-offs built before run h2 carried
 the router's own extraction, which reads about 0.3 fF more on each pin of a net. Timed with sign-off's timer, their
-SPEF gave the grade's worst setup 0.162 ns lower (+0.529 ns).
+SPEF gave release 2.0's worst setup 0.162 ns lower (+0.529 ns).
 
 The timing views are written from the hand-off SPEF of their corner. Their checks already carry the 5% derates of the
 constraints but not the clock uncertainty, and their output arcs are nominal. The top level therefore adds its clock
@@ -153,7 +166,7 @@ Pins
 Every wide interface enters on the west edge, the exciter outputs leave on the north edge, and the test pins stand in
 the west half of the south edge. West pins are given by their centre's height above the die's south edge, in pin order
 from north to south, and north and south pins by their distance from the west edge. The die is 2064.94 um by
-3097.41 um.
+3097.41 um. The flow places the pins from the die size, so every release on this outline has the same pin map.
 
 .. include:: pin_map.rst
 
@@ -173,8 +186,10 @@ the lane reset across the stop of its clock.
 
 The capture flops stand at the lane pins, so what the top level adds between a lane's clock and its data comes
 straight out of the window that is left. The setup and hold windows below are the least slacks over the 12 capture
-flops, with each pin driven by a ``sky130_fd_sc_hd__buf_4`` as the constraints assume. The top level must keep its
-own skew from a lane's clock to its data within them, and the Ka hold window at ss is the tightest.
+flops of release 1.2, with each pin driven by a ``sky130_fd_sc_hd__buf_4`` as the constraints assume. The top level
+must keep its own skew from a lane's clock to its data within them, and the Ka hold window at ss is the tightest.
+Release 1.3 has the lane data buffers and tree roots of release 2.1, whose windows the section on releases 2.1 and 2.3
+gives, and its own windows are in the lane report of its views.
 
 ==== ====== ============ ============ ================ ======================
 Lane Corner Setup window Hold window  Spread of d - L  Limit of the spread
@@ -301,7 +316,7 @@ The supplies are ``vccd1`` and ``vssd1``. The block's grid ends in 113 met5 stra
 level must feed all of them, since the drop analysis fed the grid there alone.
 
 ================================= ===================================================================
-Figure                            Value
+Figure                            Release 1.2
 ================================= ===================================================================
 power, workload at tt             141.1 mW, of which 64.0 mW in the SRAMs (estimate)
 static IR drop, ``vccd1``         0.17% (3.08 mV)
@@ -316,7 +331,8 @@ Test
 
 ``scan_mode`` high selects ``scan_clk`` at every clock root and holds every reset synchronizer inactive, and
 ``scan_en`` high shifts. Both must be tied low in functional use. While the chains shift, the tester holds the
-functional inputs low and the functional clocks stopped.
+functional inputs low and the functional clocks stopped. Release 2.3 holds every macro deselected during a shift, but
+release 1.3 can select a macro then, so a shift can change the SRAM contents of release 1.3.
 
 ====== ========== ===================================== ===============
 Chain  Domain     Ports                                 Length (flops)
@@ -338,5 +354,6 @@ macro, the SRAM power and the IR drop are estimates. The CCSDS component sequenc
 check against the CCSDS recommendation for pseudo-noise ranging, and the half order of a sample has not been
 confirmed against the digitizer's own specification.
 
-The sign-off pending list is empty. No net is over an antenna ratio, and no pin is over the 0.5 ns slew limit. With
-the 5% derates the core clock's skew reads 0.662 ns at ss, over 0.6 ns, and it is judged at nominal delay, as above.
+The sign-off pending list is empty. On the layout of release 1.2 no net is over an antenna ratio and no pin is over
+the 0.5 ns slew limit. With the 5% derates its core clock's skew reads 0.662 ns at ss, over 0.6 ns, and it is judged at
+nominal delay, as above.
