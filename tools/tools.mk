@@ -64,7 +64,7 @@ run_macro_shift = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREAD
 	tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v $(1) tb/probes/macro_shift_tb.sv --top macro_shift_tb $(3) > $(2) 2>&1; \
 	grep -q '^MACRO SHIFT PASS' $(2)
 
-# Release 2.0's RTL against release 2.1's synthesized netlist, since the golden must be word level
+# Release 1.3's RTL against release 2.3's synthesized netlist, since the golden must be word level
 # and the other side a netlist. The reference keeps the scan outputs, which the netlist before
 # stitching also has: run_release_reference(reference, log, sources)
 run_release_reference = $(SYNTHESIS) ref --top cittern_nav $(foreach lib,$(SLOW_LIB) $(MACRO_LIBS),--lib $(lib)) --threads $(THREADS) \
