@@ -314,7 +314,7 @@ Releases 1.3 and 2.3
 
 Releases 1.3 and 2.3 correct four defects of the RTL. The combined range chip becomes the T4B code
 of the CCSDS recommendation, a pending ``PRED_SELECT`` switch goes ahead of an update start, a stop
-requested in the cycle of an update start or switch take waits for its end, and ``CARRIER_GAIN``
+requested in the cycle of an update start waits for its end, and ``CARRIER_GAIN``
 and ``CHIP_GAIN`` keep only their named fields. The fixes are ``eco/fixes_rtl.patch``, with
 ``eco/fixes_model.patch`` and ``eco/fixes_bench.patch`` for the model and the testbench, applied
 after the patches of the release that each builds on. Release 1.3 is release 1.2's function with

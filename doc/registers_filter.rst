@@ -54,7 +54,7 @@ cycle in which the switch is taken             the dump if the filter is running
 ``ka_dump`` while the filter is busy           Nothing starts and ``SKIPPED_DUMPS`` counts it.
 ``CONTROL`` write that stops the filter while  The update or switch finishes and the filter then stops. ``START``
 it is busy, or in the cycle in which an update reads 1 until then, and ``SKIPPED_DUMPS`` counts the Ka dumps
-starts or a switch is taken                    that come meanwhile.
+starts                                         that come meanwhile.
 ``HISTORY_DATA`` write                         Acknowledged in the next cycle, with no effect. The address does
                                                not advance.
 ============================================== ===================================================================

@@ -253,9 +253,11 @@ filter was started. ``x_aid_active`` follows the same rule with ``X_AID_ENABLE``
 A write that stops the filter (``START`` 0 or ``STOP``) stops it in the cycle after its request if the filter is not
 busy in that cycle. Otherwise the stop is pending until the running update or bank switch ends, and the filter stops in
 the first cycle that is not busy. Meanwhile ``START`` reads 1 and Ka dumps are counted in ``SKIPPED_DUMPS``. The filter
-is busy from cycle 1 of an update or switch, so a stop requested in the cycle of the ``ka_dump`` that starts an update,
-or in the cycle in which a switch is taken, is pending too. Both ``aid_active`` outputs fall when the filter stops,
-and the aid words keep their last values. A write that sets ``START`` again before the filter has stopped cancels the
+is busy from cycle 1 of an update, so a stop requested in the cycle of the ``ka_dump`` that starts an update is pending
+too. A stop cannot meet the cycle in which a switch is taken, because the ``PRED_SELECT`` write holds the register port
+until its switch ends. Both ``aid_active`` outputs fall when the filter stops, and the aid words keep their last
+values. A write that clears ``KA_AID_ENABLE`` or ``X_AID_ENABLE`` drops that output in the cycle after its request,
+even while the stop is pending. A write that sets ``START`` again before the filter has stopped cancels the
 stop, even one that takes effect in the cycle in which the pending stop would take effect.
 
 Prediction bank switch

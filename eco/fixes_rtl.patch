@@ -86,7 +86,7 @@
      assign start_request = control_write && cfg_wdata[0] && !cfg_wdata[3] && !running;
      assign stop_request = control_write && (!cfg_wdata[0] || cfg_wdata[3]);
 -    assign stop_now = (stop_request && (!busy || busy_end)) || (busy_end && stop_pending && !control_write);
-+    assign busy_next = busy || update_start || switch_take;
++    assign busy_next = busy || update_start;
 +    assign stop_now = (stop_request && (!busy_next || busy_end)) || (busy_end && stop_pending && !control_write);
  
      always_ff @(posedge clk or negedge rst_n) begin
