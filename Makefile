@@ -48,7 +48,7 @@ CONFIG_2.3 := signoff/cittern_nav_90mhz_fixes.toml
 # RTL fixes and their model and bench to the patches of releases 1.2 and 2.1.
 ECO_PATCHES := eco/lane_format_rtl.patch eco/lane_format_model.patch eco/lane_format_bench.patch
 LOW_POWER_PATCHES ?= eco/low_power_macro_port1.patch eco/low_power_macro_gate.patch eco/low_power_registers.patch
-FIX_PATCHES := eco/fixes_rtl.patch $(wildcard eco/fixes_model.patch eco/fixes_bench.patch)
+FIX_PATCHES := eco/fixes_rtl.patch eco/fixes_model.patch eco/fixes_bench.patch
 ifeq ($(RELEASE),2.1)
 SOURCE := $(BUILD)/source
 SOURCE_PATCHES := $(ECO_PATCHES) $(LOW_POWER_PATCHES)

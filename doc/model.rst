@@ -92,8 +92,9 @@ Case               Ka                                 X
 ``model_format_c`` falling start, bits 11:6 second    falling start, bits 11:6 first
 ================== ================================== ==================================
 
-With 42 correlators range lock comes at the 29th Ka dump and the 33rd X dump, and the records of each channel differ
-from those that any other format gives for the same lane words.
+With 42 correlators range lock comes at the 29th Ka dump (the 37th in releases 1.3 and 2.3, whose Ka passes are twice
+as long) and the 33rd X dump, and the records of each channel differ from those that any other format gives for the
+same lane words.
 
 A channel applies a new carrier or chip NCO word a fixed number of core cycles after a dump. How many samples are
 processed in those cycles depends on the phase of the lane clock against the core clock, which the model does not
@@ -140,4 +141,9 @@ No. Question                                                             Reading
 === ==================================================================== ==================================================
 
 The component sequences C2 to C6 are taken from the range code section as typed there. Like that section, the model
-has not been checked against the CCSDS recommendation on pseudo-noise ranging systems.
+has not been checked against the CCSDS recommendation on pseudo-noise ranging systems. The model forms the combined
+chip as that section gives it, with C3, C4 and C6 negated, and correlates these three against their complements. The
+copy in ``model/`` is that of release 1.1, which formed every component positive as its RTL does, and
+``eco/fixes_model.patch`` brings it to releases 1.3 and 2.3. The same patch keeps only the named fields of
+``CARRIER_GAIN`` and ``CHIP_GAIN``, and gives the format cases eight intervals per Ka pass in place of four, since
+with the T4B code a pass of 511 chips did not always find the received phase.

@@ -6,3 +6,8 @@ set outline_back_gap 135.46
 # their clock muxes and the data pins get buf_2, the choice of release 2.1 for its lanes.
 set lane_roots_beside_mux 1
 set lane_port_buffers {ka sky130_fd_sc_hd__buf_2 x sky130_fd_sc_hd__buf_2}
+
+# The second layout's delay matching made tap 47 smaller, and it drove its leaves at 0.560 ns at ss
+# against the 0.5 ns limit. Every resized tap and leaf keeps its own output within 0.4 ns, as in
+# the 90 MHz grade.
+set core_match_own_slew 0.4
