@@ -975,6 +975,61 @@ These limits remain:
   time tag; ``make survivor-tag`` answers it on release 2.1. The mutant on ``switch_late[6]`` survives the count of
   releases 1.1, 1.2 and 2.0 and is proved equivalent by ``make proofs``.
 
+Runs of releases 1.3 and 2.3
+----------------------------
+
+Releases 1.3 and 2.3 fix four defects of the RTL, and their bench comes from ``eco/fixes_bench.patch`` on top of
+release 1.2's. The patch corrects the bench's own chip function to the T4B code, which the lane driver modulates every
+synthetic signal with and the workload counts the chip changes by, and adds one test for each defect to a run of
+release 1.2's list. Release 2.3's list is written from release 1.3's by ``scripts/grade_design.py``, as for the
+grade's earlier releases. The model patch ``eco/fixes_model.patch`` changes the model cases, so the model run replays
+cases of the T4B code.
+
+================================================ ================== ==================================================
+Item                                             Test (run)         Check
+================================================ ================== ==================================================
+range code of the CCSDS recommendation, T4B      range_code         range lock at the received code phase, the code
+                                                 (breaks)           phase of every record, ``RANGE_OFFSET``, 512 chips
+                                                                    at ``exc_x_chip`` against the T4B chips
+bank switch while every update ends in the       switch_wait        ``PRED_SELECT`` write acknowledged within 4203
+cycle of a Ka dump                               (banks)            cycles, bank switched, the dump at the switch
+                                                                    counted in ``SKIPPED_DUMPS``
+stop requested in the cycle of the Ka dump that  stop_at_start      ``START`` reads 1 until the update ends,
+starts an update                                 (stream)           ``AID_VALID`` until then, dumps counted,
+                                                                    ``UPDATE_COUNT`` moves by one
+named fields of ``CARRIER_GAIN`` and             gain_fields        0x00001F00 and 0x00001F1F read back on both
+``CHIP_GAIN``                                    (formats)          channels
+================================================ ================== ==================================================
+
+``range_code`` follows the input of the defect on the X lane: a carrier at 0.2 cycles per sample, amplitude 1500, noise
+of 10.1 rms, phase modulation of 1 rad peak by the T4B chips at 1/8 chip per sample, from a random code phase, with
+``RANGE_INTERVAL`` 15, ``RANGE_THRESHOLD`` 0 and ``CONTROL`` 0x5. To keep the run near 73,000 core cycles, ``INTEGRATION``
+is 1024 in place of 4096, with ``CARRIER_GAIN`` 0x1F08 and ``CARRIER_THRESHOLD`` 199680, which keep the loop gain per
+interval and the lock level per sample. A pass then holds 2048 chips, and in 20,000 random code phases of a numerical
+check of the two-pass search the received phase won by 50 chips at least. The expected chips come from the component
+sequences typed in ``tb/bench_pkg.sv`` and the recommendation's combination, and each is read near the middle of its
+chip, at least three cycles from either end. ``switch_wait`` runs both lanes at exactly 1.25 core periods whatever its
+plusargs, so that every four-kind update (4170 cycles, 139 Ka dumps of 30 cycles) ends in the cycle of a Ka dump at
+both grades. ``stop_at_start`` aims writes of 0x0, 0x8 and 0x6 at the dump from the record tags, as ``dump_requests``
+does, and the history record confirms the update's start cycle. Writes of 0x0 and 0x8 also clear both aid enables, so
+``aid_active`` falls in the next cycle by its own rule, and the write of 0x6 checks that it stays high until the update
+ends.
+
+Each test failed on the sources of releases 1.2 and 2.1 and passed on those of releases 1.3 and 2.3 (run d8, at
+13.333 ns and 11.111 ns):
+
+============== ==========================================================================================
+Test           Result on releases 1.2 and 2.1
+============== ==========================================================================================
+range_code     7 errors: range lock on a wrong offset, record code phases 497117 for 863133, 28 of 512
+               chips differ
+switch_wait    no ``reg_ack`` within 8407 cycles of the ``PRED_SELECT`` write
+stop_at_start  12 errors: ``START`` read 0 at time tag 3082, before the update ended at 4990
+gain_fields    4 errors: ``CARRIER_GAIN`` reads 0x00001FE0 after a write of 0x00001FE0
+============== ==========================================================================================
+
+A stop cannot meet a switch take, since a ``PRED_SELECT`` write holds the register port until its switch ends.
+
 Probe runs
 ----------
 
@@ -1042,7 +1097,7 @@ does not compare the filter state after those updates with the model. The loop l
 through the assertion of the design, since the NCO word is read through the register port.
 
 A zero-delay simulation never catches a synchronizer in transition, so the cases in which a lane reset or a pointer
-takes one more edge are not produced. The bench runs the default build with 77 range correlators only. Scan mode is
+takes one more edge are not produced. The bench runs the default build with 42 range correlators only. Scan mode is
 not exercised.
 
 Questions on the specification
