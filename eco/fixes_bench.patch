@@ -353,7 +353,35 @@
    // model run
    task automatic load_case(input string path, input int digits, ref string lines[$], output bit usable);
      bit found;
-@@ -3502,6 +3804,125 @@
+@@ -1916,8 +2218,9 @@
+     power_up(1);
+     period = ka_period_ns;
+ 
+-    // short lane reset while locked
+-    bring_up(300, 7, ENABLE);
++    // short lane reset while locked, with passes of 2400 chips, since passes of 1200 chips of the T4B code can keep a
++    // wrong phase at some code phases
++    bring_up(300, 15, ENABLE);
+     expect_exact(2'b11, lock_record, 300);
+     if (exciter_of(0) ==? 3'b?00)
+       fail("Ka not locked before its short lane reset");
+@@ -1940,13 +2243,13 @@
+     expect_read(KA + BREAK_COUNT, 1, 32'hFFFF, "Ka break count after a short lane reset");
+     find_break_record(0, fall_tag, break_index);
+     if (break_index != 0)
+-      expect_relock(0, break_index, 300, 7, lost, 1);
++      expect_relock(0, break_index, 300, 15, lost, 1);
+     locks_held = 2'b00;
+     expect_exact(2'b10, 4, 300);
+ 
+     // acquire while locked
+     write(KA + COMMAND, ACQUIRE);
+-    acquire_again(lost, stream.cycles_since_reset - 2, 300, 7);
++    acquire_again(lost, stream.cycles_since_reset - 2, 300, 15);
+ 
+     // lane resets near clock edges
+     // a constant 128 at an eighth of a cycle per sample sums to zero in q over every interval, so the nco word
+@@ -3502,6 +3805,125 @@
      cycles(4);
    endtask
  
@@ -479,7 +507,7 @@
    task automatic run_test(input string name);
      test = name;
      test_start = $realtime;
-@@ -3518,6 +3939,9 @@
+@@ -3518,6 +3940,9 @@
        "dump_requests": run_dump_requests();
        "stream": run_stream();
        "arithmetic": run_arithmetic();
@@ -489,7 +517,7 @@
        "carry": run_carry();
        "formats": run_formats();
        "format_workload": run_format_workload();
-@@ -3527,6 +3951,7 @@
+@@ -3527,6 +3952,7 @@
        "lane_phases": run_lane_phases();
        "lane_stops": run_lane_stops();
        "held_half": run_held_half();
