@@ -4,8 +4,8 @@ Releases
 Cittern-NAV is built in two grades from one frozen RTL and its patches. The 75 MHz grade runs the core at 75 MHz and
 the lanes at 60 MHz, and the 90 MHz grade runs every functional clock 1.2 times faster, with the core at 90 MHz and the
 lanes at 72 MHz. The grades share the outline, pins and macro places, and the 90 MHz grade has the function of release
-1.2. Releases 1.2, 2.0 and 2.1 each have a sign-off configuration of their own, and ``make`` builds the release that
-``RELEASE`` names (2.1 by default, or 2.0, 1.2 or 1.1).
+1.2 or, from release 2.3 on, of release 1.3. Every release after 1.1 has a sign-off configuration of its own, and
+``make`` builds the release that ``RELEASE`` names (2.3 by default, or 1.3, 2.1, 2.0, 1.2 or 1.1).
 
 Release 1.1
 -----------
@@ -21,8 +21,8 @@ Release 1.2, the lane sample format
 
 Release 1.2 adds the lane sample format. Two bits in each channel's ``CONTROL`` register choose among the four
 arrangements of a sample's halves on the lane. The release is a functional ECO on the routed layout of release 1.1,
-which ``make final`` still builds from the frozen RTL and scripts. The RTL, model and testbench changes are patches in
-``eco/``, and the ECO stages of the flow are in ``flow/lane_format/`` (the flow document, section *Release 1.2 ECO*,
+which ``make RELEASE=1.1 final`` builds from the frozen RTL and scripts. The RTL, model and testbench changes are
+patches in ``eco/``, and the ECO stages of the flow are in ``flow/lane_format/`` (the flow document, section *Release 1.2 ECO*,
 and the run record *Release 1.2 ECO: the lane sample format*). The layout of release 1.1 keeps every cell in place,
 and the patch adds 514 cells and sweeps 110. ``make lane-format`` builds the patched sources, the ECO and its GDS in
 ``build/lane_format/``.
@@ -65,7 +65,7 @@ sets (``flow/low_power_90mhz.tcl``):
 A stage of its own repairs what the last slew repair leaves on the routed wires (``flow/eco_limits.tcl``). The last
 repair stage of every release stops the build when ``make repair-check``, which judges its database as sign-off does,
 finds a miss. The run records *Release 2.1: layout* and *Power of the 90 MHz grade* give the trials behind these
-settings. ``make`` builds release 2.1 by default in ``build/grade_low_power/``.
+settings. ``make RELEASE=2.1`` builds it in ``build/grade_low_power/``.
 
 Release 2.1 was first built in run r19 on commit ``c6645dd``. Releases 1.1 and 1.2 passed again, and release 2.1
 missed the sign-off slack and electrical checks on one net and the RTL comparison with release 2.0 on the macro
@@ -94,6 +94,38 @@ The configurations of releases 1.2, 2.0 and 2.1 no longer carry the bench of rel
 The verification document (*Verification*, sections *Runs*, *Sample format runs* and *Runs of release 2.2*) gives the
 run lists, and the run record *Release 2.2: the testbench release* the figures before and after.
 
+Releases 1.3 and 2.3, the RTL fixes
+-----------------------------------
+
+Releases 1.3 and 2.3 fix four defects that every earlier release has, each at its cause:
+
+* The combined range chip is the T4B code of the CCSDS recommendation on pseudo-noise ranging systems,
+  ``sign(4 c1 + c2 - c3 - c4 + c5 - c6)``, and the correlator bank takes the complements of C3, C4 and C6. Earlier
+  releases formed every component positive, so against a station that sends the recommendation's code they locked on
+  a wrong range offset and regenerated wrong chips.
+* A ``PRED_SELECT`` write is taken in the first cycle after its request in which the filter is not busy, ahead of an
+  update start, and a Ka dump in that cycle is counted in ``SKIPPED_DUMPS``. Earlier releases let the update go first,
+  so with every update ending in the cycle of a Ka dump (the lanes at 4 to 5 of the core clock, ``INTEGRATION`` 24)
+  the write and the whole register port waited for ever.
+* A stop requested in the cycle of the Ka dump that starts an update is pending until that update ends. Earlier
+  releases stopped at once while the update ran on.
+* ``CARRIER_GAIN`` and ``CHIP_GAIN`` keep and return bits 12:8 and 4:0 alone. Earlier releases returned bits 7:5 too.
+
+The fixes, their model and their bench are the patches ``eco/fixes_rtl.patch``, ``eco/fixes_model.patch`` and
+``eco/fixes_bench.patch``. Release 1.3 applies them after release 1.2's patches and release 2.3 after release 2.1's.
+Both are laid out from synthesis in folders of their own (``build/fixes_75mhz/`` and ``build/fixes_90mhz/``), with the
+outline, pins and macro places of the earlier releases. Release 2.3 keeps release 2.1's settings. Release 1.3 takes
+release 1.1's settings with release 2.1's lane tree roots and lane data buffers and a 0.4 ns bound on the output of
+each resized clock tap, after its first layouts missed hold on the X lane and the slew of one tap (the run record
+*Releases 1.3 and 2.3: the RTL fixes*). Release 1.2's ECO on release 1.1's layout is no longer built by
+``make signoff``. Its scripts stay in the tree (``flow/lane_format/``, ``make lane-format``), and ``make signoff`` last
+ran them at commit ``4426a57`` (run r23).
+
+Four bench tests were added, one for each defect, and each fails on the sources of releases 1.2 and 2.1: ``range_code``,
+``switch_wait``, ``stop_at_start`` and ``gain_fields`` (the verification document, section *Runs of releases 1.3 and
+2.3*). The bench's own chip function follows the recommendation too, and the breaks test acquires with passes of 2400
+chips.
+
 RTL freeze and sizes
 --------------------
 
@@ -109,6 +141,12 @@ settings keep the outline of the grade, at 46.22%.
 
 Sign-off runs
 -------------
+
+Run r26 gave SIGNOFF PASS with the release bars for release 2.3 (30 checks) on its layout of commit ``9d64b42``, and
+every project check passed on it (run j2). Run r27 judged release 1.3 on its layout of the same commit and failed the
+clock check alone, on three register clock pins at 151.24 ps at tt against 150 ps, so release 1.3 is not signed off.
+``make signoff`` was not run on a clean clone for these releases. The run record *Releases 1.3 and 2.3: the RTL
+fixes* gives their report lines and figures beside those of releases 1.2 and 2.1.
 
 Run r23, ``make signoff`` on a clean clone of commit ``4426a57`` at ``THREADS=8``, built releases 1.1, 1.2 and 2.1 to
 GDS, byte for byte as in r20, and gave SIGNOFF PASS with the release bars for all three (29, 30 and 29 checks), and
@@ -196,8 +234,9 @@ X    ff     0.068 ns  1.300 ns     0.977 ns
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 2.1, the newest signed-off release, into
-``build/grade_low_power/handoff/``. ``RELEASE=2.0`` builds the views of the grade into ``build/grade_90mhz/handoff/``,
+``make handoff`` builds the views of release 2.3 into ``build/fixes_90mhz/handoff/``, and ``RELEASE=1.3`` those of
+release 1.3 into ``build/fixes_75mhz/handoff/``. ``RELEASE=2.1`` builds the views of release 2.1 into
+``build/grade_low_power/handoff/``, ``RELEASE=2.0`` those of the grade into ``build/grade_90mhz/handoff/``,
 ``RELEASE=1.2`` those of release 1.2 into ``build/lane_format/handoff/``, and ``RELEASE=1.1`` those of release 1.1
 into ``build/handoff/``. The views are the GDS, the LEF abstract, Liberty of both modes, SPEF at ss and ff, netlists
 with and without physical cells, the constraints of both modes and the per-lane report. ``make handoff-check`` reads
@@ -232,6 +271,22 @@ In r20 every project check passed on the three layouts: the repair checks, the f
 shift simulation through every chain, the four-state reset check, the targets and per-lane report of each release, the
 path classes, the macro shift probe, the hand-off views of release 2.1 read back (0 faults), the probe runs and
 proofs, the release comparison and the macro gate proof. ``tb/pending`` is empty.
+
+Weaknesses of releases 1.3 and 2.3
+----------------------------------
+
+* Release 1.3 misses the sign-off clock check: three registers of the third Ka record word see 151.24 ps of clock
+  slew at tt, against 150 ps. Its delay matching keeps release 1.1's bound of 0.5 ns on the outputs of the tree
+  leaves at ss, where the 90 MHz grade holds them to 0.20 ns after the same miss.
+* With the T4B code, acquisition passes of about 1200 chips, which most bench tests use, can keep a wrong phase at
+  some code phases. One gate-level start failed that way in the breaks test, which now takes 2400 chips. The other
+  tests rest on the starts that the sign-off command draws.
+* ``switch_wait`` runs the lanes at exactly 1.25 core periods whatever its run's clocks, and a stop cannot be aimed at
+  the cycle of a switch take from the pins, since the ``PRED_SELECT`` write holds the register port.
+* Three mutants survive on release 2.3, those of release 2.1, answered by ``make survivors``. Three survive on release
+  1.3: bit 27 of the held tag, ``switch_late[6]``, and the chip loop's ``carrier_lock`` term held at 0, which no own
+  check answers yet.
+* ``make signoff`` has not run on a clean clone for these releases.
 
 Weaknesses of release 2.1
 -------------------------

@@ -1030,6 +1030,13 @@ gain_fields    4 errors: ``CARRIER_GAIN`` reads 0x00001FE0 after a write of 0x00
 
 A stop cannot meet a switch take, since a ``PRED_SELECT`` write holds the register port until its switch ends.
 
+With the release bars, release 2.3's own bench reached 99.79% of the lines and 99.11% of the branches and caught 27 of
+30 mutants and 20 of 20 in control logic (run r26), and release 1.3's 99.78%, 99.43%, 29 of 30 and 18 of 20 (run
+r27). Release 1.3's control survivors are ``switch_late[6]`` and the chip loop's ``carrier_lock`` term held at 0,
+which no run catches yet. The RTL simulation of all runs took 22.0 s and 17.8 s against the limit of 40 s. The breaks
+test acquires with passes of 16 intervals, since with eight it kept a wrong phase at gate level from one random start
+of release 2.3 (run r24).
+
 Probe runs
 ----------
 

@@ -133,6 +133,20 @@ d6  42          release sign-off   +0.975   0.000    +0.125    1 track     0    
 d7  42          release sign-off   +0.691   0.000    +0.103    1 track     0       3,201,224  ``testbench_release.rst``
 r22 42          layouts, stopped   n/a      n/a      n/a       n/a         n/a     n/a        ``testbench_release.rst``
 r23 42          whole sign-off     +1.047   0.000    +0.159    0           0       3,222,552  ``testbench_release.rst``
+a1  42          repair check       +0.485   0.000    -0.075    n/a         n/a     n/a        ``fixes_release.rst``
+a2  42          GDS                +0.530   0.000    +0.146    n/a         0       n/a        ``fixes_release.rst``
+a3  42          repair check       n/a      n/a      +0.118    n/a         n/a     n/a        ``fixes_release.rst``
+a4  42          repair check       +0.742   0.000    +0.174    n/a         n/a     n/a        ``fixes_release.rst``
+a5  42          GDS                +0.676   0.000    +0.162    4 tracks    0       3,282,716  ``fixes_release.rst``
+a6  42          GDS                +0.825   0.000    +0.149    3 tracks    0       3,269,682  ``fixes_release.rst``
+d8  42          bench, faults      n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+r24 42          sign-off of 2.3    +0.675   0.000    +0.162    4 tracks    0       3,282,716  ``fixes_release.rst``
+d9  42          gate level         n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+r25 42          sign-off of 1.3    +0.825   0.000    +0.149    3 tracks    n/a     3,269,682  ``fixes_release.rst``
+j1  42          project checks     n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+j2  42          project checks     n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+r26 42          release sign-off   +0.675   0.000    +0.162    4 tracks    0       3,282,716  ``fixes_release.rst``
+r27 42          release sign-off   +0.825   0.000    +0.149    3 tracks    0       3,269,682  ``fixes_release.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -255,3 +269,12 @@ random starts, and d6 and d7 applied the release bars to release 1.1 on r20's bu
 cell and macro area. Run r22, ``make signoff`` on commit ``289b6e0``, built its three layouts byte
 for byte as in r20 and was stopped when its sign-off runs refused ``--record`` with ``--release``.
 Run r23 is ``make signoff`` on a clean clone of commit ``4426a57``.
+
+Runs a1 to a6, d8, d9, j1, j2 and r24 to r27 belong to releases 1.3 and 2.3, the RTL fixes
+(``fixes_release.rst``). Runs a1 to a6 are layouts from synthesis judged by the repair check of their
+last repair stage, whose setup and hold at ss and ff they give; a5 and a6 are the released layouts of
+releases 2.3 and 1.3. Run d8 ran the four new tests on the sources with and without the fixes, and d9
+the gate-level check of release 2.3 after the breaks test's change. Runs r24 and r25 wrote the
+sign-off record of the two releases, j1 and j2 are the project's own checks, and r26 and r27 the
+sign-off runs with the release bars. Their figures are the sign-off command's, with the router's design
+area of the final database.
