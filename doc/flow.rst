@@ -338,12 +338,17 @@ Setting                      Release 1.3
                              by utilization
 ``lane_roots_beside_mux``    each lane tree's root buffer beside its clock mux, as in release 2.1
 ``lane_port_buffers``        ``buf_2`` on the data pins of both lanes, as in release 2.1
+``core_match_own_slew``      0.4 ns at ss for the own output of every tap and leaf made smaller, as in
+                             the 90 MHz grade
+``core_match_slew``          0.20 ns at ss for the leaves' outputs, as in the 90 MHz grade
 ============================ =========================================================================
 
 Every other setting of release 1.3 is that of release 1.1. The lane settings were taken from
 release 2.1 because the first layout of release 1.3, with the lane trees and ``buf_4`` data buffers
 of release 1.1, held the X lane's falling-edge capture flops at -0.075 ns of hold at ss. Their
-clock arrived 1.673 ns after the pin, against 1.489 ns on the Ka lane.
+clock arrived 1.673 ns after the pin, against 1.489 ns on the Ka lane. The tree bounds followed a later
+layout whose tap 47 drove its leaves at 0.560 ns at ss, and the sign-off run r27, which read 151.24 ps of
+clock slew at tt on three registers against 150 ps.
 
 CI places release 2.3 alone, and ``make signoff`` lays out both. The release checks take these
 two releases whatever ``RELEASE`` names. ``make equivalence-releases`` compares

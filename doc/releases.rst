@@ -115,8 +115,9 @@ The fixes, their model and their bench are the patches ``eco/fixes_rtl.patch``, 
 ``eco/fixes_bench.patch``. Release 1.3 applies them after release 1.2's patches and release 2.3 after release 2.1's.
 Both are laid out from synthesis in folders of their own (``build/fixes_75mhz/`` and ``build/fixes_90mhz/``), with the
 outline, pins and macro places of the earlier releases. Release 2.3 keeps release 2.1's settings. Release 1.3 takes
-release 1.1's settings with release 2.1's lane tree roots and lane data buffers and a 0.4 ns bound on the output of
-each resized clock tap, after its first layouts missed hold on the X lane and the slew of one tap (the run record
+release 1.1's settings with release 2.1's lane tree roots and lane data buffers and the 90 MHz grade's tree bounds
+(0.4 ns on the output of each resized tap and leaf, 0.20 ns on the leaves' outputs), after its layouts missed hold on
+the X lane, the slew of one tap and then the clock slew at tt (the run record
 *Releases 1.3 and 2.3: the RTL fixes*). Release 1.2's ECO on release 1.1's layout is no longer built by
 ``make signoff``. Its scripts stay in the tree (``flow/lane_format/``, ``make lane-format``), and ``make signoff`` last
 ran them at commit ``4426a57`` (run r23).
@@ -275,9 +276,10 @@ proofs, the release comparison and the macro gate proof. ``tb/pending`` is empty
 Weaknesses of releases 1.3 and 2.3
 ----------------------------------
 
-* Release 1.3 misses the sign-off clock check: three registers of the third Ka record word see 151.24 ps of clock
-  slew at tt, against 150 ps. Its delay matching keeps release 1.1's bound of 0.5 ns on the outputs of the tree
-  leaves at ss, where the 90 MHz grade holds them to 0.20 ns after the same miss.
+* Release 1.3 is not signed off. On its layout of commit ``9d64b42`` three registers of the third Ka record word see
+  151.24 ps of clock slew at tt, against 150 ps, since its delay matching kept release 1.1's bound of 0.5 ns on the
+  outputs of the tree leaves at ss. Its settings now hold them to 0.20 ns, as the 90 MHz grade does after the same
+  miss, and that layout passed the sign-off clock check alone at 149.19 ps, but has no release run yet.
 * With the T4B code, acquisition passes of about 1200 chips, which most bench tests use, can keep a wrong phase at
   some code phases. One gate-level start failed that way in the breaks test, which now takes 2400 chips. The other
   tests rest on the starts that the sign-off command draws.

@@ -11,3 +11,8 @@ set lane_port_buffers {ka sky130_fd_sc_hd__buf_2 x sky130_fd_sc_hd__buf_2}
 # against the 0.5 ns limit. Every resized tap and leaf keeps its own output within 0.4 ns, as in
 # the 90 MHz grade.
 set core_match_own_slew 0.4
+
+# With the leaves held to the tree's 0.5 ns at ss, sign-off read 151.24 ps at tt on three registers of the
+# third Ka record word's read data against 150 ps (run r27). The leaves are held to 0.20 ns, as in the
+# 90 MHz grade.
+set core_match_slew 0.20

@@ -147,6 +147,8 @@ j1  42          project checks     n/a      n/a      n/a       n/a         n/a  
 j2  42          project checks     n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
 r26 42          release sign-off   +0.675   0.000    +0.162    4 tracks    0       3,282,716  ``fixes_release.rst``
 r27 42          release sign-off   +0.825   0.000    +0.149    3 tracks    0       3,269,682  ``fixes_release.rst``
+a7  42          GDS                +0.860   0.000    +0.148    4 tracks    0       3,269,994  ``fixes_release.rst``
+d10 42          clock check        n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -270,11 +272,12 @@ cell and macro area. Run r22, ``make signoff`` on commit ``289b6e0``, built its 
 for byte as in r20 and was stopped when its sign-off runs refused ``--record`` with ``--release``.
 Run r23 is ``make signoff`` on a clean clone of commit ``4426a57``.
 
-Runs a1 to a6, d8, d9, j1, j2 and r24 to r27 belong to releases 1.3 and 2.3, the RTL fixes
+Runs a1 to a7, d8 to d10, j1, j2 and r24 to r27 belong to releases 1.3 and 2.3, the RTL fixes
 (``fixes_release.rst``). Runs a1 to a6 are layouts from synthesis judged by the repair check of their
 last repair stage, whose setup and hold at ss and ff they give; a5 and a6 are the released layouts of
 releases 2.3 and 1.3. Run d8 ran the four new tests on the sources with and without the fixes, and d9
 the gate-level check of release 2.3 after the breaks test's change. Runs r24 and r25 wrote the
 sign-off record of the two releases, j1 and j2 are the project's own checks, and r26 and r27 the
-sign-off runs with the release bars. Their figures are the sign-off command's, with the router's design
+sign-off runs with the release bars. Run a7 is release 1.3 with its tree leaves held to 0.20 ns, and d10 its
+sign-off clock check alone. Their figures are the sign-off command's, with the router's design
 area of the final database.

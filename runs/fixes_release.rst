@@ -41,6 +41,8 @@ r26  ``signoff run signoff/cittern_nav_90mhz_fixes.toml --release`` on a5,    SI
 r27  ``signoff run signoff/cittern_nav_fixes.toml --release`` on a6, commit   SIGNOFF FAIL: clocks, 151.24 ps at
                                                                               tt on 3 pins; 29 checks pass
      ``9d64b42``
+a7   release 1.3 with the tree leaves held to 0.20 ns at ss                   repair check passes
+d10  ``--only clocks`` of release 1.3 on a7                                   every clock item passes, 149.19 ps at tt
 ==== ======================================================================= ==========================================
 
 Every layout ran at ``THREADS=8`` with the stage hashes of the Makefile, so that a5 and a6 rebuild from the committed
@@ -177,8 +179,12 @@ Three registers of the third Ka record word's read data see their clock edge at 
 of a sharp edge. The repair check judges slew at ss and ff against the 0.5 ns limit and cannot see it. The 90 MHz
 grade met the same bar by holding the outputs of the leaves to 0.20 ns at ss in its delay matching
 (``core_match_slew``), after its first layout clocked twelve registers at 154 and 160 ps at tt, and release 1.3 keeps
-release 1.1's bound of 0.5 ns. Release 1.3 is therefore not signed off, and its miss stands in ``signoff/pending``.
-Holding release 1.3's leaves to 0.20 ns, as the grade does, and a release run on that layout are the next work.
+release 1.1's bound of 0.5 ns. Release 1.3 is therefore not signed off, and the miss was listed in ``tb/pending``.
+Run a7 holds release 1.3's leaves to 0.20 ns, as the grade does (``core_match_slew`` in ``flow/fixes_75mhz.tcl``).
+Its repair check passed with +0.860 ns of setup and +0.148 ns of hold at ss, and the
+sign-off clock check alone (run d10) passed every item at 149.19 ps of clock pin slew at tt, 0.8 ps inside the limit.
+Its only failure there was the row of ``tb/pending``, under which nothing failed any more, and the row is removed. A
+release run of release 1.3 on a7 has not been made, so release 1.3 is still not signed off.
 
 Every other check of r27 passed. Its own bench reached 99.78% of the lines and 99.43% of the branches and caught 29
 of 30 mutants and 18 of 20 in control logic, with 17.8 s of RTL simulation. The survivors are bit 27 of the Ka held
@@ -198,7 +204,8 @@ on the copy that selects port 1), the macro gate proof and its failing copies, t
 Not run or not met
 ------------------
 
-* Release 1.3 is not signed off (r27, the clock check), and its miss stands in ``tb/pending``.
+* Release 1.3 is not signed off. Its released figures come from a6 (r27), which missed the clock check, and a7, which
+  the committed settings build, passed the clock check alone (d10) and has no release run yet.
 * The chip loop's ``carrier_lock`` mutant survives release 1.3's own bench and has no answer yet.
 * ``make signoff`` was not run on a clean clone for this release. The layouts a5 and a6 were built by the same targets
   from the committed files, and the sign-off runs judged them in the build folder.

@@ -14,7 +14,8 @@ bank switch, the stop at an update start and the gain read-back, laid out from s
 Release 2.3 (90 MHz) is **signed off**. Run r26 gave SIGNOFF PASS with the release bars on its layout, built from
 commit `9d64b42`, and every project check passed on it (run j2). Release 1.3 (75 MHz) is **not signed off**. Run r27
 passed every check but one on its layout: three register clock pins see 151.24 ps at tt against the 150 ps of a sharp
-edge, and the miss stands in `tb/pending`. Releases 1.2 and 2.1/2.2 stay signed off by run r23 (commit `4426a57`).
+edge. The settings now hold its tree leaves to 0.20 ns as the 90 MHz grade does, and that layout (a7) passed the
+sign-off clock check alone at 149.19 ps (run d10), but has no release run yet. Releases 1.2 and 2.1/2.2 stay signed off by run r23 (commit `4426a57`).
 The figures below come from r26 and r27 and from the project's checks j1 and j2, on the layouts of commit `9d64b42`.
 Paths through an SRAM rest on its typical-only timing model, so their slack, the power and the IR drop are estimates.
 
@@ -59,7 +60,7 @@ The run record *Releases 1.3 and 2.3: the RTL fixes* gives the layouts, the repo
 | 2.1 (first build) | 2.0 with clock gates | `c6645dd` | r19 | not signed off, one net missed slack and electrical, and the RTL comparison with 2.0 missed on the macro `clk0` pins |
 | 2.1 | 2.0 with clock gates | `0adc3a3` (`5f2c6eb` for r21) | r20, r21 | signed off, releases 1.1 and 1.2 byte for byte as in r19 |
 | 2.2 | testbench release: each configuration's own bench at the release bars, the L2 lane stop runs, the held half test, requests beside a dump; layout of release 2.1 | `4426a57` | r23 | signed off, the three GDS files byte for byte as in r20; release 2.0 passed the release bars in d7 |
-| 1.3 | 1.2 with the four RTL fixes, laid out from synthesis at 75 MHz | `9d64b42` | r25, r27 | not signed off, clock pin slew 151.24 ps at tt on 3 pins against 150 ps |
+| 1.3 | 1.2 with the four RTL fixes, laid out from synthesis at 75 MHz | `9d64b42` | r25, r27 | not signed off, clock pin slew 151.24 ps at tt on 3 pins against 150 ps; the leaf bound of a7 passed the clock check alone (d10) |
 | 2.3 | 2.1 with the four RTL fixes, laid out from synthesis at 90 MHz | `9d64b42` | r24, r26 | signed off |
 
 Releases 1.1, 1.2 and 2.1 keep their configurations and builds (`RELEASE=1.1`, `1.2`, `2.1`), and `make signoff`
@@ -76,9 +77,10 @@ record *Releases 1.3 and 2.3: the RTL fixes*).
 Open (*Releases*, sections *Weaknesses of release 2.1* and *Weaknesses of earlier releases*, and the run record
 *Releases 1.3 and 2.3: the RTL fixes*):
 
-- Release 1.3 misses the sign-off clock check: 151.24 ps of clock slew at tt on three registers of the third Ka
-  record word, against 150 ps. Its delay matching holds the tree leaves to 0.5 ns at ss, where the 90 MHz grade holds
-  them to 0.20 ns for the same reason.
+- Release 1.3 is not signed off. Its layout of `9d64b42` (a6) missed the sign-off clock check with 151.24 ps of clock
+  slew at tt on three registers against 150 ps. The committed settings hold its tree leaves to 0.20 ns at ss, as in
+  the 90 MHz grade, and their layout (a7) passed the clock check alone at 149.19 ps, 0.8 ps inside the limit. A
+  release run on a7 is the next work.
 - `make signoff` was not run on a clean clone for releases 1.3 and 2.3: their sign-off runs judged the layouts that
   the same targets built from the committed files. CI (`.ci/run` on a clean clone of `9d64b42` with an empty `HOME`) passed in 1712 s, run beside
 the sign-off runs.
