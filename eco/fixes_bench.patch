@@ -1,10 +1,12 @@
 --- a/design.json
 +++ b/design.json
-@@ -86,15 +86,15 @@
+@@ -85,16 +85,16 @@
+     "plusargs": [
        "+test=format_workload",
        "+test=format_capacity +ka_ns=13.888 +x_ns=13.888",
-       "+test=model +case_folder=@SOURCE@/tests/cases +cases=model_channels,model_range,model_r1,model_filter,model_format_a,model_format_b,model_format_c",
+-      "+test=model +case_folder=@SOURCE@/tests/cases +cases=model_channels,model_range,model_r1,model_filter,model_format_a,model_format_b,model_format_c",
 -      "+test=formats,registers,dump_requests",
++      "+test=model +case_folder=@SOURCE@/tests/cases +cases=model_channels,model_range,model_r1,model_filter,model_format_a,model_format_b,model_format_c,model_loops",
 +      "+test=formats,registers,dump_requests,gain_fields",
        "+test=format_locked,review",
        "+test=format_resets,resets",

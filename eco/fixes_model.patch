@@ -71,3 +71,95 @@
          (ch.RANGE_THRESHOLD, 9_000),
      ])
      case.write_channel(X_BASE, [
+@@ -423,6 +423,66 @@
+     return format_case("model_format_c", ((True, True), (True, False)), (55, 56), range_correlators)
+ 
+ 
++def quiet_start(words, count):
++    """The lane words with the first count samples after the lead set to zero."""
++    first = ch.LANE_START_SAMPLES
++    return words[:first] + [0] * count + words[first + count:]
++
++
++def model_loops(range_correlators):
++    """Both loops on both channels, with chip rates off the received ones, so that the records follow the chip loop."""
++    case = Case("model_loops")
++    ka_integration = 256
++    ka_pass = 16
++    ka_dumps = lock_dump(ka_pass, range_correlators) + 4
++    ka_tone = Tone(frequency=frequency_word(INTERMEDIATE + 41_300), phase=0.03, amplitude=1000.0, modulation=0.8,
++                   chip_rate=chip_word("0.2493"), code_start=283_117, noise=280, seed=71)
++    x_integration = 320
++    x_pass = 13
++    x_dumps = lock_dump(x_pass, range_correlators) + 4
++    x_tone = Tone(frequency=frequency_word(INTERMEDIATE - 18_700), phase=-0.02, amplitude=950.0, modulation=0.8,
++                  chip_rate=chip_word("0.2489"), code_start=702_410, noise=260, seed=72)
++
++    # The chip rates are 2^18 below and above the received ones, about 1/60 chip per interval, which the chip loops
++    # take up. Both lanes carry zeros for four intervals and the lock thresholds are 0, so that carrier lock rises at
++    # the fourth dump, before the signal arrives, and the chip loop starts from U = 0 on the first interval of signal.
++    case.write_channel(KA_BASE, [
++        (ch.CARRIER_BASE, ka_tone.frequency),
++        (ch.CARRIER_GAIN, 0x0000100C),
++        (ch.INTEGRATION, ka_integration),
++        (ch.CARRIER_THRESHOLD, 0),
++        (ch.CHIP_RATE, ka_tone.chip_rate - (1 << 18)),
++        (ch.CHIP_GAIN, 0x00000B07),
++        (ch.RANGE_INTERVAL, ka_pass - 1),
++        (ch.RANGE_THRESHOLD, 9_000),
++    ])
++    case.write_channel(X_BASE, [
++        (ch.CARRIER_BASE, x_tone.frequency),
++        (ch.CARRIER_GAIN, 0x00000F0C),
++        (ch.INTEGRATION, x_integration),
++        (ch.CARRIER_THRESHOLD, 0),
++        (ch.CHIP_RATE, x_tone.chip_rate + (1 << 18)),
++        (ch.CHIP_GAIN, 0x00000B08),
++        (ch.RANGE_INTERVAL, x_pass - 1),
++        (ch.RANGE_THRESHOLD, 9_000),
++    ])
++    loops = ch.ENABLE | ch.CARRIER_LOOP | ch.CHIP_LOOP
++    case.write_channel(KA_BASE, [(ch.CONTROL, loops)])
++    case.write_channel(X_BASE, [(ch.CONTROL, loops)])
++
++    case.ka_samples = quiet_start(synthesize(ka_tone, ka_dumps * ka_integration), 4 * ka_integration)
++    case.x_samples = quiet_start(synthesize(x_tone, x_dumps * x_integration), 4 * x_integration)
++
++    # CARRIER_WORD and CHIP_PHASE are not read, because the last loop words land after the last sample and the chip
++    # phase moves with the sample at which each word lands.
++    case.read_addresses = [base + offset for base in (KA_BASE, X_BASE)
++                           for offset in (ch.CONTROL, ch.CARRIER_GAIN, ch.CHIP_GAIN, ch.CARRIER_CYCLES, ch.CODE_PHASE,
++                                          ch.RANGE_OFFSET)]
++    expect_code_phase(case, 0, ka_dumps, ka_tone, ka_integration)
++    expect_code_phase(case, 1, x_dumps, x_tone, x_integration)
++    return case
++
++
+ CASES = {
+     "model_channels": model_channels,
+     "model_range": model_range,
+@@ -431,6 +491,7 @@
+     "model_format_a": model_format_a,
+     "model_format_b": model_format_b,
+     "model_format_c": model_format_c,
++    "model_loops": model_loops,
+ }
+ 
+ 
+@@ -438,10 +499,12 @@
+     case = CASES[name](range_correlators)
+     block, ka_records, x_records, reads, schedule = simulate(case, range_correlators)
+ 
+-    # the records must not depend on where the loop words land between samples
+-    _, ka_later, x_later, reads_later, _ = simulate(case, range_correlators, delivery_lag=7)
+-    if (ka_later, x_later, reads_later) != (ka_records, x_records, reads):
+-        raise RuntimeError("%s depends on the loop delivery point" % name)
++    # The records must not depend on where the loop words land between samples. A word lands on the seventh or eighth
++    # sample after the dump's last with 1.25 core cycles a sample, and on the sixth or seventh with 1.5.
++    for lag in (5, 7):
++        _, ka_later, x_later, reads_later, _ = simulate(case, range_correlators, delivery_lag=lag)
++        if (ka_later, x_later, reads_later) != (ka_records, x_records, reads):
++            raise RuntimeError("%s depends on the loop delivery point" % name)
+ 
+     for band, dump, code_phase in case.checks:
+         records = ka_records if band == 0 else x_records
