@@ -46,7 +46,22 @@
  
 --- a/tb/cittern_nav_tb.sv
 +++ b/tb/cittern_nav_tb.sv
-@@ -945,6 +945,308 @@
+@@ -197,8 +197,13 @@
+   logic ka_range_lock_before = 0;
+   logic x_range_lock_before = 0;
+ 
++  // the pin is checked from the edge after the one at which reset was seen, because the
++  // asynchronous clear and this check can fall in the same time step
++  logic reset_seen = 0;
++
+   always @(negedge core_clk) begin
+-    if (exciter_checking && core_rst_n !== 1'b1 && {exc_ka_chip, exc_ka_carrier_lock, exc_ka_range_lock, exc_x_chip,
++    reset_seen <= core_rst_n !== 1'b1;
++    if (exciter_checking && reset_seen && core_rst_n !== 1'b1 && {exc_ka_chip, exc_ka_carrier_lock, exc_ka_range_lock, exc_x_chip,
+         exc_x_carrier_lock, exc_x_range_lock} !== 6'd0) begin
+       exciter_errors++;
+       if (exciter_errors <= 10)
+@@ -945,6 +950,308 @@
      end
    endtask
  
@@ -355,7 +370,7 @@
    // model run
    task automatic load_case(input string path, input int digits, ref string lines[$], output bit usable);
      bit found;
-@@ -1916,8 +2218,9 @@
+@@ -1916,8 +2223,9 @@
      power_up(1);
      period = ka_period_ns;
  
@@ -367,7 +382,7 @@
      expect_exact(2'b11, lock_record, 300);
      if (exciter_of(0) ==? 3'b?00)
        fail("Ka not locked before its short lane reset");
-@@ -1940,13 +2243,13 @@
+@@ -1940,13 +2248,13 @@
      expect_read(KA + BREAK_COUNT, 1, 32'hFFFF, "Ka break count after a short lane reset");
      find_break_record(0, fall_tag, break_index);
      if (break_index != 0)
@@ -383,7 +398,7 @@
  
      // lane resets near clock edges
      // a constant 128 at an eighth of a cycle per sample sums to zero in q over every interval, so the nco word
-@@ -3502,6 +3805,125 @@
+@@ -3502,6 +3810,125 @@
      cycles(4);
    endtask
  
@@ -509,7 +524,7 @@
    task automatic run_test(input string name);
      test = name;
      test_start = $realtime;
-@@ -3518,6 +3940,9 @@
+@@ -3518,6 +3945,9 @@
        "dump_requests": run_dump_requests();
        "stream": run_stream();
        "arithmetic": run_arithmetic();
@@ -519,7 +534,7 @@
        "carry": run_carry();
        "formats": run_formats();
        "format_workload": run_format_workload();
-@@ -3527,6 +3952,7 @@
+@@ -3527,6 +3957,7 @@
        "lane_phases": run_lane_phases();
        "lane_stops": run_lane_stops();
        "held_half": run_held_half();

@@ -51,6 +51,25 @@
              count = self.counters[j]
              first = FIRST_PHASE[j]
              for k in range(max(0, low - first), min(length, high - first)):
+@@ -476,7 +488,8 @@
+         prompt_i, prompt_q, early_i, early_q, late_i, late_q = (signed(value, 28) for value in self.sums)
+         self.sums = [0] * 6
+ 
+-        # carrier lock detector
++        # carrier lock detector, which the chip loop sees only after this dump
++        locked_at_dump = bool(self.carrier_lock)
+         passing = abs(prompt_i) - abs(prompt_q) >= (self.register(CARRIER_THRESHOLD) & 0xFFFFFFF)
+         carrier_lost = False
+         if passing != bool(self.carrier_lock):
+@@ -495,7 +508,7 @@
+         if control & CARRIER_LOOP:
+             aid_active, aid_word = self.aid_inputs(len(self.dumps)) if self.aid_inputs else (False, 0)
+             word = self.carrier_update(prompt_q, bool(control & AID_ENABLE and aid_active), aid_word)
+-        if control & CHIP_LOOP:
++        if control & CHIP_LOOP and locked_at_dump:
+             error = (abs(early_i) + abs(early_q)) - (abs(late_i) + abs(late_q))
+             gain = self.register(CHIP_GAIN)
+             self.chip_integrator = (self.chip_integrator + loop_term(error, (gain >> 8) & 0x1F)) & MASK32
 --- a/model/cases.py
 +++ b/model/cases.py
 @@ -376,7 +376,7 @@
@@ -71,16 +90,10 @@
          (ch.RANGE_THRESHOLD, 9_000),
      ])
      case.write_channel(X_BASE, [
-@@ -423,6 +423,66 @@
+@@ -423,6 +423,59 @@
      return format_case("model_format_c", ((True, True), (True, False)), (55, 56), range_correlators)
  
  
-+def quiet_start(words, count):
-+    """The lane words with the first count samples after the lead set to zero."""
-+    first = ch.LANE_START_SAMPLES
-+    return words[:first] + [0] * count + words[first + count:]
-+
-+
 +def model_loops(range_correlators):
 +    """Both loops on both channels, with chip rates off the received ones, so that the records follow the chip loop."""
 +    case = Case("model_loops")
@@ -96,13 +109,12 @@
 +                  chip_rate=chip_word("0.2489"), code_start=702_410, noise=260, seed=72)
 +
 +    # The chip rates are 2^18 below and above the received ones, about 1/60 chip per interval, which the chip loops
-+    # take up. Both lanes carry zeros for four intervals and the lock thresholds are 0, so that carrier lock rises at
-+    # the fourth dump, before the signal arrives, and the chip loop starts from U = 0 on the first interval of signal.
++    # take up once carrier lock has risen. Until then the early and late sums already differ, and the loops must hold.
 +    case.write_channel(KA_BASE, [
 +        (ch.CARRIER_BASE, ka_tone.frequency),
 +        (ch.CARRIER_GAIN, 0x0000100C),
 +        (ch.INTEGRATION, ka_integration),
-+        (ch.CARRIER_THRESHOLD, 0),
++        (ch.CARRIER_THRESHOLD, 100 * ka_integration),
 +        (ch.CHIP_RATE, ka_tone.chip_rate - (1 << 18)),
 +        (ch.CHIP_GAIN, 0x00000B07),
 +        (ch.RANGE_INTERVAL, ka_pass - 1),
@@ -112,7 +124,7 @@
 +        (ch.CARRIER_BASE, x_tone.frequency),
 +        (ch.CARRIER_GAIN, 0x00000F0C),
 +        (ch.INTEGRATION, x_integration),
-+        (ch.CARRIER_THRESHOLD, 0),
++        (ch.CARRIER_THRESHOLD, 100 * x_integration),
 +        (ch.CHIP_RATE, x_tone.chip_rate + (1 << 18)),
 +        (ch.CHIP_GAIN, 0x00000B08),
 +        (ch.RANGE_INTERVAL, x_pass - 1),
@@ -122,8 +134,8 @@
 +    case.write_channel(KA_BASE, [(ch.CONTROL, loops)])
 +    case.write_channel(X_BASE, [(ch.CONTROL, loops)])
 +
-+    case.ka_samples = quiet_start(synthesize(ka_tone, ka_dumps * ka_integration), 4 * ka_integration)
-+    case.x_samples = quiet_start(synthesize(x_tone, x_dumps * x_integration), 4 * x_integration)
++    case.ka_samples = synthesize(ka_tone, ka_dumps * ka_integration)
++    case.x_samples = synthesize(x_tone, x_dumps * x_integration)
 +
 +    # CARRIER_WORD and CHIP_PHASE are not read, because the last loop words land after the last sample and the chip
 +    # phase moves with the sample at which each word lands.
@@ -138,7 +150,7 @@
  CASES = {
      "model_channels": model_channels,
      "model_range": model_range,
-@@ -431,6 +491,7 @@
+@@ -431,6 +484,7 @@
      "model_format_a": model_format_a,
      "model_format_b": model_format_b,
      "model_format_c": model_format_c,
@@ -146,7 +158,7 @@
  }
  
  
-@@ -438,10 +499,12 @@
+@@ -438,10 +492,12 @@
      case = CASES[name](range_correlators)
      block, ka_records, x_records, reads, schedule = simulate(case, range_correlators)
  
