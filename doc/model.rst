@@ -98,9 +98,11 @@ same lane words.
 
 A channel applies a new carrier or chip NCO word a fixed number of core cycles after a dump. How many samples are
 processed in those cycles depends on the phase of the lane clock against the core clock, which the model does not
-know. The model therefore applies the word after a fixed count of samples, and every case keeps the loop words equal to
-the running values, so that the records do not depend on that count. The cases set both gain shifts to 31, and where
-the aid is enabled its word is the same at every update, so that the handover alone acts on the loop.
+know. The model therefore applies the word after a fixed count of samples, and the cases of ``model/`` keep the loop
+words equal to the running values, so that the records do not depend on that count. They set both gain shifts to 31,
+and where the aid is enabled its word is the same at every update, so that the handover alone acts on the loop. The
+case ``model_loops`` of releases 1.3 and 2.3 is the exception, and its records were found not to depend on the count
+between 5 and 7 samples.
 
 The filter starts an update at a Ka dump only when it is not busy, and an update takes the residuals and lock flags
 that are present in its selection cycle. The model places the dumps at 1.25 core cycles per sample, which is the ratio
@@ -147,3 +149,27 @@ copy in ``model/`` is that of release 1.1, which formed every component positive
 ``eco/fixes_model.patch`` brings it to releases 1.3 and 2.3. The same patch keeps only the named fields of
 ``CARRIER_GAIN`` and ``CHIP_GAIN``, and gives the format cases eight intervals per Ka pass in place of four, since
 with the T4B code a pass of 511 chips did not always find the received phase.
+
+The copy in ``model/`` runs the chip loop at every dump while ``CHIP_LOOP`` is set. The chip loop section runs it only
+with carrier lock in the dump cycle, which is the flag before the lock detector takes that dump, and the patch of
+releases 1.3 and 2.3 follows it. No case of the earlier releases shows the difference, because their chip gain shifts
+are 31 and every loop term is then 0.
+
+The patch also adds ``model_loops``, the one case in which loop words move away from the running values. Both
+channels run both loops, with ``CARRIER_GAIN`` 0x100C and 0x0F0C and ``CHIP_GAIN`` 0x0B07 and 0x0B08, and
+``CHIP_RATE`` lies 2^18 below the received Ka chip rate of 0.2493 chips a sample and 2^18 above the received X rate of
+0.2489, about 1/60 chip an interval, which the chip loops take up. ``CARRIER_THRESHOLD`` is 100 per sample, so carrier
+lock shows from the fourth record and the first dumps, with signal, must leave the chip loop at rest. Range lock
+follows at the 53rd Ka dump (passes of 16 intervals of 256 samples) and the 47th X dump (13 intervals of 320). The
+reads return ``CONTROL``, both gain registers, ``CARRIER_CYCLES``, ``CODE_PHASE`` and ``RANGE_OFFSET`` of both
+channels. ``CARRIER_WORD`` and ``CHIP_PHASE`` are not read, since the last loop words land after the last sample. The
+generator also builds this case, like every other, with the words taking effect after 5 samples, which is where a word
+lands at 1.5 core cycles a sample, and the records and reads are the same at 5, 6 and 7.
+
+================== ========== ========== ============ ============ =====
+Case               Ka samples X samples  Ka records   X records    Reads
+================== ========== ========== ============ ============ =====
+``model_loops``    14,596     16,324     57           51           12
+================== ========== ========== ============ ============ =====
+
+The counts are those of 42 range correlators. With 77 the case has 8,452 and 9,604 samples and 33 and 30 records.

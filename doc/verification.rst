@@ -485,7 +485,8 @@ format capacity ``+test=format_capacity +ka_ns=13.888 +x_ns=13.888``            
                                                                                           falling-start formats
 model           ``+test=model +case_folder=@SOURCE@/tests/cases``                         replay of the four cases of
                 ``+cases=model_channels,model_range,model_r1,model_filter,``              release 1.1 and the three
-                ``model_format_a,model_format_b,model_format_c``                          format cases
+                ``model_format_a,model_format_b,model_format_c``                          format cases (releases 1.3
+                                                                                          and 2.3 add ``model_loops``)
 formats         ``+test=formats,registers,dump_requests``                                 formats, registers,
                                                                                           dump_requests
 format locked   ``+test=format_locked,review``                                            format_locked, review
@@ -1029,6 +1030,28 @@ gain_fields    4 errors: ``CARRIER_GAIN`` reads 0x00001FE0 after a write of 0x00
 ============== ==========================================================================================
 
 A stop cannot meet a switch take, since a ``PRED_SELECT`` write holds the register port until its switch ends.
+
+The model run of releases 1.3 and 2.3 also replays ``model_loops``, in which both channels run their carrier and chip
+loops with real gains and chip rates off the received ones (the reference model's section on releases 1.3 and 2.3
+gives its settings). Every record from the ninth on depends on the chip loop's correction, so a chip loop that never
+runs, or that runs before carrier lock, changes the code phase or chip fraction of the records. The case adds about
+1 s to the model run. Copies of release 1.3's RTL with the chip loop's ``carrier_lock`` input held by ``sed`` gave
+(run d11):
+
+================================ ==============================================================================
+Copy                             Model run
+================================ ==============================================================================
+Ka input held at 0               fails, 49 of 57 Ka records and the ``CODE_PHASE`` and ``RANGE_OFFSET`` reads,
+                                 the first at Ka record 9 (chip fraction 3 for 4)
+X input held at 1                fails, X records 13, 29 and 33 (chip fraction one step low)
+Ka input held at 1               passes
+================================ ==============================================================================
+
+The last copy passes because the Ka chip loop's terms over the four dumps before carrier lock move the chip phase by
+far less than one step of the record's chip fraction, so on Ka the case checks the lock condition in one direction
+only. The bench's check that the exciter outputs are low while the core reset is asserted starts at the core clock edge
+after the one at which it first sees the reset, since the asynchronous clear and the check can fall in the same time
+step.
 
 With the release bars, release 2.3's own bench reached 99.79% of the lines and 99.11% of the branches and caught 27 of
 30 mutants and 20 of 20 in control logic (run r26), and release 1.3's 99.78%, 99.43%, 29 of 30 and 18 of 20 (run
