@@ -66,7 +66,7 @@ cittern_nav_fixes,bench_channel_msps,60.0015
 cittern_nav_fixes,cell_area_um2,1.02061e+06
 cittern_nav_fixes,core_area_um2,6.29015e+06
 cittern_nav_fixes,die_area_um2,6.39597e+06
-cittern_nav_fixes,excepted_endpoints,124
+cittern_nav_fixes,excepted_endpoints,128
 cittern_nav_fixes,exceptions,21
 cittern_nav_fixes,hold_slack_ns,0.148604
 cittern_nav_fixes,max_delays_ns,10
