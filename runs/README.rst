@@ -149,6 +149,14 @@ r26 42          release sign-off   +0.675   0.000    +0.162    4 tracks    0    
 r27 42          release sign-off   +0.825   0.000    +0.149    3 tracks    0       3,269,682  ``fixes_release.rst``
 a7  42          GDS                +0.860   0.000    +0.148    4 tracks    0       3,269,994  ``fixes_release.rst``
 d10 42          clock check        n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+r28 42          release sign-off   +0.859   0.000    +0.148    4 tracks    0       3,269,994  ``fixes_release.rst``
+r29 42          record             n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+j3  42          project checks     n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+d11 42          bench, faults      n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+r30 42          release sign-off   +0.675   0.000    +0.162    4 tracks    0       3,282,716  ``fixes_release.rst``
+r31 42          release sign-off   +0.859   0.000    +0.148    4 tracks    0       3,269,994  ``fixes_release.rst``
+r32 42          GDS, clean clone   n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+j4  42          project checks     n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete

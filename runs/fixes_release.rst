@@ -43,11 +43,29 @@ r27  ``signoff run signoff/cittern_nav_fixes.toml --release`` on a6, commit   SI
      ``9d64b42``
 a7   release 1.3 with the tree leaves held to 0.20 ns at ss                   repair check passes
 d10  ``--only clocks`` of release 1.3 on a7                                   every clock item passes, 149.19 ps at tt
+r28  ``signoff run signoff/cittern_nav_fixes.toml --release`` on a7, commit   SIGNOFF FAIL: record, 128 excepted
+     ``6503d14``                                                              endpoints recorded as 124; 29 checks pass
+r29  ``--record --only exceptions`` of release 1.3 on a7                      passes, writes 128 excepted endpoints
+j3   the project's layout checks of release 1.3 on a7                         all pass
+d11  ``model_loops`` in the model run, on releases 1.3 and 2.3 and on copies  passes on both releases, fails on two of
+     of 1.3 with the chip loop's ``carrier_lock`` input held                  three copies
+r30  ``signoff run signoff/cittern_nav_90mhz_fixes.toml --release`` on a5,    SIGNOFF PASS, 30 checks
+     commit ``abcb3d7``
+r31  ``signoff run signoff/cittern_nav_fixes.toml --release`` on a7, commit   SIGNOFF PASS, 30 checks
+     ``abcb3d7``
+r32  ``make signoff`` on a clean clone of commit ``6503d14``                  a5 and a7 built byte for byte again; the
+                                                                              sign-off runs stopped for memory
+j4   the project's checks that run the bench (probes, survivors, held half),  all pass
+     on the bench of commit ``abcb3d7``
 ==== ======================================================================= ==========================================
 
-Every layout ran at ``THREADS=8`` with the stage hashes of the Makefile, so that a5 and a6 rebuild from the committed
-files. Runs r26 and r27 ran side by side, r27 at ``-j 6``, and ``make signoff`` was not run on a clean clone for
-this release.
+Every layout ran at ``THREADS=8`` with the stage hashes of the Makefile, so that a5 and a7 rebuild from the committed
+files. Run r32 (``make signoff`` on a clean clone of commit ``6503d14``) built both releases from synthesis again, and
+its netlists, routed databases, DEF and GDS files equal those of a5 and a7 byte for byte. Its first sign-off run, that
+of release 1.3, was stopped by the kernel's memory limit while runs r30 and r29 ran beside it, and the rest of r32 was
+then stopped, so its checks were made by r28 to r31 and j3 on the same files. The routed picture of a7 is ``runs/fixes_release_75mhz.png``, written
+by ``make picture-routed RELEASE=1.3`` in place of ``doc/layout_routed.png`` and moved, since that file shows release
+2.3.
 
 Layouts
 -------
@@ -79,29 +97,30 @@ of release 2.1's settings (a2 and a5).
 
 ================================= ============== ============== ============== ==============
 Figure                            Release 1.2    Release 1.3    Release 2.1    Release 2.3
-                                  (r23)          (a6, r25)      (r23)          (a5, r24)
+                                  (r23)          (a7, r31)      (r23)          (a5, r30)
 ================================= ============== ============== ============== ==============
 synthesized cells                 66,931         67,205         72,860         72,923
-setup, functional, ss             +0.352 ns      +0.825 ns      +1.047 ns      +0.675 ns
-hold, functional, ss / ff         +0.126 /       +0.149 /       +0.159 ns at   +0.202 /
+setup, functional, ss             +0.352 ns      +0.859 ns      +1.047 ns      +0.675 ns
+hold, functional, ss / ff         +0.126 /       +0.148 /       +0.159 ns at   +0.202 /
                                   +0.164 ns      +0.166 ns      ff             +0.162 ns
-core clock insertion, ss          3.190 ns       3.300 ns       3.093 ns       3.227 ns
-core clock skew, ss, nominal      0.360 ns       0.471 ns       0.351 ns       0.381 ns
-lane data-minus-clock spread      0.280 ns       0.304 ns       0.297 ns       0.261 ns
-Gray bus delay and skew           2.692 and      2.683 and      2.686 and      2.736 and
-                                  0.206 ns       0.483 ns       0.789 ns       1.070 ns
-global route overflow             n/a (ECO)      3 tracks       0              4 tracks
-design area                       n/a            3,269,682 um2  3,222,552 um2  3,282,716 um2
-power, workload at tt (estimate)  141.4 mW       142.4 mW       108.9 mW       111.4 mW
-standard cell power               77.4 mW        78.4 mW        75.5 mW        77.9 mW
-RTL simulation of all runs        10.4 s         19.6 s         12.9 s         20.1 s
+core clock insertion, ss          3.190 ns       3.265 ns       3.093 ns       3.227 ns
+core clock skew, ss, nominal      0.360 ns       0.496 ns       0.351 ns       0.381 ns
+lane data-minus-clock spread      0.280 ns       0.286 ns       0.297 ns       0.261 ns
+Gray bus delay and skew           2.692 and      2.665 and      2.686 and      2.736 and
+                                  0.206 ns       0.479 ns       0.789 ns       1.070 ns
+global route overflow             n/a (ECO)      4 tracks       0              4 tracks
+design area                       n/a            3,269,994 um2  3,222,552 um2  3,282,716 um2
+power, workload at tt (estimate)  141.4 mW       143.3 mW       108.9 mW       111.4 mW
+standard cell power               77.4 mW        79.3 mW        75.5 mW        77.9 mW
+RTL simulation of all runs        10.4 s         20.3 s         12.9 s         19.3 s
 ================================= ============== ============== ============== ==============
 
-The clock, lane and Gray figures of releases 1.3 and 2.3 come from ``make targets`` (j1, j2). The global route leaves
+The clock, lane and Gray figures of releases 1.3 and 2.3 come from ``make targets`` (j3, j2). Release 1.3's first
+released layout, a6, had +0.825 ns of setup, a core clock insertion of 3.300 ns and 142.4 mW (r27). The global route leaves
 its overflow at macro corners, which the detailed router clears, and the router reports no violation on either
 layout. Release 1.3 has no ECO read-back chain of ``CONTROL`` bits 5:4, which set the worst path of release 1.2. The
-hold of the capture flops at hand-off is Ka +0.221 and X +0.149 ns for release 1.3 and Ka +0.212 and X +0.202 ns for
-release 2.3 at ss. The NCO paths of one core cycle meet by Ka +1.720 and +2.434 ns and X +2.989 and +4.129 ns
+hold of the capture flops at hand-off is Ka +0.208 and X +0.148 ns for release 1.3 and Ka +0.212 and X +0.202 ns for
+release 2.3 at ss. The NCO paths of one core cycle meet by Ka +1.660 and +2.550 ns and X +2.950 and +3.937 ns
 (frequency and phase) in release 1.3, and by Ka +1.217 and +1.472 ns and X +1.023 and +1.909 ns in release 2.3, on
 the hand-off parasitics at ss.
 
@@ -137,6 +156,28 @@ that run it kept a wrong phase. A numerical check of the two-pass search with th
 left the received phase 12 chips ahead of the next at worst over 3000 code phases with 1024 chips, and 50 chips over
 20,000 with 2048. The breaks test now takes 16 intervals, and the gate-level runs passed from every start (d9). The
 other tests keep eight intervals and passed from the starts that the sign-off command draws.
+
+Run r27 left one mutant in control logic alive that touches the fixes' own units: the Ka chip loop's ``carrier_lock``
+term held at 0, so that the loop never runs. No case of the model ran the chip loop with a gain shift below 31, and the
+workload, the one run with an active chip loop, checks counts only. The case ``model_loops`` runs both loops of both
+channels with real gains and chip rates 2^18 off the received ones. Writing it showed that the model ran the chip loop
+at every dump, where the specification and the RTL run it only with carrier lock in the dump cycle, and the model patch
+of releases 1.3 and 2.3 now follows the specification. Every earlier case came out byte for byte unchanged, since their
+loop terms are 0. In run d11 the model run passed on both releases and gave on copies of release 1.3:
+
+.. code-block:: text
+
+   Ka carrier_lock held at 0   BENCH FAIL: 51 errors in run model
+                               error: case model_loops: Ka record 9 is 000ff3480024196200000bb1,
+                               expected 000ff4480024196200000000 (word 0 not compared)
+   X carrier_lock held at 1    BENCH FAIL: 3 errors in run model (X records 13, 29 and 33)
+   Ka carrier_lock held at 1   BENCH PASS
+
+The last copy passes, since four dumps of Ka chip loop terms before carrier lock move the chip phase by less than a
+step of the record's chip fraction. A first version of the case with eight reads, run before another case, failed the
+bench's check that the exciter outputs are low in reset, because a lock output still high at the end of the case was
+read in the time step in which the core reset fell. That check now starts one core clock edge after it first sees the
+reset.
 
 The first sign-off run of a2 was stopped once the RTL patch changed. It had failed bench, coverage, power and IR drop
 because the bench still used the old chip function, and passed the layout and timing checks it had reached.
@@ -183,13 +224,47 @@ release 1.1's bound of 0.5 ns. Release 1.3 is therefore not signed off, and the 
 Run a7 holds release 1.3's leaves to 0.20 ns, as the grade does (``core_match_slew`` in ``flow/fixes_75mhz.tcl``).
 Its repair check passed with +0.860 ns of setup and +0.148 ns of hold at ss, and the
 sign-off clock check alone (run d10) passed every item at 149.19 ps of clock pin slew at tt, 0.8 ps inside the limit.
-Its only failure there was the row of ``tb/pending``, under which nothing failed any more, and the row is removed. A
-release run of release 1.3 on a7 has not been made, so release 1.3 is still not signed off.
+Its only failure there was the row of ``tb/pending``, under which nothing failed any more, and the row is removed.
+
+Run r28 judged a7 with the release bars at commit ``6503d14``. Every check passed but the record:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   FAIL  record       16 of 17 items passed
+         fail excepted_endpoints: 128, recorded as 124 (within 0.02)
+   SIGNOFF FAIL cittern_nav_fixes (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt,
+   levels, faults
+
+The record of release 1.3 came from a6 (r25), and a7's tree reaches four more endpoints of the excepted paths, so the
+figure moved by 3%. Run r29 renewed it with ``--record --only exceptions``, and every other recorded figure of a7 lies
+within 2% of a6's. Run r31 then judged a7 again with the release bars, on the bench of commit ``abcb3d7`` with
+``model_loops``:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed
+   PASS  mutants      2 of 2 items passed
+         note: survivor 4 (all): ...observables.sv:303: u_ka.u_observables.tag_at_dump[27] stuck at 0 ...
+         note: survivor 107 (control): ...observables.sv:277: u_ka.u_observables.switch_late[6] inverted ...
+   PASS  drc          3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS cittern_nav_fixes: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Release 1.3 is signed off. Its figures are r28's: setup +0.859 ns at ss, hold +0.148 ns at ss and +0.166 ns at ff,
+149.19 ps of clock pin slew at tt, 143.3 mW at tt (estimate) and an IR drop of 0.179%. The bench reached 99.78% of the
+lines and 99.43% of the branches, and caught 29 of 30 mutants and now 19 of 20 in control logic, with 20.3 s of RTL
+simulation. The chip loop's ``carrier_lock`` mutant is caught by the model run, and the survivors are bit 27 of the Ka
+held tag and ``switch_late[6]``, which ``make proofs`` proves equivalent.
+
+Run r30 judged release 2.3 on the same commit with the release bars and passed all 30 checks with r26's figures, but
+for 19.3 s of RTL simulation, and its three survivors are those of r26. The first try of r31 was stopped by the kernel's memory limit while r30 ran beside
+it with the higher priority, and was started again alone.
 
 Every other check of r27 passed. Its own bench reached 99.78% of the lines and 99.43% of the branches and caught 29
 of 30 mutants and 18 of 20 in control logic, with 17.8 s of RTL simulation. The survivors are bit 27 of the Ka held
 tag, ``switch_late[6]`` (proved equivalent by ``make proofs``) and the chip loop's ``carrier_lock`` term held at 0,
-which no own check answers yet. IR drop was 0.178% at worst and DRC and LVS found nothing.
+which ``model_loops`` now catches (d11, r31). IR drop was 0.178% at worst and DRC and LVS found nothing.
 
 Run r27's first attempt was stopped by the kernel's memory limit after 12 checks had passed, while r26 ran beside it
 with the higher priority, and was started again.
@@ -201,14 +276,24 @@ of release 2.3 read back with 0 faults, the probe runs and proofs, the failing c
 comparison of release 1.3's RTL with release 2.3's netlist (equivalent with both macro clock pins aside, and different
 on the copy that selects port 1), the macro gate proof and its failing copies, the survivors and the held half check.
 
+Run j3 made release 1.3's layout checks again on a7, and all passed: the floorplan and scan check, the four-state
+reset check, the scan shift simulation and its failing copy, the targets (core clock insertion 3.265 ns and skew 0.496
+ns at ss, lane spread 0.286 ns, Gray bus delay 2.665 ns and skew 0.479 ns) and the per-lane report with 0 misses.
+Run j4 ran the project's checks that use the bench again
+on the bench of commit ``abcb3d7``: the probe runs, the survivors' probe and proofs with their failing copies, and the
+held half check and its failing copy all passed.
+
 Not run or not met
 ------------------
 
-* Release 1.3 is not signed off. Its released figures come from a6 (r27), which missed the clock check, and a7, which
-  the committed settings build, passed the clock check alone (d10) and has no release run yet.
-* The chip loop's ``carrier_lock`` mutant survives release 1.3's own bench and has no answer yet.
-* ``make signoff`` was not run on a clean clone for this release. The layouts a5 and a6 were built by the same targets
-  from the committed files, and the sign-off runs judged them in the build folder.
+* ``make signoff`` has not run to its end on a clean clone for these releases. Run r32 rebuilt both layouts byte for
+  byte before its first sign-off run was stopped by the kernel's memory limit, and r30, r31, j2, j3 and j4 judged the
+  same files in the build folders. CI (``.ci/run`` on a clean clone of ``abcb3d7`` with an empty ``HOME``) passed in
+  2362 s beside r31.
+* ``model_loops`` checks the chip loop's lock condition on Ka in one direction only: a Ka chip loop that runs before
+  carrier lock passes it.
+* The reference model in ``model/``, which the earlier releases use, still runs the chip loop without the lock
+  condition. None of their cases reaches the difference.
 * The ``switch_wait`` test runs its lanes at exactly 1.25 core periods whatever the run's plusargs, so it checks the
   rule at the rated ratio only, and a stop cannot be aimed at the cycle of a switch take from the pins.
 * With the T4B code the bench's usual passes of about 1200 chips are short. The breaks test takes 2400, and the other
