@@ -125,7 +125,9 @@ ran them at commit ``4426a57`` (run r23).
 Four bench tests were added, one for each defect, and each fails on the sources of releases 1.2 and 2.1: ``range_code``,
 ``switch_wait``, ``stop_at_start`` and ``gain_fields`` (the verification document, section *Runs of releases 1.3 and
 2.3*). The bench's own chip function follows the recommendation too, and the breaks test acquires with passes of 2400
-chips.
+chips. The model of both releases runs the chip loop only with carrier lock in the dump cycle, as the
+specification does, and its case ``model_loops`` runs both loops of both channels with real gains, which catches a
+chip loop that never runs.
 
 RTL freeze and sizes
 --------------------
@@ -143,11 +145,14 @@ settings keep the outline of the grade, at 46.22%.
 Sign-off runs
 -------------
 
-Run r26 gave SIGNOFF PASS with the release bars for release 2.3 (30 checks) on its layout of commit ``9d64b42``, and
-every project check passed on it (run j2). Run r27 judged release 1.3 on its layout of the same commit and failed the
-clock check alone, on three register clock pins at 151.24 ps at tt against 150 ps, so release 1.3 is not signed off.
-``make signoff`` was not run on a clean clone for these releases. The run record *Releases 1.3 and 2.3: the RTL
-fixes* gives their report lines and figures beside those of releases 1.2 and 2.1.
+Runs r31 and r30 gave SIGNOFF PASS with the release bars (30 checks each) for releases 1.3 and 2.3 at commit
+``abcb3d7``, on the layouts that the committed settings build (a7, first built at commit ``6503d14``, and a5, at
+``9d64b42``), and every project check passed on them (runs j2, j3 and j4). Release 1.3's first layout at ``9d64b42``
+had failed the clock check in run r27, on three register clock pins at 151.24 ps at tt against 150 ps, and a7 holds
+its tree leaves to 0.20 ns. Run r32, ``make signoff`` on a clean clone of commit ``6503d14``, rebuilt both layouts
+byte for byte, and its sign-off runs were stopped for memory, so ``make signoff`` has not run to its end for these
+releases. The run record *Releases 1.3 and 2.3: the RTL fixes* gives their report lines and figures beside those of
+releases 1.2 and 2.1.
 
 Run r23, ``make signoff`` on a clean clone of commit ``4426a57`` at ``THREADS=8``, built releases 1.1, 1.2 and 2.1 to
 GDS, byte for byte as in r20, and gave SIGNOFF PASS with the release bars for all three (29, 30 and 29 checks), and
@@ -276,19 +281,18 @@ proofs, the release comparison and the macro gate proof. ``tb/pending`` is empty
 Weaknesses of releases 1.3 and 2.3
 ----------------------------------
 
-* Release 1.3 is not signed off. On its layout of commit ``9d64b42`` three registers of the third Ka record word see
-  151.24 ps of clock slew at tt, against 150 ps, since its delay matching kept release 1.1's bound of 0.5 ns on the
-  outputs of the tree leaves at ss. Its settings now hold them to 0.20 ns, as the 90 MHz grade does after the same
-  miss, and that layout passed the sign-off clock check alone at 149.19 ps, but has no release run yet.
 * With the T4B code, acquisition passes of about 1200 chips, which most bench tests use, can keep a wrong phase at
   some code phases. One gate-level start failed that way in the breaks test, which now takes 2400 chips. The other
   tests rest on the starts that the sign-off command draws.
 * ``switch_wait`` runs the lanes at exactly 1.25 core periods whatever its run's clocks, and a stop cannot be aimed at
   the cycle of a switch take from the pins, since the ``PRED_SELECT`` write holds the register port.
-* Three mutants survive on release 2.3, those of release 2.1, answered by ``make survivors``. Three survive on release
-  1.3: bit 27 of the held tag, ``switch_late[6]``, and the chip loop's ``carrier_lock`` term held at 0, which no own
-  check answers yet.
-* ``make signoff`` has not run on a clean clone for these releases.
+* Three mutants survive on release 2.3, those of release 2.1, answered by ``make survivors``. Two survive on release
+  1.3, bit 27 of the held tag and ``switch_late[6]``, which ``make proofs`` proves equivalent.
+* ``model_loops`` checks the chip loop's lock condition on Ka in one direction only. A Ka chip loop that runs before
+  carrier lock passes it, since four dumps of loop terms move the Ka chip phase by less than a step of the record.
+* ``make signoff`` has not run to its end for these releases. On a clean clone it rebuilt both layouts byte for byte
+  (run r32) before its sign-off runs were stopped for memory, and the release runs judged the same files in the build
+  folders.
 
 Weaknesses of release 2.1
 -------------------------

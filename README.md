@@ -11,40 +11,39 @@ bank switch, the stop at an update start and the gain read-back, laid out from s
 
 <img src="doc/layout_routed.png" width="240" alt="routed layout of release 2.3">
 
-Release 2.3 (90 MHz) is **signed off**. Run r26 gave SIGNOFF PASS with the release bars on its layout, built from
-commit `9d64b42`, and every project check passed on it (run j2). Release 1.3 (75 MHz) is **not signed off**. Run r27
-passed every check but one on its layout: three register clock pins see 151.24 ps at tt against the 150 ps of a sharp
-edge. The settings now hold its tree leaves to 0.20 ns as the 90 MHz grade does, and that layout (a7) passed the
-sign-off clock check alone at 149.19 ps (run d10), but has no release run yet. Releases 1.2 and 2.1/2.2 stay signed off by run r23 (commit `4426a57`).
-The figures below come from r26 and r27 and from the project's checks j1 and j2, on the layouts of commit `9d64b42`.
-Paths through an SRAM rest on its typical-only timing model, so their slack, the power and the IR drop are estimates.
+Releases 1.3 (75 MHz) and 2.3 (90 MHz) are **signed off**. Runs r31 and r30 gave SIGNOFF PASS with the release bars
+on their layouts at commit `abcb3d7`, and every project check passed on them (runs j2, j3 and j4). A `make signoff`
+on a clean clone of commit `6503d14` (run r32) rebuilt both layouts byte for byte, but its own sign-off runs were
+stopped for memory. Releases 1.2 and 2.1/2.2 stay signed off by run r23 (commit `4426a57`). The figures below come from
+r30 and r31 and from the project's checks j2 and j3. Paths through an SRAM rest on its typical-only timing model, so
+their slack, the power and the IR drop are estimates.
 
 | Target | Limit | Release 1.3, 75 MHz | Release 2.3, 90 MHz |
 |--------|-------|---------------------|---------------------|
-| sign-off command with the release bars, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF FAIL, 29 checks pass, clocks fails (open) | SIGNOFF PASS, 30 checks |
+| sign-off command with the release bars, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
 | core clock, lane clocks | 75 MHz, 60 MHz (2.3: 90 MHz, 72 MHz) | 13.333 ns, 16.666 ns | 11.111 ns, 13.888 ns |
-| setup, functional, ss_100C_1v60, extracted with 5% OCV | slack not negative | +0.825 ns (tt +1.305, ff +1.302 ns) | +0.675 ns (tt +1.314, ff +1.297 ns) |
-| hold, functional, extracted with 5% OCV | slack not negative | ss +0.149 ns, ff +0.166 ns, tt +0.311 ns | ss +0.202 ns, ff +0.162 ns, tt +0.296 ns |
-| shift mode, setup and hold | slack not negative | ss +6.148 and +0.649 ns, ff +8.309 and +0.166 ns | ss +5.761 and +0.673 ns, ff +8.181 and +0.162 ns |
+| setup, functional, ss_100C_1v60, extracted with 5% OCV | slack not negative | +0.859 ns (tt +1.315, ff +1.308 ns) | +0.675 ns (tt +1.314, ff +1.297 ns) |
+| hold, functional, extracted with 5% OCV | slack not negative | ss +0.148 ns, ff +0.166 ns, tt +0.313 ns | ss +0.202 ns, ff +0.162 ns, tt +0.296 ns |
+| shift mode, setup and hold | slack not negative | ss +6.216 and +0.604 ns, ff +8.334 and +0.166 ns | ss +5.761 and +0.673 ns, ff +8.181 and +0.162 ns |
 | port budgets (record stream, register port, exciter) | 5.3, 6.7, 6.0 ns at the mean clock arrival | all port paths within the sign-off slack items | all port paths within the sign-off slack items |
-| port registers and clock pin slew | within the sign-off limits | 14 of 16 clock items pass, 151.24 ps at tt on 3 pins (open) | all 16 clock items pass, 129.5 ps at tt |
-| core clock insertion at ss | 3.5 ns | 3.300 ns at nominal delays | 3.227 ns at nominal delays |
-| core clock skew at ss | 0.6 ns | 0.471 ns nominal | 0.381 ns nominal |
+| port registers and clock pin slew | within the sign-off limits | all 16 clock items pass, 149.19 ps at tt | all 16 clock items pass, 129.5 ps at tt |
+| core clock insertion at ss | 3.5 ns | 3.265 ns at nominal delays | 3.227 ns at nominal delays |
+| core clock skew at ss | 0.6 ns | 0.496 ns nominal | 0.381 ns nominal |
 | lane clock insertion at ss | 3.0 ns | 1.629 ns at worst (X) | 1.609 ns at worst (Ka) |
-| lane data-minus-clock spread | 0.6 ns | 0.304 ns at worst (ss) | 0.261 ns at worst (ss) |
-| Gray pointer buses, delay and skew | 10 ns, 3 ns | 2.683 ns and 0.483 ns at worst (ss) | 2.736 ns and 1.070 ns at worst (ss) |
-| NCO step and phase in one core cycle, ss, hand-off parasitics | slack not negative | Ka +1.720 and +2.434 ns, X +2.989 and +4.129 ns | Ka +1.217 and +1.472 ns, X +1.023 and +1.909 ns |
+| lane data-minus-clock spread | 0.6 ns | 0.286 ns at worst (ss) | 0.261 ns at worst (ss) |
+| Gray pointer buses, delay and skew | 10 ns, 3 ns | 2.665 ns and 0.479 ns at worst (ss) | 2.736 ns and 1.070 ns at worst (ss) |
+| NCO step and phase in one core cycle, ss, hand-off parasitics | slack not negative | Ka +1.660 and +2.550 ns, X +2.950 and +3.937 ns | Ka +1.217 and +1.472 ns, X +1.023 and +1.909 ns |
 | carrier loop update after a prompt dump | at most 22 core cycles | 5 cycles, RTL assertion | 5 cycles, same RTL and assertion |
-| static IR drop, fed at the met5 strap ends, each SRAM at 4 mW | 3% per rail | 0.178% at worst (estimate) | 0.133% at worst (estimate) |
+| static IR drop, fed at the met5 strap ends, each SRAM at 4 mW | 3% per rail | 0.179% at worst (estimate) | 0.133% at worst (estimate) |
 | antennas, slew, capacitance, fanout | within limits | no net or pin over | no net or pin over |
 | DRC, LVS | no marker | 0 markers, LVS passes with the SRAMs as black boxes | 0 markers, LVS passes with the SRAMs as black boxes |
 | sustained channel rate | 59.97 Msps (2.3: 71.96) | 60.002 Msps (`format_workload`) | 72.004 Msps |
 | capacity, no sample lost | 71.9 Msps (2.3: 86.28) | 72.005 Msps (`format_capacity`) | 86.397 Msps |
 | synthesized cells (sign-off bar 1.5 times 76,000) | plan 38,000 | 67,205 | 72,923 |
 | outline and starting utilization | 3:2, long edge west, 46% | 2064.94 um by 3097.41 um, 45.98% | 2064.94 um by 3097.41 um, 46.17% |
-| coverage and mutants, own bench alone | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 99.78% and 99.43%, mutants 29 of 30 and 18 of 20 | 99.79% and 99.11%, mutants 27 of 30 and 20 of 20 |
-| power, workload at tt | 2.3: at most 125 mW | 142.4 mW (estimate) | 111.4 mW (estimate) |
-| standard cell power (clock, sequential, combinational) | 2.3: at most 85 mW | 78.4 mW | 77.9 mW |
+| coverage and mutants, own bench alone | 90% lines and branches, 26 of 30 and 14 of 20 mutants | 99.78% and 99.43%, mutants 29 of 30 and 19 of 20 | 99.79% and 99.11%, mutants 27 of 30 and 20 of 20 |
+| power, workload at tt | 2.3: at most 125 mW | 143.3 mW (estimate) | 111.4 mW (estimate) |
+| standard cell power (clock, sequential, combinational) | 2.3: at most 85 mW | 79.3 mW | 77.9 mW |
 
 The run record *Releases 1.3 and 2.3: the RTL fixes* gives the layouts, the report lines and the figures of releases
 1.2 and 2.1 beside these. The release notes (*Releases*) describe every release with its weaknesses.
@@ -60,8 +59,8 @@ The run record *Releases 1.3 and 2.3: the RTL fixes* gives the layouts, the repo
 | 2.1 (first build) | 2.0 with clock gates | `c6645dd` | r19 | not signed off, one net missed slack and electrical, and the RTL comparison with 2.0 missed on the macro `clk0` pins |
 | 2.1 | 2.0 with clock gates | `0adc3a3` (`5f2c6eb` for r21) | r20, r21 | signed off, releases 1.1 and 1.2 byte for byte as in r19 |
 | 2.2 | testbench release: each configuration's own bench at the release bars, the L2 lane stop runs, the held half test, requests beside a dump; layout of release 2.1 | `4426a57` | r23 | signed off, the three GDS files byte for byte as in r20; release 2.0 passed the release bars in d7 |
-| 1.3 | 1.2 with the four RTL fixes, laid out from synthesis at 75 MHz | `9d64b42` | r25, r27 | not signed off, clock pin slew 151.24 ps at tt on 3 pins against 150 ps; the leaf bound of a7 passed the clock check alone (d10) |
-| 2.3 | 2.1 with the four RTL fixes, laid out from synthesis at 90 MHz | `9d64b42` | r24, r26 | signed off |
+| 1.3 | 1.2 with the four RTL fixes, laid out from synthesis at 75 MHz | `abcb3d7` (layout of `6503d14`) | r28, r29, r31 | signed off; r27 on the layout of `9d64b42` had missed the clock pin slew by 1.24 ps |
+| 2.3 | 2.1 with the four RTL fixes, laid out from synthesis at 90 MHz | `abcb3d7` (layout of `9d64b42`) | r24, r26, r30 | signed off |
 
 Releases 1.1, 1.2 and 2.1 keep their configurations and builds (`RELEASE=1.1`, `1.2`, `2.1`), and `make signoff`
 signed them off up to commit `f387921`. Release 1.2's ECO scripts (`flow/lane_format/`, `make lane-format`) are no
@@ -70,31 +69,30 @@ longer part of `make signoff` or CI, and last ran in `make signoff` at commit `4
 ## Closed and open
 
 Closed are the specification, interface, reference model, full-size RTL, top-level testbench, constraints of both
-modes, the flow to GDS and releases 1.2, 2.0, 2.1 and 2.2 with their own sign-off configurations. Release 2.3 carries the four RTL fixes and is signed off by run r26 with the release bars (the run
-record *Releases 1.3 and 2.3: the RTL fixes*).
-`tb/pending` is empty.
+modes, the flow to GDS and releases 1.2, 2.0, 2.1 and 2.2 with their own sign-off configurations. Releases 1.3 and
+2.3 carry the four RTL fixes and are signed off by runs r31 and r30 with the release bars (the run record *Releases 1.3
+and 2.3: the RTL fixes*). `tb/pending` is empty.
 
 Open (*Releases*, sections *Weaknesses of release 2.1* and *Weaknesses of earlier releases*, and the run record
 *Releases 1.3 and 2.3: the RTL fixes*):
 
-- Release 1.3 is not signed off. Its layout of `9d64b42` (a6) missed the sign-off clock check with 151.24 ps of clock
-  slew at tt on three registers against 150 ps. The committed settings hold its tree leaves to 0.20 ns at ss, as in
-  the 90 MHz grade, and their layout (a7) passed the clock check alone at 149.19 ps, 0.8 ps inside the limit. A
-  release run on a7 is the next work.
-- `make signoff` was not run on a clean clone for releases 1.3 and 2.3: their sign-off runs judged the layouts that
-  the same targets built from the committed files. CI (`.ci/run` on a clean clone of `9d64b42` with an empty `HOME`) passed in 1712 s, run beside
-the sign-off runs.
+- `make signoff` has not run to its end on a clean clone for releases 1.3 and 2.3. Run r32 built both layouts from a
+  clean clone of `6503d14` byte for byte equal to those that r30 and r31 judged in the build folders, and its own
+  sign-off runs were stopped for memory. CI (`.ci/run` on a clean clone of `abcb3d7` with an empty `HOME`) passed in 2362 s, run beside the sign-off run r31.
 - With the T4B code, acquisition passes of about 1200 chips, the bench's usual setting, can keep a wrong phase at
   some code phases. The breaks test now takes 2400 chips, and the other tests rest on the starts that passed.
 - A stop cannot be aimed at the cycle of a bank switch take from the pins, and `switch_wait` checks the switch rule
   at the rated lane ratio alone.
-- Three mutants survive on release 2.3, answered outside the sign-off command (`make survivors`). On release 1.3
-  three survive: bit 27 of the held time tag, `switch_late[6]` (proved equivalent by `make proofs`) and, new, the
-  chip loop's `carrier_lock` term held at 0, which no answer covers yet. Bit 27 is out of reach of a short run.
+- Three mutants survive on release 2.3, answered outside the sign-off command (`make survivors`). On release 1.3 two
+  survive: bit 27 of the held time tag, out of reach of a short run, and `switch_late[6]`, proved equivalent by
+  `make proofs`. The case `model_loops` checks the chip loop's lock condition
+  on Ka in one direction only: a Ka chip loop that runs before carrier lock passes it.
 - The `held_half` test makes its late word with a lane cycle shorter than a core period, and a synchronizer in
   transition is never simulated. Only the first test of a run starts from a random state.
 - Release 2.3's comparison with release 1.3 sets both macro clock pins aside, and its macro gate proof rests on a
   latch model. Its routed repair stage buffers macro pins that no limit asks for.
+- The reference model in `model/` runs the chip loop without its lock condition. Only the patched model of releases
+  1.3 and 2.3 follows the specification, and no case of the earlier releases reaches the difference.
 - Not checked are the core tree's delay matching on extracted routes (findings T9 and T10), the CCSDS sequences C2 to
   C6 against the recommendation, and LVS of the netlist with physical cells.
 
