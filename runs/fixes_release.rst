@@ -281,7 +281,9 @@ reset check, the scan shift simulation and its failing copy, the targets (core c
 ns at ss, lane spread 0.286 ns, Gray bus delay 2.665 ns and skew 0.479 ns) and the per-lane report with 0 misses.
 Run j4 ran the project's checks that use the bench again
 on the bench of commit ``abcb3d7``: the probe runs, the survivors' probe and proofs with their failing copies, and the
-held half check and its failing copy all passed.
+held half check and its failing copy all passed. The macro shift probe, which must fail on release 1.3's placed
+netlist, was run on a7's as part of j3 and refused it with 3570 of 3840 macro words changed. The other checks of j2
+read only release 2.3's layout or the RTL of release 1.3, which did not change.
 
 Not run or not met
 ------------------
