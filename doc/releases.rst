@@ -281,8 +281,10 @@ proofs, the release comparison and the macro gate proof. ``tb/pending`` is empty
 Weaknesses of releases 1.3 and 2.3
 ----------------------------------
 
-* With the T4B code, acquisition passes of about 1200 chips, which most bench tests use, can keep a wrong phase at
-  some code phases. One gate-level start failed that way in the breaks test, which now takes 2400 chips. The other
+* Without the chip loop, the range acquisition can keep a wrong code phase at any pass length: with the channel's chip
+  phase near half a chip from the received chips, each component can keep either phase beside the received one
+  (specification, *Range acquisition*). Most bench tests acquire without the chip loop and with passes of about 1200
+  chips. One gate-level start of the breaks test kept a wrong phase, and that test now takes 2400 chips. The other
   tests rest on the starts that the sign-off command draws.
 * ``switch_wait`` runs the lanes at exactly 1.25 core periods whatever its run's clocks, and a stop cannot be aimed at
   the cycle of a switch take from the pins, since the ``PRED_SELECT`` write holds the register port.

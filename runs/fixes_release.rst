@@ -298,6 +298,7 @@ Not run or not met
   condition. None of their cases reaches the difference.
 * The ``switch_wait`` test runs its lanes at exactly 1.25 core periods whatever the run's plusargs, so it checks the
   rule at the rated ratio only, and a stop cannot be aimed at the cycle of a switch take from the pins.
-* With the T4B code the bench's usual passes of about 1200 chips are short. The breaks test takes 2400, and the other
-  tests rest on the starts that passed.
+* Without the chip loop the range acquisition can keep a wrong code phase at any pass length when the chip phase lies
+  near half a chip from the received chips (specification, *Range acquisition*). Most bench tests acquire so, with
+  passes of about 1200 chips. The breaks test takes 2400, and the other tests rest on the starts that passed.
 * The component sequences C2 to C6 are still not checked against the recommendation, which is not on this machine.

@@ -79,8 +79,10 @@ Open (*Releases*, sections *Weaknesses of release 2.1* and *Weaknesses of earlie
 - `make signoff` has not run to its end on a clean clone for releases 1.3 and 2.3. Run r32 built both layouts from a
   clean clone of `6503d14` byte for byte equal to those that r30 and r31 judged in the build folders, and its own
   sign-off runs were stopped for memory. CI (`.ci/run` on a clean clone of `abcb3d7` with an empty `HOME`) passed in 2362 s, run beside the sign-off run r31.
-- With the T4B code, acquisition passes of about 1200 chips, the bench's usual setting, can keep a wrong phase at
-  some code phases. The breaks test now takes 2400 chips, and the other tests rest on the starts that passed.
+- Without the chip loop, the range acquisition can keep a wrong code phase at any pass length when the channel's chip
+  phase lies near half a chip from the received chips (specification, *Range acquisition*). Most bench tests acquire
+  so, with passes of about 1200 chips; the breaks test now takes 2400 chips, and the other tests rest on the starts
+  that passed.
 - A stop cannot be aimed at the cycle of a bank switch take from the pins, and `switch_wait` checks the switch rule
   at the rated lane ratio alone.
 - Three mutants survive on release 2.3, answered outside the sign-off command (`make survivors`). On release 1.3 two
