@@ -1007,7 +1007,10 @@ of 10.1 rms, phase modulation of 1 rad peak by the T4B chips at 1/8 chip per sam
 ``RANGE_INTERVAL`` 15, ``RANGE_THRESHOLD`` 0 and ``CONTROL`` 0x5. To keep the run near 73,000 core cycles, ``INTEGRATION``
 is 1024 in place of 4096, with ``CARRIER_GAIN`` 0x1F08 and ``CARRIER_THRESHOLD`` 199680, which keep the loop gain per
 interval and the lock level per sample. A pass then holds 2048 chips, and in 20,000 random code phases of a numerical
-check of the two-pass search the received phase won by 50 chips at least. The expected chips come from the component
+check of the two-pass search the received phase won by 50 chips at least. That check summed whole chips, as with the
+chip phase aligned. The test runs without the chip loop, and its chip phase against the received chips follows from
+its sample timing and was not measured. Near half a chip, a component can keep either neighbouring phase at any pass
+length (specification, *Range acquisition*). The expected chips come from the component
 sequences typed in ``tb/bench_pkg.sv`` and the recommendation's combination, and each is read near the middle of its
 chip, at least three cycles from either end. ``switch_wait`` runs both lanes at exactly 1.25 core periods whatever its
 plusargs, so that every four-kind update (4170 cycles, 139 Ka dumps of 30 cycles) ends in the cycle of a Ka dump at
