@@ -320,8 +320,9 @@ component ``j`` correlates ``Q`` with ``C_j[(n_j + k) mod L_j]`` for C1, C2 and 
 ``-C_j[(n_j + k) mod L_j]`` for C3, C4 and C6, which enter the combined chip negated. ``n_j`` is the counter value of
 the sample. With the channel's chip phase aligned with the received chips, which the chip loop holds, every component
 therefore has its largest expected sum at the received phase. With the chip phase near half a chip from the received
-chips, the received phase lies between two phases of each component, their expected sums are equal at any pass length,
-and each component can keep either of them, so that the combined code phase can be wrong.
+chips, the received phase lies between two phases of each component, whose expected sums are then nearly equal at any
+pass length (equal at half a chip), and each component can keep either of them, so that the combined code phase can be
+wrong.
 
 The bank has ``K = RANGE_CORRELATORS`` correlators. With ``K = 77`` one pass covers all phases. With fewer, a first pass
 covers ``g`` = 0 to ``K - 1`` and a second pass ``g = K`` to 76, correlator ``i`` taking phase ``K + i``. Each
