@@ -15,7 +15,7 @@ Grade   Release Core and lane periods     Views                                 
 90 MHz  2.3     11.111 ns, 13.888 ns      ``make handoff``                       ``build/fixes_90mhz/handoff/``
 ======= ======= ========================= ====================================== ======================================
 
-Releases 1.3 and 2.3 are signed off by runs r31 and r30. The sign-off figures of both layouts, their lane windows and NCO paths are in the run record *Releases
+Releases 1.3 and 2.3 are signed off by run r33 (``make signoff`` on a clean clone of commit ``69e46ac``). The sign-off figures of both layouts, their lane windows and NCO paths are in the run record *Releases
 1.3 and 2.3: the RTL fixes*. The detailed figures of a layout in these notes come from the signed-off layouts before
 them. The sections on the 90 MHz grade give those of releases 2.0 and 2.1, and
 the sections from *Views* on those of release 1.2, from the release run r15 (``make signoff`` on a clean clone of

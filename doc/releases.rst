@@ -145,13 +145,12 @@ settings keep the outline of the grade, at 46.22%.
 Sign-off runs
 -------------
 
-Runs r31 and r30 gave SIGNOFF PASS with the release bars (30 checks each) for releases 1.3 and 2.3 at commit
-``abcb3d7``, on the layouts that the committed settings build (a7, first built at commit ``6503d14``, and a5, at
-``9d64b42``), and every project check passed on them (runs j2, j3 and j4). Release 1.3's first layout at ``9d64b42``
-had failed the clock check in run r27, on three register clock pins at 151.24 ps at tt against 150 ps, and a7 holds
-its tree leaves to 0.20 ns. Run r32, ``make signoff`` on a clean clone of commit ``6503d14``, rebuilt both layouts
-byte for byte, and its sign-off runs were stopped for memory, so ``make signoff`` has not run to its end for these
-releases. The run record *Releases 1.3 and 2.3: the RTL fixes* gives their report lines and figures beside those of
+Run r33, ``make signoff`` on a clean clone of commit ``69e46ac`` at ``THREADS=8``, alone on the machine, built
+releases 1.3 and 2.3 from synthesis to GDS (layouts a7 and a5, byte for byte), gave SIGNOFF PASS with the release bars
+for both (29 checks each; the lock check has nothing to compare in a clean clone), and every project check passed. It
+took 3 hours 44 minutes. Releases 1.3 and 2.3 rest on it. Release 1.3's first layout at ``9d64b42`` had failed the
+clock check in run r27, on three register clock pins at 151.24 ps at tt against 150 ps, and a7 holds its tree leaves to
+0.20 ns. The run record *Releases 1.3 and 2.3: the RTL fixes* gives the report lines and figures beside those of
 releases 1.2 and 2.1.
 
 Run r23, ``make signoff`` on a clean clone of commit ``4426a57`` at ``THREADS=8``, built releases 1.1, 1.2 and 2.1 to
@@ -292,9 +291,6 @@ Weaknesses of releases 1.3 and 2.3
   1.3, bit 27 of the held tag and ``switch_late[6]``, which ``make proofs`` proves equivalent.
 * ``model_loops`` checks the chip loop's lock condition on Ka in one direction only. A Ka chip loop that runs before
   carrier lock passes it, since four dumps of loop terms move the Ka chip phase by less than a step of the record.
-* ``make signoff`` has not run to its end for these releases. On a clean clone it rebuilt both layouts byte for byte
-  (run r32) before its sign-off runs were stopped for memory, and the release runs judged the same files in the build
-  folders.
 
 Weaknesses of release 2.1
 -------------------------

@@ -1057,10 +1057,10 @@ after the one at which it first sees the reset, since the asynchronous clear and
 step.
 
 With the release bars, release 2.3's own bench reached 99.79% of the lines and 99.11% of the branches and caught 27 of
-30 mutants and 20 of 20 in control logic (run r30), and release 1.3's 99.78%, 99.43%, 29 of 30 and 19 of 20 (run
-r31). The model run catches the chip loop's ``carrier_lock`` term held at 0, which survived release 1.3's bench before
+30 mutants and 20 of 20 in control logic, and release 1.3's 99.78%, 99.43%, 29 of 30 and 19 of 20 (run r33, as
+in r30 and r31). The model run catches the chip loop's ``carrier_lock`` term held at 0, which survived release 1.3's bench before
 ``model_loops`` (run r27), and release 1.3's survivors are bit 27 of the Ka held tag and ``switch_late[6]``, which
-``make proofs`` proves equivalent. The RTL simulation of all runs took 19.3 s and 20.3 s against the limit of 40 s. The breaks
+``make proofs`` proves equivalent. The RTL simulation of all runs took 25.1 s (release 2.3) and 18.9 s (release 1.3) in r33 against the limit of 40 s. The breaks
 test acquires with passes of 16 intervals, since with eight it kept a wrong phase at gate level from one random start
 of release 2.3 (run r24).
 

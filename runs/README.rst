@@ -157,6 +157,7 @@ r30 42          release sign-off   +0.675   0.000    +0.162    4 tracks    0    
 r31 42          release sign-off   +0.859   0.000    +0.148    4 tracks    0       3,269,994  ``fixes_release.rst``
 r32 42          GDS, clean clone   n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
 j4  42          project checks     n/a      n/a      n/a       n/a         n/a     n/a        ``fixes_release.rst``
+r33 42          whole sign-off     +0.675   0.000    +0.148    4 tracks    0       n/a        ``fixes_release.rst``
 === =========== ================== ======== ======== ========= =========== ======= ========== =========================
 
 Runs s1, s2 and p1 to p5 were made on earlier states of the RTL, and p6 and p7 on the complete
@@ -288,4 +289,9 @@ the gate-level check of release 2.3 after the breaks test's change. Runs r24 and
 sign-off record of the two releases, j1 and j2 are the project's own checks, and r26 and r27 the
 sign-off runs with the release bars. Run a7 is release 1.3 with its tree leaves held to 0.20 ns, and d10 its
 sign-off clock check alone. Their figures are the sign-off command's, with the router's design
-area of the final database.
+area of the final database. Runs r28 to r31 are the further sign-off runs of the two releases, j3
+and j4 the project's checks on a7 and on the new bench, and d11 the model case ``model_loops`` with
+its failing copies. Run r32 was ``make signoff`` on a clean clone of commit ``6503d14``, stopped for
+memory after it had rebuilt both layouts. Run r33 is ``make signoff`` on a clean clone of commit
+``69e46ac``, which signs off both releases. Its row gives the worse figure of the two: setup of
+release 2.3, hold of release 1.3.

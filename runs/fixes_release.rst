@@ -57,13 +57,16 @@ r32  ``make signoff`` on a clean clone of commit ``6503d14``                  a5
                                                                               sign-off runs stopped for memory
 j4   the project's checks that run the bench (probes, survivors, held half),  all pass
      on the bench of commit ``abcb3d7``
+r33  ``make signoff`` on a clean clone of commit ``69e46ac``, alone on the    SIGNOFF PASS for both releases (29 checks
+     machine                                                                 each, lock not applicable), every project
+                                                                             check passes; exit 0 after 3 h 44 min
 ==== ======================================================================= ==========================================
 
 Every layout ran at ``THREADS=8`` with the stage hashes of the Makefile, so that a5 and a7 rebuild from the committed
-files. Run r32 (``make signoff`` on a clean clone of commit ``6503d14``) built both releases from synthesis again, and
-its netlists, routed databases, DEF and GDS files equal those of a5 and a7 byte for byte. Its first sign-off run, that
-of release 1.3, was stopped by the kernel's memory limit while runs r30 and r29 ran beside it, and the rest of r32 was
-then stopped, so its checks were made by r28 to r31 and j3 on the same files. The routed picture of a7 is ``runs/fixes_release_75mhz.png``, written
+files. Runs r32 and r33 (``make signoff`` on clean clones of commits ``6503d14`` and ``69e46ac``) built both releases
+from synthesis again, and their netlists, routed databases, DEF and GDS files equal those of a5 and a7 byte for byte.
+Run r32's first sign-off run was stopped by the kernel's memory limit while runs r30 and r29 ran beside it, and the
+rest of r32 was then stopped. Run r33 ran alone to its end and signs off both releases (see `Sign-off`_). The routed picture of a7 is ``runs/fixes_release_75mhz.png``, written
 by ``make picture-routed RELEASE=1.3`` in place of ``doc/layout_routed.png`` and moved, since that file shows release
 2.3.
 
@@ -285,13 +288,50 @@ held half check and its failing copy all passed. The macro shift probe, which mu
 netlist, was run on a7's as part of j3 and refused it with 3570 of 3840 macro words changed. The other checks of j2
 read only release 2.3's layout or the RTL of release 1.3, which did not change.
 
+Run r33 is ``make signoff`` on a clean clone of commit ``69e46ac`` at ``THREADS=8``, with nothing else running on the
+machine. It built releases 1.3 and 2.3 from synthesis to GDS, byte for byte as a7 and a5, ran the sign-off command
+with the release bars on both, and then every project check of the target, and ended with exit status 0 after 3 hours
+44 minutes (largest resident set of one process 15.4 GB). Excerpts of its log:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  slack        42 of 42 items passed, 1318 s
+   PASS  clocks       16 of 16 items passed, 1905 s
+   PASS  gatesim      24 of 24 items passed, 2197 s
+   PASS  mutants      2 of 2 items passed, 2697 s
+   PASS  lvs          11 of 11 items passed, 2986 s
+   PASS  drc          3 of 3 items passed, 4638 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS cittern_nav_fixes: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ...
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS cittern_nav_90mhz_fixes: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   ...
+   core_clock_skew        0.496 ns   at most 0.6 ns         core_clk rising edge at slow                 PASS
+   core_clock_insertion   3.265 ns   at most 3.5 ns         core_clk rising edge at slow                 PASS
+   .../build/fixes_75mhz/handoff/lane_report.rpt: 0 misses
+   .../build/fixes_90mhz/handoff/lane_report.rpt: 0 misses
+   the macro shift probe refused release 1.3, as it must: MACRO SHIFT FAIL: 4000 shift cycles, 3570 of 3840 words
+   changed, 23979 selecting edges, 11774 of them with web0 low or unknown
+   0 faults
+   the held half run refused the early clear, as it must: 16 steps, ...
+
+The lock check has nothing to compare in a clean clone, which lies outside the project's folder of locked files, and
+``signoff lock`` passes on the same commit in the working folder. Every sign-off figure equals r30's and r31's but the
+RTL simulation time of all runs, 18.9 s for release 1.3 and 25.1 s for release 2.3 against the limit of 40 s: setup
++0.859 and +0.675 ns at ss, hold +0.148 ns at ss and +0.166 ns at ff (1.3), +0.202 and +0.162 ns (2.3), clock pin slew
+149.19 and 129.45 ps at tt, 143.3 and 111.4 mW at tt (estimates), IR drop 0.179% and 0.133%, lines 99.78% and 99.79%,
+branches 99.43% and 99.11%, mutants 29 and 27 of 30, 19 and 20 of 20 in control logic. The project's checks gave the
+figures of j2 and j3: core clock insertion 3.265 and 3.227 ns, skew 0.496 and 0.381 ns, lane spread 0.286 and 0.261
+ns, Gray bus delay 2.665 and 2.736 ns and skew 0.479 and 1.070 ns, lane reports with 0 misses, hand-off views of
+release 2.3 read back with 0 faults. Releases 1.3 and 2.3 are signed off by r33. Commits after ``69e46ac`` change only
+documents and run records. Since the layouts are byte for byte those of a7 and a5, the routed pictures
+``runs/fixes_release_75mhz.png`` and ``doc/layout_routed.png`` show them.
+
 Not run or not met
 ------------------
 
-* ``make signoff`` has not run to its end on a clean clone for these releases. Run r32 rebuilt both layouts byte for
-  byte before its first sign-off run was stopped by the kernel's memory limit, and r30, r31, j2, j3 and j4 judged the
-  same files in the build folders. CI (``.ci/run`` on a clean clone of ``abcb3d7`` with an empty ``HOME``) passed in
-  2362 s beside r31.
 * ``model_loops`` checks the chip loop's lock condition on Ka in one direction only: a Ka chip loop that runs before
   carrier lock passes it.
 * The reference model in ``model/``, which the earlier releases use, still runs the chip loop without the lock

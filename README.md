@@ -11,16 +11,16 @@ bank switch, the stop at an update start and the gain read-back, laid out from s
 
 <img src="doc/layout_routed.png" width="240" alt="routed layout of release 2.3">
 
-Releases 1.3 (75 MHz) and 2.3 (90 MHz) are **signed off**. Runs r31 and r30 gave SIGNOFF PASS with the release bars
-on their layouts at commit `abcb3d7`, and every project check passed on them (runs j2, j3 and j4). A `make signoff`
-on a clean clone of commit `6503d14` (run r32) rebuilt both layouts byte for byte, but its own sign-off runs were
-stopped for memory. Releases 1.2 and 2.1/2.2 stay signed off by run r23 (commit `4426a57`). The figures below come from
-r30 and r31 and from the project's checks j2 and j3. Paths through an SRAM rest on its typical-only timing model, so
+Releases 1.3 (75 MHz) and 2.3 (90 MHz) are **signed off** by run r33: `make signoff` on a clean clone of commit
+`69e46ac` built both from synthesis to GDS, gave SIGNOFF PASS with the release bars for both, and every project check
+passed. Later commits change only documents and run records. Releases 1.2 and 2.1/2.2 stay signed off by run r23
+(commit `4426a57`). The figures below come from r33, but for release 1.3's NCO
+paths, which come from run j3 on the same layout. Paths through an SRAM rest on its typical-only timing model, so
 their slack, the power and the IR drop are estimates.
 
 | Target | Limit | Release 1.3, 75 MHz | Release 2.3, 90 MHz |
 |--------|-------|---------------------|---------------------|
-| sign-off command with the release bars, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks |
+| sign-off command with the release bars, both modes, ss, tt and ff | SIGNOFF PASS | SIGNOFF PASS, 29 checks and lock not applicable in the clean clone | SIGNOFF PASS, 29 checks and lock not applicable in the clean clone |
 | core clock, lane clocks | 75 MHz, 60 MHz (2.3: 90 MHz, 72 MHz) | 13.333 ns, 16.666 ns | 11.111 ns, 13.888 ns |
 | setup, functional, ss_100C_1v60, extracted with 5% OCV | slack not negative | +0.859 ns (tt +1.315, ff +1.308 ns) | +0.675 ns (tt +1.314, ff +1.297 ns) |
 | hold, functional, extracted with 5% OCV | slack not negative | ss +0.148 ns, ff +0.166 ns, tt +0.313 ns | ss +0.202 ns, ff +0.162 ns, tt +0.296 ns |
@@ -59,8 +59,8 @@ The run record *Releases 1.3 and 2.3: the RTL fixes* gives the layouts, the repo
 | 2.1 (first build) | 2.0 with clock gates | `c6645dd` | r19 | not signed off, one net missed slack and electrical, and the RTL comparison with 2.0 missed on the macro `clk0` pins |
 | 2.1 | 2.0 with clock gates | `0adc3a3` (`5f2c6eb` for r21) | r20, r21 | signed off, releases 1.1 and 1.2 byte for byte as in r19 |
 | 2.2 | testbench release: each configuration's own bench at the release bars, the L2 lane stop runs, the held half test, requests beside a dump; layout of release 2.1 | `4426a57` | r23 | signed off, the three GDS files byte for byte as in r20; release 2.0 passed the release bars in d7 |
-| 1.3 | 1.2 with the four RTL fixes, laid out from synthesis at 75 MHz | `abcb3d7` (layout of `6503d14`) | r28, r29, r31 | signed off; r27 on the layout of `9d64b42` had missed the clock pin slew by 1.24 ps |
-| 2.3 | 2.1 with the four RTL fixes, laid out from synthesis at 90 MHz | `abcb3d7` (layout of `9d64b42`) | r24, r26, r30 | signed off |
+| 1.3 | 1.2 with the four RTL fixes, laid out from synthesis at 75 MHz | `69e46ac` (layout of `6503d14`) | r33 | signed off by `make signoff`; r27 on the layout of `9d64b42` had missed the clock pin slew by 1.24 ps |
+| 2.3 | 2.1 with the four RTL fixes, laid out from synthesis at 90 MHz | `69e46ac` (layout of `9d64b42`) | r33 | signed off by `make signoff` |
 
 Releases 1.1, 1.2 and 2.1 keep their configurations and builds (`RELEASE=1.1`, `1.2`, `2.1`), and `make signoff`
 signed them off up to commit `f387921`. Release 1.2's ECO scripts (`flow/lane_format/`, `make lane-format`) are no
@@ -70,15 +70,12 @@ longer part of `make signoff` or CI, and last ran in `make signoff` at commit `4
 
 Closed are the specification, interface, reference model, full-size RTL, top-level testbench, constraints of both
 modes, the flow to GDS and releases 1.2, 2.0, 2.1 and 2.2 with their own sign-off configurations. Releases 1.3 and
-2.3 carry the four RTL fixes and are signed off by runs r31 and r30 with the release bars (the run record *Releases 1.3
-and 2.3: the RTL fixes*). `tb/pending` is empty.
+2.3 carry the four RTL fixes and are signed off by run r33, `make signoff` on a clean clone of commit `69e46ac` (the
+run record *Releases 1.3 and 2.3: the RTL fixes*). `tb/pending` is empty.
 
 Open (*Releases*, sections *Weaknesses of release 2.1* and *Weaknesses of earlier releases*, and the run record
 *Releases 1.3 and 2.3: the RTL fixes*):
 
-- `make signoff` has not run to its end on a clean clone for releases 1.3 and 2.3. Run r32 built both layouts from a
-  clean clone of `6503d14` byte for byte equal to those that r30 and r31 judged in the build folders, and its own
-  sign-off runs were stopped for memory. CI (`.ci/run` on a clean clone of `abcb3d7` with an empty `HOME`) passed in 2362 s, run beside the sign-off run r31.
 - Without the chip loop, the range acquisition can keep a wrong code phase at any pass length when the channel's chip
   phase lies near half a chip from the received chips (specification, *Range acquisition*). Most bench tests acquire
   so, with passes of about 1200 chips; the breaks test now takes 2400 chips, and the other tests rest on the starts
