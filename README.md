@@ -73,8 +73,8 @@ modes, the flow to GDS and releases 1.2, 2.0, 2.1 and 2.2 with their own sign-of
 2.3 carry the four RTL fixes and are signed off by run r33, `make signoff` on a clean clone of commit `69e46ac` (the
 run record *Releases 1.3 and 2.3: the RTL fixes*). `tb/pending` is empty.
 
-Open (*Releases*, sections *Weaknesses of release 2.1* and *Weaknesses of earlier releases*, and the run record
-*Releases 1.3 and 2.3: the RTL fixes*):
+Open (*Releases*, sections *Weaknesses of releases 1.3 and 2.3*, *Weaknesses of release 2.1* and *Weaknesses of
+earlier releases*, and the run record *Releases 1.3 and 2.3: the RTL fixes*):
 
 - Without the chip loop, the range acquisition can keep a wrong code phase at any pass length when the channel's chip
   phase lies near half a chip from the received chips (specification, *Range acquisition*). Most bench tests acquire
