@@ -332,6 +332,9 @@ documents and run records. Since the layouts are byte for byte those of a7 and a
 Not run or not met
 ------------------
 
+* The comment at the head of ``run_range_code`` in ``eco/fixes_bench.patch`` says that passes of 2048 chips win from
+  any code phase, and leaves out the condition on the chip phase (specification, *Range acquisition*). It is left as
+  r33 judged it.
 * ``model_loops`` checks the chip loop's lock condition on Ka in one direction only: a Ka chip loop that runs before
   carrier lock passes it.
 * The reference model in ``model/``, which the earlier releases use, still runs the chip loop without the lock
