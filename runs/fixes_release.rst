@@ -327,7 +327,8 @@ figures of j2 and j3: core clock insertion 3.265 and 3.227 ns, skew 0.496 and 0.
 ns, Gray bus delay 2.665 and 2.736 ns and skew 0.479 and 1.070 ns, lane reports with 0 misses, hand-off views of
 release 2.3 read back with 0 faults. Releases 1.3 and 2.3 are signed off by r33. Commits after ``69e46ac`` change only
 documents and run records. Since the layouts are byte for byte those of a7 and a5, the routed pictures
-``runs/fixes_release_75mhz.png`` and ``doc/layout_routed.png`` show them.
+``runs/fixes_release_75mhz.png`` and ``doc/layout_routed.png`` show them. CI (``.ci/run`` on a clean clone of
+``98968dd`` with an empty ``HOME``) passed in 1835 s after r33.
 
 Not run or not met
 ------------------
